@@ -1,0 +1,536 @@
+================================
+Meersburg-SE specification
+================================
+
+1. Design
+=========
+
+Meersburg-SE is the noise suppressor of the hearing-aid SoC. It takes 16-bit
+microphone samples at 32 kHz from the decimation filter, passes them through a
+warped delay line of 32 first-order allpass sections, and filters them with a
+33-tap warped FIR over the delay-line outputs. The taps come from a small
+recurrent network. Once every hop of 16 samples, a cosine transform of the
+delay-line taps gives 32 band powers, which are log-compressed and normalized.
+A 64-unit GRU layer and a dense layer turn them into 32 band log-gains. The
+coefficient unit limits and smooths the gains, turns them into a cepstrum and
+then into 33 minimum-phase taps, and the output filter ramps its taps linearly
+towards them across the next hop.
+
+The block is one flat level, ``meersburg_se``, in IHP SG13G2. The core clock
+runs at 115.2 MHz, which gives exactly 3,600 core cycles per 32 kHz sample. The
+sample path runs once per sample in 38 core cycles. The analysis, network and
+coefficient work runs once per hop in the cycles between samples.
+
+The sample formats and rates follow the surrounding audio chain: 16-bit samples
+at 32 kHz into the class-D modulator's interpolator and a 2.048 MHz modulator
+clock ("A Sub 1V 96 uW Fully Operational Digital Hearing Aid Chip With Internal
+Status Controller", section III.C), and 16-bit samples from the decimation
+filter of a 2.048 MHz sigma-delta converter ("A 1-V, 1.2-mA fully integrated
+SoC for digital hearing aids", section 2). The limiting of the band gains
+follows the knee-and-slope scheme of the first of these (section III.B): below
+the knee the gain passes, above it the excess is scaled by a slope.
+
+The ports, packets and registers are specified in the interface specification
+(doc/interface.rst). The bit-exact reference model in ``model/`` follows this
+document, and where the two disagree this document is right.
+
+2. Notation and number formats
+==============================
+
+All arithmetic is on two's-complement integers. The operations below are used
+throughout.
+
+=====================  ===================================================
+Operation              Definition
+=====================  ===================================================
+``a >>> n``            arithmetic shift right, rounding towards minus infinity
+``satN(a)``            clamp to the range -2^(N-1) to 2^(N-1)-1
+``clamp(a, lo, hi)``   clamp to the range lo to hi
+``round(x)``           floor(x + 0.5), used only to build constant tables
+=====================  ===================================================
+
+The main signals have the formats below. A format QI.F has I integer bits,
+sign included, and F fraction bits.
+
+===================  =======  ========  ==================================================
+Signal               Width    Format    Meaning
+===================  =======  ========  ==================================================
+pcm sample x         16       Q1.15     input and output samples
+warping coefficient  8        Q1.7      lambda, signed, -1 to 127/128
+delay-line tap t_k   24       Q5.19     sample plus 4 headroom and 4 fraction bits
+FIR tap b_k          20       Q4.16     output filter tap
+FIR step d_k         17       Q1.16     tap increment per sample
+weight               8        Q3.5      network weights and biases
+activation           8        Q1.7      hidden state, gates, features as integers
+log-gain G_k         16       1/16      log2 of the band amplitude gain, in 1/16 steps
+cepstrum c_n         16       Q4.12     natural-log cepstral coefficient
+===================  =======  ========  ==================================================
+
+2.1 Delay-line width
+--------------------
+
+The gain of a chain of 32 allpass sections at a frequency is one, but the
+amplitude of a single section output can exceed the input, because each
+section redistributes energy between taps. For a full-scale square wave the
+largest tap magnitude is about 9.7 times full scale at a coefficient of 0.75
+and 11.3 times at 0.9. Four headroom bits (a factor of 16) cover every
+coefficient up to 0.9. Four fraction bits below the input's least significant
+bit keep the rounding noise of 32 cascaded sections about 24 dB below the
+input's own quantization noise. The state is therefore 16 + 4 + 4 = 24 bits,
+and it saturates. Coefficients above 0.9 can saturate taps on full-scale input,
+which is allowed and tested.
+
+3. Sample path
+==============
+
+3.1 Warped delay line
+---------------------
+
+Let x be the accepted input sample and s_k the stored value of tap k from the
+previous sample (all zero after a core reset). The taps of the current sample
+are
+
+    t_0 = x << 4
+
+and, for k = 1 to 32,
+
+    q_k = lambda * s_k + (s_(k-1) << 7) + 64
+
+    t_k = sat24((q_k - lambda * t_(k-1)) >>> 7)
+
+where lambda is the warping coefficient sampled in cycle 0 of this sample. This
+is the allpass recurrence y_k[n] = lambda (y_k[n-1] - x_k[n]) + x_k[n-1] with
+the section input x_k[n] = t_(k-1)[n]. After the pass, s_k = t_k for k = 0 to
+32.
+
+The term q_k depends only on the previous sample, so it is formed one cycle
+ahead. The loop that remains, from t_(k-1) through the product lambda *
+t_(k-1), the subtraction, the shift and the saturation back to the register of
+t_k, is one 8 x 24 multiply and one carry-propagate addition and is not
+pipelined, because section k needs t_(k-1) of the same sample.
+
+3.2 Output filter
+-----------------
+
+The output is
+
+    acc = sum over k = 0 to 32 of b_k * t_k
+
+    y = sat16((acc + 2^19) >>> 20)
+
+where b_k are the current FIR taps. After a core reset b_0 = 65,536 (1.0) and
+every other tap and step is zero, so y = x and audio passes unchanged.
+
+Each pass first uses b_k and then, while the ramp counter is not zero,
+replaces b_k by b_k + d_k and decrements the counter. The counter is set to 16
+when a new tap set is loaded, so a ramp lasts exactly one hop. Because
+d_k rounds towards minus infinity, the taps end within 16 least significant
+bits of their targets and never pass them.
+
+3.3 Tap load
+------------
+
+A tap load takes the 33 targets h_0 to h_32 from the coefficient unit and
+sets, for each k,
+
+    d_k = (h_k - b_k) >>> 4
+
+and sets the ramp counter to 16. The taps b_k themselves are not changed by the
+load. A load is made between two sample passes, never during one. It starts
+when both the coefficient unit has finished and the pass of the first sample
+after the hop's last sample has ended, and it takes 33 cycles. The first pass
+to use the new steps is therefore always that of the second sample after the
+hop's last sample. The ramp start time (ramp_cycles) is counted from cycle 0 of
+the hop's last sample to the last cycle of the load.
+
+3.4 Cycle timing
+----------------
+
+Cycle 0 is the core cycle in which a synchronized input sample is loaded into
+the core input register. The pass runs as follows.
+
+=========  ===========================================================
+Cycle      Action
+=========  ===========================================================
+0          sample loaded into the core input register, lambda sampled
+k (1-32)   section k computes t_k while q_(k+1) is formed
+k + 1      FIR product b_k * t_k registered
+k + 2      product added into the FIR accumulator
+34         last product (that of t_32) accumulated
+35 to 37   rounding, saturation and the output holding register
+=========  ===========================================================
+
+The sample latency is the count of cycles from cycle 0 to the cycle in which
+the output holding register is loaded. It is about 38 by design and must not
+exceed 44. The crossings add their own delay on each side (section 7.3), so the delay
+from port to port is a fixed number of audio cycles.
+
+A sample that arrives while a pass is running is dropped and sets the DROPPED
+and OVERRUN status bits. Dropped samples are not counted.
+
+4. Hop processing
+=================
+
+4.1 Hops and the schedule
+-------------------------
+
+Accepted samples are counted from zero after each core reset. A hop ends with
+every sample whose count is 15 modulo 16. When the pass of that sample ends,
+the hop parameters (engine enable, normalization shift, limiting and release)
+are sampled. If the engine is enabled, the hop's work starts: band analysis,
+network pass and coefficient computation, then the tap load of section 3.3.
+If it is disabled, nothing happens for that hop and the taps keep ramping to
+their last targets.
+
+The work is sequential and its cycle counts are fixed, so the deadlines are met
+by construction. The schedule below counts from cycle 0 of the hop's last
+sample at 16 lanes.
+
+===========================================  ==============  ===========
+Step                                         Cycles (about)  Ends by
+===========================================  ==============  ===========
+Sample pass of the hop's last sample         38              38
+Band analysis                                560             600
+Network pass (GRU and dense layer)           1,500           2,100
+Coefficient unit                             1,900           4,000
+Tap load after the next sample pass          33              4,040
+===========================================  ==============  ===========
+
+The network pass must be done within 3,600 cycles (pass_cycles, counted to the
+cycle in which the last recurrent state word is written) and the tap load
+within 7,200 cycles (ramp_cycles). The engine measures both on every hop and
+the sample latency on every sample (section 8).
+
+A hop counter counts the hops whose work ran, from zero after a core reset.
+Its value modulo 8 is the history slot of section 6.2.
+
+4.2 Band analysis
+-----------------
+
+The analysis reads the 32 taps t_0 to t_31 of the hop's last sample directly
+from the delay line, before the next sample arrives, and computes a 32-point
+cosine transform
+
+    c_k = sum over n = 0 to 31 of t_n * COS((k * (2n + 1)) mod 128)
+
+for k = 0 to 31, where COS(m) = cos(pi m / 64) scaled by 2,047 and built from a
+quarter-wave table Q(m) = round(2047 cos(pi m / 64)) for m = 0 to 32:
+
+==============  =================
+m               COS(m)
+==============  =================
+0 to 32         Q(m)
+33 to 64        -Q(64 - m)
+65 to 96        -Q(m - 64)
+97 to 127       Q(128 - m)
+==============  =================
+
+The sum is kept at full precision (41 bits). Tap t_32 is used by the output
+filter only.
+
+The log-power of band k is taken from a = |c_k|. If a is zero, L_k = 0.
+Otherwise let e be the position of the most significant one of a, and f the
+four bits of a below it (bits e-1 to e-4, with bits below bit 0 read as zero).
+Then
+
+    L_k = 32 e + 2 LF(f),    LF(i) = round(16 log2(1 + i / 16))
+
+so L_k is 16 log2(c_k^2) to within the table's resolution. The table LF is
+0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15.
+
+Each band keeps a running mean M_k in the state SRAM (zero after a core
+reset). With the normalization shift s of the hop (0 to 7),
+
+    D_k = 16 L_k - M_k
+
+    F_k = sat8(D_k >>> 6)
+
+    M_k := M_k + (D_k >>> s)
+
+F_k is the normalized feature of band k, in steps of a quarter of a log2 unit
+of power. The features F_0 to F_31 and the new means are written to the state
+SRAM (section 6.1).
+
+4.3 Network
+-----------
+
+The network has a GRU layer of 64 units over the 32 features and a dense layer
+of 32 outputs over the new hidden state. All weights and biases are INT8. Let
+x_j = F_j (j = 0 to 31) and h_j the hidden state (j = 0 to 63, zero after a
+core reset). The rows of the network are numbered as below.
+
+==========  ========================  =================================
+Rows        Row kind                  Inputs (in order)
+==========  ========================  =================================
+0 to 63     update gate z             x_0 to x_31, h_0 to h_63
+64 to 127   reset gate r              x_0 to x_31, h_0 to h_63
+128 to 191  candidate n               x_0 to x_31, rh_0 to rh_63
+192 to 223  log-gain output G         h'_0 to h'_63
+==========  ========================  =================================
+
+Each row has a bias b and weights w_j. Its accumulator is
+
+    acc = (b << 7) + sum over j of w_j * a_j
+
+on 24 bits, where a_j is the row's j-th input. The accumulator cannot
+overflow: its largest magnitude is (96 + 1) x 2^14, below 2^23.
+
+The activations use one table T(m) = round(127 tanh(m / 16)) for m = 0 to 127.
+With p = acc >>> 8 (the pre-activation in steps of 1/16),
+
+    tanh_q(p) = sign(p) * T(min(|p|, 127))
+
+    sigm_q(p) = (128 + tanh_q(p >>> 1)) >>> 1
+
+so tanh_q lies in -127 to 127 and sigm_q in 0 to 127. The GRU then computes,
+for each unit j,
+
+    z_j = sigm_q(p of row j)
+
+    r_j = sigm_q(p of row 64 + j)
+
+    rh_j = (r_j * h_j) >>> 7
+
+    n_j = tanh_q(p of row 128 + j)
+
+    h'_j = clamp(n_j + ((z_j * (h_j - n_j)) >>> 7), -127, 127)
+
+and the dense layer gives the log-gains
+
+    G_k = acc of row 192 + k, >>> 8
+
+in steps of 1/16 of a log2 unit of amplitude (about 0.38 dB). The new state
+h'_j replaces h_j in the state SRAM at the end of the pass.
+
+4.4 Lanes and the weight stream
+-------------------------------
+
+The network runs on LANES multiply-accumulate lanes (16 in this design). Rows
+are processed in groups of LANES, one row per lane, and each row kind is padded
+to a whole number of groups: the z and r rows together form ceil(128 / LANES)
+groups, the n rows ceil(64 / LANES) and the output rows ceil(32 / LANES). At 16
+lanes these are 8, 4 and 2 groups. Lane l of group g of a kind takes row
+(first row of the kind) + g LANES + l, and a lane whose row number passes the
+end of its kind computes nothing that is used.
+
+The weights are read as one stream of words of LANES bytes, one byte for each
+lane. A group of K inputs takes K + 1 words: first the biases, then the weights
+of input 0 to K-1. The groups follow each other in the order z and r, n,
+output, so the stream at 16 lanes is 12 x 97 + 2 x 65 = 1,294 words long.
+
+Word s of the stream is held in bank s div 512 at address s mod 512. A bank
+consists of LANES / 8 macros, and bank b at 16 lanes is weight(2b) and
+weight(2b+1). Byte l of a stream word (lane l) is byte l mod 8 (bits 8(l mod
+8) + 7 down to 8(l mod 8)) of macro 2b + l div 8. Bank 2 at 16 lanes holds only
+270 words of the stream, and the rest of the weight memory is not read by the
+engine.
+
+Only the macros of the bank in use are enabled in any cycle, and 128 bits are
+read per cycle at 16 lanes. The read data reaches the lanes through three
+register stages: the capture register at the macro pins, the bank multiplexer
+register and the lane operand register.
+
+4.5 Coefficient unit
+--------------------
+
+The coefficient unit takes the 32 log-gains G_k and the hop parameters knee
+(signed 8 bits), slope (unsigned 8 bits, in 1/256) and floor (signed 8 bits),
+all in the units of G.
+
+Limiting:
+
+    G1_k = knee + (((G_k - knee) * slope) >>> 8)   if G_k > knee, else G_k
+
+    Gl_k = clamp(G1_k, floor, 127)
+
+Gl_k is written to the history SRAM at address 32 * slot + k, where slot is
+the hop counter modulo 8 (section 4.1).
+
+Attack and release: with the release shift r of the hop (0 to 3), the release
+average is the mean of the last 2^r values of band k in the history, the new
+one included,
+
+    R_k = (sum over i = 0 to 2^r - 1 of H(slot - i mod 8, k)) >>> r
+
+and the smoothed gain is S_k = min(Gl_k, R_k). A drop in gain takes effect at
+once (attack) and a rise follows the mean (release). History entries that were
+never written since the core reset read zero.
+
+Cepstrum: with S'_0 = S_0 >>> 1 and S'_k = S_k for k = 1 to 31,
+
+    a_n = sum over k = 0 to 31 of S'_k * COS((2 n k) mod 128)
+
+for n = 0 to 32, and
+
+    c_0 = sat16((a_0 * 2841) >>> 20)
+
+    c_n = sat16((a_n * 2841) >>> 19)   for n = 1 to 32
+
+The constant 2,841 / 2^19 is ln 2 / (16 x 2047 x 32) x 2 in Q.12, so c_n is
+the cepstrum of the minimum-phase filter whose log-magnitude on the warped
+frequency axis is S at the points pi k / 32, in Q4.12.
+
+Cepstral recursion: the minimum-phase impulse response is
+
+    h_0 = EXP(c_0)
+
+    h_n = (1/n) * sum over k = 1 to n of k c_k h_(n-k),   n = 1 to 32
+
+computed as
+
+    u = (c_0 * 5909) >>> 12,   i = u >>> 12,   f = u mod 4096
+
+    h_0 = clamp(E(f >>> 8) << i, 0, 2^19 - 1)   for i >= 0
+
+    h_0 = E(f >>> 8) >>> (-i)                   for i < 0
+
+with E(j) = round(65536 x 2^(j/16)) for j = 0 to 15, and for n = 1 to 32
+
+    acc = sum over k = 1 to n of (k * c_k) * h_(n-k)
+
+    v = sat24(acc >>> 12)
+
+    h_n = sat20((v * RECIP(n)) >>> 16),   RECIP(n) = round(65536 / n)
+
+The targets h_0 to h_32 are then handed to the output filter (section 3.3).
+
+5. Parameters and their timing
+==============================
+
+The warping coefficient is sampled in cycle 0 of every sample pass. All other
+parameters, the engine enable included, are sampled when the hop's last
+sample pass ends (section 4.1). A parameter write that completes in the same
+cycle as a sampling point takes effect at the next one. The registers and
+their reset values are listed in the interface specification.
+
+6. Memories
+===========
+
+The block holds eight IHP single-port macros with their BIST ports tied
+inactive and A_DLY tied to 1. Every address, data, mask and control pin is
+driven by a register next to the macro, and every read data pin is captured by
+a register next to it. A macro's clock is gated off in cycles without an
+access.
+
+==========================  ==================================  ==============================
+Instance                    Macro                               Contents
+==========================  ==================================  ==============================
+weight0 to weight5          RM_IHPSG13_1P_512x64_c2_bm_bist     weight stream (section 4.4)
+state                       RM_IHPSG13_1P_256x32_c2_bm_bist     recurrent state, features, means
+history                     RM_IHPSG13_1P_256x16_c2_bm_bist     eight hops of limited gains
+==========================  ==================================  ==============================
+
+6.1 State SRAM
+--------------
+
+The state SRAM's words are used as follows. Values are stored sign-extended
+to 32 bits.
+
+===========  ===========================================
+Address      Contents
+===========  ===========================================
+0 to 63      recurrent state h_0 to h_63
+64 to 95     band features F_0 to F_31
+96 to 127    normalization means M_0 to M_31
+128 to 255   network working storage (rh_j at 192 + j)
+===========  ===========================================
+
+6.2 History SRAM
+----------------
+
+Word 32 * slot + k holds Gl_k of the hop written in that slot, as a 16-bit
+two's-complement value.
+
+6.3 Clearing after reset
+------------------------
+
+After every core reset the engine writes zero to all 256 words of the state
+SRAM and of the history SRAM before ``cfg_req_ready`` rises. The weights are
+not cleared and must be loaded by the controller before the engine is enabled.
+
+7. Clocks, resets and crossings
+===============================
+
+7.1 Clocks
+----------
+
+==========  ===========  ==========================  ======
+Clock       Period       Setup / hold uncertainty    Mode
+==========  ===========  ==========================  ======
+core_clk    8.68 ns      0.26 / 0.05 ns              func
+audio_clk   488.28 ns    10 / 0.05 ns                func
+core_clk    50 ns        0.26 / 0.05 ns              shift
+==========  ===========  ==========================  ======
+
+The audio clock is asynchronous to the core clock. A sample period is 3,600
+core cycles and 64 audio cycles.
+
+7.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in their own domain. A core reset alone clears the
+core domain and the core side of both crossings. The audio domain keeps
+running: its output register holds its last value with ``pcm_out_valid`` low,
+and input samples are dropped until the core is out of reset. An audio reset
+alone stops the samples, and the core keeps its weights, parameters, taps and
+delay-line state.
+
+7.3 Sample crossings
+--------------------
+
+Each sample crosses with a toggle. The input word is held in an audio-domain
+register and a toggle bit changes with it. A two-flop synchronizer carries the
+toggle into the core domain, where a change loads the held word into the core
+input register (cycle 0). The output word is handed back the same way from the
+output holding register to the audio-domain output register.
+
+Both ends of each crossing are cleared by either reset and released through
+the receiving domain's synchronizer. After the release, the receiver takes the
+toggle's value for its synchronizer depth without flagging a change, so a
+reset of one domain alone never creates a false or repeated sample.
+
+The delay from port to port follows from the steps below, with the audio edge
+that samples ``pcm_in_valid`` high as the reference.
+
+==========================================  =========================
+Step                                        Delay
+==========================================  =========================
+input register and toggle to cycle 0        2 to 4 core cycles
+cycle 0 to output holding register          38 core cycles (at most 44)
+toggle to the audio output register         3 or 4 audio cycles
+==========================================  =========================
+
+The toggle of the output changes at most 48 core cycles (417 ns) after the
+reference edge, before the next audio edge, so the output sample appears with
+``pcm_out_valid`` high from the third audio edge after the reference edge (at
+most the fourth, when the first synchronizer flop resolves late). The
+testbench checks this window of 3 to 4 audio cycles on every sample.
+
+8. Deadlines and status
+=======================
+
+The engine measures three figures and reports them through status registers
+that hold the largest value since the last clear:
+
+=================  ======================================================  =======
+Figure             Counted                                                 Limit
+=================  ======================================================  =======
+latency_cycles     cycle 0 to output holding register load                 44
+pass_cycles        cycle 0 of the hop's last sample to network pass done   3,600
+ramp_cycles        cycle 0 of the hop's last sample to end of tap load     7,200
+=================  ======================================================  =======
+
+A figure above its limit sets a sticky status bit and OVERRUN. Assertions in
+the RTL check the same three limits on every sample and hop.
+
+9. Test
+=======
+
+Every flop is on one of eight scan chains of equal length, shifted by core_clk
+in mode ``shift``. In that mode ``test_mode`` and ``scan_en`` are 1, the audio
+domain is clocked from core_clk through the test clock multiplexer, and each
+reset synchronizer passes its reset pin straight through. Clock gates are
+``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``. Every register
+bank with an enable is clock-gated: delay-line state, tap registers, lanes,
+capture registers and parameter registers.
