@@ -354,6 +354,35 @@ def hop_timing():
 
 
 @test
+def block_matches_units():
+    weights = model.random_weights(8, 32)
+    block = Block()
+    for address, data in model.weight_load_words(model.macro_images(model.pack_weight_stream(weights))):
+        block.load_weight_word(address, data)
+    block.write_param(model.CONTROL, 1)
+    block.write_param(model.RELEASE, 1)
+    generator = random.Random(9)
+    state = [0] * 33
+    means = [0] * 32
+    h = [0] * 64
+    history = [[0] * 32 for _ in range(8)]
+    for n in range(16 * 10):
+        x = generator.randint(-20000, 20000)
+        taps, state = model.warp_pass(state, x, 0x5B)
+        block.sample(x)
+        if n % 16 == 15:
+            features, means, _, _ = model.band_analysis(taps, means, 4)
+            h, gains, trace = model.network(features, h, weights)
+            targets, history, _ = model.coefficients(gains, history, (n // 16) % 8, 0, 64, -80, 1)
+            assert block.last_hop["targets"] == targets
+    assert [block.read_word(0x2000 + j) for j in range(64)] == [v & 0xFFFFFFFF for v in h]
+    assert [block.read_word(0x2060 + k) for k in range(32)] == means
+    assert [block.read_word(0x20C0 + j) for j in range(64)] == [v & 0xFFFFFFFF for v in trace["rh"]]
+    assert block.read_word(0x2080) is None
+    assert [block.read_word(0x2100 + 32 * 1 + k) for k in range(32)] == [v & 0xFFFF for v in history[1]]
+
+
+@test
 def disabled_engine_keeps_taps():
     block = bias_only_block(-32)
     block.write_param(model.CONTROL, 1)
