@@ -105,9 +105,13 @@ Code    Name            Cause
 5       BUSY            WEIGHT_LOAD while the engine is enabled or busy
 ======  ==============  =================================================================
 
-An error status has a count of zero. The checks of type, address range and
-busy are made on the header. A packet that fails one of them is answered at
-once and its data words are discarded up to the next header without further
+An error status has a count of zero, and UNKNOWN_TYPE reports the type
+received. The checks are made on the header in the order type, address range,
+busy. A packet of length zero has no address check, but a WEIGHT_LOAD of
+length zero is still refused with BUSY while the engine is enabled or busy. A
+READBACK whose words span two ranges (0x20FF to 0x2100, for example) is
+answered with BAD_ADDRESS. A packet that fails a check is answered at once and
+its data words are discarded up to the next header without further
 responses.
 
 3.2 Packet rules
@@ -121,12 +125,14 @@ The cases below define what happens at packet boundaries.
 - A header that arrives while a packet still expects data words ends that
   packet with SHORT. The words already accepted keep their effect. The new
   header is then parsed as usual.
-- A data word that arrives after a packet has received all its words (for
+- A data word that arrives after a packet has completed with OK (for
   READBACK, any data word) is discarded and answered with one LONG status,
   whose type is that of the packet. Further data words up to the next header
-  are discarded without a response.
+  are discarded without a response. Data words after an error status are
+  discarded without a response.
 - After a core reset the parser discards every word up to the next header, so
-  a packet cut by the reset is never misread.
+  a packet cut by the reset is never misread. No SHORT status is sent for a
+  packet cut by a reset.
 - Responses are sent in the order of the packets. The parser takes the next
   header only when the previous packet's status word has entered the response
   path.
@@ -192,8 +198,9 @@ The reset value of WARP (0.711) is the Bark-scale warping coefficient at
 32 kHz. The LIMIT reset value gives a knee at 0 dB, a slope of 0.25 above it
 and a floor of -30 dB.
 
-The STATUS fields are listed below. The sticky bits are cleared by a write of
-CLEAR and by a core reset.
+A write of CONTROL sets ENABLE from bit 0 of the same word that carries
+CLEAR. The STATUS fields are listed below. The sticky bits and the three MAX
+registers are cleared by a write of CLEAR and by a core reset.
 
 =====  ==============  =======  =====================================================
 Bit    Name            Kind     Set when

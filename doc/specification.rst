@@ -77,8 +77,10 @@ and 11.3 times at 0.9. Four headroom bits (a factor of 16) cover every
 coefficient up to 0.9. Four fraction bits below the input's least significant
 bit keep the rounding noise of 32 cascaded sections about 24 dB below the
 input's own quantization noise. The state is therefore 16 + 4 + 4 = 24 bits,
-and it saturates. Coefficients above 0.9 can saturate taps on full-scale input,
-which is allowed and tested.
+and it saturates. Over all coefficients the worst case over all inputs is
+13.1 times full scale, at 127/128, so from a cleared state no input reaches
+the saturation. It is kept to bound the state against any fault that leaves
+it out of range.
 
 3. Sample path
 ==============
@@ -124,8 +126,9 @@ every other tap and step is zero, so y = x and audio passes unchanged.
 Each pass first uses b_k and then, while the ramp counter is not zero,
 replaces b_k by b_k + d_k and decrements the counter. The counter is set to 16
 when a new tap set is loaded, so a ramp lasts exactly one hop. Because
-d_k rounds towards minus infinity, the taps end within 16 least significant
-bits of their targets and never pass them.
+d_k rounds towards minus infinity, a rising tap ends at most 15 least
+significant bits below its target and never passes it, and a falling tap ends
+at most 15 below its target.
 
 3.3 Tap load
 ------------
@@ -202,7 +205,8 @@ within 7,200 cycles (ramp_cycles). The engine measures both on every hop and
 the sample latency on every sample (section 8).
 
 A hop counter counts the hops whose work ran, from zero after a core reset.
-Its value modulo 8 is the history slot of section 6.2.
+Its value modulo 8 before it counts the current hop is the history slot of
+section 6.2, so the first hop after a reset writes slot 0.
 
 4.2 Band analysis
 -----------------
@@ -307,7 +311,8 @@ h'_j replaces h_j in the state SRAM at the end of the pass.
 
 The network runs on LANES multiply-accumulate lanes (16 in this design). Rows
 are processed in groups of LANES, one row per lane, and each row kind is padded
-to a whole number of groups: the z and r rows together form ceil(128 / LANES)
+to a whole number of groups, with zero bytes in the stream for the padding
+lanes: the z and r rows together form ceil(128 / LANES)
 groups, the n rows ceil(64 / LANES) and the output rows ceil(32 / LANES). At 16
 lanes these are 8, 4 and 2 groups. Lane l of group g of a kind takes row
 (first row of the kind) + g LANES + l, and a lane whose row number passes the
@@ -356,9 +361,10 @@ and the smoothed gain is S_k = min(Gl_k, R_k). A drop in gain takes effect at
 once (attack) and a rise follows the mean (release). History entries that were
 never written since the core reset read zero.
 
-Cepstrum: with S'_0 = S_0 >>> 1 and S'_k = S_k for k = 1 to 31,
+Cepstrum: with S'_0 = S_0 >>> 1, S'_k = S_k for k = 1 to 31 and the
+Nyquist point S'_32 = S_31 >>> 1,
 
-    a_n = sum over k = 0 to 31 of S'_k * COS((2 n k) mod 128)
+    a_n = sum over k = 0 to 32 of S'_k * COS((2 n k) mod 128)
 
 for n = 0 to 32, and
 
@@ -368,7 +374,9 @@ for n = 0 to 32, and
 
 The constant 2,841 / 2^19 is ln 2 / (16 x 2047 x 32) x 2 in Q.12, so c_n is
 the cepstrum of the minimum-phase filter whose log-magnitude on the warped
-frequency axis is S at the points pi k / 32, in Q4.12.
+frequency axis is S at the points pi k / 32, in Q4.12. The band-31 gain is
+repeated at the Nyquist point (k = 32), because without that term a flat gain
+curve would return towards 0 dB near the warped Nyquist frequency.
 
 Cepstral recursion: the minimum-phase impulse response is
 
@@ -378,13 +386,16 @@ Cepstral recursion: the minimum-phase impulse response is
 
 computed as
 
-    u = (c_0 * 5909) >>> 12,   i = u >>> 12,   f = u mod 4096
+    u = ((c_0 * 5909) >>> 12) + 128,   i = u >>> 12,   f = u mod 4096
 
     h_0 = clamp(E(f >>> 8) << i, 0, 2^19 - 1)   for i >= 0
 
     h_0 = E(f >>> 8) >>> (-i)                   for i < 0
 
-with E(j) = round(65536 x 2^(j/16)) for j = 0 to 15, and for n = 1 to 32
+with E(j) = round(65536 x 2^(j/16)) for j = 0 to 15. The constant 5,909 is
+log2(e) in Q.12, and the added 128 rounds u to the nearest sixteenth of an
+octave before the table is read, so h_0 lies within 0.19 dB of exp(c_0).
+For n = 1 to 32
 
     acc = sum over k = 1 to n of (k * c_k) * h_(n-k)
 

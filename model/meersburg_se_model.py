@@ -338,7 +338,7 @@ def weight_load_words(images):
 # ============================================================================
 def exp_q(c0):
     """h_0 from c_0 (section 4.5)."""
-    u = (c0 * 5909) >> 12
+    u = ((c0 * 5909) >> 12) + 128
     i = u >> 12
     f = u % 4096
     if i >= 0:
@@ -371,8 +371,11 @@ def coefficients(gains, history, slot, knee, slope, floor, release_shift):
     smoothed = [min(g, m) for g, m in zip(limited, release)]
 
     # Cepstrum
+    # The band-31 gain, halved, stands in for the missing Nyquist point.
     halved = [smoothed[0] >> 1] + smoothed[1:]
-    a = [sum(halved[k] * COS[(2 * n * k) % 128] for k in range(BANDS)) for n in range(TAPS)]
+    nyquist = smoothed[BANDS - 1] >> 1
+    a = [sum(halved[k] * COS[(2 * n * k) % 128] for k in range(BANDS))
+         + nyquist * COS[(64 * n) % 128] for n in range(TAPS)]
     c = [sat((a[0] * 2841) >> 20, 16)]
     c += [sat((a[n] * 2841) >> 19, 16) for n in range(1, TAPS)]
 

@@ -287,7 +287,7 @@ def zero_gain_is_impulse():
 @test
 def half_amplitude():
     targets, history, trace = model.coefficients([-16] * 32, EMPTY_HISTORY, 3, 0, 64, -80, 3)
-    assert abs(targets[0] - 32768) <= 32768 // 50
+    assert targets[0] == 32768
     assert history[3] == [-16] * 32
     assert trace["smoothed"] == [-16] * 32
 
@@ -313,8 +313,8 @@ def limiting_and_release():
 @test
 def gain_of_constant_floor():
     targets, _, trace = model.coefficients([-128] * 32, EMPTY_HISTORY, 0, 0, 64, -128, 0)
-    assert trace["c"][0] == -22362
-    assert targets[0] == model.EXP2[1] >> 8
+    assert trace["c"][0] == -22717
+    assert targets[0] == 65536 >> 8
 
 
 # ============================================================================

@@ -1,0 +1,132 @@
+=========================
+Meersburg-SE plan review
+=========================
+
+1. Result
+=========
+
+The plan was reviewed once before any design work, against the requirements
+alone, by working concrete cases through it: ordinary operation, limits and
+error cases, mode changes, and the area, timing and power budgets. Each finding
+below gives the failing case, its severity, the fix now in the specification
+and the test or run that covers it. The cover column names the testbench run
+(``+test=NAME`` of the top-level testbench) or the flow run. Where the cover is
+not yet in place, the row says so.
+
+2. Findings
+===========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - After 1,001 samples the input toggle is 1. A core reset alone clears the
+       core receiver to 0, and after release it sees a change and replays
+       sample 1,001. An audio reset alone does the same on the output side.
+     - serious
+     - Either reset clears both ends of each crossing. After release the
+       receiver takes the toggle's value for its synchronizer depth without
+       flagging a change (specification 7.3).
+     - Testbench runs ``core_reset`` and ``audio_reset``, each after an odd and
+       an even sample count, with a strobe in the first cycle after release.
+   * - R2
+     - The first hop after power-up reads state and history words that were
+       never written, so the taps and the output become unknown.
+     - serious
+     - The engine clears all 256 words of the state and history SRAMs after
+       every core reset before ``cfg_req_ready`` rises (specification 6.3).
+     - Testbench run ``core_reset`` reads back state and history as zero after
+       a reset in mid-operation; the four-state reset simulation (milestone 2).
+   * - R3
+     - In mode shift a zero shifted into a reset synchronizer pulses the core
+       reset and clears the other chains in flight.
+     - serious
+     - In test mode each reset synchronizer passes its reset pin straight
+       through (specification 9).
+     - Scan shift simulation through all eight chains with runs of zeros
+       (milestone 2, not yet run).
+   * - R4
+     - A weight reload with the engine enabled straddles a pass, which mixes
+       old and new weights into the recurrent state.
+     - serious
+     - WEIGHT_LOAD is refused with BUSY while the engine is enabled or busy
+       (interface 3.1, 6).
+     - Testbench run ``weights`` loads with the engine enabled, checks BUSY
+       and reads the weights back unchanged, then loads with it disabled.
+   * - R5
+     - A weight load is cut by a core reset after 20 of 64 words, and the
+       fresh parser takes word 21 as a header.
+     - serious
+     - Every header is marked by ``cfg_req_first`` and every status word by
+       ``cfg_rsp_first``. After a reset the parser discards words up to the
+       next header. Short, long and unknown packets get an error status
+       (interface 3.2).
+     - Testbench runs ``core_reset`` (reset in mid-packet) and ``packets``
+       (SHORT, LONG, UNKNOWN_TYPE, BAD_ADDRESS).
+   * - R6
+     - With ``cfg_rsp_ready`` registered at the pin, a two-word readback under
+       toggling ready delivers the first word twice and never the second.
+     - serious
+     - The live ``cfg_rsp_ready`` drives the load enable of the response
+       output register (interface 3.3).
+     - Testbench run ``backpressure`` toggles ``cfg_rsp_ready`` at random over
+       long readbacks and compares every word.
+   * - R7
+     - The port-to-port delay is 153 to 210 core cycles through the two
+       crossings, so a 44-cycle latency checked at the ports fails on every
+       sample.
+     - serious
+     - The latency is counted from the load of the synchronized sample to the
+       load of the output holding register. The crossing allowance on each
+       side is stated, and the testbench checks the port window
+       (specification 3.4, 7.3, 8).
+     - Testbench run ``workload`` prints the three figures from the status
+       registers and checks the window of 3 to 4 audio cycles on every sample;
+       RTL assertions on each limit.
+   * - R8
+     - A row is nine Metal5 tracks, and 9 mod 4 is 1, so one rail in four has
+       its Metal5 via landing over a reserved track.
+     - serious
+     - Every Metal1 rail has a Metal5 strap of its own net above it, with its
+       via stacks inside the strap. Tracks are counted from the first legal
+       track above each strap, and the rule check tests spacing as well as
+       overlap.
+     - Rule report on the database with the grid alone, and a planted via on
+       a reserved track shown failing.
+   * - R9
+     - The 512x64 macro needs 0.89 to 1.01 ns of hold on its inputs at the
+       slow corner, and a register at the pin gives about 0.39 ns.
+     - minor
+     - The macro clocks are scheduled up to 0.5 ns early, within the skew
+       limit, and hold buffers cover the rest.
+     - Hold at the slow and fast corners in the first full pass, and the skew
+       script (milestone 2, not yet run).
+   * - R10
+     - With 63.5 um2 for each scan flop, the first outline left 9.2 um2 for
+       every other cell.
+     - minor
+     - The outline is derived from 63.5 um2 a flop, 11 um2 another cell and
+       15 um2 a hold buffer, and is derived again from the first synthesis.
+     - Utilization over the L on the first placed database.
+   * - R11
+     - History readback and the status events of the lower arm had no path
+       back to the configuration port across the lower portal.
+     - minor
+     - A registered readback and status bus crosses the lower portal.
+     - Congestion at the lower portal in the first global route (milestone 2);
+       history and status readback in the testbench.
+   * - R12
+     - The chain's worst-case gain is about 9.7 at a coefficient of 0.75, so a
+       20-bit state keeps no fraction bits.
+     - minor
+     - The state is 24 bits and saturates (specification 2.1).
+     - Testbench run ``saturation``: full-scale square waves at the largest
+       coefficient, compared with the model.
