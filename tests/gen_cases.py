@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : command scripts and expectations of the top testbench
+# ============================================================================
+#
+# Each run NAME of tb/meersburg_se_tb.sv reads three files from tests/cases.
+#
+#   NAME.cmd.hex   32-bit words. Words 0 to 2 hold the watchdog time in
+#                  microseconds, the count of response words and the count of
+#                  sample slots. Commands follow, each an opcode in bits 31:24
+#                  and an argument in bits 23:0, some with words of their own.
+#   NAME.pcm.hex   one sample slot a line. Bit 32 marks a strobe that the
+#                  design must drop, bits 31:16 hold the expected output and
+#                  bits 15:0 the input sample.
+#   NAME.rsp.hex   one response word a line: compare mask (32 bits), first
+#                  flag (4 bits) and data (32 bits).
+#
+#   Opcode  Command          Argument and words
+#   01      PACKET n         n request words, the first one a header
+#   02      DATA n           n request words with cfg_req_first low
+#   03      SAMPLES n        the next n slots of NAME.pcm.hex, one every 64
+#                            audio cycles from the next free slot
+#   04      WAIT_SAMPLE      sample i (bits 23:8) plus p audio edges (7:0)
+#   05      WAIT_CYCLES n    n core cycles
+#   06      WAIT_RESPONSES   until n response words have arrived
+#   07      CORE_RESET       assert now, release in the audio cycle before
+#                            the slot of sample j (bits 11:0); sample i (bits
+#                            23:12) is the first slot it covers
+#   08      AUDIO_RESET      the same for audio_rst_n
+#   09      MODE m           bit 0 random cfg_rsp_ready, bit 1 request gaps
+#   0A      FIGURES k        check and print the figures read at response k
+#   0B      BEFORE i         fail unless the slot of sample i is 2 or more
+#                            audio cycles away
+#   0C      END              wait for every output and response, then stop
+#
+# The model works at sample level, so every request that changes the design
+# is placed between two samples, well clear of both passes, and followed by a
+# BEFORE check on the next one.
+
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import meersburg_se_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+PACKET = 0x01
+DATA = 0x02
+SAMPLES = 0x03
+WAIT_SAMPLE = 0x04
+WAIT_CYCLES = 0x05
+WAIT_RESPONSES = 0x06
+CORE_RESET = 0x07
+AUDIO_RESET = 0x08
+MODE = 0x09
+FIGURES = 0x0A
+BEFORE = 0x0B
+END = 0x0C
+
+SLOT_CYCLES = 3600
+CORE_PERIOD_US = 0.00868
+FULL_MASK = 0xFFFFFFFF
+BUSY_MASK = FULL_MASK & ~model.STATUS_BUSY
+
+header = model.header_word
+
+
+# ============================================================================
+# Script builder
+# ============================================================================
+class Script:
+    def __init__(self, name):
+        self.name = name
+        self.block = model.Block()
+        self.port = model.ConfigPort(self.block)
+        self.commands = []
+        self.slots = []
+        self.responses = []
+        self.processed = 0
+        self.cycles = 2000
+
+    def emit(self, opcode, argument=0, words=()):
+        assert 0 <= argument < 1 << 24
+        self.commands.append(opcode << 24 | argument)
+        self.commands.extend(word & 0xFFFFFFFF for word in words)
+
+    # samples
+    def stream(self, values, dropped=()):
+        first = len(self.slots)
+        for offset, value in enumerate(values):
+            self.slots.append({"input": value, "dropped": first + offset in dropped, "output": None})
+        self.emit(SAMPLES, len(values))
+        self.cycles += len(values) * SLOT_CYCLES
+        return first
+
+    def advance(self, index):
+        while self.processed <= index:
+            slot = self.slots[self.processed]
+            if not slot["dropped"]:
+                slot["output"] = self.block.sample(slot["input"])
+            self.processed += 1
+
+    def wait_sample(self, index, phase=8):
+        self.advance(index)
+        self.emit(WAIT_SAMPLE, index << 8 | phase)
+
+    def wait_cycles(self, count):
+        self.emit(WAIT_CYCLES, count)
+        self.cycles += count
+
+    def wait_responses(self):
+        self.emit(WAIT_RESPONSES, len(self.responses))
+
+    # requests
+    def feed(self, words, first):
+        for position, word in enumerate(words):
+            is_header = first and position == 0
+            answer = self.port.feed(word, is_header)
+            addresses = [None] * len(answer)
+            length = word >> 16 & 0xFFF
+            if is_header and word >> 28 == model.READBACK and length and len(answer) > length:
+                if answer[-length - 1][1] == model.status_word(model.READBACK, length, model.OK):
+                    addresses[-length:] = [(word & 0xFFFF) + index for index in range(length)]
+            self.add_responses(answer, addresses)
+        self.cycles += 3 * len(words)
+
+    def add_responses(self, answer, addresses):
+        for (first, data), address in zip(answer, addresses):
+            mask = FULL_MASK
+            if data is None:
+                mask, data = 0, 0
+            elif address == model.STATUS:
+                mask = BUSY_MASK
+            self.responses.append([mask, first, data])
+            self.cycles += 2
+
+    def packet(self, words, before="next"):
+        """One packet. Writes made while samples are queued must land before
+        the next one, or before the sample named by before."""
+        self.feed(words, True)
+        self.emit(PACKET, len(words), words)
+        kind = words[0] >> 28
+        writes = kind in (model.PARAM_WRITE, model.WEIGHT_LOAD)
+        if before == "next":
+            before = self.processed if writes and self.processed < len(self.slots) else None
+        if before is not None:
+            self.wait_responses()
+            self.emit(BEFORE, before)
+
+    def data(self, words):
+        self.feed(words, False)
+        self.emit(DATA, len(words), words)
+
+    def expect_zero_figures(self, count=3):
+        """The figure words of the last readback are known to be zero."""
+        for entry in self.responses[-count:]:
+            entry[0], entry[2] = FULL_MASK, 0
+
+    # resets
+    def reset(self, opcode, first, last):
+        self.advance(first - 1)
+        assert all(self.slots[index]["dropped"] for index in range(first, last + 1))
+        self.emit(opcode, first << 12 | last)
+        if opcode == CORE_RESET:
+            self.port.reset()
+        else:
+            self.block.reset_audio()
+        self.processed = last + 1
+
+    def core_reset(self, first, last):
+        self.reset(CORE_RESET, first, last)
+
+    def audio_reset(self, first, last):
+        self.reset(AUDIO_RESET, first, last)
+
+    # common sequences
+    def load_weights(self, weights, before=None):
+        images = model.macro_images(model.pack_weight_stream(weights))
+        pairs = model.weight_load_words(images)
+        for macro in range(model.WEIGHT_MACROS):
+            chunk = pairs[1024 * macro:1024 * (macro + 1)]
+            self.packet([header(model.WEIGHT_LOAD, len(chunk), chunk[0][0])] + [data for _, data in chunk], before)
+
+    def set_parameters(self, warp, norm, limit, release, enable=True):
+        self.packet([header(model.PARAM_WRITE, 4, model.WARP), warp, norm, limit, release])
+        self.packet([header(model.PARAM_WRITE, 1, model.CONTROL), int(enable)])
+        self.wait_responses()
+
+    def write(self, address, *values):
+        self.packet([header(model.PARAM_WRITE, len(values), address), *values])
+
+    def read(self, address, length):
+        self.packet([header(model.READBACK, length, address)])
+
+    def read_memories(self):
+        self.read(model.STATE_BASE, 256)
+        self.read(model.HISTORY_BASE, 256)
+
+    def figures(self):
+        index = len(self.responses)
+        self.read(model.STATUS, 4)
+        self.emit(FIGURES, index)
+
+    # output
+    def finish(self):
+        self.advance(len(self.slots) - 1)
+        self.emit(END)
+        watchdog_us = int(1.5 * self.cycles * CORE_PERIOD_US) + 500
+        head = [watchdog_us, len(self.responses), len(self.slots)]
+        note = f"// Generated by tests/gen_cases.py for run {self.name}; do not edit.\n"
+        CASES.mkdir(parents=True, exist_ok=True)
+        (CASES / f"{self.name}.cmd.hex").write_text(note + "".join(f"{word:08X}\n" for word in head + self.commands))
+        (CASES / f"{self.name}.pcm.hex").write_text(note + "".join(
+            f"{int(slot['dropped'])}{(slot['output'] or 0) & 0xFFFF:04X}{slot['input'] & 0xFFFF:04X}\n" for slot in self.slots))
+        (CASES / f"{self.name}.rsp.hex").write_text(note + "".join(
+            f"{mask:08X}{first:01X}{data:08X}\n" for mask, first, data in self.responses))
+        outputs = [slot["output"] for slot in self.slots if not slot["dropped"]]
+        changed = sum(slot["output"] != slot["input"] for slot in self.slots if not slot["dropped"])
+        clipped = sum(abs(value) >= 32767 for value in outputs)
+        print(f"{self.name:13s} {len(self.slots):4d} slots  {len(outputs):4d} outputs  {changed:4d} filtered  "
+              f"{clipped:3d} at full scale  {len(self.responses):5d} response words  {len(self.commands):6d} command words  "
+              f"watchdog {watchdog_us} us")
+
+
+# ============================================================================
+# Test signals
+# ============================================================================
+def tone_and_noise(count, seed, amplitude=6000, frequency=1000, noise=1500):
+    generator = random.Random(seed)
+    values = []
+    for n in range(count):
+        value = amplitude * math.sin(2 * math.pi * frequency * n / 32000) + generator.gauss(0, noise)
+        values.append(model.clamp(round(value), -32768, 32767))
+    return values
+
+
+def square(count, period, start=0):
+    return [32767 if (start + n) % period < period // 2 else -32768 for n in range(count)]
+
+
+def worst_case(count, warp, tap):
+    """Full-scale input that drives one tap furthest from a cleared state."""
+    state = [0] * model.TAPS
+    response = []
+    for n in range(count):
+        taps, state = model.warp_pass(state, 32767 if n == 0 else 0, warp)
+        response.append(taps[tap])
+    return [32767 if response[count - 1 - n] >= 0 else -32768 for n in range(count)]
+
+
+def limit_word(knee, slope, floor):
+    return (floor & 0xFF) << 16 | (slope & 0xFF) << 8 | (knee & 0xFF)
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+def workload():
+    script = Script("workload")
+    script.load_weights(model.random_weights(101))
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    script.stream(tone_and_noise(56, 102))
+
+    # figures with the stream done and no hop in flight
+    script.wait_sample(55)
+    script.figures()
+    script.read_memories()
+
+    script.write(model.CONTROL, 3)
+    script.read(model.STATUS, 4)
+    script.expect_zero_figures()
+    script.finish()
+
+
+def core_reset():
+    script = Script("core_reset")
+    script.load_weights(model.random_weights(201))
+    script.set_parameters(0x60, 3, limit_word(8, 0x60, -64), 2)
+    signal = tone_and_noise(77, 202, amplitude=9000)
+    script.stream(signal, dropped={21, 22, 55, 56})
+
+    # after 21 samples, in mid-packet
+    script.wait_sample(20)
+    script.feed([header(model.PARAM_WRITE, 4, model.WARP), 0x7F, 0x01], True)
+    script.emit(PACKET, 3, [header(model.PARAM_WRITE, 4, model.WARP), 0x7F, 0x01])
+    script.wait_cycles(40)
+    script.core_reset(21, 22)
+
+    # The rest of the cut packet looks like a write of ENABLE, but the parser
+    # must drop it because no header has arrived since the reset.
+    script.data([header(model.PARAM_WRITE, 1, model.CONTROL), 1])
+    script.read_memories()
+    script.read(model.CONTROL, 12)
+    script.expect_zero_figures()
+    script.set_parameters(0x60, 3, limit_word(8, 0x60, -64), 2)
+
+    # after 32 more samples, with the hop's work running
+    script.wait_sample(54)
+    script.core_reset(55, 56)
+    script.read_memories()
+    script.read(model.CONTROL, 12)
+    script.expect_zero_figures()
+    script.set_parameters(0x48, 5, limit_word(-4, 0x80, -96), 1)
+
+    script.wait_sample(76)
+    script.read_memories()
+    script.finish()
+
+
+def audio_reset():
+    script = Script("audio_reset")
+    script.load_weights(model.random_weights(301))
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    signal = tone_and_noise(77, 302, amplitude=7000, frequency=1500)
+    script.stream(signal, dropped={32, 33, 55, 56})
+
+    # after 32 samples, with the hop's work running
+    script.wait_sample(31)
+    script.audio_reset(32, 33)
+    script.read(model.CONTROL, 5)
+
+    # after 21 more samples
+    script.wait_sample(54)
+    script.audio_reset(55, 56)
+    script.read_memories()
+
+    script.wait_sample(76)
+    script.read_memories()
+    script.finish()
+
+
+def packets():
+    script = Script("packets")
+    weight_write = model.WEIGHT_LOAD
+    param_write = model.PARAM_WRITE
+    readback = model.READBACK
+
+    # words ahead of the first header are dropped
+    script.data([header(param_write, 1, model.WARP), 0x11])
+
+    # registers after reset
+    script.read(model.CONTROL, 12)
+    script.expect_zero_figures()
+    script.read(model.STATE_BASE, 4)
+    script.read(model.HISTORY_BASE + 252, 4)
+
+    # register fields
+    script.write(model.CONTROL, 0, 0xFFFFFFFF, 0xFFFFFFF8, 0xFF123456, 0xFFFFFFFE)
+    script.read(model.CONTROL, 8)
+    script.write(model.CONTROL, 2)
+    script.read(model.CONTROL, 1)
+
+    # weights of known value where later packets look
+    script.packet([header(weight_write, 16, 0x0100)] + [0xA5000000 + n for n in range(16)])
+    script.packet([header(weight_write, 16, 0x17F0)] + [0x5A000000 + n for n in range(16)])
+    script.read(0x0100, 16)
+    script.read(0x17F0, 16)
+
+    # length zero, back to back
+    script.packet([header(param_write, 0, model.NORM)])
+    script.packet([header(weight_write, 0, 0x0000)])
+    script.packet([header(readback, 0, model.CONTROL)])
+    script.write(model.WARP, 0x40)
+    script.read(model.WARP, 1)
+
+    # unknown types
+    script.packet([header(0, 2, model.WARP), 0x12, 0x34])
+    script.packet([header(4, 1, model.WARP), 0x56])
+    script.packet([header(15, 0, 0)])
+    script.read(model.WARP, 1)
+
+    # short packets
+    script.packet([header(param_write, 3, model.WARP), 0x22])
+    script.read(model.WARP, 3)
+    script.packet([header(weight_write, 4, 0x0104), 0x11111111, 0x22222222])
+    script.read(0x0100, 8)
+    script.packet([header(param_write, 2, model.NORM), 0x1])
+    script.packet([header(param_write, 1, 0x3005), 0x99])
+    script.read(model.NORM, 1)
+
+    # long packets
+    script.packet([header(param_write, 1, model.NORM), 0x5, 0x6, 0x7])
+    script.packet([header(weight_write, 1, 0x0108), 0x33333333, 0x44444444])
+    script.packet([header(readback, 1, model.NORM), 0x0])
+    script.read(0x0108, 2)
+
+    # bad addresses, with data words that must be dropped
+    script.packet([header(param_write, 1, 0x3005), 0x1])
+    script.packet([header(param_write, 2, model.RELEASE), 0x0, 0x0])
+    script.packet([header(param_write, 1, 0x0000), 0x1])
+    script.packet([header(param_write, 1, 0x2FFF), 0x1])
+    script.packet([header(weight_write, 1, 0x1800), 0x1])
+    script.packet([header(weight_write, 2, 0x17FF), 0x66666666, 0x77777777])
+    script.packet([header(weight_write, 1, model.STATE_BASE), 0x1])
+    script.packet([header(readback, 1, 0x1800)])
+    script.packet([header(readback, 2, model.STATE_END)])
+    script.packet([header(readback, 2, model.HISTORY_END)])
+    script.packet([header(readback, 2, model.LATENCY_MAX)])
+    script.packet([header(readback, 1, 0x3FFF)])
+    script.packet([header(readback, 1, 0x8000)])
+    script.read(model.RELEASE, 1)
+    script.read(0x17FE, 2)
+
+    # busy while enabled
+    script.write(model.CONTROL, 1)
+    script.packet([header(weight_write, 2, 0x0100), 0x88888888, 0x99999999])
+    script.read(0x0100, 2)
+    script.read(model.STATUS, 1)
+    script.write(model.CONTROL, 0)
+    script.packet([header(weight_write, 2, 0x0100), 0x88888888, 0x99999999])
+    script.read(0x0100, 2)
+
+    # a short packet cut by a bad header
+    script.packet([header(weight_write, 3, 0x010C), 0xBBBBBBBB])
+    script.packet([header(readback, 1, 0x2200)])
+    script.read(0x010C, 4)
+    script.read(model.CONTROL, 8)
+    script.finish()
+
+
+def backpressure():
+    script = Script("backpressure")
+    script.emit(MODE, 3)
+    script.load_weights(model.random_weights(501))
+    for macro in range(model.WEIGHT_MACROS):
+        script.read(1024 * macro, 1024)
+    script.read_memories()
+    script.read(model.CONTROL, 12)
+    script.expect_zero_figures()
+
+    # readback during hop work
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    script.stream(tone_and_noise(20, 502))
+    script.wait_sample(15)
+    script.read(model.CONTROL, 8)
+    script.read(0x0400, 256)
+    script.read_memories()
+
+    script.wait_sample(19)
+    script.read(0x1400, 1024)
+    script.finish()
+
+
+def weights():
+    script = Script("weights")
+    first = model.random_weights(601)
+    second = model.random_weights(602, scale=48)
+    script.load_weights(first)
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    script.stream(tone_and_noise(40, 603))
+
+    # refused while enabled, then while busy with ENABLE clear
+    script.wait_sample(15, 6)
+    script.packet([header(model.WEIGHT_LOAD, 8, 0x0000)] + [0xDEAD0000 + n for n in range(8)])
+    script.write(model.CONTROL, 0)
+    script.packet([header(model.WEIGHT_LOAD, 4, 0x0010)] + [0xBEEF0000 + n for n in range(4)])
+    script.read(0x0000, 24)
+    script.read(0x0800, 8)
+    script.read_memories()
+
+    # accepted once idle, between samples that the disabled engine ignores
+    script.wait_sample(18)
+    script.load_weights(second, before=30)
+    script.read(0x0000, 24)
+    script.read(0x1400, 8)
+    script.wait_sample(28)
+    script.write(model.CONTROL, 1)
+
+    script.wait_sample(39)
+    script.read_memories()
+    script.finish()
+
+
+def parameters():
+    script = Script("parameters")
+    script.load_weights(model.random_weights(701))
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    script.stream(tone_and_noise(72, 702, amplitude=8000, frequency=700))
+
+    # WARP written while a pass runs takes effect at the next pass
+    def warp_in_pass(index, warp):
+        script.wait_sample(index, 0)
+        script.wait_cycles(6)
+        script.write(model.WARP, warp)
+        script.wait_sample(index, 8)
+        script.read(model.WARP, 1)
+
+    warp_in_pass(5, 0x20)
+
+    # hop parameters just before a hop's last sample
+    script.wait_sample(14)
+    script.write(model.NORM, 2, limit_word(16, 0xC0, -40), 1)
+    warp_in_pass(20, 0x70)
+
+    # and during the hop's work, together with ENABLE cleared
+    script.wait_sample(31)
+    script.write(model.NORM, 6, limit_word(-8, 0x20, -110), 0)
+    script.write(model.CONTROL, 0)
+    warp_in_pass(40, 0xC0)
+
+    # enabled again for the hop at sample 63
+    script.wait_sample(50)
+    script.write(model.CONTROL, 1)
+    warp_in_pass(55, 0x5B)
+
+    script.wait_sample(71)
+    script.read_memories()
+    script.finish()
+
+
+def saturation():
+    script = Script("saturation")
+    script.load_weights(model.random_weights(801, scale=96))
+    script.set_parameters(0x7F, 4, limit_word(24, 0xFF, -127), 0)
+    signal = worst_case(32, 127, 32) + square(8, 2) + square(8, 8) + square(16, 4, start=1)
+    script.stream(signal)
+
+    # the most negative coefficient for the last hop
+    script.wait_sample(47)
+    script.write(model.WARP, 0x80)
+
+    script.wait_sample(63)
+    script.read_memories()
+    script.finish()
+
+
+RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation)
+
+if __name__ == "__main__":
+    for run in RUNS:
+        run()
