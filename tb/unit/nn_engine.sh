@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# ============================================================================
+# nn_engine.sh : build and run the network engine unit testbench
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+lanes=${LANES:-16}
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/unit/nn_engine_l$lanes}
+cases=${CASES:-tests/cases/nn_engine_l$lanes.vec}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/verilog
+macros=$kit/sg13g2_sram/verilog
+
+mkdir -p "$build"
+verilator --binary --timing -j 2 --assert --timescale 1ns/1ps +define+FUNCTIONAL \
+  -GLANES="$lanes" --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --top-module nn_engine_tb -Mdir "$build" \
+  tb/unit/nn_engine_tb.sv "$rtl/nn_engine.sv" "$rtl/mac_lane.sv" "$rtl/weight_path.sv" \
+  "$rtl/clock_gate.sv" "$rtl/sram_512x64.sv" "$rtl/sram_256x32.sv" \
+  "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$macros/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/verilator.log" 2>&1 \
+  || { cat "$build/verilator.log"; exit 1; }
+
+"$build/Vnn_engine_tb" +cases="$cases" +verilator+rand+reset+2
