@@ -194,9 +194,9 @@ Step                                         Cycles (about)  Ends by
 ===========================================  ==============  ===========
 Sample pass of the hop's last sample         38              38
 Band analysis                                560             600
-Network pass (GRU and dense layer)           1,500           2,100
-Coefficient unit                             1,900           4,000
-Tap load after the next sample pass          33              4,040
+Network pass (GRU and dense layer)           1,400           2,000
+Coefficient unit                             1,900           3,900
+Tap load after the next sample pass          33              3,940
 ===========================================  ==============  ===========
 
 The network pass must be done within 3,600 cycles (pass_cycles, counted to the
@@ -206,7 +206,15 @@ the sample latency on every sample (section 8).
 
 A hop counter counts the hops whose work ran, from zero after a core reset.
 Its value modulo 8 before it counts the current hop is the history slot of
-section 6.2, so the first hop after a reset writes slot 0.
+section 6.2, so the first hop after a reset writes slot 0. The counter steps
+when the hop's tap load ends.
+
+The hop parameters are taken in the cycle in which the delay line reports the
+end of the hop's last sample pass, and they stay unchanged until the next
+hop's sampling point. A hop end that arrives while the previous hop's work is
+still running is ignored and flagged by an assertion, which cannot happen
+while the deadlines are met. The tap load is requested when the coefficient
+unit is done, the pass of the next sample has ended and no pass is running.
 
 4.2 Band analysis
 -----------------
@@ -333,7 +341,50 @@ engine.
 Only the macros of the bank in use are enabled in any cycle, and 128 bits are
 read per cycle at 16 lanes. The read data reaches the lanes through three
 register stages: the capture register at the macro pins, the bank multiplexer
-register and the lane operand register.
+register and the lane operand register. The stages of one stream word are
+listed below, from the cycle N in which the engine presents its address.
+
+=========  ==============================================================
+Cycle      Stage
+=========  ==============================================================
+N          stream address presented to the weight path
+N + 1      macro port registers, macro read at the end of the cycle
+N + 2      read data captured at the macro pins
+N + 3      bank multiplexer register loaded, activation and controls chosen
+N + 4      lane inputs, taken into the lane operand registers
+N + 5      multiply-accumulate
+=========  ==============================================================
+
+A lane takes its controls (load bias, accumulate, unload, shift) into
+registers together with its operands and acts on them in the next cycle. The
+unload of a group's sums is given with the next group's bias, so the groups
+follow each other without a gap. Each lane passes its result register to the
+next lower lane on a shift, and a result shows at lane 0 two cycles after
+the unload or shift that brings it there reaches the lanes.
+
+The engine holds x_0 to x_31, h_0 to h_63 and z_0 to z_63 in rings that turn
+by one place for each input that they supply. Results leave the chain in row
+order through one activation unit. An update-gate result is written into the
+z ring at once. A reset-gate or candidate result for unit j is shifted out
+when h_j passes a fixed tap of the h ring, so no wide multiplexer is needed.
+In the candidate groups, which do not read h, the ring makes one free turn in
+which the previous group's h'_j replace h_j, and the first output group writes
+h'_j to the state SRAM as its inputs pass the ring head. The rh_j of the last
+reset-gate group are written early in the first candidate group, before that
+group reads them back, and the h'_j of the last candidate group replace h_j at
+least two places before the ring head of the first output group.
+
+The pass starts by reading x and h from the state SRAM, and the stream begins
+63 cycles later, while h is still arriving. The stream then runs without a
+gap. The figures below count from the cycle in which the band analysis
+reports that it is done and were measured on the unit testbench.
+
+=======  ============  ==========================  ===================
+LANES    Stream words  Last h' written (cycles)    Last gain (cycles)
+=======  ============  ==========================  ===================
+16       1,294         1,296                       1,382
+24       1,003         1,005                       1,083
+=======  ============  ==========================  ===================
 
 4.5 Coefficient unit
 --------------------
@@ -421,7 +472,10 @@ The block holds eight IHP single-port macros with their BIST ports tied
 inactive and A_DLY tied to 1. Every address, data, mask and control pin is
 driven by a register next to the macro, and every read data pin is captured by
 a register next to it. A macro's clock is gated off in cycles without an
-access.
+access. A weight macro's data pins take one 32-bit register for both halves,
+and each half of its mask pins one flop, because a configuration write fills
+one half. The state SRAM's mask pins are tied high, because every write to it
+is a whole word.
 
 ==========================  ==================================  ==============================
 Instance                    Macro                               Contents
@@ -445,6 +499,19 @@ Address      Contents
 96 to 127    normalization means M_0 to M_31
 128 to 255   network working storage (rh_j at 192 + j)
 ===========  ===========================================
+
+The state SRAM has one port, which serves its users in the order below. Read
+data is returned three cycles after the cycle in which the request is
+presented.
+
+=====================  ==============================================================
+User                   Owns the port
+=====================  ==============================================================
+clear                  the 256 cycles after a core reset
+band analysis          from its start to its done signal
+network pass           from the end of the band analysis to the last log-gain
+readback               any other cycle; a request waits while the hop's work runs
+=====================  ==============================================================
 
 6.2 History SRAM
 ----------------
@@ -531,6 +598,12 @@ latency_cycles     cycle 0 to output holding register load                 44
 pass_cycles        cycle 0 of the hop's last sample to network pass done   3,600
 ramp_cycles        cycle 0 of the hop's last sample to end of tap load     7,200
 =================  ======================================================  =======
+
+Each figure is the number of cycles from cycle 0 to the cycle of its end
+event, so an end event in cycle 38 gives 38. The end events are the output
+filter's result strobe (latency_cycles), the cycle in which the write of h'_63
+is at the state SRAM pins (pass_cycles) and the output filter's load done
+strobe (ramp_cycles). The counters saturate at 255 and 65,535.
 
 A figure above its limit sets a sticky status bit and OVERRUN. Assertions in
 the RTL check the same three limits on every sample and hop.
