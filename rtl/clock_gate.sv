@@ -8,7 +8,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),

@@ -8,7 +8,7 @@ module clock_mux (
   output logic clk_out
 );
 
-  sg13g2_mux2_2 cell (
+  sg13g2_mux2_2 mux (
     .A0 (functional_clk),
     .A1 (test_clk),
     .S  (test_mode),
