@@ -224,7 +224,8 @@ Case                                                    Outcome
 ======================================================  ================================================================
 WEIGHT_LOAD while ENABLE is 1 or BUSY is 1              BUSY status, nothing written
 READBACK of weights during a network pass               waits until the pass leaves the weight macros (at most one pass)
-READBACK of state or history during hop work            waits until the hop's work leaves that SRAM
+READBACK of state during hop work                       waits until the hop's work leaves the state SRAM
+READBACK of history during hop work                     waits until the hop's release averages are read, then returns the new values
 READBACK of a register                                  answered at once with the current value
 PARAM_WRITE of WARP during a sample pass                takes effect at the next sample pass
 PARAM_WRITE of any other register during a hop          takes effect when the next hop starts

@@ -237,7 +237,8 @@ m               COS(m)
 97 to 127       Q(128 - m)
 ==============  =================
 
-The sum is kept at full precision (41 bits). Tap t_32 is used by the output
+The sum is kept at full precision. Its magnitude stays below
+32 x 2^23 x 2,047 < 2^39, so 40 bits hold it. Tap t_32 is used by the output
 filter only.
 
 The log-power of band k is taken from a = |c_k|. If a is zero, L_k = 0.
@@ -261,7 +262,8 @@ reset). With the normalization shift s of the hop (0 to 7),
 
 F_k is the normalized feature of band k, in steps of a quarter of a log2 unit
 of power. The features F_0 to F_31 and the new means are written to the state
-SRAM (section 6.1).
+SRAM (section 6.1). Each update moves M_k towards 16 L_k, which lies in 0 to
+19,936, so M_k never leaves that range and is kept on 16 bits.
 
 4.3 Network
 -----------
@@ -517,7 +519,24 @@ readback               any other cycle; a request waits while the hop's work run
 ----------------
 
 Word 32 * slot + k holds Gl_k of the hop written in that slot, as a 16-bit
-two's-complement value.
+two's-complement value. Because Gl_k is clamped to floor and 127, every word
+lies in -128 to 127, and the release average reads only the low 8 bits. The
+mask pins are tied high, because every write is a whole word.
+
+The history SRAM has one port in the coefficient unit, which serves its users
+in the order below.
+
+=====================  ==============================================================
+User                   Owns the port
+=====================  ==============================================================
+clear                  the 256 cycles after a core reset
+limiting               one cycle for each Gl_k, two cycles after its log-gain arrives
+release average        32 x 2^r cycles from the coefficient unit's start
+readback               any other cycle; a request waits from the hop's start to the
+                       last release read
+=====================  ==============================================================
+
+A READBACK of history during a hop therefore returns the hop's new values.
 
 6.3 Clearing after reset
 ------------------------

@@ -381,6 +381,7 @@ module meersburg_se #(
     .gain_valid            (gain_valid),
     .gain_index            (gain_index),
     .gain_value            (gain_value),
+    .engine_busy           (engine_busy),
     .start                 (coef_start),
     .limit_knee            (hop_limit_knee),
     .limit_slope           (hop_limit_slope),
