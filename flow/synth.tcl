@@ -27,7 +27,7 @@ chformal -remove
 
 # Register names survive mapping only when the nets are split and the
 # flops renamed after their output wires before dfflibmap.
-splitnets -ports -format __
+splitnets -format __
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
