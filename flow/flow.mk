@@ -106,7 +106,7 @@ check-floorplan-fault: $(FLOW_DIR)/8_place.odb
 	CHECK_DB=$(FLOW_DIR)/8_place.odb FAULT_DB=$(FLOW_DIR)/floorplan_fault.odb \
 	  $(OPENROAD) tests/cases/turn_macro.tcl > $(FLOW_LOGS)/floorplan_fault.log 2>&1
 	! CHECK_DB=$(FLOW_DIR)/floorplan_fault.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_fault.txt
-	@grep "FAIL" $(FLOW_DIR)/floorplan_fault.txt
+	@grep "^FAIL orientation" $(FLOW_DIR)/floorplan_fault.txt
 
 early: $(FLOW_DIR)/8_place.odb
 	signoff run signoff/meersburg_se.toml --early $(FLOW_DIR)/8_place.odb
