@@ -116,9 +116,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_outside -max 10.0 $scan_outputs
   set_output_delay {*}$core_outside -min 0.0  $scan_outputs
 } else {
-  # The chain outputs mirror functional registers outside shift, and no
-  # receiver on the chip samples them then.
-  set_false_path -to $scan_outputs
+  # Outside shift the scan pins are plain top-edge pins beside the
+  # configuration pins, so they take the configuration budget.
+  set_input_delay  {*}$core_outside -max 4.3 $scan_inputs
+  set_input_delay  {*}$core_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$core_outside -max 3.9 $scan_outputs
+  set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 }
 
 # ============================================================================

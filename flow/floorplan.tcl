@@ -13,6 +13,17 @@ wire_estimates
 # better from the bare netlist. No clock tree exists yet, so every buffer can go.
 remove_buffers
 
+# Start utilization counts this netlist, before scan and repair.
+set start_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set start_area [expr {$start_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set area_file [open $flow_dir/start_area.txt w]
+puts $area_file [format "%.1f" $start_area]
+close $area_file
+
 # ============================================================================
 # Outline
 # ============================================================================

@@ -187,7 +187,8 @@ verdict layers [expr {![llength $layer_faults]}] \
 # Utilization
 # ============================================================================
 # Standard-cell area over the L's core area less the macros, at the start
-# (synthesized netlist, from the synthesis report) and as placed.
+# (the synthesized netlist without synthesis buffers, as the floorplan stage
+# recorded it) and as placed.
 proc core_width_at {y} {
   # The die's x extent at height y, less the core inset at both sides
   set right 0
@@ -218,14 +219,14 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {100.0 * $cell_area / $free_area}]
 
 set start_area ""
-set stat_file [file join $flow_dir synth_stat.txt]
-if {[file exists $stat_file]} {
-  set stat [open $stat_file]
-  regexp {Chip area for module '\\?[^']*': ([0-9.]+)} [read $stat] -> start_area
-  close $stat
+set area_file [file join $flow_dir start_area.txt]
+if {[file exists $area_file]} {
+  set stream [open $area_file]
+  set start_area [string trim [read $stream]]
+  close $stream
 }
 if {$start_area eq ""} {
-  verdict utilization 0 "no synthesis report in $flow_dir"
+  verdict utilization 0 "no start area in $flow_dir"
 } else {
   set start_utilization [expr {100.0 * $start_area / $free_area}]
   verdict utilization [expr {abs($start_utilization - $target_utilization) <= $utilization_band}] \
