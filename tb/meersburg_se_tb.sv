@@ -136,6 +136,9 @@ module meersburg_se_tb;
     else
       $display("BENCH FAIL %0d errors", errors);
     $finish;
+
+    // The caller must not run on in the time step that $finish ends.
+    wait (1'b0);
   endtask
 
   task automatic fail(input string message);
