@@ -39,7 +39,7 @@ module meersburg_se_tb;
   // Ports
   // ==========================================================================
   logic        core_clk      = 1'b0;
-  logic        core_rst_n    = 1'b0;
+  logic        core_rst_n    = 1'b1;
   logic        cfg_req_valid = 1'b0;
   logic        cfg_req_ready;
   logic        cfg_req_first = 1'b0;
@@ -49,7 +49,7 @@ module meersburg_se_tb;
   logic        cfg_rsp_first;
   logic [31:0] cfg_rsp_data;
   logic        audio_clk     = 1'b0;
-  logic        audio_rst_n   = 1'b0;
+  logic        audio_rst_n   = 1'b1;
   logic        pcm_in_valid  = 1'b0;
   logic [15:0] pcm_in_data   = '0;
   logic        pcm_out_valid;
@@ -529,6 +529,14 @@ module meersburg_se_tb;
     join_none
 
     // Initial reset
+    //
+    // Both resets start released and fall once the synchronizers run. A
+    // reset held from time zero has no falling edge, and flops behind a
+    // stopped clock gate would then never take their reset values.
+    repeat (3) @(negedge audio_clk);
+    @(negedge core_clk);
+    audio_rst_n = 1'b0;
+    core_rst_n  = 1'b0;
     repeat (4) @(negedge audio_clk);
     @(negedge core_clk);
     audio_rst_n = 1'b1;
