@@ -375,15 +375,16 @@ module meersburg_se_tb;
   // ==========================================================================
   // Command script
   // ==========================================================================
-  task automatic queue_samples(input int count);
+  task automatic queue_samples(input int count, input int spacing);
     longint edge_number;
-    edge_number = ((audio_edge + 2 + SLOT_CYCLES - 1) / SLOT_CYCLES) * SLOT_CYCLES;
+    edge_number = audio_edge + 2;
     if (edge_number < last_slot_edge + SLOT_CYCLES)
       edge_number = last_slot_edge + SLOT_CYCLES;
+    edge_number = ((edge_number + SLOT_CYCLES - 1) / SLOT_CYCLES) * SLOT_CYCLES;
     for (int i = 0; i < count; i++) begin
       sample_edge[samples_queued] = edge_number;
       last_slot_edge = edge_number;
-      edge_number += SLOT_CYCLES;
+      edge_number += spacing;
       samples_queued++;
     end
   endtask
@@ -412,9 +413,11 @@ module meersburg_se_tb;
         end
 
         OP_SAMPLES: begin
-          if (samples_queued + argument > sample_total)
+          first = argument & 16'hFFFF;
+          last  = argument >> 16;
+          if (samples_queued + first > sample_total)
             fail("the script queues more samples than the sample file holds");
-          queue_samples(argument);
+          queue_samples(first, last == 0 ? SLOT_CYCLES : last);
         end
 
         OP_WAIT_SAMPLE: begin
@@ -515,6 +518,7 @@ module meersburg_se_tb;
       "backpressure":$display("backpressure: long readbacks with cfg_rsp_ready and request gaps at random");
       "weights":     $display("weights: weight load refused while enabled or busy, readback during hop work, reload");
       "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends");
+      "overrun":     $display("overrun: a second strobe one audio cycle after the first, at an 18 ns core clock, is dropped and sets DROPPED");
       "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128");
       default:       $display("%s: command script from tests/cases", test_name);
     endcase

@@ -18,8 +18,9 @@
 #   Opcode  Command          Argument and words
 #   01      PACKET n         n request words, the first one a header
 #   02      DATA n           n request words with cfg_req_first low
-#   03      SAMPLES n        the next n slots of NAME.pcm.hex, one every 64
-#                            audio cycles from the next free slot
+#   03      SAMPLES n        the next n slots of NAME.pcm.hex (bits 15:0), from
+#                            the next free slot and s audio cycles apart (bits
+#                            23:16, 0 for 64)
 #   04      WAIT_SAMPLE      sample i (bits 23:8) plus p audio edges (7:0)
 #   05      WAIT_CYCLES n    n core cycles
 #   06      WAIT_RESPONSES   until n response words have arrived
@@ -89,18 +90,22 @@ class Script:
         self.commands.extend(word & 0xFFFFFFFF for word in words)
 
     # samples
-    def stream(self, values, dropped=()):
+    def stream(self, values, dropped=(), spacing=0, overrun=()):
         first = len(self.slots)
         for offset, value in enumerate(values):
-            self.slots.append({"input": value, "dropped": first + offset in dropped, "output": None})
-        self.emit(SAMPLES, len(values))
+            index = first + offset
+            self.slots.append({"input": value, "dropped": index in dropped or index in overrun,
+                               "overrun": index in overrun, "output": None})
+        self.emit(SAMPLES, spacing << 16 | len(values))
         self.cycles += len(values) * SLOT_CYCLES
         return first
 
     def advance(self, index):
         while self.processed <= index:
             slot = self.slots[self.processed]
-            if not slot["dropped"]:
+            if slot["overrun"]:
+                self.block.drop_sample()
+            elif not slot["dropped"]:
                 slot["output"] = self.block.sample(slot["input"])
             self.processed += 1
 
@@ -280,7 +285,8 @@ def core_reset():
     script = Script("core_reset")
     script.load_weights(model.random_weights(201))
     script.set_parameters(0x60, 3, limit_word(8, 0x60, -64), 2)
-    signal = tone_and_noise(77, 202, amplitude=9000)
+    # A hop of silence after the second reset gives all-zero taps and bands.
+    signal = tone_and_noise(57, 202, amplitude=9000) + [0] * 16 + tone_and_noise(4, 203, amplitude=9000)
     script.stream(signal, dropped={21, 22, 55, 56})
 
     # after 21 samples, in mid-packet
@@ -528,7 +534,27 @@ def saturation():
     script.finish()
 
 
-RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation)
+def overrun():
+    # The run's own +period_ns=18 puts the second strobe of a pair about 27
+    # core cycles into the first one's pass. The engine stays disabled,
+    # because at that clock a hop's work would not fit the sample schedule.
+    script = Script("overrun")
+    script.write(model.WARP, 0x70)
+    for pair in range(4):
+        index = len(script.slots)
+        script.stream(tone_and_noise(2, 900 + pair), spacing=1, overrun={index + 1})
+    script.wait_sample(len(script.slots) - 1)
+    script.read(model.STATUS, 1)
+
+    script.write(model.CONTROL, 2)
+    script.read(model.STATUS, 1)
+    script.stream(tone_and_noise(3, 910))
+    script.wait_sample(len(script.slots) - 1)
+    script.read(model.STATUS, 1)
+    script.finish()
+
+
+RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation, overrun)
 
 if __name__ == "__main__":
     for run in RUNS:
