@@ -124,11 +124,13 @@ where b_k are the current FIR taps. After a core reset b_0 = 65,536 (1.0) and
 every other tap and step is zero, so y = x and audio passes unchanged.
 
 Each pass first uses b_k and then, while the ramp counter is not zero,
-replaces b_k by b_k + d_k and decrements the counter. The counter is set to 16
-when a new tap set is loaded, so a ramp lasts exactly one hop. Because
-d_k rounds towards minus infinity, a rising tap ends at most 15 least
+replaces b_k by sat20(b_k + d_k) and decrements the counter. The counter is
+set to 16 when a new tap set is loaded, so a ramp lasts exactly one hop.
+Because d_k rounds towards minus infinity, a rising tap ends at most 15 least
 significant bits below its target and never passes it, and a falling tap ends
-at most 15 below its target.
+at most 15 below its target. A falling tap whose target lies within 15 of
+-2^19 would therefore leave the 20-bit format, and the saturation holds it at
+-2^19. It also keeps every later step within 17 bits.
 
 3.3 Tap load
 ------------
@@ -149,27 +151,50 @@ the hop's last sample to the last cycle of the load.
 3.4 Cycle timing
 ----------------
 
-Cycle 0 is the core cycle in which a synchronized input sample is loaded into
-the core input register. The pass runs as follows.
+Cycle 0 is the first core cycle in which the core input register holds a new
+sample. It is loaded in the cycle after the synchronized toggle changes, and
+lambda is sampled with it. The pass runs as follows.
 
-=========  ===========================================================
+=========  ===============================================================
 Cycle      Action
-=========  ===========================================================
-0          sample loaded into the core input register, lambda sampled
+=========  ===============================================================
+0          sample in the core input register, q_1 formed
 k (1-32)   section k computes t_k while q_(k+1) is formed
-k + 1      FIR product b_k * t_k registered
+k + 1      FIR product b_k * t_k registered, b_k stepped
 k + 2      product added into the FIR accumulator
-34         last product (that of t_32) accumulated
-35 to 37   rounding, saturation and the output holding register
-=========  ===========================================================
+34         last product (that of t_32) accumulated, pass done
+35         saturation into the output holding register
+36         output holding register holds y
+=========  ===============================================================
 
-The sample latency is the count of cycles from cycle 0 to the cycle in which
-the output holding register is loaded. It is about 38 by design and must not
-exceed 44. The crossings add their own delay on each side (section 7.3), so the delay
+The accumulator starts each pass at the rounding constant 2^19, so the
+output needs no separate rounding step. The sample latency is the count of
+cycles from cycle 0 to the first cycle in which the output holding register
+holds the new output. It is 36 and must not exceed 44.
+The crossings add their own delay on each side (section 7.3), so the delay
 from port to port is a fixed number of audio cycles.
 
-A sample that arrives while a pass is running is dropped and sets the DROPPED
-and OVERRUN status bits. Dropped samples are not counted.
+The delay line and the output filter report the pass to the engine and take
+the tap load with the one-cycle strobes below.
+
+==================  ===========================================================
+Strobe              Cycle
+==================  ===========================================================
+``pass_start``      0
+``section_valid``   1 to 33, with t_k and its index k in cycle k + 1
+``pass_done``       34, with ``hop_end`` when the sample ends a hop
+``result_valid``    36, the output holding register holds y
+``target_valid``    33 consecutive cycles, targets h_0 to h_32 in index order
+``tap_load_done``   the cycle after the one that carries h_32
+==================  ===========================================================
+
+``pass_busy`` is high in cycles 0 to 33, in which the delay line and the tap
+registers are in use, and a tap load must not overlap them. The band
+analysis reads the stored taps s_0 to s_31 by index, and the read is
+registered, so the value of an index shows in the next cycle.
+
+A sample that arrives while a pass is running (cycles 0 to 33) is dropped and
+sets the DROPPED and OVERRUN status bits. Dropped samples are not counted.
 
 4. Hop processing
 =================
@@ -582,10 +607,14 @@ toggle into the core domain, where a change loads the held word into the core
 input register (cycle 0). The output word is handed back the same way from the
 output holding register to the audio-domain output register.
 
-Both ends of each crossing are cleared by either reset and released through
-the receiving domain's synchronizer. After the release, the receiver takes the
-toggle's value for its synchronizer depth without flagging a change, so a
-reset of one domain alone never creates a false or repeated sample.
+Both ends of each crossing are cleared by either reset, and each end is
+released through a reset synchronizer of its own clock. After the release,
+the receiver follows the toggle for three cycles without flagging a change,
+until both synchronizer flops and the flop that holds the last value seen
+have taken the toggle's value. A reset of one domain alone therefore never
+creates a false or repeated sample, even when the other domain changes the
+toggle just after the release (a pass that ends in the core after a short
+audio reset).
 
 The delay from port to port follows from the steps below, with the audio edge
 that samples ``pcm_in_valid`` high as the reference.
@@ -594,12 +623,14 @@ that samples ``pcm_in_valid`` high as the reference.
 Step                                        Delay
 ==========================================  =========================
 input register and toggle to cycle 0        2 to 4 core cycles
-cycle 0 to output holding register          38 core cycles (at most 44)
+cycle 0 to output holding register          36 core cycles (at most 44)
+output holding register to output toggle    1 core cycle
 toggle to the audio output register         3 or 4 audio cycles
 ==========================================  =========================
 
-The toggle of the output changes at most 48 core cycles (417 ns) after the
-reference edge, before the next audio edge, so the output sample appears with
+The toggle of the output changes at most 41 core cycles (356 ns) after the
+reference edge, and 49 (425 ns) at the latency limit, so it changes before
+the next audio edge and the output sample appears with
 ``pcm_out_valid`` high from the third audio edge after the reference edge (at
 most the fourth, when the first synchronizer flop resolves late). The
 testbench checks this window of 3 to 4 audio cycles on every sample.

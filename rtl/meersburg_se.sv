@@ -193,6 +193,7 @@ module meersburg_se #(
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
+    .test_enable    (scan_en),
     .pcm_in_valid   (pcm_in_valid),
     .pcm_in_data    (pcm_in_data),
     .pcm_out_valid  (pcm_out_valid),
