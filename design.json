@@ -57,7 +57,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=audio_reset",
+      "+test=packets",
+      "+test=backpressure",
+      "+test=weights",
+      "+test=parameters",
+      "+test=saturation",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

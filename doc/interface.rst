@@ -38,7 +38,11 @@ scan_out               out    8       core_clk   scan chain outputs
 ===============
 
 An input sample is presented on ``pcm_in_data`` with ``pcm_in_valid`` high for
-one audio cycle, once every 64 audio cycles (32 kHz). An output sample appears
+one audio cycle, once every 64 audio cycles (32 kHz). Strobes closer than
+that are outside the specification: the band analysis reads the delay line
+and the tap load waits between passes in the 3,600 core cycles that follow
+the hop's last sample, so strobes less than about 700 core cycles apart can
+disturb a hop. An output sample appears
 on ``pcm_out_data`` with ``pcm_out_valid`` high for one audio cycle, three
 audio cycles after the edge that sampled the input (at most four, see the
 specification, section 7.3). ``pcm_out_data`` holds its value between strobes.

@@ -215,14 +215,17 @@ by construction. The schedule below counts from cycle 0 of the hop's last
 sample at 16 lanes.
 
 ===========================================  ==============  ===========
-Step                                         Cycles (about)  Ends by
+Step                                         Cycles          Ends by
 ===========================================  ==============  ===========
-Sample pass of the hop's last sample         38              38
-Band analysis                                560             600
-Network pass (GRU and dense layer)           1,400           2,000
-Coefficient unit                             1,900           3,900
-Tap load after the next sample pass          33              3,940
+Sample pass of the hop's last sample         35              34
+Band analysis                                525             about 560
+Network pass (GRU and dense layer)           1,296           1,856
+Coefficient unit, release shift 0 to 3       1,427 to 1,651  about 3,500
+Tap load after the next sample pass          33              3,670
 ===========================================  ==============  ===========
+
+The end figures of the network pass and the tap load are those that the
+testbench's workload run measured (pass_cycles 1,856, ramp_cycles 3,670).
 
 The network pass must be done within 3,600 cycles (pass_cycles, counted to the
 cycle in which the last recurrent state word is written) and the tap load
@@ -655,7 +658,11 @@ filter's result strobe (latency_cycles), the cycle in which the write of h'_63
 is at the state SRAM pins (pass_cycles) and the output filter's load done
 strobe (ramp_cycles). The counters saturate at 255 and 65,535.
 
-A figure above its limit sets a sticky status bit and OVERRUN. Assertions in
+A figure above its limit sets a sticky status bit and OVERRUN. A hop whose
+next sample comes more than 3,700 cycles after cycle 0 of its last sample (an
+audio reset or a paused stream) gives no ramp figure, because its tap load
+waits for that sample's pass by the rule of section 3.3. The deadline of
+7,200 cycles assumes samples at 32 kHz. Assertions in
 the RTL check the same three limits on every sample and hop.
 
 9. Test

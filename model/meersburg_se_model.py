@@ -112,7 +112,7 @@ def ramp_step(b, steps, counter):
     """The tap update after a pass (section 3.2). Returns (b, counter)."""
     if counter == 0:
         return list(b), 0
-    return [b_k + d_k for b_k, d_k in zip(b, steps)], counter - 1
+    return [sat(b_k + d_k, 20) for b_k, d_k in zip(b, steps)], counter - 1
 
 
 # ============================================================================

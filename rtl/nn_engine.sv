@@ -104,6 +104,7 @@ module nn_engine #(
   localparam logic [15:0] PASS_LIMIT    = 16'd3600;
   localparam logic [15:0] RAMP_LIMIT    = 16'd7200;
   localparam logic [7:0]  LATENCY_LIMIT = 8'd44;
+  localparam logic [15:0] PAUSE_LIMIT   = 16'd3700;
 
   typedef enum logic [1:0] {
     KIND_GATE,
@@ -136,6 +137,7 @@ module nn_engine #(
   logic       network_begin;
   logic       network_done;
   logic       next_pass_seen;
+  logic       stream_paused;
   logic       parameter_clk;
 
   assign hop_sample    = hop_end & pass_done & (hop_state == HOP_IDLE);
@@ -261,8 +263,20 @@ module nn_engine #(
     end
   end
 
+  // A hop whose next sample comes more than 3,700 cycles after its last one
+  // (an audio reset or a paused stream) gives no ramp figure, because its tap
+  // load has to wait for that sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stream_paused <= 1'b0;
+    else if (hop_state == HOP_IDLE)
+      stream_paused <= 1'b0;
+    else if (!next_pass_seen && !pass_busy && hop_count > PAUSE_LIMIT)
+      stream_paused <= 1'b1;
+  end
+
   assign pass_figure = final_state_write;
-  assign ramp_figure = (hop_state == HOP_TAP_LOAD) & tap_load_done;
+  assign ramp_figure = (hop_state == HOP_TAP_LOAD) & tap_load_done & ~stream_paused;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
