@@ -34,9 +34,9 @@
 #                            audio cycles away
 #   0C      END              wait for every output and response, then stop
 #
-# The model works at sample level, so every request that changes the design
-# is placed between two samples, well clear of both passes, and followed by a
-# BEFORE check on the next one.
+# The model works at sample level. Every request that changes the design
+# completes between two strobes and is followed by a BEFORE check on the next
+# one. A WARP write that lands inside a pass counts as made after it.
 
 import math
 import random
