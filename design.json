@@ -65,7 +65,7 @@
       "+test=weights",
       "+test=parameters",
       "+test=saturation",
-      "+test=overrun"
+      "+test=overrun +period_ns=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# model and unit benches
+step model python3 model/test_model.py
+for bench in tb/unit/*.sh; do
+  step "unit $(basename "$bench" .sh)" bash "$bench"
+done
+
+# testbench and mutants
+step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci-function -j 8
+
+# flow through placement, then the early sign-off and the own checks
+step flow make place
+step signoff-early make early
+step rules make rules
+step rule-fault make rule-fault
+step floorplan make check-floorplan
+step floorplan-fault make check-floorplan-fault
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
