@@ -169,4 +169,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $keep_out_y)}]]
 }
 
+# A padded cell at the end of a row would have no site beside it, so the
+# first and last site of every row stay empty. Ends on one vertical line
+# share one blockage.
+set site_width 0.48
+set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  dict lappend row_ends "left [$box xMin]"  [list [$box yMin] [$box yMax]]
+  dict lappend row_ends "right [$box xMax]" [list [$box yMin] [$box yMax]]
+}
+dict for {end spans} $row_ends {
+  lassign $end side x
+  set x [ord::dbu_to_microns $x]
+  set x1 [expr {$side eq "left" ? $x : $x - $site_width}]
+  set runs {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $runs] && [lindex $span 0] <= [lindex $runs end 1]} {
+      lset runs end 1 [expr {max([lindex $runs end 1], [lindex $span 1])}]
+    } else {
+      lappend runs $span
+    }
+  }
+  foreach run $runs {
+    create_blockage -region [list $x1 [ord::dbu_to_microns [lindex $run 0]] \
+      [expr {$x1 + $site_width}] [ord::dbu_to_microns [lindex $run 1]]]
+  }
+}
+
 save_stage 1_floorplan

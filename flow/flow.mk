@@ -27,7 +27,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan scan pins grid global stitch repair place timing \
+.PHONY: synth floorplan scan pins grid global stitch repair place timing picture \
         rules rule-fault check-floorplan check-floorplan-fault early flow-clean
 
 # ============================================================================
@@ -82,6 +82,11 @@ $(FLOW_DIR)/8_place.odb: $(FLOW_DIR)/7_repair.odb $(FLOW_SCRIPTS)/detail.tcl $(F
 
 timing: $(FLOW_DIR)/8_place.odb
 	@cat $(FLOW_DIR)/8_place_timing.txt
+
+# The picture is drawn off screen.
+picture: $(FLOW_DIR)/8_place.odb
+	PICTURE=$(abspath $(FLOW_DIR))/8_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 # ============================================================================
 # Checks

@@ -106,6 +106,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tied [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
+  # Synthesis named the tie net after the port, which it no longer reaches.
+  if {$tied ne "NULL" && [$tied getName] eq [$bterm getName]} {
+    $tied rename "scan_out_tie_$chain"
+  }
+
   # A tie cell left without loads goes too.
   if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
     set driver [[lindex [$tied getITerms] 0] getInst]

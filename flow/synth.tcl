@@ -20,9 +20,13 @@ read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Generic synthesis
-synth -flatten -top $top -run :fine
+# Multipliers get Booth encoding and adders a Kogge-Stone carry tree. The
+# default ripple carry left 60 gate levels in the output filter's products.
+# The generic quick ABC pass is skipped, since the delay mapping below
+# covers it and it took minutes on the Booth trees.
+synth -flatten -top $top -booth -run :fine
 opt -purge
-synth -top $top -run fine:check
+synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 
 # Register names survive mapping only when the nets are split and the

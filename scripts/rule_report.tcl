@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
   if {[dict exists $padded_masters [$master getName]]} {
-    lappend padded [list [$box yMin] [$box xMin] [$box xMax]]
+    lappend padded [list [$box yMin] [$box xMin] [$box xMax] [$inst getName]]
   }
 }
 
@@ -157,13 +157,19 @@ if {![llength $padded]} {
 } else {
   set sorted_cells [dict map {y spans} $cells { lsort -integer -index 0 $spans }]
   set crowded 0
+  set crowded_cells {}
   foreach cell $padded {
-    lassign $cell y x1 x2
+    lassign $cell y x1 x2 name
     if {![site_free $y [expr {$x1 - $site_width}] $x1] || ![site_free $y $x2 [expr {$x2 + $site_width}]]} {
       incr crowded
+      if {[llength $crowded_cells] < 10} { lappend crowded_cells $cell }
     }
   }
   report 2 "one empty site beside padded cells" $crowded
+  foreach cell $crowded_cells {
+    lassign $cell y x1 x2 name
+    puts [format "       %s at (%.3f %.3f)" $name [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y]]
+  }
 }
 
 # ============================================================================
