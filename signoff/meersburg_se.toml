@@ -35,6 +35,89 @@ sdc  = ["constraints/meersburg_se.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+# The configuration and sample ports are tester pins at 10 ns in shift, the
+# scan ports carry the configuration budget in func, and every input,
+# clocks, resets and test pins included, is driven by sg13g2_buf_2.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.9]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "pcm_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "audio_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "audio_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_2"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcm_port.input_toggle", "u_pcm_port.output_toggle"]
+reason = "sample toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pcm_port.sample_data*", "result_data*"]
+reason = "held sample words, loaded only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "audio_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "audio_rst_n"]
+modes = ["shift"]
+reason = "test mode passes the reset pins straight through the synchronizers, and the tester holds them inactive while shifting"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
