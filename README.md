@@ -1,0 +1,68 @@
+# Meersburg-SE
+
+Meersburg-SE is the warped-filterbank neural noise suppressor of a hearing-aid
+SoC. It takes 16-bit microphone samples at 32 kHz, runs them through a warped
+delay line of 32 allpass sections and filters them with a 33-tap warped FIR.
+Once every hop of 16 samples, band powers from a cosine transform of the delay
+line feed a 64-unit GRU and a dense layer on 16 INT8 lanes, whose 32 band
+log-gains become minimum-phase taps by a cepstral recursion. The block is one
+flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
+on an L-shaped outline.
+
+![placed L-shaped floorplan with the eight SRAM macros](runs/first-placement.png)
+
+## Status
+
+The design is **not signed off**. Milestone 1 has landed: the whole RTL at
+16 lanes passes its testbench (13 of 13 items) and the mutant bars in CI,
+and the placed database on the L floorplan is within 5% of the period at the
+slow corner. Clock tree, routing, GDS and the full sign-off run are the next
+work. Open items with their figures are listed in `signoff/pending`.
+
+The table below gives the targets of the specification against the measured
+results, with the commit and run that each figure comes from.
+
+| Target | Specification | Measured | Source (commit, run) | State |
+|---|---|---|---|---|
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS -0.287 ns, TNS -7.06 ns at placement, ideal clocks | bce4033, runs/first-placement.rst | open: not routed |
+| Hold | met at slow and fast corners | -0.663 ns at the SRAM inputs before the clock tree | bce4033, runs/first-placement.rst | open |
+| Network pass | at most 3,600 cycles | 1,856 cycles | a64c0a8, bench run workload | met in RTL |
+| Ramp start | at most 7,200 cycles | 3,670 cycles | a64c0a8, bench run workload | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | a64c0a8, bench run workload | met in RTL |
+| Start utilization | 52% over the L | 55.0% | bce4033, runs/first-placement.rst | open: outline derived at RTL freeze |
+| Size | about 32,000 cells | 43,958 logic cells, 56,179 placed with 6,569 tie cells | bce4033, runs/lanes.rst | open, see runs/lanes.rst |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not applicable before the clock tree | | open |
+| Rule 2, one-site padding | 0 violations | 0 on the placed database | bce4033, `make rules` | met at placement |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid and the placed database; a planted via reads 1 | bce4033, `make rules`, `make rule-fault` | met at placement |
+| Skew | at most 0.6 ns | not measured (no clock tree) | | open |
+| Static IR drop | 2% per rail | not measured | | open |
+| Testbench | every run passes | 13 of 13 items | a64c0a8, `signoff run --only lock,design,bench,mutants` | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | a64c0a8, same run | met, 5 survivors listed in the run log |
+| Early sign-off | constraints and taps | lock, sdc, constrained, exceptions pass | 5e3bde7, `make early` | met |
+
+## Use
+
+The tools below are needed. They are installed on the project's machines.
+
+| Tool | Used for |
+|---|---|
+| `signoff` | the project's sign-off command (only its SIGNOFF PASS is signed off) |
+| Yosys with read_slang | synthesis |
+| OpenROAD | floorplan, power grid, placement, scan stitching, repair |
+| Verilator 5 | testbench and unit benches |
+| Python 3 | reference model and vector generators |
+
+The test command, which `.ci/run` calls, is `make ci`. It runs the model's
+self-test, the unit benches, `signoff run signoff/meersburg_se.toml --only
+lock,design,bench,mutants`, the flow through placement, `signoff run --early`
+on the placed database, and the floorplan, scan and rule checks.
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist, build/flow/synth.v |
+| `make place` | placed database, build/flow/8_place.odb |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make ci` | everything that CI runs |
+
+The documents are in `doc/`: the specification, the interface specification
+and the plan review table.
