@@ -32,7 +32,7 @@ done
 
 # testbench and mutants
 step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,mutants \
-  --out build/signoff/ci-function -j 8
+  --out build/signoff/ci-function -j "${CI_JOBS:-8}"
 
 # flow through placement, then the early sign-off and the own checks
 step flow make place
