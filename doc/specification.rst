@@ -675,3 +675,82 @@ reset synchronizer passes its reset pin straight through. Clock gates are
 ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``. Every register
 bank with an enable is clock-gated: delay-line state, tap registers, lanes,
 capture registers and parameter registers.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is an L on the 0.48 um site and 3.78 um row grid. Its lower-right
+notch holds the converter digital block (decimator and modulator). The sizes
+below are those of the first placement and are derived again from the frozen
+netlist.
+
+====================  =====================  ==========================================
+Item                  Size (um)              Derivation
+====================  =====================  ==========================================
+Weight strip          2,489.44               3 x 784.48 + 96 (portal) + 40 (slot)
+Bounding box          2,499.84 x 1,183.14    strip plus 5.2 clearance a side, 313 rows
+Upper arm             2,499.84 x 684.18      181 rows
+Lower arm             1,299.84 x 498.96      132 rows
+Notch                 1,200.00 x 498.96      lower right
+Lane channel          290 high               between the two weight strips
+Core inset            3.84 at the sides      one row at the top and the bottom
+====================  =====================  ==========================================
+
+Utilization is the standard-cell area over the L's core area less the macro
+area. At the first placement the synthesized netlist (ABC buffers removed)
+gave 747,008 um2 over 1,357,287 um2 of free area, which is 55.0% against the
+target of 52%.
+
+10.2 Macros and pins
+--------------------
+
+The macros are placed as listed below. Their pins face the lane channel or the
+logic of the lower arm.
+
+==========================  ===============================================  ===========
+Instance                    Position                                         Orientation
+==========================  ===============================================  ===========
+weight0, weight1, weight2   strip A along the top edge, gaps of 96 and 40    R0, pins down
+weight3, weight4, weight5   strip B under the lane channel, gaps aligned     MX, pins up
+state, history              top of the lower arm, left of the portal         R0, pins down
+==========================  ===============================================  ===========
+
+The configuration streams, core clock, core reset and test pins enter the top
+edge on Metal4 through the upper portal, below the controller. The sample
+pins and the audio reset sit on the notch's inner vertical edge on Metal3,
+and audio_clk on Metal5.
+
+10.3 Power grid
+---------------
+
+The block's grid uses Metal1 followpins, Metal5 straps and TopMetal1 straps
+with the block's supply pins. A row is 3.78 um, nine Metal5 tracks, so a via
+stack from a rail to TopMetal1 through a gap between Metal5 straps would land
+on or beside a reserved track in one row of four. Every Metal1 rail in the
+standard-cell area therefore has a 0.62 um Metal5 strap of its own net
+directly above it, with its via stacks inside the strap, and every gap
+between two Metal5 straps is one row. Over the macros, Metal5 straps cross
+the macros' Metal4 supply pins. TopMetal2 is left to the chip.
+
+10.4 Manufacturability rules
+----------------------------
+
+The four rules are read as follows, and a script reports each with its
+violation count from the database.
+
+1. Every clock net that drives another clock buffer or clock gate is a trunk
+   net. Trunk nets route only on Metal4 and Metal5, with twice the minimum
+   spacing.
+2. Every flop, latch and clock gate, and every cell with five or more signal
+   pins, has one empty site on its left and its right.
+3. In every gap between two Metal5 straps, the tracks are numbered upward
+   from the first track on which a minimum-width wire clears the lower strap.
+   Tracks 4, 8, 12 and so on carry no metal of the block, and no metal comes
+   closer to them than the Metal5 spacing. With one row in every gap, the
+   reserved track is the fifth track above each rail, and the flow blocks it
+   for the router.
+4. The report reads the database and gives each rule's count, which must be
+   zero.
