@@ -1,0 +1,93 @@
+===============================
+Meersburg-SE verification plan
+===============================
+
+1. Approach
+===========
+
+The bit-exact reference model in ``model/`` is written from the
+specification, and every output sample and response word of the design is
+compared with it. The top-level testbench was written from the specification
+by an engineer who did not write the RTL. Each unit also has a unit bench
+that compares it with the model's function for that unit. The installed
+sign-off command judges the testbench, its coverage and the mutants, and the
+project's own scripts cover what the command does not measure.
+
+2. Top-level testbench
+======================
+
+The testbench ``tb/meersburg_se_tb.sv`` runs the event scripts that
+``tests/gen_cases.py`` writes from the model into ``tests/cases/``. Every run
+compares every output sample and response word, checks the port window of 3
+to 4 audio cycles on every sample, and fails on any extra or repeated
+``pcm_out_valid``. The runs are listed below.
+
+==============  =============================================================  ===============
+Run             Checks                                                         Review findings
+==============  =============================================================  ===============
+workload        6,144 weight words loaded, three hops of tone and noise,       R7
+                state and history readback, the three figures
+core_reset      core reset alone after an odd and an even count, in            R1, R2, R5
+                mid-packet and during hop work; SRAMs read zero after it;
+                an access in the first cycle after it ends
+audio_reset     audio reset alone after an odd and an even count, a strobe     R1
+                in the first audio cycle after it ends
+packets         every packet type and error code, length zero, back to back    R5
+backpressure    random ``cfg_rsp_ready`` over readbacks of all memories        R6
+weights         WEIGHT_LOAD refused with BUSY while enabled or busy, weights   R4
+                read back unchanged, reload when idle, readback during hops
+parameters      WARP written inside a pass, hop parameters during a hop,
+                ENABLE cleared and set again
+saturation      full-scale square waves at WARP 127 and -128                   R12
+overrun         a second strobe during a pass at an 18 ns core clock is
+                dropped and sets DROPPED and OVERRUN
+==============  =============================================================  ===============
+
+3. Unit benches
+===============
+
+Each unit bench under ``tb/unit/`` is run by its script and compares the
+unit with the model's function for it. Each was seen to fail on a flipped
+expected value.
+
+==============  ==============================================================
+Bench           Contents
+==============  ==============================================================
+pcm_port        241 strobes on unrelated clocks, each reset alone after odd
+                and even counts, windows of both crossings
+warp_line       592 samples, every section output, dropped samples, resets
+warp_fir        420 passes and 12 tap loads, extreme falling targets
+band_analysis   45 hops, zero and full-scale taps, carried means
+nn_engine       four hops at 16 and 24 lanes, clear and readback arbitration
+mac_lane        400 rows with extreme operands
+weight_path     loads, readback, stream timing and bank enables
+coef_unit       144 hops, every release shift, extreme limits, readbacks
+cfg_port        718 packets with every error, resets in mid-packet
+==============  ==============================================================
+
+4. Project checks
+=================
+
+The checks below cover what the sign-off command does not measure. Each has
+a scripted bad input that it must fail on.
+
+==============================  ===============================  ===============================
+Check                           Command                          Bad input
+==============================  ===============================  ===============================
+Model self-test                 ``make model-test``              a wrong expectation (once)
+Manufacturability rules 1-3     ``make rules``                   ``make rule-fault``: a via on a
+                                                                 reserved Metal5 track
+Floorplan and scan targets      ``make check-floorplan``         ``make check-floorplan-fault``:
+                                                                 a macro turned over
+==============================  ===============================  ===============================
+
+The scan shift simulation, the four-state reset simulation, the clock skew
+check and flat timing belong to the first full pass and are not in place yet.
+
+5. What is not verified
+=======================
+
+Gate-level simulation, coverage, equivalence, crossings and every layout
+check have not been run on this design yet. The delay line's 24-bit
+saturation cannot be reached from a cleared state (specification 2.1), so no
+test reaches it.
