@@ -106,10 +106,18 @@ the section input x_k[n] = t_(k-1)[n]. After the pass, s_k = t_k for k = 0 to
 32.
 
 The term q_k depends only on the previous sample, so it is formed one cycle
-ahead. The loop that remains, from t_(k-1) through the product lambda *
-t_(k-1), the subtraction, the shift and the saturation back to the register of
-t_k, is one 8 x 24 multiply and one carry-propagate addition and is not
-pipelined, because section k needs t_(k-1) of the same sample.
+ahead. The loop that remains, from t_(k-1) back to the register of t_k, is not
+pipelined, because section k needs t_(k-1) of the same sample. To keep it
+short, lambda is recoded in cycle 0 into four radix-4 digits from -2 to 2.
+In the loop each digit only selects 0, t_(k-1) or 2 t_(k-1), inverted when
+the product term is negative. The four partial products, q_k and one row of
+per-sample constants (the sign corrections and the +1 of each inverted row)
+are reduced by three carry-save levels to two words, and a single 30-bit
+carry-propagate addition follows. The saturation is decided from bits 32 to
+30 of the two words for both values of the carry into bit 30, in parallel
+with that addition. The partial products take t_(k-1) from a second register
+of their own, so the loop does not carry the load of the output filter. The
+feed term q_k is formed with the same digits.
 
 3.2 Output filter
 -----------------

@@ -62,10 +62,13 @@ module warp_line (
     end
   end
 
-  // parameter and sample count
-  logic              accept_clk;
-  logic signed [7:0] lambda;
-  logic [3:0]        sample_count;
+  // recoded coefficient and sample count
+  logic       accept_clk;
+  logic [3:0] booth_one;
+  logic [3:0] booth_two;
+  logic [3:0] loop_negative;
+  logic [3:0] feed_negative;
+  logic [3:0] sample_count;
 
   clock_gate accept_gate (
     .clk         (clk),
@@ -74,8 +77,16 @@ module warp_line (
     .gated_clk   (accept_clk)
   );
 
+  // Radix-4 digits of lambda, taken once per sample. The loop adds
+  // -lambda * t_(k-1) and the feed adds +lambda * s_(k+1), so each keeps
+  // its own sign.
   always_ff @(posedge accept_clk) begin
-    lambda <= warp_coef;
+    for (int j = 0; j < 4; j++) begin
+      booth_one[j]     <= digit_one(warp_coef, j);
+      booth_two[j]     <= digit_two(warp_coef, j);
+      loop_negative[j] <= digit_positive(warp_coef, j);
+      feed_negative[j] <= digit_negative(warp_coef, j);
+    end
   end
 
   // The count starts at 15 so that the first sample after reset is number 0.
@@ -115,7 +126,6 @@ module warp_line (
   logic               ring_clk;
   logic signed [23:0] tap_state [SECTIONS+1];
   logic signed [23:0] current;
-  logic signed [23:0] section_next;
 
   clock_gate ring_gate (
     .clk         (clk),
@@ -143,20 +153,44 @@ module warp_line (
   // ==========================================================================
   // Allpass sections
   // ==========================================================================
+  // Both the feed term and the loop add four partial products of lambda
+  // times a tap to a registered operand in one carry-save tree. The sign
+  // bit of every partial product is inverted, and the constant row returns
+  // the 427 * 2^24 that this adds together with the +1 of each negated row.
   logic               feed_clk;
   logic signed [23:0] state_ahead;
   logic signed [23:0] state_here;
-  logic signed [31:0] state_scaled;
+  logic [32:0]        feed_rows [6];
+  logic [32:0]        feed_upper_sum;
+  logic [32:0]        feed_upper_carry;
+  logic [32:0]        feed_lower_sum;
+  logic [32:0]        feed_lower_carry;
+  logic [32:0]        feed_merged_sum;
+  logic [32:0]        feed_merged_carry;
+  logic [32:0]        feed_final_sum;
+  logic [32:0]        feed_final_carry;
   logic signed [31:0] feed;
-  logic signed [33:0] difference;
-  logic signed [26:0] scaled;
-  logic               current_clk;
 
   // feed term q_(k+1), one step ahead of its section, with the rounding
   // constant 64 placed below s_k << 7
-  assign state_ahead  = pass_start ? tap_state[1] : tap_state[2];
-  assign state_here   = pass_start ? tap_state[0] : tap_state[1];
-  assign state_scaled = {state_here[23], state_here, 7'b1000000};
+  assign state_ahead = pass_start ? tap_state[1] : tap_state[2];
+  assign state_here  = pass_start ? tap_state[0] : tap_state[1];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      feed_rows[j] = 33'(booth_row(state_ahead, booth_one[j], booth_two[j], feed_negative[j])) << (2 * j);
+    feed_rows[4] = {{2{state_here[23]}}, state_here, 7'b1000000};
+    feed_rows[5] = correction(feed_negative);
+  end
+
+  assign feed_upper_sum    = feed_rows[0] ^ feed_rows[1] ^ feed_rows[2];
+  assign feed_upper_carry  = carry(feed_rows[0], feed_rows[1], feed_rows[2]);
+  assign feed_lower_sum    = feed_rows[3] ^ feed_rows[4] ^ feed_rows[5];
+  assign feed_lower_carry  = carry(feed_rows[3], feed_rows[4], feed_rows[5]);
+  assign feed_merged_sum   = feed_upper_sum ^ feed_upper_carry ^ feed_lower_sum;
+  assign feed_merged_carry = carry(feed_upper_sum, feed_upper_carry, feed_lower_sum);
+  assign feed_final_sum    = feed_merged_sum ^ feed_merged_carry ^ feed_lower_carry;
+  assign feed_final_carry  = carry(feed_merged_sum, feed_merged_carry, feed_lower_carry);
 
   clock_gate feed_gate (
     .clk         (clk),
@@ -166,21 +200,62 @@ module warp_line (
   );
 
   always_ff @(posedge feed_clk) begin
-    feed <= lambda * state_ahead + state_scaled;
+    feed <= 32'(feed_final_sum + feed_final_carry);
   end
 
+  // Section loop
   // This loop closes in one cycle because section k needs t_(k-1) of the
-  // same sample, so only lambda * t_(k-1) and one addition stay on it.
-  assign difference = 34'(feed) - lambda * current;
-  assign scaled     = 27'(difference >>> 7);
+  // same sample. Only the digit selection, three carry-save levels and one
+  // 30-bit addition remain on it.
+  logic               current_clk;
+  logic signed [23:0] loop_tap_n;
+  logic [32:0]        loop_rows [6];
+  logic [32:0]        upper_sum;
+  logic [32:0]        upper_carry;
+  logic [32:0]        lower_sum;
+  logic [32:0]        lower_carry;
+  logic [32:0]        merged_sum;
+  logic [32:0]        merged_carry;
+  logic [32:0]        final_sum;
+  logic [32:0]        final_carry;
+  logic [30:0]        low_total;
+  logic [2:0]         top_plain;
+  logic [2:0]         top_carried;
+  logic               in_range;
+  logic               negative;
+  logic signed [23:0] section_next;
 
   always_comb begin
-    if (!scaled[26] && scaled[25:23] != 3'b000)
-      section_next = 24'sh7FFFFF;
-    else if (scaled[26] && scaled[25:23] != 3'b111)
-      section_next = 24'sh800000;
+    for (int j = 0; j < 4; j++)
+      loop_rows[j] = 33'(booth_row(~loop_tap_n, booth_one[j], booth_two[j], loop_negative[j])) << (2 * j);
+    loop_rows[4] = {feed[31], feed};
+    loop_rows[5] = correction(loop_negative);
+  end
+
+  assign upper_sum    = loop_rows[0] ^ loop_rows[1] ^ loop_rows[2];
+  assign upper_carry  = carry(loop_rows[0], loop_rows[1], loop_rows[2]);
+  assign lower_sum    = loop_rows[3] ^ loop_rows[4] ^ loop_rows[5];
+  assign lower_carry  = carry(loop_rows[3], loop_rows[4], loop_rows[5]);
+  assign merged_sum   = upper_sum ^ upper_carry ^ lower_sum;
+  assign merged_carry = carry(upper_sum, upper_carry, lower_sum);
+  assign final_sum    = merged_sum ^ merged_carry ^ lower_carry;
+  assign final_carry  = carry(merged_sum, merged_carry, lower_carry);
+
+  // The difference fits in 33 bits, and t_k is its bits 30 to 7. Bits 32 to
+  // 30 are summed for both values of the carry into bit 30, so the range
+  // check waits only for that carry and not for the full sum.
+  assign low_total   = {1'b0, final_sum[29:0]} + {1'b0, final_carry[29:0]};
+  assign top_plain   = final_sum[32:30] + final_carry[32:30];
+  assign top_carried = final_sum[32:30] + final_carry[32:30] + 3'd1;
+  assign in_range    = low_total[30] ? (top_carried == 3'b000 || top_carried == 3'b111)
+                                     : (top_plain == 3'b000 || top_plain == 3'b111);
+  assign negative    = low_total[30] ? top_carried[2] : top_plain[2];
+
+  always_comb begin
+    if (in_range)
+      section_next = {negative, low_total[29:7]};
     else
-      section_next = scaled[23:0];
+      section_next = {negative, {23{~negative}}};
   end
 
   // current tap t_(k-1), held through step 0
@@ -191,13 +266,68 @@ module warp_line (
     .gated_clk   (current_clk)
   );
 
+  // loop_tap_n is a second copy of the tap that drives only the partial
+  // products, so the loop does not share the fanout of current to the output
+  // filter and the ring. It is stored complemented because synthesis merges
+  // a plain copy back into current.
   always_ff @(posedge current_clk) begin
-    if (accept)
-      current <= {{4{sample_data[15]}}, sample_data, 4'b0000};
-    else
-      current <= section_next;
+    if (accept) begin
+      current    <= {{4{sample_data[15]}}, sample_data, 4'b0000};
+      loop_tap_n <= ~{{4{sample_data[15]}}, sample_data, 4'b0000};
+    end else begin
+      current    <= section_next;
+      loop_tap_n <= ~section_next;
+    end
   end
 
   assign section_value = current;
+
+  // ==========================================================================
+  // Digit recoding and partial products
+  // ==========================================================================
+  // digit j of lambda is -2 b(2j+1) + b(2j) + b(2j-1), with b(-1) = 0
+  function automatic logic [2:0] digit_bits(input logic [7:0] coefficient, input int j);
+    return {coefficient[2 * j + 1], coefficient[2 * j], (j == 0) ? 1'b0 : coefficient[2 * j - 1]};
+  endfunction
+
+  function automatic logic digit_one(input logic [7:0] coefficient, input int j);
+    logic [2:0] bits;
+    bits = digit_bits(coefficient, j);
+    return bits[1] ^ bits[0];
+  endfunction
+
+  function automatic logic digit_two(input logic [7:0] coefficient, input int j);
+    logic [2:0] bits;
+    bits = digit_bits(coefficient, j);
+    return (bits == 3'b100) || (bits == 3'b011);
+  endfunction
+
+  function automatic logic digit_positive(input logic [7:0] coefficient, input int j);
+    logic [2:0] bits;
+    bits = digit_bits(coefficient, j);
+    return !bits[2] && (bits[1] || bits[0]);
+  endfunction
+
+  function automatic logic digit_negative(input logic [7:0] coefficient, input int j);
+    logic [2:0] bits;
+    bits = digit_bits(coefficient, j);
+    return bits[2] && !(bits[1] && bits[0]);
+  endfunction
+
+  // one partial product, 25 bits with the sign bit inverted
+  function automatic logic [24:0] booth_row(input logic [23:0] value, input logic one, input logic two,
+                                            input logic invert);
+    logic [24:0] magnitude;
+    magnitude = ({25{one}} & {value[23], value}) | ({25{two}} & {value, 1'b0});
+    return {~(magnitude[24] ^ invert), magnitude[23:0] ^ {24{invert}}};
+  endfunction
+
+  function automatic logic [32:0] correction(input logic [3:0] invert);
+    return {9'b110101011, 17'd0, invert[3], 1'b0, invert[2], 1'b0, invert[1], 1'b0, invert[0]};
+  endfunction
+
+  function automatic logic [32:0] carry(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    return {(a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]), 1'b0};
+  endfunction
 
 endmodule
