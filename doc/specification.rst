@@ -228,12 +228,12 @@ Step                                         Cycles          Ends by
 Sample pass of the hop's last sample         35              34
 Band analysis                                525             about 560
 Network pass (GRU and dense layer)           1,296           1,856
-Coefficient unit, release shift 0 to 3       1,427 to 1,651  about 3,500
-Tap load after the next sample pass          33              3,670
+Coefficient unit, release shift 0 to 3       1,809 to 2,035  about 3,900
+Tap load after the next sample pass          33              4,014
 ===========================================  ==============  ===========
 
 The end figures of the network pass and the tap load are those that the
-testbench's workload run measured (pass_cycles 1,856, ramp_cycles 3,670).
+testbench's workload run measured (pass_cycles 1,856, ramp_cycles 4,014).
 
 The network pass must be done within 3,600 cycles (pass_cycles, counted to the
 cycle in which the last recurrent state word is written) and the tap load
@@ -493,6 +493,13 @@ For n = 1 to 32
     h_n = sat20((v * RECIP(n)) >>> 16),   RECIP(n) = round(65536 / n)
 
 The targets h_0 to h_32 are then handed to the output filter (section 3.3).
+
+The unit keeps the gains, the cepstrum and the targets in two rotating
+registers of 33 words, one for S and then h, one for c, which are read at
+fixed places and not by index. The release therefore takes the odd bands
+before the even ones, and the terms of acc are accumulated from k = n down
+to k = 1. Every sum is held exactly (below 2^45), so neither order changes a
+result.
 
 5. Parameters and their timing
 ==============================

@@ -48,6 +48,7 @@ module coef_unit (
     PHASE_IDLE,
     PHASE_LIMIT,
     PHASE_RELEASE,
+    PHASE_FOLD,
     PHASE_CEPSTRUM,
     PHASE_EXP,
     PHASE_RECURSION,
@@ -185,22 +186,48 @@ module coef_unit (
   logic [5:0] count_n;
   logic [5:0] count_k;
   logic [2:0] count_i;
+  logic [5:0] offset;
   logic [2:0] age_last;
   logic       issuing;
+  logic       term_turn;
+  logic       recip_pending;
+  logic [1:0] recip_delay;
+  logic [4:0] recip_index;
+  logic       recip_due;
+  logic       advance;
+  logic [5:0] c_place;
+  logic       sum_pending;
+  logic       diff_pending;
+  logic       c_aligned;
 
-  assign age_last = 3'((4'd1 << release_shift) - 4'd1);
-  assign issuing  = gap == 4'd0;
+  assign age_last  = 3'((4'd1 << release_shift) - 4'd1);
+  assign issuing   = gap == 4'd0;
+  assign term_turn = (phase == PHASE_RECURSION) & (count_k != 6'd0);
+  assign recip_due = recip_pending & (recip_delay == 2'd0);
+  assign c_aligned = (c_place == 6'd32) & ~sum_pending & ~diff_pending;
+
+  // A division slot that falls due on a term turn holds the rings for one
+  // cycle. This happens only after the last term of h_31.
+  assign advance = (phase == PHASE_RECURSION) & issuing & ~(recip_due & term_turn);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase   <= PHASE_IDLE;
-      gap     <= '0;
-      count_n <= '0;
-      count_k <= '0;
-      count_i <= '0;
-      done    <= 1'b0;
+      phase         <= PHASE_IDLE;
+      gap           <= '0;
+      count_n       <= '0;
+      count_k       <= '0;
+      count_i       <= '0;
+      offset        <= '0;
+      recip_pending <= 1'b0;
+      recip_delay   <= '0;
+      recip_index   <= '0;
+      done          <= 1'b0;
     end else begin
       done <= 1'b0;
+      if (recip_pending && recip_delay != 2'd0) begin
+        recip_delay <= recip_delay - 2'd1;
+      end
+
       if (!issuing) begin
         gap <= gap - 4'd1;
       end else begin
@@ -219,19 +246,28 @@ module coef_unit (
             end
           end
 
-          // band count_k, age count_i
+          // band turn count_k (odd bands first), age count_i
           PHASE_RELEASE: begin
             if (count_i == age_last) begin
               count_i <= '0;
               count_k <= count_k + 6'd1;
               if (count_k == 6'd31) begin
-                phase   <= PHASE_CEPSTRUM;
+                phase   <= PHASE_FOLD;
                 count_k <= '0;
-                count_n <= '0;
                 gap     <= 4'd3;
               end
             end else begin
               count_i <= count_i + 3'd1;
+            end
+          end
+
+          // Nyquist copy, then 16 turns to bring S_0 to the head
+          PHASE_FOLD: begin
+            count_k <= count_k + 6'd1;
+            if (count_k == 6'd16) begin
+              phase   <= PHASE_CEPSTRUM;
+              count_k <= '0;
+              count_n <= '0;
             end
           end
 
@@ -242,7 +278,7 @@ module coef_unit (
               count_n <= count_n + 6'd1;
               if (count_n == 6'd16) begin
                 phase <= PHASE_EXP;
-                gap   <= 4'd3;
+                gap   <= 4'd4;
               end
             end else begin
               count_k <= count_k + 6'd1;
@@ -250,26 +286,41 @@ module coef_unit (
           end
 
           PHASE_EXP: begin
-            phase   <= PHASE_RECURSION;
-            count_n <= 6'd1;
-            count_k <= 6'd1;
-            gap     <= 4'd4;
+            if (c_aligned) begin
+              phase   <= PHASE_RECURSION;
+              count_n <= 6'd1;
+              count_k <= 6'd1;
+              offset  <= '0;
+              gap     <= 4'd4;
+            end
           end
 
-          // term k = count_k of h_n, n = count_n, then the division slot
+          // Period count_n turns the h ring once. Term k = count_k of h_n is
+          // issued in turn n - k, and h_(n-1) is written in turn n - 1.
+          // Period 33 issues no term and only writes h_32.
           PHASE_RECURSION: begin
-            if (count_k == count_n) begin
-              count_k <= count_k + 6'd1;
-              gap     <= 4'd2;
-            end else if (count_k > count_n) begin
-              count_k <= 6'd1;
-              count_n <= count_n + 6'd1;
-              gap     <= 4'd4;
-              if (count_n == 6'd32) begin
-                phase <= PHASE_FINISH;
+            if (recip_due) begin
+              recip_pending <= 1'b0;
+            end
+            if (advance) begin
+              if (term_turn && count_k == 6'd1) begin
+                recip_pending <= 1'b1;
+                recip_delay   <= 2'd2;
+                recip_index   <= count_n[4:0];
               end
-            end else begin
-              count_k <= count_k + 6'd1;
+              if (offset == 6'd32) begin
+                offset  <= '0;
+                count_n <= count_n + 6'd1;
+                count_k <= (count_n == 6'd32) ? 6'd0 : count_n + 6'd1;
+                if (count_n == 6'd33) begin
+                  phase <= PHASE_FINISH;
+                end
+              end else begin
+                offset <= offset + 6'd1;
+                if (term_turn) begin
+                  count_k <= count_k - 6'd1;
+                end
+              end
             end
           end
 
@@ -334,7 +385,7 @@ module coef_unit (
       port_address = {hop_slot, limit_index2};
       port_data    = 16'(limited);
     end else if (release_issue) begin
-      port_address = {hop_slot - count_i, count_k[4:0]};
+      port_address = {hop_slot - count_i, count_k[3:0], ~count_k[4]};
     end else if (!readback_issue) begin
       port_access  = 1'b0;
     end
@@ -481,89 +532,161 @@ module coef_unit (
   end
 
   // ==========================================================================
-  // Targets and coefficients
+  // Rings
   // ==========================================================================
-  // h_chain is a shift register. It first takes S_0 to S_31, which the
-  // cepstrum reads at position k + 1, and then h_0 to h_32. While h_n is
-  // computed, h_j sits at position 33 - n + j, so term k of the recursion
-  // always reads position 33 - k. c_0 to c_16 end in c_low and c_32 down
-  // to c_17 in c_high.
+  // Both rings turn towards entry 0, which is read, and take a new value in
+  // entry 32 in place of the one that leaves entry 0.
+  //
+  // The release takes the odd bands first, so the h ring fills with
+  // S_1, S_3, ..., S_31, S_0, S_2, ..., S_30. The fold appends S_31 for the
+  // Nyquist point and turns S_0 to the head, after which one turn of the
+  // ring is one cepstrum pass in slot order. In the recursion h_j holds the
+  // place that is at the head in turn j of every period.
   logic               h_clk;
-  logic               h_shift;
+  logic               h_step;
+  logic               fold_turn;
+  logic               cepstrum_turn;
+  logic               h_write;
   logic signed [19:0] h_in;
-  logic signed [19:0] h_chain [33];
-  logic [5:0]         h_index;
-  logic signed [19:0] h_word;
-  logic               low_clk;
-  logic               high_clk;
-  logic               low_shift;
-  logic               high_shift;
-  logic signed [15:0] low_in;
-  logic signed [15:0] high_in;
-  logic signed [15:0] c_low [17];
-  logic signed [15:0] c_high [16];
-  logic [5:0]         c_index;
-  logic signed [15:0] c_word;
+  logic signed [19:0] h_ring [33];
+  logic signed [19:0] latest;
+  logic               streaming;
+
+  assign fold_turn     = (phase == PHASE_FOLD) & issuing;
+  assign cepstrum_turn = (phase == PHASE_CEPSTRUM) & issuing & (count_k < 6'd33);
+  assign h_write       = advance & (offset == count_n - 6'd1);
+  assign h_step        = smoothed_valid | fold_turn | cepstrum_turn | advance | streaming;
+
+  always_comb begin
+    if (smoothed_valid) begin
+      h_in = 20'(smoothed);
+    end else if (fold_turn && count_k == 6'd0) begin
+      h_in = h_ring[16];
+    end else if (h_write) begin
+      h_in = latest;
+    end else begin
+      h_in = h_ring[0];
+    end
+  end
+
+  clock_gate h_gate (
+    .clk         (clk),
+    .enable      (h_step),
+    .test_enable (test_enable),
+    .gated_clk   (h_clk)
+  );
+
+  always_ff @(posedge h_clk) begin
+    for (int p = 0; p < 32; p++)
+      h_ring[p] <= h_ring[p+1];
+    h_ring[32] <= h_in;
+  end
+
+  // The c ring turns on every cycle of the cepstrum, and each c_k is held
+  // until place -k mod 33 reaches the head, so the ring holds c_0, c_32,
+  // c_31, ..., c_1 in turn order. c_place numbers the place at the head.
+  // A period of the recursion turns it 32 times and so starts one place
+  // back, with c_n at the head.
+  logic               c_clk;
+  logic               c_step;
+  logic signed [15:0] c_in;
+  logic signed [15:0] c_ring [33];
+  logic               sum_clk;
+  logic               diff_clk;
+  logic [4:0]         sum_count;
+  logic signed [15:0] sum_hold;
+  logic signed [15:0] diff_hold;
+  logic [5:0]         sum_place;
+  logic [5:0]         diff_place;
+  logic               sum_write;
+  logic               diff_write;
   slot_t              result_kind;
   logic               result_wide;
   logic signed [45:0] acc;
   logic signed [19:0] exp_value;
   logic signed [19:0] quotient;
 
-  clock_gate h_gate (
+  assign c_step     = (phase == PHASE_CEPSTRUM) | ((phase == PHASE_EXP) & ~c_aligned) | (advance & (offset != 6'd32));
+  assign sum_write  = sum_pending & (c_place == sum_place);
+  assign diff_write = diff_pending & (c_place == diff_place);
+  assign c_in       = sum_write ? sum_hold : diff_write ? diff_hold : c_ring[0];
+
+  clock_gate c_gate (
     .clk         (clk),
-    .enable      (h_shift),
+    .enable      (c_step),
     .test_enable (test_enable),
-    .gated_clk   (h_clk)
+    .gated_clk   (c_clk)
   );
 
-  clock_gate low_gate (
-    .clk         (clk),
-    .enable      (low_shift),
-    .test_enable (test_enable),
-    .gated_clk   (low_clk)
-  );
-
-  clock_gate high_gate (
-    .clk         (clk),
-    .enable      (high_shift),
-    .test_enable (test_enable),
-    .gated_clk   (high_clk)
-  );
-
-  assign h_shift    = smoothed_valid | (result_kind == SLOT_EXP) | (result_kind == SLOT_RECIP);
-  assign h_in       = smoothed_valid ? 20'(smoothed) : (result_kind == SLOT_EXP) ? exp_value : quotient;
-  assign low_shift  = result_kind == SLOT_SUM;
-  assign high_shift = result_kind == SLOT_DIFFERENCE;
-  assign low_in     = sat16(result_wide ? acc >>> 20 : acc >>> 19);
-  assign high_in    = sat16(acc >>> 19);
-
-  always_ff @(posedge h_clk) begin
+  always_ff @(posedge c_clk) begin
     for (int p = 0; p < 32; p++)
-      h_chain[p] <= h_chain[p+1];
-    h_chain[32] <= h_in;
+      c_ring[p] <= c_ring[p+1];
+    c_ring[32] <= c_in;
   end
 
-  always_ff @(posedge low_clk) begin
-    for (int p = 0; p < 16; p++)
-      c_low[p] <= c_low[p+1];
-    c_low[16] <= low_in;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_place      <= '0;
+      sum_count    <= '0;
+      sum_pending  <= 1'b0;
+      diff_pending <= 1'b0;
+    end else begin
+      if (c_step) begin
+        c_place <= (c_place == 6'd32) ? 6'd0 : c_place + 6'd1;
+      end
+
+      if (phase == PHASE_FOLD) begin
+        sum_count <= '0;
+      end else if (result_kind == SLOT_SUM) begin
+        sum_count <= sum_count + 5'd1;
+      end
+
+      if (result_kind == SLOT_SUM) begin
+        sum_pending <= 1'b1;
+      end else if (sum_write && c_step) begin
+        sum_pending <= 1'b0;
+      end
+
+      if (result_kind == SLOT_DIFFERENCE) begin
+        diff_pending <= 1'b1;
+      end else if (diff_write && c_step) begin
+        diff_pending <= 1'b0;
+      end
+    end
   end
 
-  always_ff @(posedge high_clk) begin
-    for (int p = 0; p < 15; p++)
-      c_high[p] <= c_high[p+1];
-    c_high[15] <= high_in;
+  // c_n from a_n and c_(32-n) from a_(32-n), the latter one cycle later
+  // when sum_count already reads n + 1
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (result_kind == SLOT_SUM),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate diff_gate (
+    .clk         (clk),
+    .enable      (result_kind == SLOT_DIFFERENCE),
+    .test_enable (test_enable),
+    .gated_clk   (diff_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_hold  <= sat16(result_wide ? acc >>> 20 : acc >>> 19);
+    sum_place <= (sum_count == 5'd0) ? 6'd0 : 6'(6'd33 - 6'(sum_count));
   end
 
-  assign h_word = h_chain[h_index];
-  assign c_word = (c_index <= 6'd16) ? c_low[c_index[4:0]] : c_high[4'(6'd32 - c_index)];
+  always_ff @(posedge diff_clk) begin
+    diff_hold  <= sat16(acc >>> 19);
+    diff_place <= 6'(sum_count);
+  end
 
   // ==========================================================================
   // Target stream
   // ==========================================================================
+  // One turn of the h ring sends h_0 to h_32 and leaves it as it was, so a
+  // second send repeats the targets.
   logic       target_clk;
-  logic       streaming;
   logic [5:0] target_next;
 
   assign target_next = target_send ? 6'd0 : target_index + 6'd1;
@@ -586,7 +709,7 @@ module coef_unit (
 
   always_ff @(posedge target_clk) begin
     target_index <= target_next;
-    target_value <= h_word;
+    target_value <= h_ring[0];
   end
 
   // ==========================================================================
@@ -611,7 +734,7 @@ module coef_unit (
   assign cepstrum_band    = (count_k < 6'd17) ? 6'(2 * count_k) : 6'(2 * count_k - 6'd33);
   assign cepstrum_product = 6'(count_n * cepstrum_band);
   assign halve            = (cepstrum_band == 6'd0) | (cepstrum_band == 6'd32);
-  assign spectrum         = halve ? $signed(h_word[7:0]) >>> 1 : $signed(h_word[7:0]);
+  assign spectrum         = halve ? $signed(h_ring[0][7:0]) >>> 1 : $signed(h_ring[0][7:0]);
 
   cosine_table cepstrum_table (
     .phase ({cepstrum_product, 1'b0}),
@@ -620,7 +743,7 @@ module coef_unit (
 
   // RECIP(n) = round(65536 / n)
   always_comb begin
-    case (count_n[4:0])
+    case (recip_index)
       5'd1:    reciprocal = 17'd65536;
       5'd2:    reciprocal = 17'd32768;
       5'd3:    reciprocal = 17'd21845;
@@ -656,19 +779,20 @@ module coef_unit (
     endcase
   end
 
+  // Terms of h_n are taken from k = n down to k = 1, which reads h_0 to
+  // h_(n-1) in ring order. The accumulator holds every sum exactly, so the
+  // order does not change h_n. h_(n-1) is still in latest when term k = 1
+  // needs it.
   always_comb begin
     issue_kind = SLOT_NONE;
     issue_load = 1'b0;
     issue_save = 1'b0;
     issue_wide = 1'b0;
-    issue_a    = 24'(c_word);
-    issue_b    = 21'(h_word);
-    h_index    = target_next;
-    c_index    = count_k;
+    issue_a    = 24'(c_ring[0]);
+    issue_b    = 21'(h_ring[0]);
     if (issuing) begin
       case (phase)
         PHASE_CEPSTRUM: begin
-          h_index = (cepstrum_band == 6'd32) ? 6'd32 : cepstrum_band + 6'd1;
           issue_a = 24'(spectrum);
           issue_b = 21'(cosine);
           if (count_k < 6'd33) begin
@@ -686,19 +810,23 @@ module coef_unit (
         end
 
         PHASE_EXP: begin
-          issue_kind = SLOT_EXP;
-          c_index    = '0;
-          issue_b    = EXP_SCALE;
+          if (c_aligned) begin
+            issue_kind = SLOT_EXP;
+            issue_a    = 24'(c_ring[1]);
+            issue_b    = EXP_SCALE;
+          end
         end
 
         PHASE_RECURSION: begin
-          h_index = 6'd33 - count_k;
-          if (count_k <= count_n) begin
-            issue_kind = SLOT_TERM;
-            issue_load = count_k == 6'd1;
-          end else begin
+          if (recip_due) begin
             issue_kind = SLOT_RECIP;
             issue_b    = 21'($signed({1'b0, reciprocal}));
+          end else if (term_turn) begin
+            issue_kind = SLOT_TERM;
+            issue_load = count_k == count_n;
+            if (count_k == 6'd1) begin
+              issue_b = 21'(latest);
+            end
           end
         end
 
@@ -910,6 +1038,21 @@ module coef_unit (
 
   assign quotient = sat20(acc >>> 16);
 
+  // latest holds h_0 from the exponent slot, then each h_n from its
+  // division slot
+  logic latest_clk;
+
+  clock_gate latest_gate (
+    .clk         (clk),
+    .enable      ((result_kind == SLOT_EXP) | (result_kind == SLOT_RECIP)),
+    .test_enable (test_enable),
+    .gated_clk   (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk) begin
+    latest <= (result_kind == SLOT_EXP) ? exp_value : quotient;
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
@@ -927,6 +1070,9 @@ module coef_unit (
 
   history_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     !read_release3 || capture[15:8] == {8{capture[7]}});
+
+  hold_written : assert property (@(posedge clk) disable iff (!rst_n)
+    !(((result_kind == SLOT_SUM) && sum_pending) || ((result_kind == SLOT_DIFFERENCE) && diff_pending)));
 
   release_alone : assert property (@(posedge clk) disable iff (!rst_n)
     !(release_issue && (clearing || limit_valid2)));
