@@ -864,9 +864,6 @@ module coef_unit (
   logic signed [23:0] operand_next;
   logic signed [23:0] operand_a;
   logic signed [20:0] operand_b;
-  logic signed [35:0] partial_low;
-  logic signed [33:0] partial_high;
-  logic signed [45:0] product;
   logic               product_add;
   logic signed [45:0] acc_base;
   logic signed [22:0] even_sum;
@@ -944,7 +941,17 @@ module coef_unit (
     operand_b <= fetch_b;
   end
 
-  // Partial products, split at bit 11 of the second operand
+  // Partial products
+  // operand_b is recoded into eleven radix-4 digits, and the rows are reduced
+  // to a carry-save pair that the accumulator takes in its one addition.
+  logic [45:0] product_rows [12];
+  logic [45:0] level1 [8];
+  logic [45:0] level2 [6];
+  logic [45:0] level3 [4];
+  logic [45:0] level4 [3];
+  logic [45:0] product_sum;
+  logic [45:0] product_carry;
+
   clock_gate partial_gate (
     .clk         (clk),
     .enable      (operand_kind != SLOT_NONE),
@@ -952,13 +959,53 @@ module coef_unit (
     .gated_clk   (partial_clk)
   );
 
+  // Each row has its sign bit inverted. The last row adds 0x2AAAAB * 2^24,
+  // which cancels those sign bits modulo 2^46, and the +1 of every negated
+  // row.
+  always_comb begin
+    logic [2:0]  bits;
+    logic        one;
+    logic        two;
+    logic        invert;
+    logic [24:0] magnitude;
+    product_rows[11] = {22'h2AAAAB, 24'd0};
+    for (int j = 0; j < 11; j++) begin
+      bits      = {(j == 10) ? operand_b[20] : operand_b[2 * j + 1], operand_b[2 * j], (j == 0) ? 1'b0 : operand_b[2 * j - 1]};
+      one       = bits[1] ^ bits[0];
+      two       = (bits == 3'b100) || (bits == 3'b011);
+      invert    = bits[2] && !(bits[1] && bits[0]);
+      magnitude = ({25{one}} & {operand_a[23], operand_a}) | ({25{two}} & {operand_a, 1'b0});
+      product_rows[j] = 46'({~(magnitude[24] ^ invert), magnitude[23:0] ^ {24{invert}}}) << (2 * j);
+      product_rows[11][2 * j] = invert;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      level1[2 * g]     = product_rows[3 * g] ^ product_rows[3 * g + 1] ^ product_rows[3 * g + 2];
+      level1[2 * g + 1] = carry(product_rows[3 * g], product_rows[3 * g + 1], product_rows[3 * g + 2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level2[2 * g]     = level1[3 * g] ^ level1[3 * g + 1] ^ level1[3 * g + 2];
+      level2[2 * g + 1] = carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    end
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    for (int g = 0; g < 2; g++) begin
+      level3[2 * g]     = level2[3 * g] ^ level2[3 * g + 1] ^ level2[3 * g + 2];
+      level3[2 * g + 1] = carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    end
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = carry(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+  end
+
   always_ff @(posedge partial_clk) begin
-    partial_low  <= operand_a * $signed({1'b0, operand_b[10:0]});
-    partial_high <= operand_a * $signed(operand_b[20:11]);
+    product_sum   <= level4[0] ^ level4[1] ^ level4[2];
+    product_carry <= carry(level4[0], level4[1], level4[2]);
   end
 
   // Accumulator
-  assign product     = 46'(partial_low) + (46'(partial_high) <<< 11);
   assign product_add = ((product_kind == SLOT_CEPSTRUM) | (product_kind == SLOT_TERM)) & ~product_load;
 
   // The EXP slot adds 2^19 here, which rounds u = (c_0 x 5909) >>> 12 by
@@ -981,7 +1028,7 @@ module coef_unit (
   );
 
   always_ff @(posedge acc_clk) begin
-    acc <= acc_base + product;
+    acc <= (acc_base ^ product_sum ^ product_carry) + carry(acc_base, product_sum, product_carry);
   end
 
   clock_gate even_gate (
@@ -1052,6 +1099,10 @@ module coef_unit (
   always_ff @(posedge latest_clk) begin
     latest <= (result_kind == SLOT_EXP) ? exp_value : quotient;
   end
+
+  function automatic logic [45:0] carry(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return {(a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]), 1'b0};
+  endfunction
 
   // ==========================================================================
   // Assertions
