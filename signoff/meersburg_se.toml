@@ -4,9 +4,14 @@
 include = "signoff/meersburg_se.limits.toml"
 design  = "design.json"
 
+# The layout defaults to the routed database; -D layout=8_place judges the
+# placed one while the back end is still open.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/$layout.odb"
 gds   = "build/flow/final.gds"
 
 # ============================================================================
@@ -97,12 +102,12 @@ driver = "sg13g2_buf_2"
 # ============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pcm_port.input_toggle", "u_pcm_port.output_toggle"]
+from = ["u_pcm_port.input_sync.data_in", "u_pcm_port.output_sync.data_in"]
 reason = "sample toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_pcm_port.sample_data*", "result_data*"]
+from = ["sample_data_*_", "result_data_*_"]
 reason = "held sample words, loaded only after the toggle has passed its synchronizer"
 
 [[crossing]]
@@ -125,3 +130,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+[[coverage.exclude]]
+module = "nn_engine"
+text   = ["else if (candidate_sum < -10'sd127)"]
+reason = "h_j and n_j lie in -127 to 127 and z_j in 0 to 127, so n_j + ((z_j (h_j - n_j)) >>> 7) never falls below -127, and r_j + ((r_j h_j) >>> 7) of a reset row stays at or above 0"
+
+[[coverage.exclude]]
+module = "nn_engine"
+text   = ["default: begin"]
+reason = "hop_state holds one of its six named codes, so the default arm of the hop sequencer is never taken"
