@@ -1,0 +1,100 @@
+# ============================================================================
+# checks.mk : project checks beside the sign-off command
+# ============================================================================
+FLOW_DIR       ?= build/flow
+OWN_BUILD      ?= build/ownchecks
+OWN_FAULTS_DIR  = $(OWN_BUILD)/faults
+OWN_OPENROAD    = openroad -no_init -no_splash -exit -threads 2
+
+# Databases: the routed one once it exists, else the placed one or the
+# newest after the clock tree.
+PLACED_DB ?= $(FLOW_DIR)/8_place.odb
+SCAN_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(PLACED_DB))
+TREE_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(shell ls -t $(FLOW_DIR)/*cts*.odb 2> /dev/null))
+
+OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist clock-skew utilization
+OWN_FAULTS += scan-shift-fault reset-four-state-fault clock-skew-fault utilization-fault
+
+.PHONY: own-faults scan-shift scan-shift-fault \
+        reset-four-state reset-four-state-netlist reset-four-state-fault \
+        clock-skew clock-skew-fault utilization utilization-fault
+
+own-faults: $(OWN_FAULTS)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+scan-shift:
+	CHECK_DB=$(SCAN_DB) SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt scripts/scan_shift.sh
+
+# Two neighbours swapped must show in the flop states, a bypassed flop at
+# scan_out, and a reset synchronizer left in the reset path in test mode
+# (which pulses the core reset during shift) at scan_out too.
+scan-shift-fault: scan-fault-swap scan-fault-break scan-fault-bypass
+
+scan-fault-swap:   FAULT_SIGN = FAIL: .* [1-9][0-9]* of [0-9]* flop states wrong
+scan-fault-break:  FAULT_SIGN = FAIL: [1-9][0-9]* of [0-9]* scan_out bits
+scan-fault-bypass: FAULT_SIGN = FAIL: [1-9][0-9]* of [0-9]* scan_out bits
+
+scan-fault-%:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	CHECK_DB=$(SCAN_DB) FAULT_DB=$(OWN_FAULTS_DIR)/scan_$*.odb SCAN_FAULT=$* \
+	  $(OWN_OPENROAD) tests/cases/scan_fault.tcl > $(OWN_FAULTS_DIR)/scan_$*.log 2>&1
+	! CHECK_DB=$(OWN_FAULTS_DIR)/scan_$*.odb SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	  BUILD_DIR=$(OWN_BUILD)/scan_$* scripts/scan_shift.sh > $(OWN_FAULTS_DIR)/scan_$*.txt
+	@grep "^SCAN SHIFT" $(OWN_FAULTS_DIR)/scan_$*.txt
+	@grep -q "^SCAN SHIFT $(FAULT_SIGN)" $(OWN_FAULTS_DIR)/scan_$*.txt
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+RESET_RTL ?= rtl
+
+reset-four-state:
+	RTL_DIR=$(RESET_RTL) scripts/reset_four_state.sh
+
+reset-four-state-netlist:
+	NETLIST=$(FLOW_DIR)/synth.v BUILD_DIR=$(OWN_BUILD)/reset_four_state_netlist scripts/reset_four_state.sh
+
+# An RTL copy whose cfg_rsp_valid flop has lost its reset must fail on that
+# output.
+reset-four-state-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	python3 tests/cases/drop_reset.py $(RESET_RTL) $(OWN_FAULTS_DIR)/rtl_no_reset
+	! RTL_DIR=$(OWN_FAULTS_DIR)/rtl_no_reset BUILD_DIR=$(OWN_BUILD)/reset_fault \
+	  scripts/reset_four_state.sh > $(OWN_FAULTS_DIR)/reset_fault.txt
+	@grep -m3 "^unknown\|^RESET FOUR-STATE" $(OWN_FAULTS_DIR)/reset_fault.txt
+	@grep -q "^unknown at .*: cfg_rsp_valid" $(OWN_FAULTS_DIR)/reset_fault.txt
+
+# ============================================================================
+# Clock skew
+# ============================================================================
+clock-skew:
+	CHECK_DB=$(TREE_DB) scripts/clock_skew.sh
+
+# A register clocked through six delay cells must be the latest sink at
+# both corners and fail the limit.
+clock-skew-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	CHECK_DB=$(TREE_DB) FAULT_DB=$(OWN_FAULTS_DIR)/delay_sink.odb \
+	  $(OWN_OPENROAD) tests/cases/delay_sink.tcl > $(OWN_FAULTS_DIR)/delay_sink.log 2>&1
+	! CHECK_DB=$(OWN_FAULTS_DIR)/delay_sink.odb BUILD_DIR=$(OWN_BUILD)/clock_skew_fault \
+	  scripts/clock_skew.sh > $(OWN_FAULTS_DIR)/delay_sink.txt
+	@cat $(OWN_FAULTS_DIR)/delay_sink.txt
+	@test $$(grep -c "latest u_warp_line.tap_state_369_" $(OWN_FAULTS_DIR)/delay_sink.txt) -eq 2
+
+# ============================================================================
+# Utilization
+# ============================================================================
+utilization:
+	CHECK_DB=$(PLACED_DB) scripts/utilization.sh
+
+# A start area 15% larger than the recorded one must leave the target band.
+utilization-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/utilization
+	ln -sf $(abspath $(PLACED_DB)) $(OWN_FAULTS_DIR)/utilization/placed.odb
+	awk '{ printf "%.1f\n", $$1 * 1.15 }' $(FLOW_DIR)/start_area.txt > $(OWN_FAULTS_DIR)/utilization/start_area.txt
+	! CHECK_DB=$(OWN_FAULTS_DIR)/utilization/placed.odb BUILD_DIR=$(OWN_BUILD)/utilization_fault \
+	  scripts/utilization.sh > $(OWN_FAULTS_DIR)/utilization.txt
+	@cat $(OWN_FAULTS_DIR)/utilization.txt
+	@grep -q "^UTILIZATION FAIL: start" $(OWN_FAULTS_DIR)/utilization.txt
