@@ -677,6 +677,8 @@ module cfg_port (
   logic        output_load;
   logic        output_clk;
 
+  // The register also loads when the queue is empty, to drop valid, and the
+  // empty queue's head is then not a word: rsp_first is forced low.
   // The live rsp_ready steers only the output clock gate and the queue's
   // read side. The parser sees the registered fill level, so ready has no
   // path into it.
@@ -710,7 +712,7 @@ module cfg_port (
       rsp_data  <= 32'd0;
     end else begin
       rsp_valid <= response_count != 2'd0;
-      rsp_first <= response_head[32];
+      rsp_first <= response_head[32] & (response_count != 2'd0);
       rsp_data  <= response_head[31:0];
     end
   end

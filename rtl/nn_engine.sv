@@ -565,7 +565,12 @@ module nn_engine #(
     endcase
 
     case (drain_kind)
-      KIND_GATE:      drain_result = drain_row[6] ? RESULT_RESET : RESULT_UPDATE;
+      KIND_GATE: begin
+        if (drain_row[6])
+          drain_result = RESULT_RESET;
+        else
+          drain_result = RESULT_UPDATE;
+      end
       KIND_CANDIDATE: drain_result = RESULT_CANDIDATE;
       default:        drain_result = RESULT_GAIN;
     endcase
