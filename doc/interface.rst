@@ -153,7 +153,8 @@ any, is presented in the following cycle. ``cfg_rsp_valid`` and the data stay
 unchanged while ``cfg_rsp_ready`` is low.
 
 After a core reset, ``cfg_req_ready`` stays low until the state and history
-SRAMs have been cleared (about 260 cycles) and ``cfg_rsp_valid`` is low.
+SRAMs have been cleared and ``cfg_rsp_valid`` is low. It rises more than 256
+core cycles after the release of ``core_rst_n`` (261 in this design).
 
 4. Address map
 ==============
@@ -223,12 +224,12 @@ Bit    Name            Kind     Set when
 The outcome of every case in which two requests meet on one address or
 resource is given below.
 
-======================================================  ================================================================
+======================================================  =======================================================================================
 Case                                                    Outcome
-======================================================  ================================================================
+======================================================  =======================================================================================
 WEIGHT_LOAD while ENABLE is 1 or BUSY is 1              BUSY status, nothing written
 READBACK of weights during a network pass               waits until the pass leaves the weight macros (at most one pass)
-READBACK of state during hop work                       waits until the hop's work leaves the state SRAM
+READBACK of state during hop work                       waits until the hop's work leaves the state SRAM, then returns the values after the hop
 READBACK of history during hop work                     waits until the hop's release averages are read, then returns the new values
 READBACK of a register                                  answered at once with the current value
 PARAM_WRITE of WARP during a sample pass                takes effect at the next sample pass
@@ -240,8 +241,8 @@ CLEAR in the cycle in which a figure is measured        the clear wins and that 
 Core reset alone in mid-traffic                         core state cleared; output holds with pcm_out_valid low; see 7.2
 Audio reset alone in mid-traffic                        samples stop; weights, parameters and taps are kept
 First request word in the cycle after reset ends        not accepted: cfg_req_ready is low until the SRAMs are cleared
-First input strobe in the cycle after a reset ends      dropped while the crossing's synchronizer settles
-======================================================  ================================================================
+First input strobe in the cycle after a reset ends      dropped without setting DROPPED while the crossing's synchronizer settles
+======================================================  =======================================================================================
 
 7. Reset behaviour
 ==================

@@ -558,6 +558,8 @@ network pass           from the end of the band analysis to the last log-gain
 readback               any other cycle; a request waits while the hop's work runs
 =====================  ==============================================================
 
+A READBACK of state during a hop therefore returns the values after the hop.
+
 6.2 History SRAM
 ----------------
 
@@ -634,6 +636,11 @@ creates a false or repeated sample, even when the other domain changes the
 toggle just after the release (a pass that ends in the core after a short
 audio reset).
 
+The audio end of the input crossing leaves its reset two audio edges after
+the release of either reset. A strobe in the first audio cycle after the
+release is therefore dropped, and because the core never sees it, it does not
+set DROPPED.
+
 The delay from port to port follows from the steps below, with the audio edge
 that samples ``pcm_in_valid`` high as the reference.
 
@@ -650,8 +657,10 @@ The toggle of the output changes at most 41 core cycles (356 ns) after the
 reference edge, and 49 (425 ns) at the latency limit, so it changes before
 the next audio edge and the output sample appears with
 ``pcm_out_valid`` high from the third audio edge after the reference edge (at
-most the fourth, when the first synchronizer flop resolves late). The
-testbench checks this window of 3 to 4 audio cycles on every sample.
+most the fourth, when the first synchronizer flop resolves late). At the
+8.68 ns core clock every sample comes out exactly 3 audio cycles after its
+reference edge. The testbench checks the window of 3 to 4 audio cycles on
+every sample, and exactly 3 cycles in the workload run.
 
 8. Deadlines and status
 =======================

@@ -32,13 +32,17 @@ core_reset      core reset alone after an odd and an even count, in            R
                 an access in the first cycle after it ends
 audio_reset     audio reset alone after an odd and an even count, a strobe     R1
                 in the first audio cycle after it ends
-packets         every packet type and error code, length zero, back to back    R5
-backpressure    random ``cfg_rsp_ready`` over readbacks of all memories        R6
+packets         every packet type and error code, length zero, back to back,   R5
+                a header held by a full response queue
+backpressure    random ``cfg_rsp_ready`` over readbacks of all memories,       R6
+                cycle counters saturated before the stream
 weights         WEIGHT_LOAD refused with BUSY while enabled or busy, weights   R4
                 read back unchanged, reload when idle, readback during hops
 parameters      WARP written inside a pass, hop parameters during a hop,
-                ENABLE cleared and set again
-saturation      full-scale square waves at WARP 127 and -128                   R12
+                ENABLE cleared and set again, a knee below the floor
+saturation      full-scale square waves at WARP 127 and -128, a target of      R12
+                -2^19, features at -128, c_32 beyond 16 bits, WARP changed
+                on every sample until the delay line saturates
 overrun         a second strobe during a pass at an 18 ns core clock is
                 dropped and sets DROPPED and OVERRUN
 ==============  =============================================================  ===============
@@ -87,7 +91,13 @@ check and flat timing belong to the first full pass and are not in place yet.
 5. What is not verified
 =======================
 
-Gate-level simulation, coverage, equivalence, crossings and every layout
-check have not been run on this design yet. The delay line's 24-bit
-saturation cannot be reached from a cleared state (specification 2.1), so no
-test reaches it.
+Gate-level simulation, equivalence, crossings and every layout check have
+not been run on this design yet. The delay line's 24-bit saturation cannot be
+reached from a cleared state while WARP is held (specification 2.1), but a
+WARP that alternates between -1 and 127/128 on every sample drives it into
+saturation within about ten samples, and the saturation run does so.
+
+Coverage and the mutants are judged by the sign-off command. The code that
+no input reaches is excluded in ``signoff/meersburg_se.toml`` with its
+reason, and every surviving mutant has a row in ``signoff/pending`` that
+explains why no test within the specification can catch it.

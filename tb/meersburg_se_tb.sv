@@ -117,6 +117,7 @@ module meersburg_se_tb;
   logic [31:0] received [RESPONSE_WORDS];
   bit          random_ready       = 1'b0;
   bit          request_gaps       = 1'b0;
+  bit          hold_ready         = 1'b0;
   bit          response_stalled   = 1'b0;
   logic        stalled_first;
   logic [31:0] stalled_data;
@@ -246,7 +247,7 @@ module meersburg_se_tb;
         fail($sformatf("core reset: cfg_req_ready %b cfg_rsp_valid %b, expected both low", cfg_req_ready, cfg_rsp_valid));
     end else if (checking) begin
       core_reset_negedges = 0;
-      cfg_rsp_ready = random_ready ? 1'($urandom_range(1)) : 1'b1;
+      cfg_rsp_ready = hold_ready ? 1'b0 : random_ready ? 1'($urandom_range(1)) : 1'b1;
 
       // held word under back-pressure
       if (response_stalled && (cfg_rsp_valid !== 1'b1 || cfg_rsp_first !== stalled_first || cfg_rsp_data !== stalled_data))
@@ -459,6 +460,7 @@ module meersburg_se_tb;
         OP_MODE: begin
           random_ready = argument[0];
           request_gaps = argument[1];
+          hold_ready   = argument[2];
         end
 
         OP_FIGURES:
@@ -514,12 +516,12 @@ module meersburg_se_tb;
       "workload":    $display("workload: seeded weights, tone plus noise over three hops, state readback and the three figures");
       "core_reset":  $display("core_reset: core reset alone after an odd and an even count, in mid-packet and in hop work");
       "audio_reset": $display("audio_reset: audio reset alone after an odd and an even count, with hop work running");
-      "packets":     $display("packets: every packet type, every error status, length zero and back-to-back packets");
+      "packets":     $display("packets: every packet type, every error status, length zero and back-to-back packets, a header held by a full response queue");
       "backpressure":$display("backpressure: long readbacks with cfg_rsp_ready and request gaps at random");
       "weights":     $display("weights: weight load refused while enabled or busy, readback during hop work, reload");
-      "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends");
+      "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends, a knee below the floor");
       "overrun":     $display("overrun: a second strobe one audio cycle after the first, at an 18 ns core clock, is dropped and sets DROPPED");
-      "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128");
+      "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128, extreme gains and features, WARP changed on every sample");
       default:       $display("%s: command script from tests/cases", test_name);
     endcase
 

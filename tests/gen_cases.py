@@ -28,7 +28,8 @@
 #                            the slot of sample j (bits 11:0); sample i (bits
 #                            23:12) is the first slot it covers
 #   08      AUDIO_RESET      the same for audio_rst_n
-#   09      MODE m           bit 0 random cfg_rsp_ready, bit 1 request gaps
+#   09      MODE m           bit 0 random cfg_rsp_ready, bit 1 request gaps,
+#                            bit 2 cfg_rsp_ready held low
 #   0A      FIGURES k        check and print the figures read at response k
 #   0B      BEFORE i         fail unless the slot of sample i is 2 or more
 #                            audio cycles away
@@ -261,6 +262,21 @@ def limit_word(knee, slope, floor):
     return (floor & 0xFF) << 16 | (slope & 0xFF) << 8 | (knee & 0xFF)
 
 
+def switched_gains(loud, quiet):
+    """Weights that drive every band to the top of the limiter (+1) or to
+    the floor (-1), following the pattern loud when the features' sum is
+    positive and quiet when it is negative. The biases set h'_0 to h'_31 to
+    about 124, and h'_32 to h'_63 follow the sign of the features' sum."""
+    bias = [-128] * 64 + [0] * 64 + [127] * 32 + [0] * 32 + [0] * 32
+    weight = [[0] * model.row_inputs(row) for row in range(160)]
+    weight += [[127] * 32 + [0] * 64 for _ in range(32)]
+    for band in range(32):
+        common = 127 * (loud[band] + quiet[band]) // 2
+        switched = 127 * (loud[band] - quiet[band]) // 2
+        weight.append([common] * 32 + [switched] * 32)
+    return {"bias": bias, "weight": weight}
+
+
 # ============================================================================
 # Runs
 # ============================================================================
@@ -425,6 +441,17 @@ def packets():
     script.packet([header(readback, 1, 0x2200)])
     script.read(0x010C, 4)
     script.read(model.CONTROL, 8)
+
+    # With cfg_rsp_ready held low, a SHORT status fills the response queue
+    # and the next header must wait in the header check.
+    script.wait_responses()
+    script.emit(MODE, 4)
+    script.read(model.WARP, 1)
+    script.packet([header(param_write, 2, model.NORM), 0x3])
+    script.read(model.RELEASE, 1)
+    script.wait_cycles(40)
+    script.emit(MODE, 0)
+    script.read(model.NORM, 1)
     script.finish()
 
 
@@ -437,6 +464,11 @@ def backpressure():
     script.read_memories()
     script.read(model.CONTROL, 12)
     script.expect_zero_figures()
+
+    # The readbacks above take about 50,000 cycles. The idle time below takes
+    # the engine's cycle counter past its saturation at 65,535 before the
+    # first sample.
+    script.wait_cycles(20000)
 
     # readback during hop work
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
@@ -485,7 +517,7 @@ def parameters():
     script = Script("parameters")
     script.load_weights(model.random_weights(701))
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
-    script.stream(tone_and_noise(72, 702, amplitude=8000, frequency=700))
+    script.stream(tone_and_noise(82, 702, amplitude=8000, frequency=700))
 
     # WARP written while a pass runs takes effect at the next pass
     def warp_in_pass(index, warp):
@@ -513,8 +545,15 @@ def parameters():
     script.write(model.CONTROL, 1)
     warp_in_pass(55, 0x5B)
 
+    # a knee below the floor for the hop at sample 79
+    script.wait_sample(66)
+    script.write(model.LIMIT, limit_word(-40, 0x40, -20))
+
     script.wait_sample(71)
     script.read_memories()
+
+    script.wait_sample(81)
+    script.read(model.HISTORY_BASE, 256)
     script.finish()
 
 
@@ -530,6 +569,37 @@ def saturation():
     script.write(model.WARP, 0x80)
 
     script.wait_sample(63)
+    script.read_memories()
+
+    # The hop's tap load waits for sample 64, and the engine must then be
+    # idle before new weights are taken.
+    script.write(model.CONTROL, 0)
+    script.stream(square(2, 2))
+    script.wait_sample(65)
+    script.load_weights(switched_gains([-1] * 3 + [1] * 29, [1, -1] * 16))
+
+    # In the loud hop, gains of -128 in bands 0 to 2 and 127 above drive h_1
+    # to -2^19. NORM 0 makes the means equal that hop's log-powers, and at
+    # WARP 0 the delay line empties after 32 zeros, so the features fall to
+    # -128. Gains that alternate between 127 and -128 then drive c_32 past
+    # the 16-bit range.
+    script.set_parameters(0x00, 0, limit_word(127, 0xFF, -128), 0)
+    script.stream(square(14, 4) + [0] * 32 + square(2, 2))
+    script.wait_sample(79)
+    script.write(model.NORM, 7)
+
+    script.wait_sample(113)
+    script.read_memories()
+
+    # A coefficient that changes on every sample is not bounded by the fixed
+    # coefficient's worst case. Alternating between -1 and 127/128 with this
+    # full-scale pattern saturates the delay line within about ten samples.
+    first = script.stream([-32768, 32767, 32767, -32768] * 4)
+    for index in range(first, first + 16):
+        script.wait_sample(index - 1)
+        script.write(model.WARP, 0x80 if index % 2 == first % 2 else 0x7F)
+
+    script.wait_sample(first + 15)
     script.read_memories()
     script.finish()
 
