@@ -77,10 +77,12 @@ and 11.3 times at 0.9. Four headroom bits (a factor of 16) cover every
 coefficient up to 0.9. Four fraction bits below the input's least significant
 bit keep the rounding noise of 32 cascaded sections about 24 dB below the
 input's own quantization noise. The state is therefore 16 + 4 + 4 = 24 bits,
-and it saturates. Over all coefficients the worst case over all inputs is
-13.1 times full scale, at 127/128, so from a cleared state no input reaches
-the saturation. It is kept to bound the state against any fault that leaves
-it out of range.
+and it saturates. With the coefficient held, the worst case over all inputs
+is 13.1 times full scale, at 127/128, so no input reaches the saturation.
+A coefficient that changes from sample to sample breaks that bound: WARP
+alternating between -1 and 127/128 on every sample with full-scale input
+saturates the delay line within 8 samples, and the testbench drives that
+case.
 
 3. Sample path
 ==============
@@ -138,7 +140,9 @@ Because d_k rounds towards minus infinity, a rising tap ends at most 15 least
 significant bits below its target and never passes it, and a falling tap ends
 at most 15 below its target. A falling tap whose target lies within 15 of
 -2^19 would therefore leave the 20-bit format, and the saturation holds it at
--2^19. It also keeps every later step within 17 bits.
+-2^19. It also keeps every later step within 17 bits. In normal operation the taps stay multiples of 16 at every load, because
+they start at 0 or 65,536 and a whole ramp moves them by 16 d_k, so a
+finished ramp never passes -2^19 and the saturation does not act.
 
 3.3 Tap load
 ------------
