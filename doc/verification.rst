@@ -83,16 +83,31 @@ Manufacturability rules 1-3     ``make rules``                   ``make rule-fau
                                                                  reserved Metal5 track
 Floorplan and scan targets      ``make check-floorplan``         ``make check-floorplan-fault``:
                                                                  a macro turned over
+Scan shift, eight chains        ``make scan-shift``              ``make scan-shift-fault``: two
+                                                                 flops swapped, one bypassed, a
+                                                                 reset synchronizer not bypassed
+Four-state reset (Icarus)       ``make reset-four-state``,       ``make reset-four-state-fault``:
+                                ``reset-four-state-netlist``     one control flop's reset removed
+Clock skew, at most 0.6 ns      ``make clock-skew``              ``make clock-skew-fault``: six
+                                                                 delay cells before one flop
+Utilization over the L          ``make utilization``             ``make utilization-fault``: start
+                                                                 area raised by 15%
 ==============================  ===============================  ===============================
 
-The scan shift simulation, the four-state reset simulation, the clock skew
-check and flat timing belong to the first full pass and are not in place yet.
+The scan shift simulation flushes ten coded phases, all zeros and all ones
+through the eight chains of the stitched netlist in Verilator, and compares
+every bit at ``scan_out`` and the state of every chain flop. The four-state
+simulation starts the SRAM models at X and requires every control output to
+be known at every edge after power-up and after each reset alone.
+The records of these checks are in runs/own-checks.rst. Flat timing across a
+hierarchy does not apply, because the block is one level.
 
 5. What is not verified
 =======================
 
-Gate-level simulation, equivalence, crossings and every layout check have
-not been run on this design yet. The delay line's 24-bit saturation cannot be
+Gate-level simulation and every check after placement have not been run
+on this design yet. Equivalence, structure and crossings passed on the
+placed database (``-D layout=8_place``). The delay line's 24-bit saturation cannot be
 reached from a cleared state while WARP is held (specification 2.1), but a
 WARP that alternates between -1 and 127/128 on every sample drives it into
 saturation within about ten samples, and the saturation run does so.
