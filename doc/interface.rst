@@ -150,7 +150,8 @@ two-entry skid buffer, so the controller may keep a word valid across a ready
 that falls. A response word is transferred in a cycle in which
 ``cfg_rsp_valid`` and ``cfg_rsp_ready`` are both high, and the next word, if
 any, is presented in the following cycle. ``cfg_rsp_valid`` and the data stay
-unchanged while ``cfg_rsp_ready`` is low.
+unchanged while ``cfg_rsp_ready`` is low. While ``cfg_rsp_valid`` is low,
+``cfg_rsp_first`` is low and ``cfg_rsp_data`` holds no defined value.
 
 After a core reset, ``cfg_req_ready`` stays low until the state and history
 SRAMs have been cleared and ``cfg_rsp_valid`` is low. It rises more than 256
