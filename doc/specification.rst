@@ -712,25 +712,19 @@ capture registers and parameter registers.
 
 The outline is an L on the 0.48 um site and 3.78 um row grid. Its lower-right
 notch holds the converter digital block (decimator and modulator). The sizes
-below are those of the first placement and are derived again from the frozen
-netlist.
+below are derived from the frozen netlist (section 10.5).
 
 ====================  =====================  ==========================================
 Item                  Size (um)              Derivation
 ====================  =====================  ==========================================
 Weight strip          2,489.44               3 x 784.48 + 96 (portal) + 40 (slot)
-Bounding box          2,499.84 x 1,183.14    strip plus 5.2 clearance a side, 313 rows
-Upper arm             2,499.84 x 684.18      181 rows
+Bounding box          2,499.84 x 1,198.26    strip plus 5.2 clearance a side, 317 rows
+Upper arm             2,499.84 x 699.30      185 rows
 Lower arm             1,299.84 x 498.96      132 rows
 Notch                 1,200.00 x 498.96      lower right
-Lane channel          290 high               between the two weight strips
+Lane channel          305.12 high            between the two weight strips, 80.7 rows
 Core inset            3.84 at the sides      one row at the top and the bottom
 ====================  =====================  ==========================================
-
-Utilization is the standard-cell area over the L's core area less the macro
-area. At the first placement the synthesized netlist (ABC buffers removed)
-gave 747,008 um2 over 1,357,287 um2 of free area, which is 55.0% against the
-target of 52%.
 
 10.2 Macros and pins
 --------------------
@@ -782,3 +776,44 @@ violation count from the database.
    for the router.
 4. The report reads the database and gives each rule's count, which must be
    zero.
+
+10.5 Outline from the frozen netlist
+------------------------------------
+
+Utilization is the standard-cell area over the L's core area less the macro
+area, measured on the synthesized netlist with the ABC buffers removed,
+before scan replacement. The frozen RTL (section 11) gives the figures below.
+
+===============================  ==============  ==========================================
+Quantity                         Value           Derivation
+===============================  ==============  ==========================================
+Standard-cell area at start      724,726 um2     flow synthesis of the frozen RTL
+Macro area                       978,230 um2     6 x 784.48 x 191.34 + 416.64 x 118.78
+                                                 + 236.8 x 118.78
+Core area, first outline         2,330,982 um2   2,492.16 x 676.62 + 1,292.16 x 498.96
+Free area, first outline         1,352,751 um2   core less macros
+Utilization, first outline       53.6%           724,726 / 1,352,751
+Free area needed at 52%          1,393,704 um2   724,726 / 0.52
+Area of one row across the L     9,420 um2       2,492.16 x 3.78
+Rows added to the lane channel   4               40,953 / 9,420 = 4.35, nearest 52%
+Free area, derived outline       1,390,433 um2
+Utilization, derived outline     52.1%           724,726 / 1,390,433
+===============================  ==============  ==========================================
+
+The rows go into the lane channel, which carries the lanes, the bank
+multiplexer and the operand buses, where the padding rule and the reserved
+Metal5 tracks take the most resource. With four rows the utilization is
+52.1% and with five 51.8%, so four are added and the channel grows from 290
+to 305.12 um.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 04c7a7a. The last changes before the freeze were
+each called for by a report: the delay-line section loop (placement timing,
+-0.287 ns on the path section_value_5 to section_value_7), the coefficient
+unit's storage (11,030 cells against the plan's 3,500), the empty-queue value
+of ``cfg_rsp_first`` (the four-state reset simulation) and one enum
+assignment that Icarus did not read. A later change needs a reason from a
+report, a review or a failing test, written in its commit message.
+

@@ -31,7 +31,7 @@ for bench in tb/unit/*.sh; do
 done
 
 # testbench and mutants
-step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,mutants \
+step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "${CI_JOBS:-8}"
 
 # flow through placement, then the early sign-off and the own checks

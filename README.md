@@ -13,7 +13,8 @@ on an L-shaped outline.
 
 ## Status
 
-The design is **not signed off**. Milestone 1 has landed: the whole RTL at
+The RTL is frozen at commit 04c7a7a (specification section 11). The design
+is **not signed off**. Milestone 1 has landed: the whole RTL at
 16 lanes passes its testbench (13 of 13 items) and the mutant bars in CI,
 and the placed database on the L floorplan is within 5% of the period at the
 slow corner. Clock tree, routing, GDS and the full sign-off run are the next
@@ -26,18 +27,19 @@ results, with the commit and run that each figure comes from.
 |---|---|---|---|---|
 | Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS -0.287 ns, TNS -7.06 ns at placement, ideal clocks | bce4033, runs/first-placement.rst | open: not routed |
 | Hold | met at slow and fast corners | -0.663 ns at the SRAM inputs before the clock tree | bce4033, runs/first-placement.rst | open |
-| Network pass | at most 3,600 cycles | 1,856 cycles | a64c0a8, bench run workload | met in RTL |
-| Ramp start | at most 7,200 cycles | 3,670 cycles | a64c0a8, bench run workload | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | a64c0a8, bench run workload | met in RTL |
-| Start utilization | 52% over the L | 55.0% | bce4033, runs/first-placement.rst | open: outline derived at RTL freeze |
+| Network pass | at most 3,600 cycles | 1,856 cycles | 04c7a7a, bench run workload | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | 04c7a7a, bench run workload | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | 04c7a7a, bench run workload | met in RTL |
+| Start utilization | 52% over the L | 53.6% on the first outline; 52.1% on the outline derived from the frozen netlist | 04c7a7a, specification 10.5 | open: the derived outline is not yet placed |
 | Size | about 32,000 cells | 43,958 logic cells, 56,179 placed with 6,569 tie cells | bce4033, runs/lanes.rst | open, see runs/lanes.rst |
 | Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not applicable before the clock tree | | open |
 | Rule 2, one-site padding | 0 violations | 0 on the placed database | bce4033, `make rules` | met at placement |
 | Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid and the placed database; a planted via reads 1 | bce4033, `make rules`, `make rule-fault` | met at placement |
 | Skew | at most 0.6 ns | not measured (no clock tree) | | open |
 | Static IR drop | 2% per rail | not measured | | open |
-| Testbench | every run passes | 13 of 13 items | a64c0a8, `signoff run --only lock,design,bench,mutants` | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | a64c0a8, same run | met, 5 survivors listed in the run log |
+| Testbench | every run passes | 13 of 13 items | 04c7a7a, `signoff run --only lock,design,bench,coverage,mutants` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 04c7a7a, same run | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 04c7a7a, same run | met; the 4 survivors are explained in `signoff/pending` |
 | Early sign-off | constraints and taps | lock, sdc, constrained, exceptions pass | 5e3bde7, `make early` | met |
 
 ## Use
