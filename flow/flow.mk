@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis through detailed placement
+# flow.mk : synthesis through GDS and sign-off
 # ============================================================================
 DESIGN_TOP     ?= meersburg_se
 FLOW_DIR       ?= build/flow
@@ -8,6 +8,7 @@ FLOW_SDC       ?= constraints/meersburg_se.sdc
 FLOW_THREADS   ?= 8
 CORE_PERIOD_NS ?= 8.68
 PDK_ROOT       ?= /opt/pdk
+PYTHON_EXE     ?= python3
 
 # Sources as design.json lists them, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
@@ -17,18 +18,42 @@ export DESIGN_TOP FLOW_DIR FLOW_SCRIPTS FLOW_SDC FLOW_THREADS CORE_PERIOD_NS PDK
 OPENROAD  = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_LOGS = $(FLOW_DIR)/logs
 COMMON    = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)
+MACROS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export MACROS
 
-# Runs a stage script, keeps its log and notes the elapsed time.
-define run_stage
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage reruns only when the content of its inputs changes. Its stamp
+# (the output's name with .stamp) holds a hash of its own files and of the
+# stamp of the stage before it. When the hash is unchanged, the recipe only
+# touches the output, so a fresh checkout with newer file dates costs nothing.
+#   $(1) stage name for the log, $(2) command, $(3) files that the hash
+#   covers, $(4) settings that it covers
+define stamped
 	@mkdir -p $(FLOW_LOGS)
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	$(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	@hash=$$( { cat $(3); echo "$(4)"; } | sha1sum | cut -d' ' -f1 ); \
+	if [ -f $@ ] && [ "$$(cat $@.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  touch $@; echo "== $(1) unchanged"; exit 0; \
+	fi; \
+	echo "== $(1)"; \
+	start=$$(date +%s); \
+	$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	echo "$$hash" > $@.stamp; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan scan pins grid global stitch repair place timing picture \
-        rules rule-fault check-floorplan check-floorplan-fault early flow-clean
+# An OpenROAD stage: $(1) script name, $(2) output, $(3) upstream output,
+# $(4) further scripts. The hash covers the script, setup and SDC, the
+# further scripts and the upstream stamp.
+define stage
+$(2): $(3) $(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4)
+	$$(call stamped,$(1),$$(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl,$(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4) $(3).stamp)
+endef
+
+.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route final gds \
+        timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
+        route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
 # Synthesis
@@ -36,11 +61,7 @@ endef
 synth: $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FLOW_SCRIPTS)/synth.tcl
-	@mkdir -p $(FLOW_LOGS)
-	@echo "== synth"
-	@start=$$(date +%s); \
-	yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }; \
-	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
+	$(call stamped,synth,yosys -c $(FLOW_SCRIPTS)/synth.tcl,$(RTL_FILES) $(FLOW_SCRIPTS)/synth.tcl,$(CORE_PERIOD_NS) $(RTL_FILES))
 	@grep -E "cells$$|Chip area" $(FLOW_DIR)/synth_stat.txt
 
 # ============================================================================
@@ -55,30 +76,14 @@ stitch:    $(FLOW_DIR)/6_stitch.odb
 repair:    $(FLOW_DIR)/7_repair.odb
 place:     $(FLOW_DIR)/8_place.odb
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(COMMON)
-	$(call run_stage,floorplan)
-
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/scan.tcl $(COMMON)
-	$(call run_stage,scan)
-
-$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_scan.odb $(FLOW_SCRIPTS)/pins.tcl $(COMMON)
-	$(call run_stage,pins)
-
-$(FLOW_DIR)/4_grid.odb: $(FLOW_DIR)/3_pins.odb $(FLOW_SCRIPTS)/grid.tcl $(FLOW_SCRIPTS)/tracks.tcl $(COMMON)
-	$(call run_stage,grid)
-
-$(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/4_grid.odb $(FLOW_SCRIPTS)/global.tcl $(FLOW_SCRIPTS)/padding.tcl $(COMMON)
-	$(call run_stage,global)
-
-$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_global.odb $(FLOW_SCRIPTS)/stitch.tcl $(COMMON)
-	$(call run_stage,stitch)
-
-$(FLOW_DIR)/7_repair.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(COMMON)
-	$(call run_stage,repair)
-
-$(FLOW_DIR)/8_place.odb: $(FLOW_DIR)/7_repair.odb $(FLOW_SCRIPTS)/detail.tcl $(FLOW_SCRIPTS)/padding.tcl $(COMMON)
-	$(call run_stage,detail)
-	@sed -n '/^== timing/,$$p' $(FLOW_LOGS)/detail.log | head -20
+$(eval $(call stage,floorplan,$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/synth.v))
+$(eval $(call stage,scan,$(FLOW_DIR)/2_scan.odb,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,pins,$(FLOW_DIR)/3_pins.odb,$(FLOW_DIR)/2_scan.odb))
+$(eval $(call stage,grid,$(FLOW_DIR)/4_grid.odb,$(FLOW_DIR)/3_pins.odb,$(FLOW_SCRIPTS)/tracks.tcl))
+$(eval $(call stage,global,$(FLOW_DIR)/5_global.odb,$(FLOW_DIR)/4_grid.odb,$(FLOW_SCRIPTS)/padding.tcl))
+$(eval $(call stage,stitch,$(FLOW_DIR)/6_stitch.odb,$(FLOW_DIR)/5_global.odb))
+$(eval $(call stage,repair,$(FLOW_DIR)/7_repair.odb,$(FLOW_DIR)/6_stitch.odb,$(FLOW_SCRIPTS)/groups.tcl))
+$(eval $(call stage,detail,$(FLOW_DIR)/8_place.odb,$(FLOW_DIR)/7_repair.odb,$(FLOW_SCRIPTS)/padding.tcl))
 
 timing: $(FLOW_DIR)/8_place.odb
 	@cat $(FLOW_DIR)/8_place_timing.txt
@@ -87,6 +92,37 @@ timing: $(FLOW_DIR)/8_place.odb
 picture: $(FLOW_DIR)/8_place.odb
 	PICTURE=$(abspath $(FLOW_DIR))/8_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# ============================================================================
+# Clock tree and routing stages
+# ============================================================================
+cts:    $(FLOW_DIR)/9_cts.odb
+resize: $(FLOW_DIR)/10_resize.odb
+groute: $(FLOW_DIR)/11_groute.odb
+route:  $(FLOW_DIR)/12_route.odb
+final:  $(FLOW_DIR)/final.odb
+gds:    $(FLOW_DIR)/final.gds
+
+CLOCK_SCRIPTS = $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
+
+$(eval $(call stage,cts,$(FLOW_DIR)/9_cts.odb,$(FLOW_DIR)/8_place.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/groups.tcl))
+$(eval $(call stage,resize,$(FLOW_DIR)/10_resize.odb,$(FLOW_DIR)/9_cts.odb,$(CLOCK_SCRIPTS)))
+$(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl))
+$(eval $(call stage,route,$(FLOW_DIR)/12_route.odb,$(FLOW_DIR)/11_groute.odb))
+$(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/12_route.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
+
+# KLayout streams the final DEF with the kit's layer map and cell layouts.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/stream.py
+	$(call stamped,stream,$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py,$(FLOW_SCRIPTS)/stream.py $(FLOW_DIR)/final.odb.stamp)
+
+route-picture: $(FLOW_DIR)/final.odb
+	PICTURE=$(abspath $(FLOW_DIR))/final.png PICTURE_DB=$(FLOW_DIR)/final.odb QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1
+
+# Congestion of a fresh global route over the resized placement
+congestion-picture: $(FLOW_DIR)/10_resize.odb
+	PICTURE=$(abspath $(FLOW_DIR))/congestion.png PICTURE_DB=$(FLOW_DIR)/10_resize.odb HEATMAP=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/congestion_picture.log 2>&1
 
 # ============================================================================
 # Checks
@@ -116,5 +152,25 @@ check-floorplan-fault: $(FLOW_DIR)/8_place.odb
 early: $(FLOW_DIR)/8_place.odb
 	signoff run signoff/meersburg_se.toml --early $(FLOW_DIR)/8_place.odb
 
+final-rules: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/rule_report.tcl | tee $(FLOW_DIR)/final_rules.txt
+	@grep -q "^RULES PASS" $(FLOW_DIR)/final_rules.txt
+
+final-floorplan: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The project's own checks on the final layout, as make targets. Others add
+# theirs with OWN_CHECKS += target.
+OWN_CHECKS += final-rules final-floorplan
+
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
 flow-clean:
-	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v
+	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.stamp $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.*

@@ -1,0 +1,55 @@
+# ============================================================================
+# groute.tcl : trunk rule, global route and antenna repair
+# ============================================================================
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_stage 10_resize
+source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# ============================================================================
+# Trunk nets
+# ============================================================================
+# Every clock net that drives a buffer, a gate or the clock multiplexer is a
+# trunk net, at twice the minimum spacing on Metal4 and Metal5.
+create_ndr -name trunk_rule -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
+set trunk_rule [$block findNonDefaultRule trunk_rule]
+set trunks [trunk_nets $block]
+foreach net $trunks {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "trunk nets on trunk_rule: [llength $trunks]"
+
+# ============================================================================
+# Global route
+# ============================================================================
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::flow_dir/11_groute_congestion.rpt \
+  -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+global_connect
+save_stage 11_groute
+
+# ============================================================================
+# Timing
+# ============================================================================
+estimate_parasitics -global_routing
+set report $::flow_dir/11_groute_timing.txt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $report
+puts "== timing"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
