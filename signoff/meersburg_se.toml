@@ -5,14 +5,15 @@ include = "signoff/meersburg_se.limits.toml"
 design  = "design.json"
 
 # The layout defaults to the routed database; -D layout=8_place judges the
-# placed one while the back end is still open.
+# placed one while the back end is still open, and -D flow=DIR another build.
 [vars]
+flow   = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$layout.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/$layout.odb"
+gds   = "$flow/final.gds"
 
 # ============================================================================
 # Macros
