@@ -133,17 +133,18 @@ set leaves [loads_by_region $core_clk]
 # The hub stands at the foot of the upper portal, so core_clk runs down the
 # portal on Metal4 from the pin. Four branches leave it: west and east along
 # the channel on Metal5, middle for the portal and the channel centre, and
-# lower down the lower portal. Each branch drives the taps of its region.
+# lower at the foot of the lower portal, which holds no cells. Each branch
+# drives the taps of its region.
 # The leaf cells of each region are split into eight groups of equal size
 # with a tap at each centre, so that every tap gets a tree of equal depth.
 set portal_x  837.76
-set channel_y 841.0
+set channel_y 848.0
 
 set hub    [new_cell clock_hub    sg13g2_buf_16 $portal_x 973.0]
 set west   [new_cell clock_west   sg13g2_buf_16 420.0     $channel_y]
 set middle [new_cell clock_middle sg13g2_buf_16 $portal_x 900.0]
 set east   [new_cell clock_east   sg13g2_buf_16 1680.0    $channel_y]
-set lower  [new_cell clock_lower  sg13g2_buf_16 $portal_x 600.0]
+set lower  [new_cell clock_lower  sg13g2_buf_16 $portal_x 490.0]
 [$hub findITerm A] connect $core_clk
 set hub_net [new_output $hub X clock_hub_clk]
 foreach branch [list $west $middle $east $lower] {

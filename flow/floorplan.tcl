@@ -30,15 +30,15 @@ close $area_file
 # All sizes are micrometres on the 0.48 site and 3.78 row grid.
 #   weight strip   3 x 784.48 + 96 (portal) + 40          = 2489.44
 #   die width      strip + 2 x 5.2 clearance              = 2499.84 (5208 sites)
-#   die height     313 rows                               = 1183.14
-#   upper arm      full width, 181 rows                   =  684.18 high
+#   die height     317 rows                               = 1198.26
+#   upper arm      full width, 185 rows                   =  699.30 high
 #   lower arm      2708 sites wide, 132 rows              = 1299.84 x 498.96
 #   notch          lower right, for the converter block   = 1200.00 x 498.96
 #   core inset     8 sites at the sides, one row top and bottom
 # A row is nine Metal5 tracks, and the core starts one row up, so every rail
 # lies on a Metal5 track.
 set die_width    2499.84
-set die_height   1183.14
+set die_height   1198.26
 set arm_width    1299.84
 set notch_height 498.96
 set inset_x      3.84
@@ -91,7 +91,7 @@ set state_master   RM_IHPSG13_1P_256x32_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set weight_width   784.48
 set weight_height  191.34
-set channel_height 290.0
+set channel_height 305.12
 set portal_width   96.0
 set slot_width     40.0
 
@@ -168,6 +168,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $keep_out_x)}] \
     [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $keep_out_y)}]]
 }
+
+# The lower portal carries about 340 nets between the arms on its 200
+# Metal2 and 200 Metal4 tracks, so it holds no cells, whose pins would take
+# those tracks.
+set portal_left  [expr {$strip_left + $weight_width}]
+set portal_right [expr {$portal_left + $portal_width}]
+create_blockage -region [list $portal_left $strip_b_y $portal_right [expr {$strip_b_y + $weight_height}]]
 
 # A padded cell at the end of a row would have no site beside it, so the
 # first and last site of every row stay empty. Ends on one vertical line

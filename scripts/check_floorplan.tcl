@@ -31,7 +31,7 @@ set keep_out_x          4.8
 set keep_out_y          7.56
 set portal_width        96.0
 set slot_width          40.0
-set channel_height      290.0
+set channel_height      305.12
 set chains              8
 
 # ============================================================================
