@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl : trunk rule, global route and antenna repair
+# groute.tcl : global route, antenna repair and trunk rule
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 10_resize
@@ -11,23 +11,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # ============================================================================
-# Trunk nets
-# ============================================================================
-# Every clock net that drives a buffer, a gate or the clock multiplexer is a
-# trunk net, at twice the minimum spacing on Metal4 and Metal5.
-create_ndr -name trunk_rule -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
-set trunk_rule [$block findNonDefaultRule trunk_rule]
-set trunks [trunk_nets $block]
-foreach net $trunks {
-  $net setNonDefaultRule $trunk_rule
-}
-puts "trunk nets on trunk_rule: [llength $trunks]"
-
-# ============================================================================
 # Global route
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 30 \
   -congestion_report_file $::flow_dir/11_groute_congestion.rpt \
   -verbose
 
@@ -37,6 +24,23 @@ global_route -congestion_iterations 50 \
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 detailed_placement
 check_placement -verbose
+
+# ============================================================================
+# Trunk nets
+# ============================================================================
+# Every clock net that drives a buffer, a gate or the clock multiplexer is a
+# trunk net, at twice the minimum spacing on Metal4 and Metal5. The rule is
+# given to the nets after the global route and is kept by the detailed
+# router. Given before, it made the global router count 200 tracks for a
+# trunk net in gcells over strip A and then drop the rule from 76 nets to
+# reduce the overflow (GRT-0273).
+create_ndr -name trunk_rule -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
+set trunk_rule [$block findNonDefaultRule trunk_rule]
+set trunks [trunk_nets $block]
+foreach net $trunks {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "trunk nets on trunk_rule: [llength $trunks]"
 
 global_connect
 save_stage 11_groute

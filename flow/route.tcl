@@ -15,9 +15,8 @@ check_placement
 # Detailed route
 # ============================================================================
 # The guides of the global route are kept in the database.
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $::flow_dir/12_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

@@ -2,6 +2,7 @@
 # stream.py : DEF to GDS with the kit's layer map
 # ============================================================================
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -46,8 +47,11 @@ output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(layout.cell(top))
 
+# The SRAM layouts hold a few bit-cell frames that are empty by design.
+frames = re.compile(r"RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr"
+                    r"|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 empty = [cell.name for cell in output.each_cell()
-         if cell.is_empty() and not cell.name.startswith("VIA_")]
+         if cell.is_empty() and not cell.name.startswith("VIA_") and not frames.match(cell.name)]
 if empty:
     print("stream: cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
