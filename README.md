@@ -25,13 +25,13 @@ results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS -0.287 ns, TNS -7.06 ns at placement, ideal clocks | bce4033, runs/first-placement.rst | open: not routed |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS +0.290 ns at placement on the derived outline (ideal clocks); -2.603 ns at global route after the clock tree, on a clock-gate enable net of the network engine | 1acee4b, `make place` in CI; 23d1d03, stage 11_groute | open: routing in progress |
 | Hold | met at slow and fast corners | -0.663 ns at the SRAM inputs before the clock tree | bce4033, runs/first-placement.rst | open |
 | Network pass | at most 3,600 cycles | 1,856 cycles | 04c7a7a, bench run workload | met in RTL |
 | Ramp start | at most 7,200 cycles | 4,014 cycles | 04c7a7a, bench run workload | met in RTL |
 | Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | 04c7a7a, bench run workload | met in RTL |
-| Start utilization | 52% over the L | 53.6% on the first outline; 52.1% on the outline derived from the frozen netlist | 04c7a7a, specification 10.5 | open: the derived outline is not yet placed |
-| Size | about 32,000 cells | 43,958 logic cells, 56,179 placed with 6,569 tie cells | bce4033, runs/lanes.rst | open, see runs/lanes.rst |
+| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist (63.8% placed) | 1acee4b, `make check-floorplan` | met |
+| Size | about 32,000 cells | 48,419 placed standard cells, of which 1,783 are tie cells | 1acee4b, `make place` | open, see runs/lanes.rst |
 | Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not applicable before the clock tree | | open |
 | Rule 2, one-site padding | 0 violations | 0 on the placed database | bce4033, `make rules` | met at placement |
 | Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid and the placed database; a planted via reads 1 | bce4033, `make rules`, `make rule-fault` | met at placement |
