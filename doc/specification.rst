@@ -765,7 +765,11 @@ violation count from the database.
 
 1. Every clock net that drives another clock buffer or clock gate is a trunk
    net. Trunk nets route only on Metal4 and Metal5, with twice the minimum
-   spacing.
+   spacing. Every wire segment of a trunk net lies on Metal4 or Metal5, and
+   only its vias and the router's via patches reach down to the pins. The
+   spacing is 0.42 um (twice the 0.21 um minimum), measured corner to corner
+   to any metal of another net: wires, the power grid, fill, pins and macro
+   obstructions. An unrouted trunk net counts as a violation.
 2. Every flop, latch and clock gate, and every cell with five or more signal
    pins, has one empty site on its left and its right.
 3. In every gap between two Metal5 straps, the tracks are numbered upward

@@ -79,8 +79,13 @@ a scripted bad input that it must fail on.
 Check                           Command                          Bad input
 ==============================  ===============================  ===============================
 Model self-test                 ``make model-test``              a wrong expectation (once)
-Manufacturability rules 1-3     ``make rules``                   ``make rule-fault``: a via on a
-                                                                 reserved Metal5 track
+Manufacturability rules 1-3     ``make rules``, and on a routed  ``make rule-fault``: a via on a
+                                database                         reserved Metal5 track;
+                                ``scripts/rule_report.tcl``      ``scripts/rule_fault.sh``: a wire
+                                                                 on and a wire beside a reserved
+                                                                 track, a trunk segment on
+                                                                 Metal3, a trunk at single
+                                                                 spacing
 Floorplan and scan targets      ``make check-floorplan``         ``make check-floorplan-fault``:
                                                                  a macro turned over
 Scan shift, eight chains        ``make scan-shift``              ``make scan-shift-fault``: two
