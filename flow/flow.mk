@@ -9,11 +9,12 @@ FLOW_THREADS   ?= 8
 CORE_PERIOD_NS ?= 8.68
 PDK_ROOT       ?= /opt/pdk
 PYTHON_EXE     ?= python3
+RCX_RULES      ?= /opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # Sources as design.json lists them, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
 
-export DESIGN_TOP FLOW_DIR FLOW_SCRIPTS FLOW_SDC FLOW_THREADS CORE_PERIOD_NS PDK_ROOT RTL_FILES
+export DESIGN_TOP FLOW_DIR FLOW_SCRIPTS FLOW_SDC FLOW_THREADS CORE_PERIOD_NS PDK_ROOT RTL_FILES RCX_RULES
 
 OPENROAD  = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_LOGS = $(FLOW_DIR)/logs
@@ -121,8 +122,10 @@ route-picture: $(FLOW_DIR)/final.odb
 
 # Congestion of a fresh global route over the resized placement
 congestion-picture: $(FLOW_DIR)/10_resize.odb
-	PICTURE=$(abspath $(FLOW_DIR))/congestion.png PICTURE_DB=$(FLOW_DIR)/10_resize.odb HEATMAP=1 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/congestion_picture.log 2>&1
+	HEATMAP_CSV=$(abspath $(FLOW_DIR))/congestion.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/congestion.tcl \
+	  > $(FLOW_LOGS)/congestion.log 2>&1
+	python3 $(FLOW_SCRIPTS)/heatmap.py $(FLOW_DIR)/congestion.csv $(FLOW_DIR)/congestion.png
 
 # ============================================================================
 # Checks
@@ -166,11 +169,14 @@ final-floorplan: $(FLOW_DIR)/final.odb
 # theirs with OWN_CHECKS += target.
 OWN_CHECKS += final-rules final-floorplan
 
+# The own checks run even when sign-off fails, and either failure fails the
+# target. The sign-off command stands on a line of its own, so that make -n
+# does not run it along with the recursive make.
 signoff: $(FLOW_DIR)/final.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	@rm -f $(FLOW_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@test ! -f $(FLOW_DIR)/signoff.failed
 
 flow-clean:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.stamp $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.*

@@ -14,11 +14,13 @@ check_placement
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The guides of the global route are kept in the database.
+# The guides of the global route are kept in the database. ROUTE_PASSES
+# cuts the router's passes (64 by default) for a quick look at a layout.
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 detailed_route \
   -output_drc $::flow_dir/12_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $passes \
   -verbose 1
 
 check_antennas -report_file $::flow_dir/12_route_antenna.rpt

@@ -51,8 +51,13 @@ the first pass of the last setting, 3,718 overflow units lay over strip B and
 2. Lower portal (design review R11)
 ===================================
 
-The portal is judged routable but full. Every one of its vertical tracks
-is needed: with 0.2 taken off Metal2 the route did not converge. The lower
+The portal is judged routable but full. The congestion map of the last
+setting (``global-route-congestion.png``, drawn by ``make
+congestion-picture``) shows the portal as the darkest band of the block. Its
+gcells are used to 82.9% on average and 90% at most, against 65.2% in the
+lane channel and 56.8% in the lower arm, and red marks the macros and the
+notch, where nothing can route. With 0.2 taken off Metal2 the route did not
+converge. The lower
 arm holds more logic than it can place, which is the reason for the crossing
 count. A propagation of the register sides through the logic puts 452,000
 um2 of cells with the lower units (band analysis, coefficient unit, delay
@@ -65,6 +70,6 @@ the portal headroom.
 3. Not checked
 ==============
 
-The congestion picture is drawn from a fresh global route of the resized
-database. The effect of the zero adjustments on detailed routing time and
+The congestion map is drawn from a fresh global route of the resized
+database, without the antenna repair of the stage. The effect of the zero adjustments on detailed routing time and
 on Metal2 crowding is seen only in the detailed route.

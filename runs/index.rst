@@ -7,14 +7,23 @@ is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, hold at the fast corner. Area is the standard-cell area over the
 L's free area.
 
-=================  =======  ===========  ========  ========  =========  ========  =====  ==============
-Run                Commit   Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Utilization
-=================  =======  ===========  ========  ========  =========  ========  =====  ==============
-first-placement    -        placement    -1.932    -82.86    -0.652     n/a       n/a    56.0% / 70.4%
-first-placement    bce4033  placement    -0.287    -7.06     -0.663     n/a       n/a    55.0% / 70.5%
-=================  =======  ===========  ========  ========  =========  ========  =====  ==============
+=================  =======  ============  ========  ========  =========  ========  ======  ==============
+Run                Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Utilization
+=================  =======  ============  ========  ========  =========  ========  ======  ==============
+first-placement    -        placement     -1.932    -82.86    -0.652     n/a       n/a     56.0% / 70.4%
+first-placement    bce4033  placement     -0.287    -7.06     -0.663     n/a       n/a     55.0% / 70.5%
+clock-tree         9b8e3c5  resize        +0.077    0.00      +0.022     n/a       n/a     52.0% / 68.8%
+global-route       23d1d03  global route  -2.603    -191.41   -0.562     0         n/a     52.0% / 68.8%
+first-route        COMMIT   route pass 0  n/a       n/a       n/a        0         51,634  52.0% / 68.8%
+=================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
-and the placed figure. Hold is before the clock tree, at the SRAM inputs.
+and the figure of the run's database (standard cells without fill). In the
+placement rows, hold is before the clock tree, at the SRAM inputs.
 The first row is the ripple-carry synthesis that the second replaced; its
-commit was not kept (the record first-placement.rst compares both).
+commit was not kept (the record first-placement.rst compares both). From
+the clock-tree row on, timing counts the propagated tree, with placement
+parasitics after resize and global-route parasitics after the global route.
+The first route stopped after the router's first pass, so its DRC figure is
+that pass's violation count and its timing was not extracted. The records
+are clock-tree.rst, global-route.rst and first-route.rst.
