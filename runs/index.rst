@@ -14,7 +14,7 @@ first-placement    -        placement     -1.932    -82.86    -0.652     n/a    
 first-placement    bce4033  placement     -0.287    -7.06     -0.663     n/a       n/a     55.0% / 70.5%
 clock-tree         9b8e3c5  resize        +0.077    0.00      +0.022     n/a       n/a     52.0% / 68.8%
 global-route       23d1d03  global route  -2.603    -191.41   -0.562     0         n/a     52.0% / 68.8%
-first-route        COMMIT   route pass 0  n/a       n/a       n/a        0         51,634  52.0% / 68.8%
+first-route        ea4ffb7  route pass 0  n/a       n/a       n/a        0         51,634  52.0% / 68.8%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
