@@ -10,8 +10,8 @@ alone, by working concrete cases through it: ordinary operation, limits and
 error cases, mode changes, and the area, timing and power budgets. Each finding
 below gives the failing case, its severity, the fix now in the specification
 and the test or run that covers it. The cover column names the testbench run
-(``+test=NAME`` of the top-level testbench) or the flow run. Where the cover is
-not yet in place, the row says so.
+(``+test=NAME`` of the top-level testbench) or the flow run, with its result.
+Where a cover has not run on the final layout, the row says so.
 
 2. Findings
 ===========
@@ -37,6 +37,7 @@ The findings are listed in the table below.
        flagging a change (specification 7.3).
      - Testbench runs ``core_reset`` and ``audio_reset``, each after an odd and
        an even sample count, with a strobe in the first cycle after release.
+       Both pass at 04c7a7a.
    * - R2
      - The first hop after power-up reads state and history words that were
        never written, so the taps and the output become unknown.
@@ -44,15 +45,19 @@ The findings are listed in the table below.
      - The engine clears all 256 words of the state and history SRAMs after
        every core reset before ``cfg_req_ready`` rises (specification 6.3).
      - Testbench run ``core_reset`` reads back state and history as zero after
-       a reset in mid-operation; the four-state reset simulation (milestone 2).
+       a reset in mid-operation; the four-state reset simulation
+       (``make reset-four-state``) reads all 512 words known. Both pass at
+       04c7a7a.
    * - R3
      - In mode shift a zero shifted into a reset synchronizer pulses the core
        reset and clears the other chains in flight.
      - serious
      - In test mode each reset synchronizer passes its reset pin straight
        through (specification 9).
-     - Scan shift simulation through all eight chains with runs of zeros
-       (milestone 2, not yet run).
+     - Scan shift simulation (``make scan-shift``) through all eight chains
+       with runs of zeros, the synchronizers' flops included: passes on the
+       placed and the clock-tree databases; a synchronizer without its bypass
+       fails it (48,433 wrong bits).
    * - R4
      - A weight reload with the engine enabled straddles a pass, which mixes
        old and new weights into the recurrent state.
@@ -61,6 +66,7 @@ The findings are listed in the table below.
        (interface 3.1, 6).
      - Testbench run ``weights`` loads with the engine enabled, checks BUSY
        and reads the weights back unchanged, then loads with it disabled.
+       Passes at 04c7a7a.
    * - R5
      - A weight load is cut by a core reset after 20 of 64 words, and the
        fresh parser takes word 21 as a header.
@@ -70,7 +76,7 @@ The findings are listed in the table below.
        next header. Short, long and unknown packets get an error status
        (interface 3.2).
      - Testbench runs ``core_reset`` (reset in mid-packet) and ``packets``
-       (SHORT, LONG, UNKNOWN_TYPE, BAD_ADDRESS).
+       (SHORT, LONG, UNKNOWN_TYPE, BAD_ADDRESS). Both pass at 04c7a7a.
    * - R6
      - With ``cfg_rsp_ready`` registered at the pin, a two-word readback under
        toggling ready delivers the first word twice and never the second.
@@ -78,7 +84,7 @@ The findings are listed in the table below.
      - The live ``cfg_rsp_ready`` drives the load enable of the response
        output register (interface 3.3).
      - Testbench run ``backpressure`` toggles ``cfg_rsp_ready`` at random over
-       long readbacks and compares every word.
+       long readbacks and compares every word. Passes at 04c7a7a.
    * - R7
      - The port-to-port delay is 153 to 210 core cycles through the two
        crossings, so a 44-cycle latency checked at the ports fails on every
@@ -90,7 +96,8 @@ The findings are listed in the table below.
        (specification 3.4, 7.3, 8).
      - Testbench run ``workload`` prints the three figures from the status
        registers and checks the window of 3 to 4 audio cycles on every sample;
-       RTL assertions on each limit.
+       RTL assertions on each limit. At 04c7a7a: pass 1,856, ramp 4,014,
+       latency 36 cycles, every sample 3 audio cycles port to port.
    * - R8
      - A row is nine Metal5 tracks, and 9 mod 4 is 1, so one rail in four has
        its Metal5 via landing over a reserved track.
@@ -100,7 +107,9 @@ The findings are listed in the table below.
        track above each strap, and the rule check tests spacing as well as
        overlap.
      - Rule report on the database with the grid alone, and a planted via on
-       a reserved track shown failing.
+       a reserved track shown failing: rule 3 reads 0 on the grid, placed,
+       clock-tree and global-route databases, and 1 with the planted via. Not
+       yet judged on a detailed route.
    * - R9
      - The 512x64 macro needs 0.89 to 1.01 ns of hold on its inputs at the
        slow corner, and a register at the pin gives about 0.39 ns.
@@ -108,25 +117,33 @@ The findings are listed in the table below.
      - The macro clocks are scheduled up to 0.5 ns early, within the skew
        limit, and hold buffers cover the rest.
      - Hold at the slow and fast corners in the first full pass, and the skew
-       script (milestone 2, not yet run).
+       script. After the clock tree (run clock-tree) the SRAM clocks come
+       0.48 to 0.50 ns early, skew is 0.505 ns slow and 0.225 ns fast, and hold
+       is +0.022 ns with 216 hold buffers on placement parasitics. Not yet
+       judged on extracted parasitics.
    * - R10
      - With 63.5 um2 for each scan flop, the first outline left 9.2 um2 for
        every other cell.
      - minor
      - The outline is derived from 63.5 um2 a flop, 11 um2 another cell and
        15 um2 a hold buffer, and is derived again from the first synthesis.
-     - Utilization over the L on the first placed database.
+     - Utilization over the L: 55.0% on the first outline (run
+       first-placement), 52.0% on the outline derived from the frozen netlist
+       (specification 10.5, ``make check-floorplan`` at 1acee4b).
    * - R11
      - History readback and the status events of the lower arm had no path
        back to the configuration port across the lower portal.
      - minor
      - A registered readback and status bus crosses the lower portal.
-     - Congestion at the lower portal in the first global route (milestone 2);
-       history and status readback in the testbench.
+     - Congestion at the lower portal in the first global route (run
+       global-route): 343 nets cross it at 82.9% mean use, routable only with
+       no capacity adjustment; history and status readback pass in the
+       testbench.
    * - R12
      - The chain's worst-case gain is about 9.7 at a coefficient of 0.75, so a
        20-bit state keeps no fraction bits.
      - minor
      - The state is 24 bits and saturates (specification 2.1).
      - Testbench run ``saturation``: full-scale square waves at the largest
-       coefficient, compared with the model.
+       coefficient, and a WARP alternating between -1 and 127/128 that
+       saturates the state, compared with the model. Passes at 04c7a7a.
