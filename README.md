@@ -54,7 +54,7 @@ results, with the commit and run that each figure comes from.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 04c7a7a, same run | met; the 4 survivors are explained in `signoff/pending` |
 | Early sign-off | constraints and taps | lock, sdc, constrained, exceptions pass | 1acee4b, `make early` in CI | met |
 | Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the placed database | 04c7a7a, `signoff run -D layout=8_place --only gatesim,equiv,structure,crossings` | met before routing |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,026 to 1,027 flops flush; no X after power-up, core or audio reset | 04c7a7a, `make scan-shift`, `make reset-four-state` | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,008 to 1,009 flops flush on the first placement and its clock tree; no X after power-up, core or audio reset | 7df533b, `make scan-shift`; 04c7a7a, `make reset-four-state` | met; scan not yet rerun on the derived outline |
 
 ## Use
 
