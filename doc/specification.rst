@@ -810,6 +810,21 @@ Metal5 tracks take the most resource. With four rows the utilization is
 52.1% and with five 51.8%, so four are added and the channel grows from 290
 to 305.12 um.
 
+10.6 Clock tree
+---------------
+
+The core_clk trunk is built by script: a hub buffer below the upper portal
+drives four branch buffers, and these drive eight taps in each arm, placed
+along the lane channel and down the lower portal. The tree builder makes the
+leaf trees from each tap down to the registers, with at most eight loads per
+buffer. Each clock gate of the RTL is split in the layout into twins on the
+same enable, one for each group of at most eight registers within 80 um. The
+clock gate of each SRAM hangs from its tap through one buffer, which brings
+the SRAM clocks about 0.5 ns ahead of the registers (review finding R9).
+Trunk nets, the nets that drive a clock buffer, a clock gate or the clock
+multiplexer, are given the Metal4 to Metal5 layer range and, after global
+routing, the double-spacing rule of rule 1.
+
 11. RTL freeze
 ==============
 
