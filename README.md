@@ -64,21 +64,34 @@ The tools below are needed. They are installed on the project's machines.
 |---|---|
 | `signoff` | the project's sign-off command (only its SIGNOFF PASS is signed off) |
 | Yosys with read_slang | synthesis |
-| OpenROAD | floorplan, power grid, placement, scan stitching, repair |
+| OpenROAD | floorplan, power grid, placement, scan stitching, clock tree, repair, routing |
+| Icarus Verilog | four-state reset simulation |
+| KLayout (Python module) | GDS stream |
 | Verilator 5 | testbench and unit benches |
 | Python 3 | reference model and vector generators |
 
-The test command, which `.ci/run` calls, is `make ci`. It runs the model's
-self-test, the unit benches, `signoff run signoff/meersburg_se.toml --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early`
-on the placed database, and the floorplan, scan and rule checks.
+The test command, which `.ci/run` calls, is `make ci` (scripts/ci.sh). It
+runs the model's self-test, the unit benches, `signoff run
+signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
+flow through placement, `signoff run --early` on the placed database, and
+the floorplan and rule checks with their planted faults. It closes with a
+line 'N passed, N failed' and takes about 13 minutes on 8 threads.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
+| `make cts resize groute` | clock tree, repair after the tree, global route |
+| `make route final gds` | detailed route, final database, build/flow/final.gds |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS) |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
 
-The documents are in `doc/`: the specification, the interface specification
-and the plan review table.
+Stages rerun only when the content of their inputs changes. build/ may be a
+link to a cache folder; nothing in it is committed.
+
+The documents are in `doc/`: the specification (with the floorplan, the
+derived outline and the RTL freeze), the interface specification, the
+verification plan and the plan review table. Run records are in `runs/`,
+with their table in runs/index.rst.
