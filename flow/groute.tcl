@@ -19,6 +19,32 @@ global_route -congestion_iterations 30 \
   -verbose
 
 # ============================================================================
+# Timing repair on global-route parasitics
+# ============================================================================
+# Placement parasitics drew the gate enables that cross the lower portal
+# straight over strip B, so they are repaired here on the routed lengths.
+# Setup repair only sizes and swaps, because rebuffering strung chains of
+# buffers on side paths.
+estimate_parasitics -global_routing
+puts "== timing before repair"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffering -max_passes 20
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $::flow_dir/11_groute_incremental.rpt
+
+estimate_parasitics -global_routing
+puts "== timing after repair"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ============================================================================
 # Antennas
 # ============================================================================
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
