@@ -15,6 +15,8 @@ first-placement    bce4033  placement     -0.287    -7.06     -0.663     n/a    
 clock-tree         9b8e3c5  resize        +0.077    0.00      +0.022     n/a       n/a     52.0% / 68.8%
 global-route       23d1d03  global route  -2.603    -191.41   -0.562     0         n/a     52.0% / 68.8%
 first-route        ea4ffb7  route pass 0  n/a       n/a       n/a        0         51,634  52.0% / 68.8%
+groute-repair      ca73529  global route  -0.110    -0.28     -0.261     0         n/a     52.0% / n/a
+groute-repair      6c5e59b  global route  -0.670    -8.14     -0.429     0         n/a     52.0% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -26,4 +28,6 @@ the clock-tree row on, timing counts the propagated tree, with placement
 parasitics after resize and global-route parasitics after the global route.
 The first route stopped after the router's first pass, so its DRC figure is
 that pass's violation count and its timing was not extracted. The records
-are clock-tree.rst, global-route.rst and first-route.rst.
+are clock-tree.rst, global-route.rst, first-route.rst and
+groute-repair.rst. The two groute-repair rows are the stage without and with
+the region adjustments, and their utilization was not measured.
