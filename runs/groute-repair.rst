@@ -6,8 +6,8 @@ The groute stage now repairs timing on the global-route parasitics. After
 the first global route, ``repair_design`` and a setup repair by sizing and
 pin swaps (margin 0.05 ns, no rebuffering) run inside an incremental route,
 followed by a hold repair (margin 0.03 ns), detailed placement and the end
-of the incremental route. Both runs below start from ``10_resize.odb`` on
-eight threads. The closing notes' layer adjustments are now given by region
+of the incremental route. Every run below starts from ``10_resize.odb`` on
+eight threads, and section 1 gives the stage without layer adjustments. The closing notes' layer adjustments are now given by region
 to the open rows, with the lower portal and its mouth left at zero.
 
 1. Timing repair
