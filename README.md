@@ -25,8 +25,10 @@ whole RTL at 16 lanes passes its testbench, coverage and mutant bars in CI,
 and the placed database on the L floorplan meets the placement timing goal.
 In milestone 2 the clock tree, timing repair and global routing (no
 overflow) are done; the first detailed route did not converge (51,634
-violations after its first pass, mostly Metal2 shorts), so routing, GDS and
-the whole sign-off run are the next work. The lower arm holds about 452,000
+violations after its first pass, mostly Metal2 shorts). The global route now
+moves load from Metal2 to Metal4 and Metal5 and repairs timing on its own
+parasitics (setup -0.670 ns, hold -0.429 ns), but no detailed route has been
+run on it, so routing, GDS and the whole sign-off run are the next work. The lower arm holds about 452,000
 um2 of its units' cells against about 561,000 um2 of rows, so the placer
 spreads the output filter, the coefficient unit and the engine across the
 lower portal (runs/first-route.rst). Open items with their figures are
@@ -37,8 +39,8 @@ results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS +0.290 ns at placement (ideal clocks); +0.077 ns after the clock tree and repair (placement parasitics); -2.603 ns at global route, on clock-gate enables of the network engine | 1acee4b, `make place`; 9b8e3c5, run clock-tree; 23d1d03, run global-route | open: not routed |
-| Hold | met at slow and fast corners | +0.022 ns at the fast corner after the tree (216 hold buffers, placement parasitics); -0.562 ns at global route | 9b8e3c5, run clock-tree; 23d1d03, run global-route | open |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS +0.290 ns at placement (ideal clocks); +0.077 ns after the clock tree and repair (placement parasitics); at global route after repair -0.670 ns (TNS -8.14 ns) with the layer adjustments, -0.110 ns without them | 1acee4b, `make place`; 9b8e3c5, run clock-tree; 6c5e59b and ca73529, run groute-repair | open: not routed |
+| Hold | met at slow and fast corners | +0.022 ns at the fast corner after the tree (216 hold buffers, placement parasitics); -0.429 ns at global route after repair | 9b8e3c5, run clock-tree; 6c5e59b, run groute-repair | open |
 | Network pass | at most 3,600 cycles | 1,856 cycles | 04c7a7a, bench run workload | met in RTL |
 | Ramp start | at most 7,200 cycles | 4,014 cycles | 04c7a7a, bench run workload | met in RTL |
 | Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | 04c7a7a, bench run workload | met in RTL |
