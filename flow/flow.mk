@@ -108,7 +108,7 @@ CLOCK_SCRIPTS = $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
 
 $(eval $(call stage,cts,$(FLOW_DIR)/9_cts.odb,$(FLOW_DIR)/8_place.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/groups.tcl))
 $(eval $(call stage,resize,$(FLOW_DIR)/10_resize.odb,$(FLOW_DIR)/9_cts.odb,$(CLOCK_SCRIPTS)))
-$(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl))
+$(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/macro_diodes.tcl))
 $(eval $(call stage,route,$(FLOW_DIR)/12_route.odb,$(FLOW_DIR)/11_groute.odb,$(FLOW_SCRIPTS)/route_layers.tcl))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/12_route.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 

@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # ============================================================================
+# SRAM pin diodes
+# ============================================================================
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+detailed_placement
+global_connect
+
+# ============================================================================
 # Global route
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
@@ -40,6 +47,21 @@ global_route -end_incremental -congestion_report_file $::flow_dir/11_groute_incr
 
 estimate_parasitics -global_routing
 puts "== timing after repair"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Second round
+# The incremental route gave back about half a nanosecond of the first
+# round's gain, so the repair runs once more on the rerouted nets.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_buffering -max_passes 20
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $::flow_dir/11_groute_incremental2.rpt
+
+estimate_parasitics -global_routing
+puts "== timing after second repair"
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
