@@ -12,12 +12,13 @@ PLACED_DB ?= $(FLOW_DIR)/8_place.odb
 SCAN_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(PLACED_DB))
 TREE_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(shell ls -t $(FLOW_DIR)/*cts*.odb 2> /dev/null))
 
-OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist clock-skew utilization
-OWN_FAULTS += scan-shift-fault reset-four-state-fault clock-skew-fault utilization-fault
+OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist clock-skew utilization antenna-strict
+OWN_FAULTS += scan-shift-fault reset-four-state-fault clock-skew-fault utilization-fault antenna-strict-fault
 
 .PHONY: own-faults scan-shift scan-shift-fault \
         reset-four-state reset-four-state-netlist reset-four-state-fault \
-        clock-skew clock-skew-fault utilization utilization-fault
+        clock-skew clock-skew-fault utilization utilization-fault \
+        antenna-strict antenna-strict-fault
 
 own-faults: $(OWN_FAULTS)
 
@@ -98,3 +99,23 @@ utilization-fault:
 	  scripts/utilization.sh > $(OWN_FAULTS_DIR)/utilization.txt
 	@cat $(OWN_FAULTS_DIR)/utilization.txt
 	@grep -q "^UTILIZATION FAIL: start" $(OWN_FAULTS_DIR)/utilization.txt
+
+# ============================================================================
+# Antenna ratios
+# ============================================================================
+PYTHON_EXE ?= python3
+
+antenna-strict:
+	ANTENNA_GDS=$(FLOW_DIR)/final.gds BUILD_DIR=$(OWN_BUILD)/antenna_strict scripts/antenna_strict.sh
+
+# An inverter input on 300 um of Metal2 and Metal3 must fail above 220, and
+# pass once an sg13g2_antennanp is joined to it on Metal1.
+antenna-strict-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_gds.py $(OWN_FAULTS_DIR)/antenna
+	! ANTENNA_GDS=$(OWN_FAULTS_DIR)/antenna/antenna_fault.gds ANTENNA_TOP=antenna_fault \
+	  BUILD_DIR=$(OWN_BUILD)/antenna_fault scripts/antenna_strict.sh > $(OWN_FAULTS_DIR)/antenna_fault.txt
+	ANTENNA_GDS=$(OWN_FAULTS_DIR)/antenna/antenna_diode.gds ANTENNA_TOP=antenna_diode \
+	  BUILD_DIR=$(OWN_BUILD)/antenna_diode scripts/antenna_strict.sh > $(OWN_FAULTS_DIR)/antenna_diode.txt
+	@grep -h "^Ant.b_Metal3 \|^ANTENNA" $(OWN_FAULTS_DIR)/antenna_fault.txt $(OWN_FAULTS_DIR)/antenna_diode.txt
+	@grep -q "^FAIL Ant.b_Metal3 .* ratio" $(OWN_FAULTS_DIR)/antenna_fault.txt
