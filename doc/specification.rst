@@ -825,6 +825,15 @@ Trunk nets, the nets that drive a clock buffer, a clock gate or the clock
 multiplexer, are given the Metal4 to Metal5 layer range and, after global
 routing, the double-spacing rule of rule 1.
 
+10.7 Antenna protection
+-----------------------
+
+The SRAM abstracts carry no antenna values, so the router cannot judge the
+nets that end on a macro pin. Before global routing, an ``sg13g2_antennanp``
+diode is placed beside every SRAM input whose net has a gate driver and
+beside every gate input that an SRAM output drives. Nets driven by tie cells
+need none. The router's own antenna repair covers the other nets.
+
 11. RTL freeze
 ==============
 
