@@ -20,7 +20,11 @@ METAL3 = (30, 0)
 WIRE_LENGTH = 300.0
 WIRE_WIDTH  = 0.2
 VIA_SIZE    = 0.19
-DIODE_X     = -1.44
+
+# Metal1 pin A of sg13g2_inv_1, and the left edge of the sg13g2_antennanp pin
+PIN_A          = (0.31, 1.52, 0.625, 1.85)
+DIODE_X        = -1.44
+DIODE_PIN_LEFT = 0.38
 
 
 def box(layout, cell, layer, left, bottom, right, top):
@@ -45,19 +49,20 @@ def build(library, top_name, with_diode):
         top.insert(kdb.DCellInstArray(target.cell_index(), kdb.DTrans(x, 0.0)))
 
     # Input wire from pin A of the inverter
-    centre_y = 1.685
+    pin_left, pin_bottom, pin_right, pin_top = PIN_A
+    centre_y = (pin_bottom + pin_top) / 2
+    start_x = (pin_left + pin_right) / 2
+    end_x = start_x + WIRE_LENGTH
     half_via = VIA_SIZE / 2
     half_wire = WIRE_WIDTH / 2
-    start_x = 0.4675
-    end_x = start_x + WIRE_LENGTH
     box(layout, top, VIA1, start_x - half_via, centre_y - half_via, start_x + half_via, centre_y + half_via)
-    box(layout, top, METAL2, start_x - 0.1575, centre_y - half_wire, end_x + half_wire, centre_y + half_wire)
+    box(layout, top, METAL2, pin_left, centre_y - half_wire, end_x + half_wire, centre_y + half_wire)
     box(layout, top, VIA2, end_x - half_via, centre_y - half_via, end_x + half_via, centre_y + half_via)
     box(layout, top, METAL3, start_x - half_wire, centre_y - half_wire, end_x + half_wire, centre_y + half_wire)
 
     # Diode pin joined to pin A on Metal1
     if with_diode:
-        box(layout, top, METAL1, DIODE_X + 0.38, 1.52, 0.625, 1.85)
+        box(layout, top, METAL1, DIODE_X + DIODE_PIN_LEFT, pin_bottom, pin_right, pin_top)
 
     return layout
 
