@@ -93,9 +93,10 @@ script's report parser alone, did the same.
 3. Routed layout
 ================
 
-No ``build/flow/final.gds`` existed while this check was written (detailed
-routing was in its first iteration), so the check has not been run on the
-design. ``make antenna-strict`` at that time ended with::
+No ``build/flow/final.gds`` existed while this check was written, because
+detailed routing had been started again and was in its first iteration, so
+the check has not been run on the design. ``make antenna-strict`` ended
+with::
 
   ANTENNA FAIL: no GDS build/flow/final.gds
 
