@@ -54,7 +54,7 @@ endef
 
 .PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route final gds \
         timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
-        route-picture congestion-picture final-rules final-floorplan signoff
+        route-more unit-area route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
 # Synthesis
@@ -109,12 +109,28 @@ CLOCK_SCRIPTS = $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
 $(eval $(call stage,cts,$(FLOW_DIR)/9_cts.odb,$(FLOW_DIR)/8_place.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/groups.tcl))
 $(eval $(call stage,resize,$(FLOW_DIR)/10_resize.odb,$(FLOW_DIR)/9_cts.odb,$(CLOCK_SCRIPTS)))
 $(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/macro_diodes.tcl))
-$(eval $(call stage,route,$(FLOW_DIR)/12_route.odb,$(FLOW_DIR)/11_groute.odb,$(FLOW_SCRIPTS)/route_layers.tcl))
+# ROUTE_PASSES cuts the detailed router's passes (64 by default) and is
+# part of the stage's hash, so a short route is never taken for a full one.
+ROUTE_PASSES ?= 64
+export ROUTE_PASSES
+$(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl
+	$(call stamped,route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/12_route.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stamped,stream,$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py,$(FLOW_SCRIPTS)/stream.py $(FLOW_DIR)/final.odb.stamp)
+
+# Cell area by unit and arm and the nets through the lower portal, from the
+# resized database unless AREA_DB names another
+AREA_DB ?= $(FLOW_DIR)/10_resize.odb
+
+unit-area:
+	AREA_DB=$(AREA_DB) $(OPENROAD) $(FLOW_SCRIPTS)/unit_area.tcl
+
+# Further passes from a short route, into a database of its own
+route-more: $(FLOW_DIR)/12_route.odb
+	$(OPENROAD) $(FLOW_SCRIPTS)/route_more.tcl > $(FLOW_LOGS)/route_more.log 2>&1
 
 route-picture: $(FLOW_DIR)/final.odb
 	PICTURE=$(abspath $(FLOW_DIR))/final.png PICTURE_DB=$(FLOW_DIR)/final.odb QT_QPA_PLATFORM=offscreen \

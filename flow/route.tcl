@@ -14,13 +14,12 @@ check_placement
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The guides of the global route are kept in the database. ROUTE_PASSES
-# cuts the router's passes (64 by default) for a quick look at a layout.
+# The guides of the global route are kept in the database.
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
-set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 detailed_route \
   -output_drc $::flow_dir/12_route_drc.rpt \
-  -droute_end_iter $passes \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_PASSES) \
   -verbose 1
 
 check_antennas -report_file $::flow_dir/12_route_antenna.rpt
