@@ -4,12 +4,14 @@ Arm fences for placement
 
 The flat placement spreads ``u_nn_engine``, ``u_coef_unit`` and
 ``u_warp_fir`` over both arms, so their own nets and the z gate enables of
-the engine cross the lower portal. ``flow/fences.tcl`` places each arm on
-its own instead, with the units of the lower arm held below strip B and
+the engine cross the lower portal. The arm placement (``flow/fences.tcl``
+on branch ``fence``, commit 1395da6) places each arm on its own instead, with the units of the lower arm held below strip B and
 every other cell above it. Every try below was run from ``4_grid.odb`` of
 commit 6314fc6 through ``make groute`` on four threads and judged at global
-route. None of them beat the flat placement, so the committed flow keeps
-the flat placement (``arm_fences`` is 0 in ``flow/global.tcl``).
+route. None of them beat the flat placement, so the flow on main keeps
+the flat placement and the arm placement stays on its branch. The unit
+attribution (``flow/units.tcl``) and the area report (``make unit-area``)
+are on main.
 
 1. Unit areas
 =============
@@ -76,7 +78,7 @@ included), so its free area came out negative::
   [INFO GPL-0019] Utilization:                   -37.196 %
   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
 
-``flow/fences.tcl`` therefore places the arms in turn. The cells of the
+The arm placement therefore places the arms in turn. The cells of the
 arm that moves are free, every other cell is fixed (FIRM), and a placement
 blockage covers the other arm for the time of the pass. The passes are:
 

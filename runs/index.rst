@@ -17,6 +17,10 @@ global-route       23d1d03  global route  -2.603    -191.41   -0.562     0      
 first-route        ea4ffb7  route pass 0  n/a       n/a       n/a        0         51,634  52.0% / 68.8%
 groute-repair      ca73529  global route  -0.110    -0.28     -0.261     0         n/a     52.0% / n/a
 groute-repair      6c5e59b  global route  -0.670    -8.14     -0.429     0         n/a     52.0% / n/a
+fences, try 1      -        resize        -6.082    -174.50   +0.021     stopped   n/a     52.0% / 70.7%
+fences, try 2      -        global route  n/a       n/a       n/a        1,897     n/a     52.0% / 69.5%
+fences, try 3      -        global route  n/a       n/a       n/a        29,958    n/a     52.0% / 69.7%
+macro-diodes       fd8d39f  global route  0.000     0.00      +0.020     0         n/a     52.0% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -28,6 +32,13 @@ the clock-tree row on, timing counts the propagated tree, with placement
 parasitics after resize and global-route parasitics after the global route.
 The first route stopped after the router's first pass, so its DRC figure is
 that pass's violation count and its timing was not extracted. The records
-are clock-tree.rst, global-route.rst, first-route.rst and
-groute-repair.rst. The two groute-repair rows are the stage without and with
+are clock-tree.rst, global-route.rst, first-route.rst,
+groute-repair.rst and macro-diodes.rst. The two groute-repair rows are the stage without and with
 the region adjustments, and their utilization was not measured.
+
+The fences rows place each arm on its own (fences.rst), from uncommitted
+states of the arm placement after commit 6314fc6, which is kept on branch
+fence. Its commit 1395da6 gives try 2 with ``arm_fences`` set to 1 in
+``flow/global.tcl``. Try 1 was stopped during global route, so its timing
+is that of the resize stage. The global routes of tries 2 and 3 stopped
+with overflow (GRT-0116), and no timing was taken on their parasitics.
