@@ -213,7 +213,7 @@ set free_area [expr {($core_area - $macro_area) / 1e6}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master isFiller]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
 }
 set placed_utilization [expr {100.0 * $cell_area / $free_area}]
@@ -240,13 +240,19 @@ if {$start_area eq ""} {
 # Each chain runs from scan_in[k] through SCD and Q to scan_out[k]; every
 # scan flop is on one chain, the lengths differ by one at most, the enable is
 # scan_en and no chain ends on a synchronizer's first stage.
+# Hold repair puts delay cells on the chains, so they pass like buffers.
+proc passes_data {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
 proc source_port {net depth} {
   # The port that drives the net, directly or through buffers.
   if {$depth > 20} { return "" }
   foreach bterm [$net getBTerms] { return [$bterm getName] }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [passes_data $inst]} {
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [source_port [$input getNet] [expr {$depth + 1}]] }
       }
@@ -269,7 +275,7 @@ proc ends_at {net port} {
   foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [passes_data $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [ends_at [$output getNet] $port]} { return 1 }
       }
@@ -286,7 +292,7 @@ proc next_flop {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [passes_data $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [next_flop [$output getNet] [expr {$depth + 1}]]

@@ -474,7 +474,7 @@ if {!$routed_nets} {
     lassign $pair trunk owner x1 y1 x2 y2 distance
     lassign $trunk layer tx1 ty1 tx2 ty2 net
     puts [format "       %s %s (%s) (%s), %.3f um from %s" $net $layer \
-      [microns $tx1 $ty1] [microns $tx2 $ty2] [ord::dbu_to_microns $distance] $owner]
+      [microns $tx1 $ty1] [microns $tx2 $ty2] [ord::dbu_to_microns [expr {round($distance)}]] $owner]
   }
   foreach net [lrange $unrouted_trunks 0 9] {
     puts "       $net not routed"
