@@ -21,6 +21,10 @@ read_sdc $::env(FLOW_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# The extraction reaches the timer only through a SPEF.
+write_spef $::flow_dir/final.spef
+read_spef $::flow_dir/final.spef
+
 set report $::flow_dir/final_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report

@@ -15,6 +15,7 @@ export FLOW_SCRIPTS=${FLOW_SCRIPTS:-flow}
 export FLOW_SDC=${FLOW_SDC:-constraints/meersburg_se.sdc}
 export FLOW_THREADS=2
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export RCX_RULES=${RCX_RULES:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/IHP_rcx_patterns.rules}
 export SIGNOFF_MODE=func
 build=${BUILD_DIR:-build/ownchecks/clock_skew}
 
@@ -30,10 +31,10 @@ command -v openroad > /dev/null || fail "no openroad"
 mkdir -p "$build"
 echo "database $CHECK_DB"
 
-CHECK_DB=$CHECK_DB timeout 1200 openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl \
+CHECK_DB=$CHECK_DB SKEW_SPEF=$build/extracted.spef timeout 1200 openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl \
   > "$build/skew.log" 2>&1
 status=$?
-grep -v -E "^\[INFO|^CLOCK SKEW" "$build/skew.log" | grep -E "^(slow|fast| +(earliest|macro)|no |unread|[0-9]+ register)" 
+grep -v -E "^\[INFO|^CLOCK SKEW" "$build/skew.log" | grep -E "^(slow|fast| +(earliest|macro)|no |unread|[0-9]+ register|parasitics)" 
 verdict=$(grep "^CLOCK SKEW" "$build/skew.log")
 [ -n "$verdict" ] || { tail -5 "$build/skew.log"; fail "no verdict (exit $status)"; }
 echo "$verdict"

@@ -9,9 +9,27 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
 }
 source $::env(FLOW_SCRIPTS)/setup.tcl
 read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-wire_estimates
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database is extracted, and a placed one gets wire estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The extraction reaches the timer only through a SPEF.
+  write_spef $::env(SKEW_SPEF)
+  read_spef $::env(SKEW_SPEF)
+  puts "parasitics extracted from the routed wires"
+} else {
+  wire_estimates
+  estimate_parasitics -placement
+  puts "parasitics estimated from the placement"
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
