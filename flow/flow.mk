@@ -54,7 +54,7 @@ endef
 
 .PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route final gds \
         timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
-        route-more unit-area route-picture congestion-picture final-rules final-floorplan signoff
+        route-more unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
 # Synthesis
@@ -135,6 +135,11 @@ route-more: $(FLOW_DIR)/12_route.odb
 route-picture: $(FLOW_DIR)/final.odb
 	PICTURE=$(abspath $(FLOW_DIR))/final.png PICTURE_DB=$(FLOW_DIR)/final.odb QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1
+
+# Router violations of the last pass in 20 um squares
+violation-picture: $(FLOW_DIR)/12_route.odb
+	python3 $(FLOW_SCRIPTS)/drc_map.py $(FLOW_DIR)/12_route_drc.rpt $(FLOW_DIR)/violations.csv 20 > $(FLOW_DIR)/violations.txt
+	python3 $(FLOW_SCRIPTS)/heatmap.py $(FLOW_DIR)/violations.csv $(FLOW_DIR)/violations.png
 
 # Congestion of a fresh global route over the resized placement
 congestion-picture: $(FLOW_DIR)/10_resize.odb

@@ -21,6 +21,9 @@ fences, try 1      -        resize        -6.082    -174.50   +0.021     stopped
 fences, try 2      -        global route  n/a       n/a       n/a        1,897     n/a     52.0% / 69.5%
 fences, try 3      -        global route  n/a       n/a       n/a        29,958    n/a     52.0% / 69.7%
 macro-diodes       fd8d39f  global route  0.000     0.00      +0.020     0         n/a     52.0% / n/a
+gap-blockages      -        global route  n/a       n/a       n/a        3,038     n/a     52.0% / n/a
+route              daf1545  route pass 2  -0.424    -3.84     +0.015     0         15,696  52.0% / 69.9%
+signoff            daf1545  sign-off      -0.758    -12.28    -0.639     n/a       12,696  52.0% / 69.9%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -33,7 +36,7 @@ parasitics after resize and global-route parasitics after the global route.
 The first route stopped after the router's first pass, so its DRC figure is
 that pass's violation count and its timing was not extracted. The records
 are clock-tree.rst, global-route.rst, first-route.rst,
-groute-repair.rst and macro-diodes.rst. The two groute-repair rows are the stage without and with
+groute-repair.rst, macro-diodes.rst, route.rst and signoff.rst. The two groute-repair rows are the stage without and with
 the region adjustments, and their utilization was not measured.
 
 The fences rows place each arm on its own (fences.rst), from uncommitted
@@ -42,3 +45,12 @@ fence. Its commit 1395da6 gives try 2 with ``arm_fences`` set to 1 in
 ``flow/global.tcl``. Try 1 was stopped during global route, so its timing
 is that of the resize stage. The global routes of tries 2 and 3 stopped
 with overflow (GRT-0116), and no timing was taken on their parasitics.
+
+The route row is timed by the flow's extraction at nominal RC, read back as
+SPEF, with hold taken over both corners. The signoff row gives the sign-off
+command's figures on the same layout: setup in mode func and hold in mode
+shift, both at the slow corner, and its DRC column counts the markers of
+the command's own router check. The gap-blockages row is the try of
+route.rst with no cells in the slots and at most 30% in the upper portal,
+whose floorplan change was not committed, and whose global route stopped
+with overflow.

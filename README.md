@@ -20,43 +20,55 @@ configuration port cyan) and logic cells light grey.
 ## Status
 
 The RTL is frozen at commit 04c7a7a (specification section 11). The design
-is **not signed off**, and no GDS exists yet. Milestone 1 has landed: the
-whole RTL at 16 lanes passes its testbench, coverage and mutant bars in CI,
-and the placed database on the L floorplan meets the placement timing goal.
-In milestone 2 the clock tree, timing repair and global routing (no
-overflow) are done; the first detailed route did not converge (51,634
-violations after its first pass, mostly Metal2 shorts). The global route now
-moves load from Metal2 to Metal4 and Metal5 and repairs timing on its own
-parasitics (setup -0.670 ns, hold -0.429 ns), but no detailed route has been
-run on it, so routing, GDS and the whole sign-off run are the next work. The lower arm holds about 452,000
-um2 of its units' cells against about 561,000 um2 of rows, so the placer
-spreads the output filter, the coefficient unit and the engine across the
-lower portal (runs/first-route.rst). Open items with their figures are
-listed in `signoff/pending`.
+is **not signed off**. Milestone 1 has landed: the whole RTL at 16 lanes
+passes its testbench, coverage and mutant bars in CI, and the placed
+database on the L floorplan meets the placement timing goal. Milestone 2 has
+taken the design through once, however dirty: scan, clock tree, repair,
+global route with no overflow and timing met on its parasitics, a detailed
+route of three passes, fill, and a GDS (runs/route.rst). The router left
+15,696 violations, two thirds of them in the gaps between the weight macros
+(upper portal and slot) and at the lower portal's mouth, where the placer
+fills the gaps with cells. The first whole sign-off run on that layout
+(runs/signoff.rst) ended SIGNOFF FAIL, with rtl, routing, antenna, drc, lvs,
+slack, clocks and electrical failing, and every failing item is now listed in
+`signoff/pending` with its figure. The synthesis script was changed after
+that run so that the netlist keeps the RTL's register structure (runs/rtl-check.rst);
+the layout has not been made again from it.
+
+![routed layout, power grid on top](runs/route.png)
+
+The picture shows the routed database of run route (commit daf1545), drawn
+by `make route-picture`. The Metal5 and TopMetal1 straps of the power grid
+cover the cells. runs/route-violations.png maps the router's violations.
 
 The table below gives the targets of the specification against the measured
-results, with the commit and run that each figure comes from.
+results, with the commit and run that each figure comes from. Sign-off
+figures are from the whole run on the routed layout (runs/signoff.rst).
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | WNS +0.290 ns at placement (ideal clocks); +0.077 ns after the clock tree and repair (placement parasitics); at global route after repair -0.670 ns (TNS -8.14 ns) with the layer adjustments, -0.110 ns without them | 1acee4b, `make place`; 9b8e3c5, run clock-tree; 6c5e59b and ca73529, run groute-repair | open: not routed |
-| Hold | met at slow and fast corners | +0.022 ns at the fast corner after the tree (216 hold buffers, placement parasitics); -0.429 ns at global route after repair | 9b8e3c5, run clock-tree; 6c5e59b, run groute-repair | open |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | setup -0.758 ns in func at the slow corner, 44 endpoints, on the z gate enables of the engine; met at global route on its own parasitics | daf1545, run signoff; fd8d39f, run macro-diodes | open |
+| Hold | met at every corner in both modes | func: met (+0.203 ns at fast); shift: -0.639 ns at slow on the sample inputs (17 to 19 endpoints at each corner) | daf1545, run signoff | open |
 | Network pass | at most 3,600 cycles | 1,856 cycles | 04c7a7a, bench run workload | met in RTL |
 | Ramp start | at most 7,200 cycles | 4,014 cycles | 04c7a7a, bench run workload | met in RTL |
 | Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | 04c7a7a, bench run workload | met in RTL |
-| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist (63.8% placed) | 1acee4b, `make check-floorplan` | met |
+| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist (69.9% routed, without fill) | 1acee4b, `make check-floorplan`; daf1545, `make final-floorplan` | met |
 | Size | about 32,000 cells | 48,419 placed standard cells, of which 1,783 are tie cells | 1acee4b, `make place` | open, see runs/lanes.rst |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not judged: no detailed route; the report reads routed wires and fails on its four planted faults | 1acee4b, scripts/rule_fault.sh | open |
-| Rule 2, one-site padding | 0 violations | 0 on the placed database | bce4033, `make rules` | met at placement |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid and the placed database; a planted via reads 1 | bce4033, `make rules`, `make rule-fault` | met at placement |
-| Skew | at most 0.6 ns | 0.505 ns slow, 0.225 ns fast, over 8,211 registers and 8 macro clock pins (placement parasitics) | 9b8e3c5, `make clock-skew` on 9_cts.odb | met before routing |
-| Static IR drop | 2% per rail | not measured: no routed database | | open |
-| Testbench | every run passes | 13 of 13 items | 04c7a7a, `signoff run --only lock,design,bench,coverage,mutants` | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 04c7a7a, same run | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 04c7a7a, same run | met; the 4 survivors are explained in `signoff/pending` |
-| Early sign-off | constraints and taps | lock, sdc, constrained, exceptions pass | 1acee4b, `make early` in CI | met |
-| Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the placed database | 04c7a7a, `signoff run -D layout=8_place --only gatesim,equiv,structure,crossings` | met before routing |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,008 to 1,009 flops flush on the first placement and its clock tree; no X after power-up, core or audio reset | 7df533b, `make scan-shift`; 04c7a7a, `make reset-four-state` | met; scan not yet rerun on the derived outline |
+| Routing | no violation | 15,696 router violations after three passes | daf1545, run route | open |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,342: 3,869 trunk shapes on Metal2 and Metal3, 473 pairs below 0.42 um | daf1545, `make final-rules` | open |
+| Rule 2, one-site padding | 0 violations | 0 on the routed database | daf1545, `make final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the routed database; a planted via reads 1 | daf1545, `make final-rules`; `make rule-fault` | met |
+| Skew | at most 0.6 ns | 1.436 ns slow, 0.853 ns fast on the extracted routed database (0.505 and 0.225 ns after the tree on placement parasitics) | f626e57, `make clock-skew` on run route; 9b8e3c5, run clock-tree | open |
+| Clock pin slew | at most 150 ps at typical | 308 ps, 1,587 of 8,211 pins over | daf1545, run signoff | open |
+| Static IR drop | 2% per rail | 0.25% (3.04 mV) at 18.4 mW | daf1545, run signoff | met |
+| Antenna | no violation | 21 nets by the router's rules; 132 markers above 220 in the strict deck | daf1545, run signoff; `make antenna-strict` | open |
+| DRC, LVS | clean | DRC: 2,973 markers (M2.b 2,558); LVS: 396 shorts | daf1545, run signoff | open |
+| Testbench | every run passes | 13 of 13 items | daf1545, run signoff | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 04c7a7a, same bench | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | daf1545, run signoff | met; the 4 survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the routed layout | daf1545, run signoff | met |
+| RTL against netlist | every register matches | 465 of 8,304 registers differ on the routed layout, from recoded state machines, registers folded into case tables and merged rings; the changed synthesis passes (527 points on random cycles) on its floorplan database | daf1545, run signoff; 360fc4f, run rtl-check | open: layout not remade |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,026 and 1,027 flops flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | met |
 
 ## Use
 
@@ -68,7 +80,7 @@ The tools below are needed. They are installed on the project's machines.
 | Yosys with read_slang | synthesis |
 | OpenROAD | floorplan, power grid, placement, scan stitching, clock tree, repair, routing |
 | Icarus Verilog | four-state reset simulation |
-| KLayout (Python module) | GDS stream |
+| KLayout (Python module and `klayout -b`) | GDS stream, strict antenna deck |
 | Verilator 5 | testbench and unit benches |
 | Python 3 | reference model and vector generators |
 
@@ -84,10 +96,11 @@ line 'N passed, N failed' and takes about 13 minutes on 8 threads.
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
-| `make route final gds` | detailed route, final database, build/flow/final.gds |
+| `make route final gds` | detailed route, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
+| `make route-more`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and arm |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS) |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization` | the project's own checks; `make own-faults` runs their planted faults |
+| `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
