@@ -281,7 +281,7 @@ The sum is kept at full precision. Its magnitude stays below
 32 x 2^23 x 2,047 < 2^39, so 40 bits hold it. Tap t_32 is used by the output
 filter only.
 
-The log-power of band k is taken from a = |c_k|. If a is zero, L_k = 0.
+The log-power of band k is taken from a = abs(c_k). If a is zero, L_k = 0.
 Otherwise let e be the position of the most significant one of a, and f the
 four bits of a below it (bits e-1 to e-4, with bits below bit 0 read as zero).
 Then
@@ -332,7 +332,7 @@ overflow: its largest magnitude is (96 + 1) x 2^14, below 2^23.
 The activations use one table T(m) = round(127 tanh(m / 16)) for m = 0 to 127.
 With p = acc >>> 8 (the pre-activation in steps of 1/16),
 
-    tanh_q(p) = sign(p) * T(min(|p|, 127))
+    tanh_q(p) = sign(p) * T(min(abs(p), 127))
 
     sigm_q(p) = (128 + tanh_q(p >>> 1)) >>> 1
 

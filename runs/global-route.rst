@@ -1,6 +1,6 @@
-============================
+=============================
 Global route and lower portal
-============================
+=============================
 
 The resized database (``10_resize.odb``) was taken through global route on
 Metal1 to Metal5, with the trunk nets held to Metal4 and Metal5. Five
