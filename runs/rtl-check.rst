@@ -9,7 +9,9 @@ while ``equiv``, gatesim and the testbench passed, so the differences came
 from synthesis. None of them is a functional error. Three Yosys
 transformations changed the register structure under the RTL's names, and
 the fix keeps that structure in ``flow/synth.tcl``. One constant address bit
-is listed in ``signoff/meersburg_se.toml`` under ``[[retimed]]``.
+is listed in ``signoff/meersburg_se.toml`` under ``[[retimed]]``. The fix
+is commit 360fc4f on branch ``rtlcheck``. It was merged into main and taken
+out again, because its netlist's global route overflowed (section 5).
 
 1. Failing points
 =================
@@ -140,7 +142,25 @@ and both rings listed under ``[[retimed]]`` in an uncommitted change of the
 configuration. It passed with 955 points on random cycles, and no
 difference was found.
 
-5. Not checked
+5. Layout with the fix
+======================
+
+The fix was taken through the flow to global route on eight threads, with
+the groute stage of main and a trial round of hold repair in mode shift.
+The placement of the new netlist left 93 overflow units on Metal4 and
+Metal5 at the top of the upper portal in the stage's first global route,
+ahead of any repair, and the stage stopped::
+
+  Metal4          303282         76454           25.21%             0 /  3 / 59
+  Metal5          255312         93326           36.55%             5 /  0 / 33
+  Total           998542        411694           41.23%             6 /  3 / 93
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow on main therefore keeps the old synthesis, so that a checkout of
+main still rebuilds the routed layout of run route, and the rtl items stay
+open until the upper portal has room (runs/route.rst).
+
+6. Not checked
 ==============
 
 Timing after placement and routing was not run with the new netlist. The

@@ -65,9 +65,10 @@ weight macros and the lower portal's mouth full of shorts.
 
 The rtl items come from synthesis, which recoded two state machines, folded
 three registers into case tables and merged two register rings while
-keeping the RTL's names. The synthesis script now keeps all three
-(runs/rtl-check.rst), and the rtl check passes on its floorplan database,
-but this layout was made before the change.
+keeping the RTL's names. A changed synthesis script keeps all three
+(runs/rtl-check.rst, branch rtlcheck), and the rtl check passes on its
+floorplan database, but its placement overflowed at global route, so the
+flow on main keeps the old script.
 
 The setup misses are the z gate enables of ``u_nn_engine``. The gate's
 twins sit in both arms, so the enable runs through the lower portal on a
@@ -84,7 +85,26 @@ budget starts at 0 ns. The flow repairs hold in mode func.
 The clock pin slew is highest behind the clock gate twins. A twin is an
 ``sg13g2_slgcp_1`` that drives up to eight registers.
 
-3. Not checked
+3. Next work
+============
+
+The pending list gives the order below, each step judged at placement or
+global route before the next detailed route.
+
+1. Keep the gaps of strip A and the lower portal's mouth routable: the plan
+   puts ``cfg_port`` below the upper portal, not inside it, and no unit in
+   the slots. A first try with blockages overflowed at global route
+   (route.rst), so the cell area must move with care.
+2. Route the trunk nets before the signal nets, so that rule 1 holds and the
+   tree's arrivals stay as built (skew 1.436 ns on the routed wires).
+3. Give the clock gate twins fewer registers or a stronger driver for the
+   clock pin slew, and a buffer tree to the z gate enables of the engine.
+4. Repair hold in mode shift as well as in the flow's own mode.
+5. Remake the layout from the changed synthesis, which closes the rtl items,
+   once the upper portal has room for its placement.
+6. Repair the last misses by a scripted ECO on the routed database.
+
+4. Not checked
 ==============
 
 The density rules were not run (the command notes it). The run's figures

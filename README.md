@@ -31,9 +31,9 @@ route of three passes, fill, and a GDS (runs/route.rst). The router left
 fills the gaps with cells. The first whole sign-off run on that layout
 (runs/signoff.rst) ended SIGNOFF FAIL, with rtl, routing, antenna, drc, lvs,
 slack, clocks and electrical failing, and every failing item is now listed in
-`signoff/pending` with its figure. The synthesis script was changed after
-that run so that the netlist keeps the RTL's register structure (runs/rtl-check.rst);
-the layout has not been made again from it.
+`signoff/pending` with its figure. A changed synthesis script that keeps
+the RTL's register structure passes the rtl check (runs/rtl-check.rst), but
+its placement overflowed at global route, so it stays on branch rtlcheck.
 
 ![routed layout, power grid on top](runs/route.png)
 
@@ -67,7 +67,7 @@ figures are from the whole run on the routed layout (runs/signoff.rst).
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 04c7a7a, same bench | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | daf1545, run signoff | met; the 4 survivors are explained in `signoff/pending` |
 | Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the routed layout | daf1545, run signoff | met |
-| RTL against netlist | every register matches | 465 of 8,304 registers differ on the routed layout, from recoded state machines, registers folded into case tables and merged rings; the changed synthesis passes (527 points on random cycles) on its floorplan database | daf1545, run signoff; 360fc4f, run rtl-check | open: layout not remade |
+| RTL against netlist | every register matches | 465 of 8,304 registers differ on the routed layout, from recoded state machines, registers folded into case tables and merged rings; the changed synthesis on branch rtlcheck passes (527 points on random cycles) on its floorplan database, and overflowed at global route | daf1545, run signoff; 360fc4f, run rtl-check | open |
 | Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,026 and 1,027 flops flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | met |
 
 ## Use
