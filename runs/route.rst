@@ -7,7 +7,8 @@ ns, no overflow) was routed in detail with three router passes
 (``ROUTE_PASSES=2``, iterations 0 to 2) on eleven threads, at commit
 daf1545. The passes were cut short so that a routed database, a GDS and a
 whole sign-off run would exist within the session. The final stage and the
-stream then wrote ``final.odb`` and ``final.gds``.
+stream then wrote ``final.odb`` and ``final.gds``. The stages up to resize ran on
+eight threads, the groute stage of run macro-diodes on four.
 
 1. Router passes
 ================
