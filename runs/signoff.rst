@@ -99,7 +99,11 @@ global route before the next detailed route.
    tree's arrivals stay as built (skew 1.436 ns on the routed wires).
 3. Give the clock gate twins fewer registers or a stronger driver for the
    clock pin slew, and a buffer tree to the z gate enables of the engine.
-4. Repair hold in mode shift as well as in the flow's own mode.
+4. Repair hold in mode shift as well as in the flow's own mode. A try that
+   read the constraints of mode shift inside the groute stage stopped,
+   because OpenSTA can't replace an input delay that has a reference pin
+   (``pcm_in_valid already has an input delay with a reference pin``), so
+   the repair needs a session of its own in mode shift.
 5. Remake the layout from the changed synthesis, which closes the rtl items,
    once the upper portal has room for its placement.
 6. Repair the last misses by a scripted ECO on the routed database.
