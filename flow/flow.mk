@@ -128,9 +128,12 @@ AREA_DB ?= $(FLOW_DIR)/10_resize.odb
 unit-area:
 	AREA_DB=$(AREA_DB) $(OPENROAD) $(FLOW_SCRIPTS)/unit_area.tcl
 
-# Further passes from a short route, into a database of its own
+# Further passes from a short route, into a database of its own.
+# ROUTE_PASSES must name the short route's own count.
+ROUTE_MORE_PASSES ?= 2
+
 route-more: $(FLOW_DIR)/12_route.odb
-	$(OPENROAD) $(FLOW_SCRIPTS)/route_more.tcl > $(FLOW_LOGS)/route_more.log 2>&1
+	ROUTE_MORE_PASSES=$(ROUTE_MORE_PASSES) $(OPENROAD) $(FLOW_SCRIPTS)/route_more.tcl > $(FLOW_LOGS)/route_more.log 2>&1
 
 route-picture: $(FLOW_DIR)/final.odb
 	PICTURE=$(abspath $(FLOW_DIR))/final.png PICTURE_DB=$(FLOW_DIR)/final.odb QT_QPA_PLATFORM=offscreen \

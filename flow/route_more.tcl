@@ -8,7 +8,7 @@ load_stage 12_route
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 detailed_route \
   -output_drc $::flow_dir/12_route_more_drc.rpt \
-  -droute_end_iter $::env(ROUTE_PASSES) \
+  -droute_end_iter $::env(ROUTE_MORE_PASSES) \
   -verbose 1
 
 save_stage 12_route_more

@@ -97,7 +97,7 @@ line 'N passed, N failed' and takes about 13 minutes on 8 threads.
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
 | `make route final gds` | detailed route, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
-| `make route-more`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and arm |
+| `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and arm |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); with `ROUTE_PASSES=2` it rebuilds the layout of run route, whose groute stage ran on 4 threads and its route on 11 (a run repeats exactly only at the same thread count) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
