@@ -43,14 +43,16 @@ that are outside the specification: the band analysis reads the delay line
 and the tap load waits between passes in the 3,600 core cycles that follow
 the hop's last sample, so strobes less than about 700 core cycles apart can
 disturb a hop. An output sample appears
-on ``pcm_out_data`` with ``pcm_out_valid`` high for one audio cycle, three
-audio cycles after the edge that sampled the input (at most four, see the
+on ``pcm_out_data`` with ``pcm_out_valid`` high for one audio cycle, five
+audio cycles after the edge that sampled the input (at most six, see the
 specification, section 7.3). ``pcm_out_data`` holds its value between strobes.
 Samples come out in the order in which they went in, one for each accepted
 input sample.
 
 An input strobe that arrives while the core is in reset, or while a sample
-pass is still running, is dropped without an output. During a core reset the
+pass is still running, is dropped without an output. So is a strobe in the
+first two audio cycles after an audio reset ends and in the first four after
+a core reset ends. During a core reset the
 audio side keeps ``pcm_out_data`` and holds ``pcm_out_valid`` low. During an
 audio reset both sample ports are idle, ``pcm_out_valid`` is low and
 ``pcm_out_data`` is zero.
@@ -104,7 +106,7 @@ Code    Name            Cause
 0       OK              packet completed; for READBACK, count = length words follow
 1       UNKNOWN_TYPE    type other than 1, 2 or 3
 2       SHORT           a header arrived before the packet's last data word
-3       LONG            a data word arrived after the packet's last data word
+3       -               not sent (a packet that runs long sets STATUS bit LONG)
 4       BAD_ADDRESS     some word of the packet lies outside its type's address range
 5       BUSY            WEIGHT_LOAD while the engine is enabled or busy
 ======  ==============  =================================================================
@@ -118,6 +120,17 @@ answered with BAD_ADDRESS. A packet that fails a check is answered at once and
 its data words are discarded up to the next header without further
 responses.
 
+The BUSY check reads the written ENABLE bit and the engine's BUSY state. A
+load is therefore refused from the write of ENABLE on, and also while a hop
+that sampled ENABLE before it was cleared is still running. A load that has
+been accepted cannot meet a hop, because ENABLE can only be written by a
+later packet.
+
+A memory READBACK reads one word at a time, each in a cycle that the engine
+leaves free, and the word goes into an entry of the response queue that was
+reserved before the read. A readback therefore never holds a macro, and a
+response stalled by ``cfg_rsp_ready`` stalls only the readback.
+
 3.2 Packet rules
 ----------------
 
@@ -129,11 +142,13 @@ The cases below define what happens at packet boundaries.
 - A header that arrives while a packet still expects data words ends that
   packet with SHORT. The words already accepted keep their effect. The new
   header is then parsed as usual.
-- A data word that arrives after a packet has completed with OK (for
-  READBACK, any data word) is discarded and answered with one LONG status,
-  whose type is that of the packet. Further data words up to the next header
-  are discarded without a response. Data words after an error status are
-  discarded without a response.
+- A packet is executed and answered as soon as its stated length is
+  reached. A data word that arrives after that (for READBACK, any data word)
+  is discarded without a response and sets the sticky STATUS bit LONG, and so
+  do further data words up to the next header. The parser cannot know that a
+  packet runs long before its response is sent, and a second response would
+  be taken as the answer to the next packet. Data words after an error status
+  are discarded without a response and leave LONG unchanged.
 - After a core reset the parser discards every word up to the next header, so
   a packet cut by the reset is never misread. No SHORT status is sent for a
   packet cut by a reset.
@@ -217,6 +232,7 @@ Bit    Name            Kind     Set when
 3      PASS_LATE       sticky   pass_cycles exceeded 3,600
 4      RAMP_LATE       sticky   ramp_cycles exceeded 7,200
 5      LATENCY_LATE    sticky   latency_cycles exceeded 44
+6      LONG            sticky   a data word arrived after its packet was complete
 =====  ==============  =======  =====================================================
 
 6. Requests that meet
@@ -230,11 +246,12 @@ Case                                                    Outcome
 ======================================================  =======================================================================================
 WEIGHT_LOAD while ENABLE is 1 or BUSY is 1              BUSY status, nothing written
 READBACK of weights during a network pass               waits until the pass leaves the weight macros (at most one pass)
+Network pass that starts during a READBACK of weights   the pass takes the macros at once and its time is unchanged; the readback goes on in free cycles
 READBACK of state during hop work                       waits until the hop's work leaves the state SRAM, then returns the values after the hop
 READBACK of history during hop work                     waits until the hop's release averages are read, then returns the new values
 READBACK of a register                                  answered at once with the current value
 PARAM_WRITE of WARP during a sample pass                takes effect at the next sample pass
-PARAM_WRITE of any other register during a hop          takes effect when the next hop starts
+PARAM_WRITE of any other register during a hop          takes effect at the next hop's sampling point; the running hop and its coefficient unit keep their values
 Write in the cycle of a sampling point                  takes effect at the following sampling point
 Clearing ENABLE during hop work                         the hop's work and its tap load complete
 New tap set while the previous ramp runs                the ramp restarts from the current taps towards the new targets
@@ -259,8 +276,9 @@ flight is lost without a response.
 7.2 Audio reset
 ---------------
 
-An audio reset clears the audio-side sample registers and both crossings. A
-sample pass already running in the core completes, and its output is lost. No
-false or repeated sample appears after either reset, because the receiving side
-of each toggle takes the toggle's value without flagging a change while its
-synchronizer fills.
+An audio reset clears the audio-side sample registers and the audio ends of
+both crossings. The core ends see it through their reset bridge two or three
+core cycles later and are held without flagging a change. A sample pass
+already running in the core completes, and its output is lost. No false or
+repeated sample appears after either reset, and no flop of the running domain
+changes between its clock edges (specification, section 7.3).

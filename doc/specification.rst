@@ -510,8 +510,11 @@ result.
 
 The warping coefficient is sampled in cycle 0 of every sample pass. All other
 parameters, the engine enable included, are sampled when the hop's last
-sample pass ends (section 4.1). A parameter write that completes in the same
-cycle as a sampling point takes effect at the next one. The registers and
+sample pass ends (section 4.1), into copies that every unit of the hop reads.
+The copies stay unchanged until the next hop's sampling point, so the
+coefficient unit, which works past the next sample, uses the values of its
+own hop. A parameter write that completes in the same cycle as a sampling
+point takes effect at the next one. The registers and
 their reset values are listed in the interface specification.
 
 6. Memories
@@ -615,35 +618,50 @@ core cycles and 64 audio cycles.
 ----------
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop reset synchronizer in their own domain. A core reset alone clears the
+two-flop reset synchronizer in their own domain. A reset clears
+asynchronously only the flops of its own domain. A core reset alone clears the
 core domain and the core side of both crossings. The audio domain keeps
 running: its output register holds its last value with ``pcm_out_valid`` low,
 and input samples are dropped until the core is out of reset. An audio reset
 alone stops the samples, and the core keeps its weights, parameters, taps and
 delay-line state.
 
+Each domain learns of the other's reset through a reset bridge: a reset
+synchronizer of its own clock, asserted asynchronously by the other domain's
+reset pin, followed by a two-flop synchronizer. The bridge output (``live``)
+is low from two or three cycles after the other reset is asserted until four
+or five cycles after it is released, and it is used only as a synchronous
+clear. The bridge holds a reset pulse of any width for at least two cycles,
+so a pulse shorter than a clock period is never missed.
+
 7.3 Sample crossings
 --------------------
 
 Each sample crosses with a toggle. The input word is held in an audio-domain
-register and a toggle bit changes with it. A two-flop synchronizer carries the
-toggle into the core domain, where a change loads the held word into the core
-input register (cycle 0). The output word is handed back the same way from the
-output holding register to the audio-domain output register.
+register and a toggle bit changes with it. A two-flop synchronizer and two
+further flops carry the toggle into the core domain, where a change loads the
+held word into the core input register (cycle 0). The output word is handed
+back the same way from the output holding register to the audio-domain
+output register.
 
-Both ends of each crossing are cleared by either reset, and each end is
-released through a reset synchronizer of its own clock. After the release,
-the receiver follows the toggle for three cycles without flagging a change,
-until both synchronizer flops and the flop that holds the last value seen
-have taken the toggle's value. A reset of one domain alone therefore never
-creates a false or repeated sample, even when the other domain changes the
-toggle just after the release (a pass that ends in the core after a short
-audio reset).
+The sending end of each crossing is cleared by its own domain's reset, and
+the toggle changes to 0 when it was 1. The receiving end follows the toggle
+without flagging a change while its bridge is low and for four cycles after
+the bridge rises, until the four toggle flops and the flop that holds the
+last value seen have taken the toggle's value. The bridge falls at most three
+cycles after the reset, and the toggle change that the reset causes reaches
+the change detector four or five cycles after it, so the bridge always masks
+that change. A reset of one domain alone therefore never creates a false or
+repeated sample, and outside its bridge no flop of the running domain
+changes except on its own clock edge.
 
-The audio end of the input crossing leaves its reset two audio edges after
-the release of either reset. A strobe in the first audio cycle after the
-release is therefore dropped, and because the core never sees it, it does not
-set DROPPED.
+The audio end of the input crossing ignores strobes while the audio domain
+is in reset and while its bridge of the core reset is low. A strobe in the
+first two audio cycles after the release of ``audio_rst_n``, or in the first
+four after the release of ``core_rst_n``, is therefore dropped, and because
+the core never sees it, it does not set DROPPED. An output sample whose pass
+ends less than six audio cycles before a core reset can be lost, and none is
+created or repeated.
 
 The delay from port to port follows from the steps below, with the audio edge
 that samples ``pcm_in_valid`` high as the reference.
@@ -651,20 +669,20 @@ that samples ``pcm_in_valid`` high as the reference.
 ==========================================  =========================
 Step                                        Delay
 ==========================================  =========================
-input register and toggle to cycle 0        2 to 4 core cycles
+input register and toggle to cycle 0        4 to 6 core cycles
 cycle 0 to output holding register          36 core cycles (at most 44)
 output holding register to output toggle    1 core cycle
-toggle to the audio output register         3 or 4 audio cycles
+toggle to the audio output register         5 or 6 audio cycles
 ==========================================  =========================
 
-The toggle of the output changes at most 41 core cycles (356 ns) after the
-reference edge, and 49 (425 ns) at the latency limit, so it changes before
+The toggle of the output changes at most 43 core cycles (373 ns) after the
+reference edge, and 51 (443 ns) at the latency limit, so it changes before
 the next audio edge and the output sample appears with
-``pcm_out_valid`` high from the third audio edge after the reference edge (at
-most the fourth, when the first synchronizer flop resolves late). At the
-8.68 ns core clock every sample comes out exactly 3 audio cycles after its
-reference edge. The testbench checks the window of 3 to 4 audio cycles on
-every sample, and exactly 3 cycles in the workload run.
+``pcm_out_valid`` high from the fifth audio edge after the reference edge (at
+most the sixth, when the first synchronizer flop resolves late). At the
+8.68 ns core clock every sample comes out exactly 5 audio cycles after its
+reference edge. The testbench checks the window of 5 to 6 audio cycles on
+every sample, and exactly 5 cycles in the workload run.
 
 8. Deadlines and status
 =======================
