@@ -441,6 +441,10 @@ REGISTER_MASK = {
 STATUS_OVERRUN = 1 << 0
 STATUS_BUSY = 1 << 1
 STATUS_DROPPED = 1 << 2
+STATUS_LONG = 1 << 6
+
+# Only bits 2 to 5 raise OVERRUN
+STATUS_LATE = 0x3C
 
 
 # ============================================================================
@@ -499,6 +503,10 @@ class Block:
         """Record an input sample that arrived during a sample pass."""
         self.sticky |= STATUS_DROPPED
 
+    def long_packet(self):
+        """Record a data word that arrived after its packet was complete."""
+        self.sticky |= STATUS_LONG
+
     def busy(self):
         return self.pending_targets is not None
 
@@ -517,7 +525,7 @@ class Block:
             return self.registers[address]
         if address == STATUS:
             status = self.sticky
-            if status:
+            if status & STATUS_LATE:
                 status |= STATUS_OVERRUN
             if self.busy():
                 status |= STATUS_BUSY
@@ -632,7 +640,8 @@ class ConfigPort:
     """Packet parser of interface section 3 in front of a Block.
 
     feed() returns the response words that the packet so far has caused,
-    each as (first, data). Readback data the model cannot know is None.
+    each as (first, data). Readback data the model cannot know is None. A
+    packet that runs long is not answered again and sets STATUS bit LONG.
     """
 
     def __init__(self, block):
@@ -659,8 +668,7 @@ class ConfigPort:
                 responses.append((1, status_word(self.kind, 0, OK)))
                 self.mode = "complete"
         elif self.mode == "complete":
-            responses.append((1, status_word(self.kind, 0, LONG)))
-            self.mode = "discard"
+            self.block.long_packet()
         return responses
 
     def header(self, word):

@@ -13,7 +13,7 @@ import meersburg_se_model as model
 from meersburg_se_model import (
     Block, ConfigPort, header_word, status_word,
     PARAM_WRITE, WEIGHT_LOAD, READBACK,
-    OK, UNKNOWN_TYPE, SHORT, LONG, BAD_ADDRESS, BUSY,
+    OK, UNKNOWN_TYPE, SHORT, BAD_ADDRESS, BUSY,
 )
 
 TESTS = []
@@ -456,12 +456,35 @@ def packet_errors():
     response = port.feed(header_word(READBACK, 1, 0x3001), 1)
     assert response == [status(PARAM_WRITE, SHORT), status(READBACK, OK, 1), (0, 0x22)]
 
-    assert port.feed(9, 0) == [status(READBACK, LONG)]
+    # Data words after an error leave LONG clear
+    assert port.block.read_word(0x3008) == 0
+
     assert port.feed(9, 0) == []
+    assert port.feed(9, 0) == []
+    assert port.block.read_word(0x3008) == 0x40
     assert port.feed(header_word(PARAM_WRITE, 1, 0x3002), 1) == []
     assert port.feed(3, 0) == [status(PARAM_WRITE, OK)]
-    assert port.feed(3, 0) == [status(PARAM_WRITE, LONG)]
+    assert port.feed(4, 0) == []
     assert port.block.read_word(0x3002) == 3
+
+
+@test
+def long_packet_status():
+    port = ConfigPort(Block())
+    assert port.feed(header_word(PARAM_WRITE, 4, 0x3001), 1) == []
+    for value in (0x20, 5, 0x00C01008):
+        assert port.feed(value, 0) == []
+    assert port.feed(1, 0) == [status(PARAM_WRITE, OK)]
+    assert port.feed(0x77, 0) == []
+    assert port.block.read_word(0x3004) == 1
+    assert port.block.read_word(0x3008) == 0x40
+
+    # LONG alone does not raise OVERRUN, and CLEAR takes it away
+    port.block.drop_sample()
+    assert port.block.read_word(0x3008) == 0x45
+    port.feed(header_word(PARAM_WRITE, 1, 0x3000), 1)
+    assert port.feed(2, 0) == [status(PARAM_WRITE, OK)]
+    assert port.block.read_word(0x3008) == 0
 
 
 @test

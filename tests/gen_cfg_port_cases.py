@@ -307,7 +307,7 @@ def short_and_long(vectors):
     registers_readback(vectors)
     vectors.packet(model.READBACK, 12, 0x0200)
 
-    vectors.section("long packets answer once")
+    vectors.section("long packets answered once, LONG set")
     vectors.packet(model.PARAM_WRITE, 1, model.WARP, vectors.random_words(4))
     vectors.packet(model.WEIGHT_LOAD, 2, 0x0400, vectors.random_words(3))
     vectors.packet(model.READBACK, 2, model.WARP, vectors.random_words(2))
