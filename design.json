@@ -65,7 +65,9 @@
       "+test=weights",
       "+test=parameters",
       "+test=saturation",
-      "+test=overrun +period_ns=18"
+      "+test=overrun +period_ns=18",
+      "+test=crossings",
+      "+test=sampling_point"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,8 @@ module meersburg_se_tb;
   localparam int  SAMPLE_ENTRIES  = 4096;
   localparam int  RESPONSE_WORDS  = 65536;
   localparam int  SLOT_CYCLES     = 64;
-  localparam int  WINDOW_FIRST    = 3;
-  localparam int  WINDOW_LAST     = 4;
+  localparam int  WINDOW_FIRST    = 5;
+  localparam int  WINDOW_LAST     = 6;
   localparam int  CLEAR_CYCLES    = 256;
   localparam int  MAX_ERRORS      = 8;
   localparam real AUDIO_PERIOD_NS = 488.28;
@@ -34,6 +34,15 @@ module meersburg_se_tb;
   localparam logic [7:0] OP_FIGURES        = 8'h0A;
   localparam logic [7:0] OP_BEFORE         = 8'h0B;
   localparam logic [7:0] OP_END            = 8'h0C;
+  localparam logic [7:0] OP_AT_EDGE        = 8'h0D;
+  localparam logic [7:0] OP_RESET_ASSERT   = 8'h0E;
+  localparam logic [7:0] OP_RESET_RELEASE  = 8'h0F;
+  localparam logic [7:0] OP_AT_OUTPUT      = 8'h10;
+  localparam logic [7:0] OP_EQUAL          = 8'h11;
+  localparam logic [7:0] OP_LOAD_RACE      = 8'h12;
+
+  localparam logic [7:0] CODE_OK   = 8'd0;
+  localparam logic [7:0] CODE_BUSY = 8'd5;
 
   // ==========================================================================
   // Ports
@@ -103,6 +112,8 @@ module meersburg_se_tb;
   int          samples_strobed  = 0;
   int          outputs_checked  = 0;
   int          outputs_dropped  = 0;
+  int          outputs_lost     = 0;
+  bit          optional [SAMPLE_ENTRIES];
   int          window_low       = 1000;
   int          window_high      = 0;
   int          pending [$];
@@ -123,13 +134,15 @@ module meersburg_se_tb;
   logic [31:0] stalled_data;
   int          core_reset_negedges = 0;
   int          resets_applied      = 0;
+  int          loads_refused       = 0;
+  int          loads_accepted      = 0;
 
   // ==========================================================================
   // Reporting
   // ==========================================================================
   task automatic finish_run();
-    $display("%s: %0d output samples compared (%0d strobes dropped as expected), %0d response words compared, %0d request words sent, %0d resets",
-             test_name, outputs_checked, outputs_dropped, responses_received, requests_sent, resets_applied);
+    $display("%s: %0d output samples compared (%0d strobes dropped as expected, %0d outputs lost to resets), %0d response words compared, %0d request words sent, %0d resets",
+             test_name, outputs_checked, outputs_dropped, outputs_lost, responses_received, requests_sent, resets_applied);
     if (outputs_checked > 0)
       $display("%s: port window %0d to %0d audio cycles after the reference edge", test_name, window_low, window_high);
     if (errors == 0)
@@ -172,6 +185,31 @@ module meersburg_se_tb;
 
   always @(posedge audio_clk)
     audio_edge++;
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+  realtime audio_rise_ns = 0.0;
+  realtime core_rise_ns  = 0.0;
+
+  always @(posedge audio_clk)
+    audio_rise_ns = $realtime;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  // The outputs of each domain may change only in the time step of a rising
+  // edge of their own clock, or while their own reset is asserted. A reset
+  // of the other domain must not reach them between those edges.
+  always @(pcm_out_valid, pcm_out_data)
+    if (checking && audio_rst_n && $realtime != audio_rise_ns)
+      fail($sformatf("pcm_out_valid %b pcm_out_data %h changed %0.3f ns after the rising audio_clk edge (core_rst_n %b)",
+                     pcm_out_valid, pcm_out_data, $realtime - audio_rise_ns, core_rst_n));
+
+  always @(cfg_req_ready, cfg_rsp_valid, cfg_rsp_first, cfg_rsp_data)
+    if (checking && core_rst_n && $realtime != core_rise_ns)
+      fail($sformatf("configuration outputs changed %0.3f ns after the rising core_clk edge (audio_rst_n %b)",
+                     $realtime - core_rise_ns, audio_rst_n));
 
   // ==========================================================================
   // Sample driver
@@ -226,10 +264,17 @@ module meersburg_se_tb;
         end
         held_output = pcm_out_data;
       end else if (checking) begin
-        if (pcm_out_data !== held_output)
+        if (pcm_out_data !== held_output) begin
           fail($sformatf("pcm_out_data changed from %h to %h without a strobe", held_output, pcm_out_data));
-        if (pending.size() > 0 && audio_edge - sample_edge[pending[0]] >= WINDOW_LAST)
-          fail($sformatf("sample %0d: no output within %0d audio cycles", pending.pop_front(), WINDOW_LAST));
+          held_output = pcm_out_data;
+        end
+        if (pending.size() > 0 && audio_edge - sample_edge[pending[0]] >= WINDOW_LAST) begin
+          index = pending.pop_front();
+          if (optional[index])
+            outputs_lost++;
+          else
+            fail($sformatf("sample %0d: no output within %0d audio cycles", index, WINDOW_LAST));
+        end
       end
     end
   end
@@ -326,6 +371,64 @@ module meersburg_se_tb;
       fail($sformatf("reset release missed the audio cycle before sample %0d", last));
   endtask
 
+  // A core reset may take the outputs still in flight. An audio reset takes
+  // them all, because the audio end of the output crossing is cleared.
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    resets_applied++;
+    foreach (pending[i])
+      optional[pending[i]] = 1'b1;
+  endtask
+
+  task automatic assert_audio_reset();
+    audio_rst_n = 1'b0;
+    resets_applied++;
+    outputs_lost += pending.size();
+    pending.delete();
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    fork
+      check_ready_after_reset();
+    join_none
+  endtask
+
+  // Waits for the rising audio edge count edges after the slot of sample
+  // index, and then for offset_ns more. The wait starts one edge early, so
+  // that the offset can be shorter than a core cycle.
+  task automatic wait_edge_offset(input int index, input int edges, input real offset_ns);
+    longint target;
+    while (index >= samples_queued)
+      @(negedge core_clk);
+    target = sample_edge[index] + edges;
+    while (audio_edge < target - 1)
+      @(negedge core_clk);
+    if (audio_edge != target - 1)
+      fail($sformatf("script late for audio edge %0d after sample %0d", edges, index));
+    else
+      #(audio_rise_ns + AUDIO_PERIOD_NS + offset_ns - $realtime);
+  endtask
+
+  // A weight load sent right after ENABLE was cleared near a sampling point
+  // must be refused exactly when the hop has started.
+  task automatic check_load_race(input int index);
+    logic [31:0] load_status;
+    logic [31:0] status_value;
+
+    while (responses_received < index + 3)
+      @(negedge core_clk);
+    load_status  = received[index];
+    status_value = received[index + 2];
+    if (load_status[7:0] == CODE_BUSY && status_value[1])
+      loads_refused++;
+    else if (load_status[7:0] == CODE_OK && !status_value[1])
+      loads_accepted++;
+    else
+      fail($sformatf("weight load at the sampling point answered with code %0d while STATUS reads %h",
+                     load_status[7:0], status_value));
+  endtask
+
   task automatic check_reset_start(input int first);
     if (first >= samples_queued)
       fail($sformatf("reset refers to sample %0d, which is not queued", first));
@@ -360,9 +463,9 @@ module meersburg_se_tb;
     if (latency_word < 33 || latency_word > 44)
       fail($sformatf("LATENCY_MAX %0d outside 33 to 44", latency_word));
 
-    // Up to 4 cycles into the core and 2 back to the output toggle. When that
+    // Up to 6 cycles into the core and 2 back to the output toggle. When that
     // fits in one audio period, no output may take the late window.
-    budget_ns = (real'(latency_word) + 6.0) * core_period_ns;
+    budget_ns = (real'(latency_word) + 8.0) * core_period_ns;
     if (budget_ns < AUDIO_PERIOD_NS && window_high > WINDOW_FIRST)
       fail($sformatf("LATENCY_MAX %0d fits one audio period, but an output came %0d audio cycles late", latency_word, window_high));
     if (outputs_checked == 0)
@@ -423,9 +526,45 @@ module meersburg_se_tb;
 
         OP_WAIT_SAMPLE: begin
           last = argument >> 8;
-          while (last >= samples_queued || audio_edge < sample_edge[last] + (argument & 255))
+          while (last >= samples_queued || audio_edge < sample_edge[last] + int'(signed'(argument[7:0])))
             @(negedge core_clk);
         end
+
+        OP_AT_EDGE: begin
+          wait_edge_offset(argument >> 8, int'(signed'(argument[7:0])), real'(command[pc]) / 1000.0);
+          pc++;
+        end
+
+        OP_AT_OUTPUT: begin
+          @(posedge pcm_out_valid);
+          #(real'(argument) / 1000.0);
+        end
+
+        OP_RESET_ASSERT: begin
+          if (argument[0])
+            assert_core_reset();
+          if (argument[1])
+            assert_audio_reset();
+        end
+
+        OP_RESET_RELEASE: begin
+          if (argument[0])
+            release_core_reset();
+          if (argument[1])
+            audio_rst_n = 1'b1;
+        end
+
+        OP_EQUAL: begin
+          last = int'(command[pc]);
+          pc++;
+          while (responses_received <= argument || responses_received <= last)
+            @(negedge core_clk);
+          if (received[argument] !== received[last])
+            fail($sformatf("response word %0d reads %h, but word %0d reads %h", last, received[last], argument, received[argument]));
+        end
+
+        OP_LOAD_RACE:
+          check_load_race(argument);
 
         OP_WAIT_CYCLES:
           repeat (argument) @(negedge core_clk);
@@ -438,21 +577,16 @@ module meersburg_se_tb;
           first = argument >> 12;
           last  = argument & 12'hFFF;
           check_reset_start(first);
-          core_rst_n = 1'b0;
-          resets_applied++;
+          assert_core_reset();
           wait_release_slot(last);
-          core_rst_n = 1'b1;
-          fork
-            check_ready_after_reset();
-          join_none
+          release_core_reset();
         end
 
         OP_AUDIO_RESET: begin
           first = argument >> 12;
           last  = argument & 12'hFFF;
           check_reset_start(first);
-          audio_rst_n = 1'b0;
-          resets_applied++;
+          assert_audio_reset();
           wait_release_slot(last);
           audio_rst_n = 1'b1;
         end
@@ -476,6 +610,10 @@ module meersburg_se_tb;
           while (samples_strobed < samples_queued || pending.size() > 0 || responses_received < response_total)
             @(negedge core_clk);
           repeat (16) @(negedge audio_clk);
+          if (loads_refused + loads_accepted > 0)
+            $display("%s: %0d weight loads at a sampling point refused, %0d accepted", test_name, loads_refused, loads_accepted);
+          if (loads_refused + loads_accepted > 0 && (loads_refused == 0 || loads_accepted == 0))
+            fail("the weight loads around the sampling points all had one outcome, so none was timed at a sampling point");
           finish_run();
         end
 
@@ -516,11 +654,13 @@ module meersburg_se_tb;
       "workload":    $display("workload: seeded weights, tone plus noise over three hops, state readback and the three figures");
       "core_reset":  $display("core_reset: core reset alone after an odd and an even count, in mid-packet and in hop work");
       "audio_reset": $display("audio_reset: audio reset alone after an odd and an even count, with hop work running");
-      "packets":     $display("packets: every packet type, every error status, length zero and back-to-back packets, a header held by a full response queue");
-      "backpressure":$display("backpressure: long readbacks with cfg_rsp_ready and request gaps at random");
-      "weights":     $display("weights: weight load refused while enabled or busy, readback during hop work, reload");
-      "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends, a knee below the floor");
+      "packets":     $display("packets: every packet type, every error status, length zero and back-to-back packets, long packets and LONG, a header held by a full response queue");
+      "backpressure":$display("backpressure: long readbacks with cfg_rsp_ready and request gaps at random, weight0 read across a network pass with cfg_rsp_ready held low");
+      "weights":     $display("weights: weight load refused while enabled or busy, ENABLE cleared in a network pass, ENABLE set while idle, readback during hop work, reload");
+      "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends, in a network pass and in a coefficient unit, a knee below the floor");
       "overrun":     $display("overrun: a second strobe one audio cycle after the first, at an 18 ns core clock, is dropped and sets DROPPED");
+      "crossings":   $display("crossings: resets of one domain timed inside the other's clock cycle, drop windows after each release, the delay line kept over audio resets");
+      "sampling_point": $display("sampling_point: ENABLE cleared around hop sampling points and a weight load sent at once");
       "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128, extreme gains and features, WARP changed on every sample");
       default:       $display("%s: command script from tests/cases", test_name);
     endcase

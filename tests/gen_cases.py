@@ -21,7 +21,8 @@
 #   03      SAMPLES n        the next n slots of NAME.pcm.hex (bits 15:0), from
 #                            the next free slot and s audio cycles apart (bits
 #                            23:16, 0 for 64)
-#   04      WAIT_SAMPLE      sample i (bits 23:8) plus p audio edges (7:0)
+#   04      WAIT_SAMPLE      sample i (bits 23:8) plus p audio edges (7:0,
+#                            signed)
 #   05      WAIT_CYCLES n    n core cycles
 #   06      WAIT_RESPONSES   until n response words have arrived
 #   07      CORE_RESET       assert now, release in the audio cycle before
@@ -34,10 +35,25 @@
 #   0B      BEFORE i         fail unless the slot of sample i is 2 or more
 #                            audio cycles away
 #   0C      END              wait for every output and response, then stop
+#   0D      AT_EDGE          the audio edge p edges (7:0, signed) after the
+#                            slot of sample i (23:8), then the picoseconds of
+#                            the next word
+#   0E      RESET_ASSERT m   assert core_rst_n (bit 0) and audio_rst_n (bit 1)
+#   0F      RESET_RELEASE m  release them
+#   10      AT_OUTPUT n      the next rise of pcm_out_valid, then n ps
+#   11      EQUAL k          fail unless response word k equals the word whose
+#                            index is in the next word
+#   12      LOAD_RACE k      response k answers a weight load sent at once
+#                            after ENABLE was cleared, and k + 2 is STATUS read
+#                            right after; the load must be refused exactly
+#                            when the hop has started, and over the run both
+#                            outcomes must occur
 #
 # The model works at sample level. Every request that changes the design
 # completes between two strobes and is followed by a BEFORE check on the next
-# one. A WARP write that lands inside a pass counts as made after it.
+# one. A WARP write that lands inside a pass counts as made after it. A sample
+# whose strobe is followed by an audio reset within a few core cycles is taken
+# by the model, and its output is lost.
 
 import math
 import random
@@ -62,11 +78,21 @@ MODE = 0x09
 FIGURES = 0x0A
 BEFORE = 0x0B
 END = 0x0C
+AT_EDGE = 0x0D
+RESET_ASSERT = 0x0E
+RESET_RELEASE = 0x0F
+AT_OUTPUT = 0x10
+EQUAL = 0x11
+LOAD_RACE = 0x12
+
+CORE = 1
+AUDIO = 2
 
 SLOT_CYCLES = 3600
 CORE_PERIOD_US = 0.00868
 FULL_MASK = 0xFFFFFFFF
 BUSY_MASK = FULL_MASK & ~model.STATUS_BUSY
+CODE_MASK = FULL_MASK & ~0xFF
 
 header = model.header_word
 
@@ -110,9 +136,21 @@ class Script:
                 slot["output"] = self.block.sample(slot["input"])
             self.processed += 1
 
+    def next_accepted(self):
+        for index in range(self.processed, len(self.slots)):
+            if not self.slots[index]["dropped"]:
+                return index
+        return None
+
     def wait_sample(self, index, phase=8):
-        self.advance(index)
-        self.emit(WAIT_SAMPLE, index << 8 | phase)
+        assert -128 <= phase < 128
+        self.advance(index if phase >= 0 else index - 1)
+        self.emit(WAIT_SAMPLE, index << 8 | phase & 0xFF)
+
+    def at_edge(self, index, edges, offset_ns):
+        assert -128 <= edges < 128 and offset_ns >= 0
+        self.advance(index if edges >= 0 else index - 1)
+        self.emit(AT_EDGE, index << 8 | edges & 0xFF, [round(offset_ns * 1000)])
 
     def wait_cycles(self, count):
         self.emit(WAIT_CYCLES, count)
@@ -152,7 +190,7 @@ class Script:
         kind = words[0] >> 28
         writes = kind in (model.PARAM_WRITE, model.WEIGHT_LOAD)
         if before == "next":
-            before = self.processed if writes and self.processed < len(self.slots) else None
+            before = self.next_accepted() if writes else None
         if before is not None:
             self.wait_responses()
             self.emit(BEFORE, before)
@@ -183,6 +221,25 @@ class Script:
     def audio_reset(self, first, last):
         self.reset(AUDIO_RESET, first, last)
 
+    def timed_reset(self, kinds, index, edges, offset_ns, output=False):
+        """Assert resets offset_ns after an audio edge, or after the next
+        rise of pcm_out_valid when output is set."""
+        if output:
+            self.emit(AT_OUTPUT, round(offset_ns * 1000))
+        else:
+            self.at_edge(index, edges, offset_ns)
+        self.emit(RESET_ASSERT, kinds)
+        if kinds & CORE:
+            self.port.reset()
+
+    def timed_release(self, kinds, index, edges, offset_ns):
+        """Release resets offset_ns after an audio edge. Every slot strobed
+        while they were asserted must be marked dropped."""
+        last = index if edges >= 0 else index - 1
+        assert all(self.slots[slot]["dropped"] for slot in range(self.processed, last + 1))
+        self.at_edge(index, edges, offset_ns)
+        self.emit(RESET_RELEASE, kinds)
+
     # common sequences
     def load_weights(self, weights, before=None):
         images = model.macro_images(model.pack_weight_stream(weights))
@@ -210,6 +267,23 @@ class Script:
         index = len(self.responses)
         self.read(model.STATUS, 4)
         self.emit(FIGURES, index)
+        return index
+
+    def load_race(self, address, count):
+        """Clear ENABLE and send at once a weight load of the words already
+        held, then read STATUS. Either answer leaves the weights as they are."""
+        words = [self.block.read_word(address + n) for n in range(count)]
+        for packet in ([header(model.PARAM_WRITE, 1, model.CONTROL), 0],
+                       [header(model.WEIGHT_LOAD, count, address)] + words):
+            self.feed(packet, True)
+            self.emit(PACKET, len(packet), packet)
+        self.responses[-1][0] = CODE_MASK
+        index = len(self.responses) - 1
+        self.read(model.STATUS, 1)
+        self.emit(LOAD_RACE, index)
+        self.wait_responses()
+        if self.processed < len(self.slots):
+            self.emit(BEFORE, self.processed)
 
     # output
     def finish(self):
@@ -274,6 +348,14 @@ def switched_gains(loud, quiet):
         common = 127 * (loud[band] + quiet[band]) // 2
         switched = 127 * (loud[band] - quiet[band]) // 2
         weight.append([common] * 32 + [switched] * 32)
+    return {"bias": bias, "weight": weight}
+
+
+def constant_gains(gains):
+    """Weights whose GRU rows are zero, so the hidden state stays zero and
+    every hop gives the same log-gains, half the output biases."""
+    bias = [0] * 192 + [2 * gain for gain in gains]
+    weight = [[0] * model.row_inputs(row) for row in range(model.ROWS)]
     return {"bias": bias, "weight": weight}
 
 
@@ -404,13 +486,16 @@ def packets():
     script.packet([header(param_write, 1, 0x3005), 0x99])
     script.read(model.NORM, 1)
 
-    # long packets
+    # long packets, answered once, with LONG set
+    script.read(model.STATUS, 1)
     script.packet([header(param_write, 1, model.NORM), 0x5, 0x6, 0x7])
     script.packet([header(weight_write, 1, 0x0108), 0x33333333, 0x44444444])
     script.packet([header(readback, 1, model.NORM), 0x0])
     script.read(0x0108, 2)
+    script.read(model.STATUS, 1)
+    script.write(model.CONTROL, 2)
 
-    # bad addresses, with data words that must be dropped
+    # bad addresses, with data words that must be dropped and leave LONG clear
     script.packet([header(param_write, 1, 0x3005), 0x1])
     script.packet([header(param_write, 2, model.RELEASE), 0x0, 0x0])
     script.packet([header(param_write, 1, 0x0000), 0x1])
@@ -426,6 +511,23 @@ def packets():
     script.packet([header(readback, 1, 0x8000)])
     script.read(model.RELEASE, 1)
     script.read(0x17FE, 2)
+    script.read(model.STATUS, 1)
+
+    # A write of four words and a fifth unmarked one, with the controller
+    # waiting for each response before its next packet. The fifth word must
+    # not be answered, or the controller would take that answer for the
+    # next packet's.
+    for words in ([header(param_write, 4, model.WARP), 0x33, 5, limit_word(12, 0x80, -60), 2, 0x44],
+                  [header(readback, 1, model.STATUS)],
+                  [header(readback, 4, model.WARP)],
+                  [header(param_write, 1, model.CONTROL), 2],
+                  [header(readback, 1, model.STATUS)],
+                  [header(param_write, 0, model.NORM), 0x7, 0x7],
+                  [header(readback, 2, model.WARP)],
+                  [header(readback, 1, model.STATUS)]):
+        script.packet(words)
+        script.wait_responses()
+    script.write(model.CONTROL, 2)
 
     # busy while enabled
     script.write(model.CONTROL, 1)
@@ -472,7 +574,7 @@ def backpressure():
 
     # readback during hop work
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
-    script.stream(tone_and_noise(20, 502))
+    script.stream(tone_and_noise(52, 502))
     script.wait_sample(15)
     script.read(model.CONTROL, 8)
     script.read(0x0400, 256)
@@ -480,6 +582,29 @@ def backpressure():
 
     script.wait_sample(19)
     script.read(0x1400, 1024)
+
+    # figures of the hop at sample 31, with no readback
+    script.wait_sample(28)
+    script.write(model.CONTROL, 3)
+    script.wait_sample(33)
+    alone = script.figures()
+    script.write(model.CONTROL, 3)
+
+    # All of weight0 read back from just before the network pass of the hop
+    # at sample 47, with cfg_rsp_ready low for most of the hop. The pass must
+    # take as long as the one above.
+    script.wait_sample(47, 9)
+    script.emit(MODE, 4)
+    script.read(0x0000, 1024)
+    script.wait_cycles(3000)
+    script.emit(MODE, 0)
+    script.wait_cycles(40)
+    script.emit(MODE, 4)
+    script.wait_cycles(3000)
+    script.emit(MODE, 3)
+    script.wait_sample(50)
+    shared = script.figures()
+    script.emit(EQUAL, alone + 2, [shared + 2])
     script.finish()
 
 
@@ -508,6 +633,20 @@ def weights():
     script.wait_sample(28)
     script.write(model.CONTROL, 1)
 
+    # ENABLE cleared at about cycle 1,000 of the hop at sample 31, during its
+    # network pass, and a load after it
+    script.wait_sample(31, 18)
+    script.write(model.CONTROL, 0)
+    script.packet([header(model.WEIGHT_LOAD, 8, 0x0400)] + [0xFEED0000 + n for n in range(8)])
+    script.read(0x0400, 8)
+
+    # ENABLE set while no hop runs, and a load before the next hop
+    script.wait_sample(36)
+    script.write(model.CONTROL, 1)
+    script.packet([header(model.WEIGHT_LOAD, 4, 0x1000)] + [0xCAFE0000 + n for n in range(4)])
+    script.read(0x1000, 4)
+    script.write(model.CONTROL, 0)
+
     script.wait_sample(39)
     script.read_memories()
     script.finish()
@@ -517,7 +656,7 @@ def parameters():
     script = Script("parameters")
     script.load_weights(model.random_weights(701))
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
-    script.stream(tone_and_noise(82, 702, amplitude=8000, frequency=700))
+    script.stream(tone_and_noise(90, 702, amplitude=8000, frequency=700))
 
     # WARP written while a pass runs takes effect at the next pass
     def warp_in_pass(index, warp):
@@ -540,10 +679,20 @@ def parameters():
     script.write(model.CONTROL, 0)
     warp_in_pass(40, 0xC0)
 
-    # enabled again for the hop at sample 63
+    # enabled again for the hop at sample 63, whose coefficient unit runs
+    # to about cycle 3,900 at release shift 3
     script.wait_sample(50)
+    script.write(model.RELEASE, 3)
     script.write(model.CONTROL, 1)
     warp_in_pass(55, 0x5B)
+
+    # NORM, LIMIT and RELEASE written at about cycle 1,000 of that hop and
+    # again while its coefficient unit works after the next sample. Both take
+    # effect at sample 79.
+    script.wait_sample(63, 18)
+    script.write(model.NORM, 1, limit_word(40, 0xF0, -20), 0)
+    script.wait_sample(64, 1)
+    script.write(model.NORM, 7, limit_word(-30, 0x10, -100), 2)
 
     # a knee below the floor for the hop at sample 79
     script.wait_sample(66)
@@ -554,6 +703,9 @@ def parameters():
 
     script.wait_sample(81)
     script.read(model.HISTORY_BASE, 256)
+
+    script.wait_sample(89)
+    script.read(model.CONTROL, 5)
     script.finish()
 
 
@@ -624,7 +776,106 @@ def overrun():
     script.finish()
 
 
-RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation, overrun)
+def crossings():
+    script = Script("crossings")
+    script.load_weights(model.random_weights(1001))
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    period = CORE_PERIOD_US * 1000
+
+    # Audio resets 4.3 to 6.6 core cycles after a strobe's reference edge,
+    # inside the cycle in which the core takes the sample or the one after.
+    # The core bridge falls at least a cycle after the reset, so the sample
+    # must be taken and its pass must run, and only its output is lost. Each
+    # is released 54 audio cycles before the next slot.
+    first = script.stream(tone_and_noise(24, 1002, amplitude=9000, frequency=1200))
+    for offset, index in enumerate(range(first + 2, first + 13, 2)):
+        script.timed_reset(AUDIO, index, 0, (4.3 + 0.46 * offset) * period)
+        script.timed_release(AUDIO, index + 1, -54, 37.1 + 61 * offset)
+
+    # Audio resets with no sample in flight, after an odd and an even count,
+    # at odd points of the core cycle
+    for offset, index in enumerate((first + 16, first + 19)):
+        script.timed_reset(AUDIO, index, 30, 3.1 + 2.9 * offset)
+        script.timed_release(AUDIO, index + 1, -20, 101.3)
+
+    # Strobes in the first two audio cycles after an audio reset ends are
+    # dropped, and the third is taken.
+    script.timed_reset(AUDIO, first + 23, 12, 200.0)
+    window = script.stream([1111, -2222, 3333], dropped={len(script.slots), len(script.slots) + 1}, spacing=1)
+    script.timed_release(AUDIO, window, -1, 333.3)
+    script.stream(tone_and_noise(6, 1003, amplitude=9000, frequency=1200))
+
+    # Core resets while pcm_out_valid is high, before and after the falling
+    # audio edge, with the strobes of the first four audio cycles after the
+    # release dropped
+    for offset_ns in (81.7, 402.9):
+        index = len(script.slots) - 1
+        script.wait_sample(index, 1)
+        script.timed_reset(CORE, index, 0, offset_ns, output=True)
+        window = script.stream([4000, -4000, 4001, -4001], dropped=set(range(len(script.slots), len(script.slots) + 4)),
+                               spacing=1)
+        script.timed_release(CORE, window, -1, 123.4)
+        script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+        script.stream(tone_and_noise(3, 1004 + len(script.slots), amplitude=9000))
+
+    # A core reset during a pass, released so that a strobe falls in the
+    # fourth audio cycle after the release and another in the sixth
+    index = len(script.slots) - 1
+    script.timed_reset(CORE, index, 0, 20.5 * period)
+    window = script.stream([5000, -5000], dropped={len(script.slots)}, spacing=2)
+    script.timed_release(CORE, window, -4, 17.7)
+    script.wait_sample(window + 1, 1)
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
+    script.stream(tone_and_noise(3, 1005, amplitude=9000))
+
+    # a core reset with the ports quiet
+    index = len(script.slots) - 1
+    script.timed_reset(CORE, index, 17, 250.1)
+    script.timed_release(CORE, index, 40, 60.6)
+
+    # Silence with the engine off, so that a sample taken or not leaves the
+    # same state. Audio resets from 0.4 to 7.6 core cycles after the edge
+    # cover every cycle of the crossing, and only the absence of a false or
+    # repeated sample is judged.
+    first = script.stream([0] * 10)
+    for offset, index in enumerate(range(first, first + 9)):
+        script.timed_reset(AUDIO, index, 0, (0.4 + 0.9 * offset) * period)
+        script.timed_release(AUDIO, index + 1, -50, 11.0)
+    script.wait_sample(first + 9)
+    script.read(model.CONTROL, 9)
+    script.finish()
+
+
+def sampling_point(offsets):
+    """ENABLE cleared in a window of core cycles around the sampling point of
+    successive hops, each followed at once by a weight load."""
+    script = Script("sampling_point")
+    gains = [round(24 * math.cos(math.pi * band / 16)) - 8 for band in range(32)]
+    script.load_weights(constant_gains(gains))
+    script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 0)
+
+    # The first hop sets the taps, and its ramp ends before the hop at sample
+    # 31 loads. Every hop after it has the same targets and loads zero steps,
+    # so a hop that does not run changes no output.
+    script.stream(tone_and_noise(16 * (len(offsets) + 1) + 2, 1101))
+    for number, cycles in enumerate(offsets):
+        hop_end = 16 * (number + 2) - 1
+        script.wait_sample(hop_end, 0)
+        script.wait_cycles(cycles)
+        script.load_race(0x0000, 4)
+        script.wait_sample(hop_end + 2)
+        script.write(model.CONTROL, 1)
+
+    script.wait_sample(len(script.slots) - 1)
+    script.read(0x0000, 16)
+    script.read(model.CONTROL, 9)
+    script.finish()
+
+
+SAMPLING_POINT_OFFSETS = tuple(range(31, 37))
+
+RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation, overrun,
+        crossings, lambda: sampling_point(SAMPLING_POINT_OFFSETS))
 
 if __name__ == "__main__":
     for run in RUNS:
