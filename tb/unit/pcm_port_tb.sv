@@ -6,7 +6,16 @@ module pcm_port_tb;
   localparam realtime CORE_PERIOD  = 8.68ns;
   localparam realtime AUDIO_PERIOD = 488.28ns;
   localparam int      LATENCY      = 36;
-  localparam int      DEPTH        = 16;
+  localparam int      DEPTH        = 64;
+  localparam int      CYCLE0_FIRST = 4;
+  localparam int      CYCLE0_LAST  = 6;
+  localparam int      WINDOW_FIRST = 5;
+  localparam int      WINDOW_LAST  = 6;
+
+  // Fate of a sample's output
+  localparam int SHOWN = 0;
+  localparam int MAYBE = 1;
+  localparam int LOST  = 2;
 
   // ==========================================================================
   // Clocks, resets and the unit
@@ -56,6 +65,7 @@ module pcm_port_tb;
   int received = 0;
   int delivered = 0;
   int lost = 0;
+  bit checking = 1'b0;
 
   task automatic report_error(input string message);
     errors++;
@@ -64,36 +74,80 @@ module pcm_port_tb;
   endtask
 
   // ==========================================================================
-  // Input side: strobes and their reference edges
+  // Edges
   // ==========================================================================
-  int          audio_edge = 0;
-  logic [15:0] input_word [DEPTH];
-  realtime     input_time [DEPTH];
-  int          input_edge [DEPTH];
-  int          input_head = 0;
-  int          input_tail = 0;
+  int      audio_edge = 0;
+  realtime audio_rise = 0.0;
+  realtime core_rise  = 0.0;
 
   always @(posedge audio_clk) begin
     audio_edge <= audio_edge + 1;
+    audio_rise = $realtime;
   end
 
-  // A strobe is set at a falling edge, so the next rising edge samples it.
-  // A strobe that the unit must drop is not queued.
-  task automatic send(input logic [15:0] word, input bit expect_drop);
-    @(negedge audio_clk);
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // A reset of one domain must not reach the running domain between its
+  // clock edges.
+  always @(sample_valid)
+    if (checking && core_rst_n && $realtime != core_rise)
+      report_error($sformatf("sample_valid changed to %b %0.3f ns after the core edge (audio_rst_n %b)",
+                             sample_valid, ($realtime - core_rise) / 1ns, audio_rst_n));
+
+  always @(pcm_out_valid, pcm_out_data)
+    if (checking && audio_rst_n && $realtime != audio_rise)
+      report_error($sformatf("pcm_out_valid %b pcm_out_data %04h changed %0.3f ns after the audio edge (core_rst_n %b)",
+                             pcm_out_valid, pcm_out_data, ($realtime - audio_rise) / 1ns, core_rst_n));
+
+  // ==========================================================================
+  // Input side: strobes and their reference edges
+  // ==========================================================================
+  logic [15:0] input_word [DEPTH];
+  realtime     input_time [DEPTH];
+  int          input_edge [DEPTH];
+  bit          input_optional [DEPTH];
+  int          input_fate [DEPTH];
+  int          input_head = 0;
+  int          input_tail = 0;
+
+  // A strobe is set while audio_clk is low, so that rising edge number
+  // target samples it, and send_at returns at that edge. Strobes on
+  // successive edges are sent by successive calls, and idle() ends them. A
+  // strobe that the unit must drop is not queued.
+  task automatic send_at(input int target, input logic [15:0] word, input bit expect_drop);
+    if (audio_edge >= target)
+      report_error($sformatf("strobe for audio edge %0d sent late", target));
+    while (audio_edge < target - 1 || audio_clk !== 1'b0)
+      @(negedge audio_clk);
     pcm_in_valid = 1'b1;
     pcm_in_data  = word;
     @(posedge audio_clk);
     if (!expect_drop) begin
-      input_word[input_tail % DEPTH] = word;
-      input_time[input_tail % DEPTH] = $realtime;
-      input_edge[input_tail % DEPTH] = audio_edge;
+      input_word[input_tail % DEPTH]     = word;
+      input_time[input_tail % DEPTH]     = $realtime;
+      input_edge[input_tail % DEPTH]     = target;
+      input_optional[input_tail % DEPTH] = 1'b0;
+      input_fate[input_tail % DEPTH]     = SHOWN;
       input_tail++;
       sent++;
     end
+  endtask
+
+  task automatic send(input logic [15:0] word, input bit expect_drop);
+    @(negedge audio_clk);
+    send_at(audio_edge + 1, word, expect_drop);
+  endtask
+
+  task automatic idle();
     @(negedge audio_clk);
     pcm_in_valid = 1'b0;
-    pcm_in_data  = ~word;
+    pcm_in_data  = ~pcm_in_data;
+  endtask
+
+  task automatic send_one(input logic [15:0] word);
+    send(word, 1'b0);
+    idle();
   endtask
 
   // ==========================================================================
@@ -104,120 +158,181 @@ module pcm_port_tb;
   logic [15:0] core_word [DEPTH];
   int          core_cycle [DEPTH];
   int          core_edge [DEPTH];
+  int          core_fate [DEPTH];
   int          core_head = 0;
   int          core_tail = 0;
-  int          core_keep = 0;
   int          cycle = 0;
 
   logic [15:0] output_word [DEPTH];
   int          output_edge [DEPTH];
+  int          output_fate [DEPTH];
   int          output_head = 0;
   int          output_tail = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or negedge core_rst_n) begin
     realtime delay;
 
-    cycle <= cycle + 1;
-    result_valid <= 1'b0;
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      cycle <= cycle + 1;
+      result_valid <= 1'b0;
 
-    if (sample_valid) begin
-      if (input_head == input_tail) begin
-        report_error("sample without a strobe");
-      end else begin
-        delay = $realtime - input_time[input_head % DEPTH];
-        if (delay <= 2 * CORE_PERIOD || delay > 4 * CORE_PERIOD)
-          report_error($sformatf("cycle 0 %0.2f ns after the reference edge", delay / 1ns));
-        if (sample_data !== input_word[input_head % DEPTH])
-          report_error($sformatf("sample %04h, expected %04h", sample_data, input_word[input_head % DEPTH]));
-        core_word[core_tail % DEPTH]  = ~sample_data;
-        core_cycle[core_tail % DEPTH] = cycle + LATENCY;
-        core_edge[core_tail % DEPTH]  = input_edge[input_head % DEPTH];
-        core_tail++;
-        input_head++;
-        received++;
+      if (sample_valid) begin
+        // strobes that a reset may have taken
+        while (input_head != input_tail && input_optional[input_head % DEPTH]
+               && $realtime - input_time[input_head % DEPTH] > CYCLE0_LAST * CORE_PERIOD + 1ps) begin
+          input_head++;
+          lost++;
+        end
+        if (input_head == input_tail) begin
+          report_error("sample without a strobe");
+        end else begin
+          delay = $realtime - input_time[input_head % DEPTH];
+          if (delay <= CYCLE0_FIRST * CORE_PERIOD || delay > CYCLE0_LAST * CORE_PERIOD + 1ps)
+            report_error($sformatf("cycle 0 %0.2f ns after the reference edge", delay / 1ns));
+          if (sample_data !== input_word[input_head % DEPTH])
+            report_error($sformatf("sample %04h, expected %04h", sample_data, input_word[input_head % DEPTH]));
+          core_word[core_tail % DEPTH]  = ~sample_data;
+          core_cycle[core_tail % DEPTH] = cycle + LATENCY;
+          core_edge[core_tail % DEPTH]  = input_edge[input_head % DEPTH];
+          core_fate[core_tail % DEPTH]  = input_fate[input_head % DEPTH];
+          core_tail++;
+          input_head++;
+          received++;
+        end
       end
-    end
 
-    if (core_head != core_tail && core_cycle[core_head % DEPTH] == cycle + 1) begin
-      result_valid <= 1'b1;
-      result_data  <= core_word[core_head % DEPTH];
-      if (core_head >= core_keep) begin
-        output_word[output_tail % DEPTH] = core_word[core_head % DEPTH];
-        output_edge[output_tail % DEPTH] = core_edge[core_head % DEPTH];
-        output_tail++;
+      if (core_head != core_tail && core_cycle[core_head % DEPTH] == cycle + 1) begin
+        result_valid <= 1'b1;
+        result_data  <= core_word[core_head % DEPTH];
+        if (core_fate[core_head % DEPTH] == LOST) begin
+          lost++;
+        end else begin
+          output_word[output_tail % DEPTH] = core_word[core_head % DEPTH];
+          output_edge[output_tail % DEPTH] = core_edge[core_head % DEPTH];
+          output_fate[output_tail % DEPTH] = core_fate[core_head % DEPTH];
+          output_tail++;
+        end
+        core_head++;
       end
-      core_head++;
     end
   end
 
   // ==========================================================================
   // Output side
   // ==========================================================================
-  // The strobe must be high in the cycle after the third audio edge that
-  // follows the reference edge, or after the fourth when the synchronizer
+  // The strobe must be high in the cycle after the fifth audio edge that
+  // follows the reference edge, or after the sixth when the synchronizer
   // resolves late. Between strobes the word holds.
   logic [15:0] held_word = '0;
 
   always @(negedge audio_clk) begin
     int edges;
 
-    if (pcm_out_valid) begin
-      if (output_head == output_tail) begin
-        report_error("output strobe without a sample");
+    if (checking && audio_rst_n) begin
+      if (pcm_out_valid) begin
+        while (output_head != output_tail && output_fate[output_head % DEPTH] == MAYBE
+               && audio_edge - output_edge[output_head % DEPTH] > WINDOW_LAST) begin
+          output_head++;
+          lost++;
+        end
+        if (output_head == output_tail) begin
+          report_error($sformatf("output strobe %04h without a sample", pcm_out_data));
+        end else begin
+          edges = audio_edge - output_edge[output_head % DEPTH];
+          if (edges < WINDOW_FIRST || edges > WINDOW_LAST)
+            report_error($sformatf("output strobe %0d audio edges after the reference edge", edges));
+          if (pcm_out_data !== output_word[output_head % DEPTH])
+            report_error($sformatf("output %04h, expected %04h", pcm_out_data, output_word[output_head % DEPTH]));
+          output_head++;
+          delivered++;
+        end
+        held_word = pcm_out_data;
       end else begin
-        edges = audio_edge - output_edge[output_head % DEPTH];
-        if (edges < 3 || edges > 4)
-          report_error($sformatf("output strobe %0d audio edges after the reference edge", edges));
-        if (pcm_out_data !== output_word[output_head % DEPTH])
-          report_error($sformatf("output %04h, expected %04h", pcm_out_data, output_word[output_head % DEPTH]));
-        output_head++;
-        delivered++;
+        if (pcm_out_data !== held_word) begin
+          report_error($sformatf("output word changed to %04h between strobes", pcm_out_data));
+          held_word = pcm_out_data;
+        end
+        if (output_head != output_tail && audio_edge - output_edge[output_head % DEPTH] >= WINDOW_LAST) begin
+          if (output_fate[output_head % DEPTH] == MAYBE)
+            lost++;
+          else
+            report_error($sformatf("no output strobe %0d audio edges after the reference edge", WINDOW_LAST));
+          output_head++;
+        end
       end
-      held_word = pcm_out_data;
-    end else if (pcm_out_data !== held_word) begin
-      report_error($sformatf("output word changed to %04h between strobes", pcm_out_data));
     end
   end
 
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Every sample in flight when a reset is asserted is lost. A core reset
-  // also ends the passes in the core, while after an audio reset they end
-  // and strobe their results into the cleared crossing.
-  task automatic flush(input bit core_too);
-    lost += (input_tail - input_head) + (core_tail - core_head) + (output_tail - output_head);
-    input_head  = input_tail;
-    output_head = output_tail;
-    core_keep   = core_tail;
-    if (core_too)
-      core_head = core_tail;
+  int release_edge = 0;
+
+  // A core reset cuts the passes and drops strobes still crossing. Outputs
+  // already on their way to the audio side may be lost.
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    lost += (input_tail - input_head) + (core_tail - core_head);
+    input_head = input_tail;
+    core_head  = core_tail;
+    for (int i = output_head; i < output_tail; i++)
+      output_fate[i % DEPTH] = MAYBE;
   endtask
 
-  // Resets are asserted off the clock edges, so that no check at an edge
-  // races the asynchronous clear.
-  task automatic core_reset(input realtime length);
-    #3ns;
-    core_rst_n = 1'b0;
-    flush(1'b1);
-    #(length);
+  // An audio reset takes every output on its way to the audio side and the
+  // output of every pass, running or still to start. A strobe still crossing
+  // may or may not reach the core, except one whose sample_valid is already
+  // high. With short set, a pass may end after the release and its output
+  // may then show.
+  task automatic assert_audio_reset(input bit short);
+    int fate;
+
+    fate = short ? MAYBE : LOST;
+    audio_rst_n = 1'b0;
+    held_word   = '0;
+    lost += output_tail - output_head;
+    output_head = output_tail;
+    for (int i = core_head; i < core_tail; i++)
+      core_fate[i % DEPTH] = fate;
+    for (int i = input_head; i < input_tail; i++) begin
+      input_optional[i % DEPTH] = !(i == input_head && sample_valid);
+      input_fate[i % DEPTH]     = fate;
+    end
+  endtask
+
+  task automatic release_core_reset();
     if (pcm_out_valid !== 1'b0)
       report_error("output strobe during a core reset");
     if (pcm_out_data !== held_word)
       report_error("output word not held during a core reset");
     core_rst_n = 1'b1;
+    release_edge = audio_edge;
+  endtask
+
+  task automatic release_audio_reset();
+    if (pcm_out_valid !== 1'b0 || pcm_out_data !== 16'h0000)
+      report_error("output port not idle during an audio reset");
+    audio_rst_n = 1'b1;
+    release_edge = audio_edge;
+  endtask
+
+  task automatic core_reset(input realtime length);
+    #3ns;
+    assert_core_reset();
+    #(length);
+    release_core_reset();
   endtask
 
   task automatic audio_reset(input realtime length);
     #3ns;
-    audio_rst_n = 1'b0;
-    held_word   = '0;
-    flush(1'b0);
+    assert_audio_reset(length < AUDIO_PERIOD);
     #1ns;
     if (pcm_out_valid !== 1'b0 || pcm_out_data !== 16'h0000)
-      report_error("output port not idle during an audio reset");
+      report_error("output port not idle at once in an audio reset");
     #(length);
-    audio_rst_n = 1'b1;
+    release_audio_reset();
   endtask
 
   // ==========================================================================
@@ -234,14 +349,35 @@ module pcm_port_tb;
     for (int n = 0; n < count; n++) begin
       if (n != 0)
         repeat (spacing - 2) @(negedge audio_clk);
-      send(next_word(), 1'b0);
+      send_one(next_word());
     end
   endtask
 
   task automatic settle();
-    repeat (8) @(negedge audio_clk);
+    repeat (10) @(negedge audio_clk);
+    while (input_head != input_tail && input_optional[input_head % DEPTH]) begin
+      input_head++;
+      lost++;
+    end
     if (input_head != input_tail || core_head != core_tail || output_head != output_tail)
       report_error("samples left in flight");
+  endtask
+
+  // Strobes of the first four audio cycles after a core reset ends and of
+  // the first two after an audio reset ends are dropped.
+  task automatic core_release_window();
+    for (int n = 1; n <= 4; n++)
+      send_at(release_edge + n, next_word(), 1'b1);
+    idle();
+    send_at(release_edge + 6, next_word(), 1'b0);
+    idle();
+  endtask
+
+  task automatic audio_release_window();
+    send_at(release_edge + 1, next_word(), 1'b1);
+    send_at(release_edge + 2, next_word(), 1'b1);
+    send_at(release_edge + 3, next_word(), 1'b0);
+    idle();
   endtask
 
   initial begin
@@ -251,7 +387,8 @@ module pcm_port_tb;
     #(3 * AUDIO_PERIOD);
     core_rst_n  = 1'b1;
     audio_rst_n = 1'b1;
-    repeat (4) @(negedge audio_clk);
+    repeat (8) @(negedge audio_clk);
+    checking = 1'b1;
 
     // samples at the nominal rate
     traffic(40, 64);
@@ -269,13 +406,26 @@ module pcm_port_tb;
       repeat (2) @(negedge audio_clk);
       #(parity * 37ns);
       core_reset(1.5 * AUDIO_PERIOD);
-      send(next_word(), 1'b1);
-      repeat (6) @(negedge audio_clk);
+      core_release_window();
       traffic(5, 8);
       settle();
       core_reset(4 * CORE_PERIOD);
-      repeat (3) @(negedge audio_clk);
+      core_release_window();
       traffic(3, 8);
+      settle();
+    end
+
+    // core resets while pcm_out_valid is high, before and after the
+    // falling audio edge, after an odd and an even count
+    for (int n = 0; n < 4; n++) begin
+      traffic(3 + n, 8);
+      @(posedge pcm_out_valid);
+      #(AUDIO_PERIOD * (0.13 + 0.21 * n));
+      assert_core_reset();
+      #(AUDIO_PERIOD * (1.3 + 0.4 * n));
+      release_core_reset();
+      core_release_window();
+      traffic(4, 8);
       settle();
     end
 
@@ -285,15 +435,59 @@ module pcm_port_tb;
       traffic(5 + parity, 8);
       #(parity * 150ns);
       audio_reset(2.5 * AUDIO_PERIOD);
-      send(next_word(), 1'b1);
-      repeat (6) @(negedge audio_clk);
+      audio_release_window();
       traffic(5, 8);
       settle();
     end
 
-    // a short audio reset that ends while the core's pass runs, so the pass
+    // audio resets inside the core cycle in which sample_valid is high, at
+    // several points of that cycle and after odd and even counts
+    for (int n = 0; n < 6; n++) begin
+      traffic(2 + n % 2, 8);
+      repeat (4) @(negedge audio_clk);
+      send(next_word(), 1'b0);
+      fork
+        idle();
+      join_none
+      @(posedge sample_valid);
+      #(CORE_PERIOD * (0.15 + 0.14 * n));
+      assert_audio_reset(1'b0);
+      #(AUDIO_PERIOD * (1.1 + 0.3 * n));
+      release_audio_reset();
+      audio_release_window();
+      traffic(3, 8);
+      settle();
+    end
+
+    // audio resets at every point of the crossing after a strobe, and with
+    // the ports quiet, where the toggle holds its value
+    for (int n = 0; n < 16; n++) begin
+      traffic(1 + n % 2, 8);
+      repeat (4) @(negedge audio_clk);
+      send(next_word(), 1'b0);
+      fork
+        idle();
+      join_none
+      #(CORE_PERIOD * (0.3 + 0.55 * n));
+      assert_audio_reset(1'b0);
+      #(AUDIO_PERIOD * 1.7);
+      release_audio_reset();
+      repeat (6) @(negedge audio_clk);
+      traffic(2, 8);
+      repeat (20) @(negedge audio_clk);
+      #(CORE_PERIOD * (0.37 * n));
+      assert_audio_reset(1'b0);
+      #(AUDIO_PERIOD * 2.2);
+      release_audio_reset();
+      repeat (6) @(negedge audio_clk);
+      traffic(2, 8);
+      settle();
+    end
+
+    // A short audio reset that ends while the core's pass runs, so the pass
     // strobes its result after the core side of the crossing is released
-    // and before the audio side has settled
+    // and before the audio side has settled. Its output is lost, or shows
+    // in its window.
     for (int parity = 0; parity < 2; parity++) begin
       traffic(5 + parity, 8);
       audio_reset(40ns);
@@ -305,11 +499,11 @@ module pcm_port_tb;
     // both resets together
     traffic(7, 8);
     #3ns;
-    core_rst_n = 1'b0;
+    assert_core_reset();
     audio_reset(AUDIO_PERIOD);
     core_rst_n = 1'b1;
-    send(next_word(), 1'b1);
-    repeat (6) @(negedge audio_clk);
+    release_edge = audio_edge;
+    core_release_window();
     traffic(9, 8);
     settle();
 
