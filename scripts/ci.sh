@@ -30,7 +30,8 @@ for bench in tb/unit/*.sh; do
   step "unit $(basename "$bench" .sh)" bash "$bench"
 done
 
-# testbench and mutants
+# testbench, the same runs with the core strobes probed, and mutants
+step probe bash tb/probe.sh
 step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "${CI_JOBS:-8}"
 
