@@ -192,6 +192,7 @@ module meersburg_se #(
     .audio_rst_n    (audio_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .core_reset_n   (core_reset_n),
     .test_mode      (test_mode),
     .test_enable    (scan_en),
     .pcm_in_valid   (pcm_in_valid),

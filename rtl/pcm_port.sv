@@ -6,6 +6,7 @@ module pcm_port (
   input  logic        audio_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_reset_n,
   input  logic        test_mode,
   input  logic        test_enable,
 
@@ -25,14 +26,15 @@ module pcm_port (
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Either reset clears both ends of both crossings, so that a reset of
-  // one domain alone cannot leave the two ends of a toggle out of step.
-  logic crossing_rst_n;
+  // Each reset clears only the flops of its own domain. The other domain
+  // sees it through a bridge: a reset synchronizer that holds even a short
+  // pulse for two cycles, then a two-flop synchronizer, so that the result
+  // can serve as a synchronous clear.
   logic audio_reset_n;
-  logic audio_crossing_reset_n;
-  logic core_crossing_reset_n;
-
-  assign crossing_rst_n = core_rst_n & audio_rst_n;
+  logic audio_bridge_n;
+  logic audio_live;
+  logic core_bridge_n;
+  logic core_live;
 
   reset_sync audio_reset_sync (
     .clk       (audio_clk),
@@ -41,33 +43,53 @@ module pcm_port (
     .rst_out_n (audio_reset_n)
   );
 
-  reset_sync audio_crossing_reset_sync (
-    .clk       (audio_clk),
-    .rst_in_n  (crossing_rst_n),
+  // audio reset seen by the core
+  reset_sync audio_bridge (
+    .clk       (core_clk),
+    .rst_in_n  (audio_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (audio_crossing_reset_n)
+    .rst_out_n (audio_bridge_n)
   );
 
-  reset_sync core_crossing_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (crossing_rst_n),
+  sync_2ff audio_live_sync (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .data_in  (audio_bridge_n),
+    .data_out (audio_live)
+  );
+
+  // core reset seen by the audio domain
+  reset_sync core_bridge (
+    .clk       (audio_clk),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_crossing_reset_n)
+    .rst_out_n (core_bridge_n)
+  );
+
+  sync_2ff core_live_sync (
+    .clk      (audio_clk),
+    .rst_n    (audio_reset_n),
+    .data_in  (core_bridge_n),
+    .data_out (core_live)
   );
 
   // ==========================================================================
   // Input crossing
   // ==========================================================================
+  logic       input_enable;
   logic       input_clk;
   logic       input_toggle;
   logic       input_toggle_synced;
+  logic [1:0] input_delay;
   logic       input_seen;
-  logic [2:0] input_settle;
+  logic [3:0] input_settle;
 
   // audio side
+  assign input_enable = pcm_in_valid & core_live;
+
   clock_gate input_gate (
     .clk         (audio_clk),
-    .enable      (pcm_in_valid),
+    .enable      (input_enable),
     .test_enable (test_enable),
     .gated_clk   (input_clk)
   );
@@ -76,50 +98,53 @@ module pcm_port (
     sample_data <= pcm_in_data;
   end
 
-  always_ff @(posedge audio_clk or negedge audio_crossing_reset_n) begin
-    if (!audio_crossing_reset_n)
+  always_ff @(posedge audio_clk or negedge audio_reset_n) begin
+    if (!audio_reset_n)
       input_toggle <= 1'b0;
     else
-      input_toggle <= input_toggle ^ pcm_in_valid;
+      input_toggle <= input_toggle ^ input_enable;
   end
 
   // core side
   sync_2ff input_sync (
     .clk      (core_clk),
-    .rst_n    (core_crossing_reset_n),
+    .rst_n    (core_reset_n),
     .data_in  (input_toggle),
     .data_out (input_toggle_synced)
   );
 
-  // After a reset the receiver follows the toggle for three cycles without
-  // flagging a change, until both synchronizer flops and the seen flop hold
-  // the toggle's value. The sender can change the toggle in that time when
-  // only the other domain was reset.
-  always_ff @(posedge core_clk or negedge core_crossing_reset_n) begin
-    if (!core_crossing_reset_n) begin
+  // The two delay flops keep the toggle behind the bridge, so the change
+  // that an audio reset causes arrives while audio_live is already low. The
+  // receiver then follows the toggle for four cycles after audio_live rises
+  // without flagging a change.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      input_delay  <= '0;
       input_seen   <= 1'b0;
       input_settle <= '0;
     end else begin
-      input_seen   <= input_toggle_synced;
-      input_settle <= {input_settle[1:0], 1'b1};
+      input_delay  <= {input_delay[0], input_toggle_synced};
+      input_seen   <= input_delay[1];
+      input_settle <= audio_live ? {input_settle[2:0], 1'b1} : 4'd0;
     end
   end
 
-  assign sample_valid = input_settle[2] & (input_toggle_synced ^ input_seen);
+  assign sample_valid = input_settle[3] & (input_delay[1] ^ input_seen);
 
   // ==========================================================================
   // Output crossing
   // ==========================================================================
   logic       output_toggle;
   logic       output_toggle_synced;
+  logic [1:0] output_delay;
   logic       output_seen;
-  logic [2:0] output_settle;
+  logic [3:0] output_settle;
   logic       output_load;
   logic       output_clk;
 
   // core side
-  always_ff @(posedge core_clk or negedge core_crossing_reset_n) begin
-    if (!core_crossing_reset_n)
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
       output_toggle <= 1'b0;
     else
       output_toggle <= output_toggle ^ result_valid;
@@ -128,32 +153,33 @@ module pcm_port (
   // audio side
   sync_2ff output_sync (
     .clk      (audio_clk),
-    .rst_n    (audio_crossing_reset_n),
+    .rst_n    (audio_reset_n),
     .data_in  (output_toggle),
     .data_out (output_toggle_synced)
   );
 
-  always_ff @(posedge audio_clk or negedge audio_crossing_reset_n) begin
-    if (!audio_crossing_reset_n) begin
+  always_ff @(posedge audio_clk or negedge audio_reset_n) begin
+    if (!audio_reset_n) begin
+      output_delay  <= '0;
       output_seen   <= 1'b0;
       output_settle <= '0;
     end else begin
-      output_seen   <= output_toggle_synced;
-      output_settle <= {output_settle[1:0], 1'b1};
+      output_delay  <= {output_delay[0], output_toggle_synced};
+      output_seen   <= output_delay[1];
+      output_settle <= core_live ? {output_settle[2:0], 1'b1} : 4'd0;
     end
   end
 
-  assign output_load = output_settle[2] & (output_toggle_synced ^ output_seen);
+  assign output_load = output_settle[3] & (output_delay[1] ^ output_seen);
 
-  always_ff @(posedge audio_clk or negedge audio_crossing_reset_n) begin
-    if (!audio_crossing_reset_n)
+  always_ff @(posedge audio_clk or negedge audio_reset_n) begin
+    if (!audio_reset_n)
       pcm_out_valid <= 1'b0;
     else
       pcm_out_valid <= output_load;
   end
 
-  // The data register keeps its value through a core reset and clears only
-  // with the audio reset.
+  // The data register keeps its value through a core reset.
   clock_gate output_gate (
     .clk         (audio_clk),
     .enable      (output_load),
