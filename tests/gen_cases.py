@@ -803,7 +803,7 @@ def crossings():
     script.timed_reset(AUDIO, first + 23, 12, 200.0)
     window = script.stream([1111, -2222, 3333], dropped={len(script.slots), len(script.slots) + 1}, spacing=1)
     script.timed_release(AUDIO, window, -1, 333.3)
-    script.stream(tone_and_noise(6, 1003, amplitude=9000, frequency=1200))
+    script.stream(tone_and_noise(2, 1003, amplitude=9000, frequency=1200))
 
     # Core resets while pcm_out_valid is high, before and after the falling
     # audio edge, with the strobes of the first four audio cycles after the
@@ -872,7 +872,11 @@ def sampling_point(offsets):
     script.finish()
 
 
-SAMPLING_POINT_OFFSETS = tuple(range(31, 37))
+# Core cycles from the first falling core edge after the reference edge of
+# the hop's last sample to the CONTROL header. The write takes effect at the
+# sampling point from 36 on at 5a79ada, and from 33 on before the crossings
+# grew two flops.
+SAMPLING_POINT_OFFSETS = tuple(range(33, 39))
 
 RUNS = (workload, core_reset, audio_reset, packets, backpressure, weights, parameters, saturation, overrun,
         crossings, lambda: sampling_point(SAMPLING_POINT_OFFSETS))

@@ -34,6 +34,19 @@ module pcm_port_tb;
     forever #(AUDIO_PERIOD / 2) audio_clk = !audio_clk;
   end
 
+  // The core domain's own reset, from a two-flop synchronizer as in the
+  // block, clears the core end. The port sees the pin too for its bridge.
+  logic [1:0] core_reset_sync = '0;
+  logic       core_reset_n;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_reset_sync <= '0;
+    else
+      core_reset_sync <= {core_reset_sync[0], 1'b1};
+
+  assign core_reset_n = core_reset_sync[1];
+
   logic        pcm_in_valid = 1'b0;
   logic [15:0] pcm_in_data = '0;
   logic        pcm_out_valid;
@@ -48,6 +61,7 @@ module pcm_port_tb;
     .audio_rst_n   (audio_rst_n),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .core_reset_n  (core_reset_n),
     .test_mode     (1'b0),
     .test_enable   (1'b0),
     .pcm_in_valid  (pcm_in_valid),
@@ -69,7 +83,7 @@ module pcm_port_tb;
 
   task automatic report_error(input string message);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20 || $test$plusargs("all_errors"))
       $display("pcm_port: ERROR at %0t: %s", $realtime, message);
   endtask
 
@@ -179,9 +193,11 @@ module pcm_port_tb;
       result_valid <= 1'b0;
 
       if (sample_valid) begin
-        // strobes that a reset may have taken
-        while (input_head != input_tail && input_optional[input_head % DEPTH]
+        // strobes too old for this cycle 0, which a reset may have taken
+        while (input_head != input_tail
                && $realtime - input_time[input_head % DEPTH] > CYCLE0_LAST * CORE_PERIOD + 1ps) begin
+          if (!input_optional[input_head % DEPTH])
+            report_error($sformatf("strobe %04h got no cycle 0", input_word[input_head % DEPTH]));
           input_head++;
           lost++;
         end
@@ -364,13 +380,16 @@ module pcm_port_tb;
   endtask
 
   // Strobes of the first four audio cycles after a core reset ends and of
-  // the first two after an audio reset ends are dropped.
+  // the first two after an audio reset ends are dropped. The output of the
+  // strobe taken after them shows up to six audio cycles later, and the
+  // next strobe must wait for it.
   task automatic core_release_window();
     for (int n = 1; n <= 4; n++)
       send_at(release_edge + n, next_word(), 1'b1);
     idle();
     send_at(release_edge + 6, next_word(), 1'b0);
     idle();
+    repeat (6) @(negedge audio_clk);
   endtask
 
   task automatic audio_release_window();
@@ -378,6 +397,7 @@ module pcm_port_tb;
     send_at(release_edge + 2, next_word(), 1'b1);
     send_at(release_edge + 3, next_word(), 1'b0);
     idle();
+    repeat (6) @(negedge audio_clk);
   endtask
 
   initial begin
@@ -394,9 +414,10 @@ module pcm_port_tb;
     traffic(40, 64);
     settle();
 
-    // samples every fourth audio cycle, so every phase of the two clocks
-    // is met within a short run
-    traffic(120, 4);
+    // Samples every eighth audio cycle, so every phase of the two clocks is
+    // met within a short run. Closer strobes would overwrite the output
+    // holding register before the audio side takes it.
+    traffic(120, 8);
     settle();
 
     // a core reset alone after an odd and after an even count, first while
