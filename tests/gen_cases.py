@@ -231,6 +231,8 @@ class Script:
         self.emit(RESET_ASSERT, kinds)
         if kinds & CORE:
             self.port.reset()
+        elif kinds & AUDIO:
+            self.block.reset_audio()
 
     def timed_release(self, kinds, index, edges, offset_ns):
         """Release resets offset_ns after an audio edge. Every slot strobed
@@ -786,21 +788,23 @@ def crossings():
     # inside the cycle in which the core takes the sample or the one after.
     # The core bridge falls at least a cycle after the reset, so the sample
     # must be taken and its pass must run, and only its output is lost. Each
-    # is released 54 audio cycles before the next slot.
-    first = script.stream(tone_and_noise(24, 1002, amplitude=9000, frequency=1200))
-    for offset, index in enumerate(range(first + 2, first + 13, 2)):
+    # is released 54 audio cycles before the next slot. They come after the
+    # first hop's taps have left the unit impulse, so that every later
+    # output depends on the delay line.
+    first = script.stream(tone_and_noise(40, 1002, amplitude=9000, frequency=1200))
+    for offset, index in enumerate(range(first + 18, first + 29, 2)):
         script.timed_reset(AUDIO, index, 0, (4.3 + 0.46 * offset) * period)
         script.timed_release(AUDIO, index + 1, -54, 37.1 + 61 * offset)
 
     # Audio resets with no sample in flight, after an odd and an even count,
     # at odd points of the core cycle
-    for offset, index in enumerate((first + 16, first + 19)):
+    for offset, index in enumerate((first + 32, first + 35)):
         script.timed_reset(AUDIO, index, 30, 3.1 + 2.9 * offset)
         script.timed_release(AUDIO, index + 1, -20, 101.3)
 
     # Strobes in the first two audio cycles after an audio reset ends are
     # dropped, and the third is taken.
-    script.timed_reset(AUDIO, first + 23, 12, 200.0)
+    script.timed_reset(AUDIO, first + 39, 12, 200.0)
     window = script.stream([1111, -2222, 3333], dropped={len(script.slots), len(script.slots) + 1}, spacing=1)
     script.timed_release(AUDIO, window, -1, 333.3)
     script.stream(tone_and_noise(2, 1003, amplitude=9000, frequency=1200))
