@@ -66,7 +66,8 @@ nn_engine       four hops at 16 and 24 lanes, clear and readback arbitration
 mac_lane        400 rows with extreme operands
 weight_path     loads, readback, stream timing and bank enables
 coef_unit       144 hops, every release shift, extreme limits, readbacks
-cfg_port        718 packets with every error, resets in mid-packet
+cfg_port        736 packets with every error, long packets that set
+                LONG without a response, resets in mid-packet
 ==============  ==============================================================
 
 4. Project checks

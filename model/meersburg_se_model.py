@@ -441,6 +441,8 @@ REGISTER_MASK = {
 STATUS_OVERRUN = 1 << 0
 STATUS_BUSY = 1 << 1
 STATUS_DROPPED = 1 << 2
+STATUS_LONG = 1 << 6
+OVERRUN_CAUSES = 0x3C
 
 
 # ============================================================================
@@ -517,7 +519,7 @@ class Block:
             return self.registers[address]
         if address == STATUS:
             status = self.sticky
-            if status:
+            if status & OVERRUN_CAUSES:
                 status |= STATUS_OVERRUN
             if self.busy():
                 status |= STATUS_BUSY
@@ -604,7 +606,6 @@ READBACK = 3
 OK = 0
 UNKNOWN_TYPE = 1
 SHORT = 2
-LONG = 3
 BAD_ADDRESS = 4
 BUSY = 5
 
@@ -659,8 +660,8 @@ class ConfigPort:
                 responses.append((1, status_word(self.kind, 0, OK)))
                 self.mode = "complete"
         elif self.mode == "complete":
-            responses.append((1, status_word(self.kind, 0, LONG)))
-            self.mode = "discard"
+            # long packet, no response
+            self.block.sticky |= STATUS_LONG
         return responses
 
     def header(self, word):

@@ -13,7 +13,7 @@ import meersburg_se_model as model
 from meersburg_se_model import (
     Block, ConfigPort, header_word, status_word,
     PARAM_WRITE, WEIGHT_LOAD, READBACK,
-    OK, UNKNOWN_TYPE, SHORT, LONG, BAD_ADDRESS, BUSY,
+    OK, UNKNOWN_TYPE, SHORT, BAD_ADDRESS, BUSY,
 )
 
 TESTS = []
@@ -456,12 +456,51 @@ def packet_errors():
     response = port.feed(header_word(READBACK, 1, 0x3001), 1)
     assert response == [status(PARAM_WRITE, SHORT), status(READBACK, OK, 1), (0, 0x22)]
 
-    assert port.feed(9, 0) == [status(READBACK, LONG)]
-    assert port.feed(9, 0) == []
     assert port.feed(header_word(PARAM_WRITE, 1, 0x3002), 1) == []
     assert port.feed(3, 0) == [status(PARAM_WRITE, OK)]
-    assert port.feed(3, 0) == [status(PARAM_WRITE, LONG)]
     assert port.block.read_word(0x3002) == 3
+
+
+@test
+def long_packets():
+    port = ConfigPort(Block())
+
+    # Data words after an error status leave LONG clear
+    assert port.feed(header_word(WEIGHT_LOAD, 1, 0x1800), 1) == [status(WEIGHT_LOAD, BAD_ADDRESS)]
+    assert port.feed(1, 0) == []
+    assert port.feed(header_word(9, 0, 0), 1) == [status(9, UNKNOWN_TYPE)]
+    assert port.feed(2, 0) == []
+    assert port.block.read_word(0x3008) == 0
+
+    # One response per packet, the extra words only set LONG
+    assert port.feed(header_word(PARAM_WRITE, 1, 0x3002), 1) == []
+    assert port.feed(5, 0) == [status(PARAM_WRITE, OK)]
+    assert port.feed(6, 0) == []
+    assert port.feed(7, 0) == []
+    assert port.block.read_word(0x3002) == 5
+    response = port.feed(header_word(READBACK, 1, 0x3008), 1)
+    assert response == [status(READBACK, OK, 1), (0, 0x40)]
+
+    # Any data word after a READBACK runs long, so does one after length zero
+    port.feed(header_word(PARAM_WRITE, 1, 0x3000), 1)
+    assert port.feed(2, 0) == [status(PARAM_WRITE, OK)]
+    assert port.block.read_word(0x3008) == 0
+    assert port.feed(header_word(READBACK, 0, 0x3008), 1) == [status(READBACK, OK)]
+    assert port.feed(8, 0) == []
+    assert port.block.read_word(0x3008) == 0x40
+    port.feed(header_word(PARAM_WRITE, 1, 0x3000), 1)
+    port.feed(2, 0)
+    response = port.feed(header_word(READBACK, 1, 0x3001), 1)
+    assert response == [status(READBACK, OK, 1), (0, 0x5B)]
+    assert port.feed(0x3000, 0) == []
+    assert port.block.read_word(0x3008) == 0x40
+
+    # LONG is not part of OVERRUN and is cleared by a core reset
+    port.block.drop_sample()
+    assert port.block.read_word(0x3008) == 0x45
+    port.reset()
+    assert port.feed(3, 0) == []
+    assert port.block.read_word(0x3008) == 0
 
 
 @test

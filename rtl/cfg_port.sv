@@ -69,7 +69,6 @@ module cfg_port (
   localparam logic [7:0] OK           = 8'd0;
   localparam logic [7:0] UNKNOWN_TYPE = 8'd1;
   localparam logic [7:0] SHORT        = 8'd2;
-  localparam logic [7:0] LONG         = 8'd3;
   localparam logic [7:0] BAD_ADDRESS  = 8'd4;
   localparam logic [7:0] BUSY         = 8'd5;
 
@@ -282,6 +281,7 @@ module cfg_port (
   logic [11:0]  respond_count;
   logic [31:0]  respond_data;
   logic         write_word;
+  logic         long_word;
   logic         read_issue;
   logic         read_pending;
   logic         read_ack;
@@ -298,6 +298,7 @@ module cfg_port (
     load_header    = 1'b0;
     advance        = 1'b0;
     write_word     = 1'b0;
+    long_word      = 1'b0;
     read_issue     = 1'b0;
     respond        = 1'b0;
     respond_status = 1'b1;
@@ -316,17 +317,17 @@ module cfg_port (
         end
       end
 
-      // packet complete, a data word here runs long
+      // A data word after a completed packet is dropped and only sets LONG,
+      // because a second status word would be taken as the next packet's answer.
       IDLE: begin
-        if (head_valid && head_first) begin
-          take        = 1'b1;
-          load_header = 1'b1;
-          next_state  = CHECK;
-        end else if (head_valid && space) begin
-          take         = 1'b1;
-          respond      = 1'b1;
-          respond_code = LONG;
-          next_state   = DISCARD;
+        if (head_valid) begin
+          take = 1'b1;
+          if (head_first) begin
+            load_header = 1'b1;
+            next_state  = CHECK;
+          end else begin
+            long_word = 1'b1;
+          end
         end
       end
 
@@ -565,8 +566,9 @@ module cfg_port (
   logic        pass_late;
   logic        ramp_late;
   logic        latency_late;
+  logic        long_packet;
   logic        overrun;
-  logic [5:0]  status;
+  logic [6:0]  status;
   logic [15:0] pass_max;
   logic [15:0] ramp_max;
   logic [7:0]  latency_max;
@@ -577,28 +579,31 @@ module cfg_port (
   logic        ramp_clk;
   logic        latency_clk;
 
-  // A clear wins over an event in the same cycle.
+  // A clear wins over an event in the same cycle. LONG stays out of OVERRUN.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped      <= 1'b0;
       pass_late    <= 1'b0;
       ramp_late    <= 1'b0;
       latency_late <= 1'b0;
+      long_packet  <= 1'b0;
     end else if (clear_status) begin
       dropped      <= 1'b0;
       pass_late    <= 1'b0;
       ramp_late    <= 1'b0;
       latency_late <= 1'b0;
+      long_packet  <= 1'b0;
     end else begin
       dropped      <= dropped || sample_dropped;
       pass_late    <= pass_late || (pass_cycles_valid && pass_cycles > PASS_LIMIT);
       ramp_late    <= ramp_late || (ramp_cycles_valid && ramp_cycles > RAMP_LIMIT);
       latency_late <= latency_late || (latency_valid && latency_cycles > LATENCY_LIMIT);
+      long_packet  <= long_packet || long_word;
     end
   end
 
   assign overrun = dropped || pass_late || ramp_late || latency_late;
-  assign status  = {latency_late, ramp_late, pass_late, dropped, engine_busy, overrun};
+  assign status  = {long_packet, latency_late, ramp_late, pass_late, dropped, engine_busy, overrun};
 
   // largest figures since the last clear
   assign pass_raise    = pass_cycles_valid && pass_cycles > pass_max;
@@ -661,7 +666,7 @@ module cfg_port (
       4'h2:    register_value[2:0]   = norm_shift;
       4'h3:    register_value[23:0]  = {limit_floor, limit_slope, limit_knee};
       4'h4:    register_value[1:0]   = release_shift;
-      4'h8:    register_value[5:0]   = status;
+      4'h8:    register_value[6:0]   = status;
       4'h9:    register_value[15:0]  = pass_max;
       4'hA:    register_value[15:0]  = ramp_max;
       4'hB:    register_value[7:0]   = latency_max;

@@ -191,6 +191,11 @@ def registers_readback(vectors):
     vectors.packet(model.READBACK, 12, model.REGISTER_BASE)
 
 
+def clear_status(vectors):
+    vectors.packet(model.PARAM_WRITE, 1, model.CONTROL, [0x00000002])
+    vectors.packet(model.READBACK, 1, model.STATUS)
+
+
 def reset_values(vectors):
     vectors.section("words before the first header are dropped, reset values")
     vectors.word(0x12345678, False)
@@ -307,8 +312,11 @@ def short_and_long(vectors):
     registers_readback(vectors)
     vectors.packet(model.READBACK, 12, 0x0200)
 
-    vectors.section("long packets answer once")
+    vectors.section("long packets answer once and set LONG")
+    clear_status(vectors)
     vectors.packet(model.PARAM_WRITE, 1, model.WARP, vectors.random_words(4))
+    vectors.packet(model.READBACK, 1, model.STATUS)
+    clear_status(vectors)
     vectors.packet(model.WEIGHT_LOAD, 2, 0x0400, vectors.random_words(3))
     vectors.packet(model.READBACK, 2, model.WARP, vectors.random_words(2))
     vectors.packet(model.READBACK, 2, 0x0400, vectors.random_words(1))
@@ -316,6 +324,25 @@ def short_and_long(vectors):
     vectors.packet(model.READBACK, 0, model.WARP, vectors.random_words(1))
     vectors.packet(model.WEIGHT_LOAD, 0, 0x0000, vectors.random_words(5))
     vectors.packet(model.READBACK, 12, model.REGISTER_BASE, vectors.random_words(1))
+    vectors.packet(model.READBACK, 1, model.STATUS)
+
+    vectors.section("a clear that runs long leaves LONG set")
+    vectors.packet(model.PARAM_WRITE, 1, model.CONTROL, [0x00000002, 0x00000002])
+    vectors.packet(model.READBACK, 1, model.STATUS)
+
+    vectors.section("exact packets and words after an error status leave LONG clear")
+    clear_status(vectors)
+    vectors.packet(model.PARAM_WRITE, 1, 0x3005, vectors.random_words(3))
+    vectors.packet(model.WEIGHT_LOAD, 1, 0x1800, vectors.random_words(2))
+    vectors.packet(9, 0, 0x0000, vectors.random_words(2))
+    vectors.packet(model.PARAM_WRITE, 2, model.NORM, [0x00000005, 0x00B04000])
+    vectors.packet(model.READBACK, 1, model.STATUS)
+
+    vectors.section("LONG cleared by a core reset")
+    vectors.packet(model.READBACK, 1, model.WARP, vectors.random_words(2))
+    vectors.packet(model.READBACK, 1, model.STATUS)
+    vectors.reset(5)
+    vectors.packet(model.READBACK, 1, model.STATUS)
 
 
 def status_figures(vectors):
