@@ -734,4 +734,7 @@ module cfg_port (
   history_ack_requested : assert property (@(posedge clk) disable iff (!rst_n)
     !history_read_ack || history_read_request);
 
+  weight_write_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !write_weight || (!engine_enable && !engine_busy));
+
 endmodule

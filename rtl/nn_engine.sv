@@ -1190,6 +1190,11 @@ module nn_engine #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic [28:0] hop_parameters;
+
+  assign hop_parameters = {hop_norm_shift, hop_limit_knee, hop_limit_slope, hop_limit_floor,
+                           hop_release_shift};
+
   lanes_supported : assert property (@(posedge clk) disable iff (!rst_n)
     LANES == 16 || LANES == 24);
 
@@ -1204,6 +1209,10 @@ module nn_engine #(
 
   hop_while_idle : assert property (@(posedge clk) disable iff (!rst_n)
     !(hop_end && pass_done && engine_busy));
+
+  // Written with $past, because read_slang takes no implication or $stable.
+  hop_parameters_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(engine_busy) || hop_parameters == $past(hop_parameters));
 
   band_in_analysis : assert property (@(posedge clk) disable iff (!rst_n)
     !band_request || (hop_state == HOP_ANALYSIS && !clear_active));
