@@ -442,9 +442,7 @@ STATUS_OVERRUN = 1 << 0
 STATUS_BUSY = 1 << 1
 STATUS_DROPPED = 1 << 2
 STATUS_LONG = 1 << 6
-
-# Only bits 2 to 5 raise OVERRUN
-STATUS_LATE = 0x3C
+OVERRUN_CAUSES = 0x3C
 
 
 # ============================================================================
@@ -503,10 +501,6 @@ class Block:
         """Record an input sample that arrived during a sample pass."""
         self.sticky |= STATUS_DROPPED
 
-    def long_packet(self):
-        """Record a data word that arrived after its packet was complete."""
-        self.sticky |= STATUS_LONG
-
     def busy(self):
         return self.pending_targets is not None
 
@@ -525,7 +519,7 @@ class Block:
             return self.registers[address]
         if address == STATUS:
             status = self.sticky
-            if status & STATUS_LATE:
+            if status & OVERRUN_CAUSES:
                 status |= STATUS_OVERRUN
             if self.busy():
                 status |= STATUS_BUSY
@@ -612,7 +606,6 @@ READBACK = 3
 OK = 0
 UNKNOWN_TYPE = 1
 SHORT = 2
-LONG = 3
 BAD_ADDRESS = 4
 BUSY = 5
 
@@ -640,8 +633,7 @@ class ConfigPort:
     """Packet parser of interface section 3 in front of a Block.
 
     feed() returns the response words that the packet so far has caused,
-    each as (first, data). Readback data the model cannot know is None. A
-    packet that runs long is not answered again and sets STATUS bit LONG.
+    each as (first, data). Readback data the model cannot know is None.
     """
 
     def __init__(self, block):
@@ -668,7 +660,8 @@ class ConfigPort:
                 responses.append((1, status_word(self.kind, 0, OK)))
                 self.mode = "complete"
         elif self.mode == "complete":
-            self.block.long_packet()
+            # long packet, no response
+            self.block.sticky |= STATUS_LONG
         return responses
 
     def header(self, word):
