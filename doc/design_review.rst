@@ -73,10 +73,12 @@ The findings are listed in the table below.
      - serious
      - Every header is marked by ``cfg_req_first`` and every status word by
        ``cfg_rsp_first``. After a reset the parser discards words up to the
-       next header. Short, long and unknown packets get an error status
-       (interface 3.2).
+       next header. Short and unknown packets get an error status, and a
+       packet that runs long sets the sticky STATUS bit LONG (interface 3.2,
+       changed after the second review, S3).
      - Testbench runs ``core_reset`` (reset in mid-packet) and ``packets``
-       (SHORT, LONG, UNKNOWN_TYPE, BAD_ADDRESS). Both pass at 04c7a7a.
+       (SHORT, UNKNOWN_TYPE, BAD_ADDRESS, and at 04c7a7a the LONG status).
+       Both pass at 04c7a7a.
    * - R6
      - With ``cfg_rsp_ready`` registered at the pin, a two-word readback under
        toggling ready delivers the first word twice and never the second.

@@ -50,9 +50,10 @@ Samples come out in the order in which they went in, one for each accepted
 input sample.
 
 An input strobe that arrives while the core is in reset, or while a sample
-pass is still running, is dropped without an output. So is a strobe in the
-first two audio cycles after an audio reset ends and in the first four after
-a core reset ends. During a core reset the
+pass is still running, is dropped without an output. So is a strobe at the
+first four audio edges after either reset ends (after a core reset shorter
+than two audio cycles, such a strobe may also be taken, see the
+specification, section 7.3). During a core reset the
 audio side keeps ``pcm_out_data`` and holds ``pcm_out_valid`` low. During an
 audio reset both sample ports are idle, ``pcm_out_valid`` is low and
 ``pcm_out_data`` is zero.

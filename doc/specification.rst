@@ -655,13 +655,19 @@ that change. A reset of one domain alone therefore never creates a false or
 repeated sample, and outside its bridge no flop of the running domain
 changes except on its own clock edge.
 
-The audio end of the input crossing ignores strobes while the audio domain
-is in reset and while its bridge of the core reset is low. A strobe in the
-first two audio cycles after the release of ``audio_rst_n``, or in the first
-four after the release of ``core_rst_n``, is therefore dropped, and because
-the core never sees it, it does not set DROPPED. An output sample whose pass
-ends less than six audio cycles before a core reset can be lost, and none is
-created or repeated.
+A receiving end that is cleared by its own domain's reset starts with its
+bridge low, because the bridge's synchronizer is cleared too, and follows the
+toggle in the same way.
+
+The audio end of the input crossing takes strobes only while the audio
+domain is out of reset and its bridge of the core reset is high. After the
+release of either reset, strobes at the first four audio edges are therefore
+dropped and the fifth is taken. A core reset shorter than two audio cycles
+can end before its bridge falls, and then each strobe at the first four
+edges after its release is either dropped or taken as one whole sample. A
+dropped strobe never reaches the core, so it does not set DROPPED. An output
+sample whose pass ends less than six audio cycles before a core reset can be
+lost, and none is created or repeated.
 
 The delay from port to port follows from the steps below, with the audio edge
 that samples ``pcm_in_valid`` high as the reference.
