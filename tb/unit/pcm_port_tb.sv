@@ -17,6 +17,11 @@ module pcm_port_tb;
   localparam int MAYBE = 1;
   localparam int LOST  = 2;
 
+  // What the unit must do with a strobe
+  localparam int TAKE   = 0;
+  localparam int DROP   = 1;
+  localparam int EITHER = 2;
+
   // ==========================================================================
   // Clocks, resets and the unit
   // ==========================================================================
@@ -79,6 +84,8 @@ module pcm_port_tb;
   int received = 0;
   int delivered = 0;
   int lost = 0;
+  int either_sent = 0;
+  int either_taken = 0;
   bit checking = 1'b0;
 
   task automatic report_error(input string message);
@@ -121,6 +128,7 @@ module pcm_port_tb;
   realtime     input_time [DEPTH];
   int          input_edge [DEPTH];
   bit          input_optional [DEPTH];
+  bit          input_either [DEPTH];
   int          input_fate [DEPTH];
   int          input_head = 0;
   int          input_tail = 0;
@@ -128,8 +136,9 @@ module pcm_port_tb;
   // A strobe is set while audio_clk is low, so that rising edge number
   // target samples it, and send_at returns at that edge. Strobes on
   // successive edges are sent by successive calls, and idle() ends them. A
-  // strobe that the unit must drop is not queued.
-  task automatic send_at(input int target, input logic [15:0] word, input bit expect_drop);
+  // strobe that the unit must drop is not queued. One that it may take is
+  // queued as optional, and if taken it must arrive whole and show.
+  task automatic send_at(input int target, input logic [15:0] word, input int kind);
     if (audio_edge >= target)
       report_error($sformatf("strobe for audio edge %0d sent late", target));
     while (audio_edge < target - 1 || audio_clk !== 1'b0)
@@ -137,20 +146,22 @@ module pcm_port_tb;
     pcm_in_valid = 1'b1;
     pcm_in_data  = word;
     @(posedge audio_clk);
-    if (!expect_drop) begin
+    if (kind != DROP) begin
       input_word[input_tail % DEPTH]     = word;
       input_time[input_tail % DEPTH]     = $realtime;
       input_edge[input_tail % DEPTH]     = target;
-      input_optional[input_tail % DEPTH] = 1'b0;
+      input_optional[input_tail % DEPTH] = kind == EITHER;
+      input_either[input_tail % DEPTH]   = kind == EITHER;
       input_fate[input_tail % DEPTH]     = SHOWN;
       input_tail++;
       sent++;
+      either_sent += int'(kind == EITHER);
     end
   endtask
 
-  task automatic send(input logic [15:0] word, input bit expect_drop);
+  task automatic send(input logic [15:0] word, input int kind);
     @(negedge audio_clk);
-    send_at(audio_edge + 1, word, expect_drop);
+    send_at(audio_edge + 1, word, kind);
   endtask
 
   task automatic idle();
@@ -160,7 +171,7 @@ module pcm_port_tb;
   endtask
 
   task automatic send_one(input logic [15:0] word);
-    send(word, 1'b0);
+    send(word, TAKE);
     idle();
   endtask
 
@@ -173,6 +184,7 @@ module pcm_port_tb;
   int          core_cycle [DEPTH];
   int          core_edge [DEPTH];
   int          core_fate [DEPTH];
+  bit          core_either [DEPTH];
   int          core_head = 0;
   int          core_tail = 0;
   int          cycle = 0;
@@ -180,6 +192,7 @@ module pcm_port_tb;
   logic [15:0] output_word [DEPTH];
   int          output_edge [DEPTH];
   int          output_fate [DEPTH];
+  bit          output_either [DEPTH];
   int          output_head = 0;
   int          output_tail = 0;
 
@@ -198,8 +211,9 @@ module pcm_port_tb;
                && $realtime - input_time[input_head % DEPTH] > CYCLE0_LAST * CORE_PERIOD + 1ps) begin
           if (!input_optional[input_head % DEPTH])
             report_error($sformatf("strobe %04h got no cycle 0", input_word[input_head % DEPTH]));
+          if (!input_either[input_head % DEPTH])
+            lost++;
           input_head++;
-          lost++;
         end
         if (input_head == input_tail) begin
           report_error("sample without a strobe");
@@ -213,7 +227,9 @@ module pcm_port_tb;
           core_cycle[core_tail % DEPTH] = cycle + LATENCY;
           core_edge[core_tail % DEPTH]  = input_edge[input_head % DEPTH];
           core_fate[core_tail % DEPTH]  = input_fate[input_head % DEPTH];
+          core_either[core_tail % DEPTH] = input_either[input_head % DEPTH];
           core_tail++;
+          either_taken += int'(input_either[input_head % DEPTH]);
           input_head++;
           received++;
         end
@@ -228,6 +244,7 @@ module pcm_port_tb;
           output_word[output_tail % DEPTH] = core_word[core_head % DEPTH];
           output_edge[output_tail % DEPTH] = core_edge[core_head % DEPTH];
           output_fate[output_tail % DEPTH] = core_fate[core_head % DEPTH];
+          output_either[output_tail % DEPTH] = core_either[core_head % DEPTH];
           output_tail++;
         end
         core_head++;
@@ -274,7 +291,8 @@ module pcm_port_tb;
           if (output_fate[output_head % DEPTH] == MAYBE)
             lost++;
           else
-            report_error($sformatf("no output strobe %0d audio edges after the reference edge", WINDOW_LAST));
+            report_error($sformatf("no output strobe %0d audio edges after the reference edge%s", WINDOW_LAST,
+                                   output_either[output_head % DEPTH] ? " of a strobe taken after a short core reset" : ""));
           output_head++;
         end
       end
@@ -314,6 +332,7 @@ module pcm_port_tb;
       core_fate[i % DEPTH] = fate;
     for (int i = input_head; i < input_tail; i++) begin
       input_optional[i % DEPTH] = !(i == input_head && sample_valid);
+      input_either[i % DEPTH]   = 1'b0;
       input_fate[i % DEPTH]     = fate;
     end
   endtask
@@ -372,32 +391,48 @@ module pcm_port_tb;
   task automatic settle();
     repeat (10) @(negedge audio_clk);
     while (input_head != input_tail && input_optional[input_head % DEPTH]) begin
+      if (!input_either[input_head % DEPTH])
+        lost++;
       input_head++;
-      lost++;
     end
     if (input_head != input_tail || core_head != core_tail || output_head != output_tail)
       report_error("samples left in flight");
   endtask
 
-  // Strobes of the first four audio cycles after a core reset ends and of
-  // the first two after an audio reset ends are dropped. The output of the
-  // strobe taken after them shows up to six audio cycles later, and the
-  // next strobe must wait for it.
-  task automatic core_release_window();
+  // After an audio reset, or a core reset of two audio cycles or more,
+  // strobes at the first four audio edges after the release are dropped and
+  // the fifth is taken. Its output shows up to six audio cycles later, and
+  // the next strobe must wait for it.
+  task automatic release_window();
     for (int n = 1; n <= 4; n++)
-      send_at(release_edge + n, next_word(), 1'b1);
-    idle();
-    send_at(release_edge + 6, next_word(), 1'b0);
+      send_at(release_edge + n, next_word(), DROP);
+    send_at(release_edge + 5, next_word(), TAKE);
     idle();
     repeat (6) @(negedge audio_clk);
   endtask
 
-  task automatic audio_release_window();
-    send_at(release_edge + 1, next_word(), 1'b1);
-    send_at(release_edge + 2, next_word(), 1'b1);
-    send_at(release_edge + 3, next_word(), 1'b0);
+  // A shorter core reset can end before its bridge falls, so a strobe at
+  // edges 1 to 4 may be taken. Each window holds one such strobe, because
+  // two taken strobes closer than about six audio cycles would overwrite
+  // the output holding register. The strobe 8 edges on must be taken.
+  // Position 5 sends only the fifth edge's strobe, which must be taken.
+  task automatic short_window(input int position);
+    if (position <= 4) begin
+      send_at(release_edge + position, next_word(), EITHER);
+      idle();
+      send_at(release_edge + position + 8, next_word(), TAKE);
+    end else begin
+      send_at(release_edge + 5, next_word(), TAKE);
+    end
     idle();
     repeat (6) @(negedge audio_clk);
+  endtask
+
+  task automatic core_window(input realtime length, input int position);
+    if (length >= 2 * AUDIO_PERIOD)
+      release_window();
+    else
+      short_window(position);
   endtask
 
   initial begin
@@ -421,18 +456,49 @@ module pcm_port_tb;
     settle();
 
     // a core reset alone after an odd and after an even count, first while
-    // a sample crosses and then while the ports are quiet
+    // a sample crosses and then while the ports are quiet, short and long
     for (int parity = 0; parity < 2; parity++) begin
       traffic(3 + parity, 8);
       repeat (2) @(negedge audio_clk);
       #(parity * 37ns);
       core_reset(1.5 * AUDIO_PERIOD);
-      core_release_window();
+      short_window(1 + parity);
       traffic(5, 8);
       settle();
       core_reset(4 * CORE_PERIOD);
-      core_release_window();
+      short_window(3 + parity);
       traffic(3, 8);
+      settle();
+      traffic(3 + parity, 8);
+      repeat (2) @(negedge audio_clk);
+      #(parity * 37ns);
+      core_reset(2.5 * AUDIO_PERIOD);
+      release_window();
+      traffic(3, 8);
+      settle();
+    end
+
+    // Short core resets with the window strobe at every position, each pair
+    // twice at other points of the audio cycle
+    for (int n = 0; n < 40; n++) begin
+      repeat (2) @(negedge audio_clk);
+      #(AUDIO_PERIOD * ((n * 37) % 64) / 64.0);
+      case ((n / 5) % 4)
+        0:       core_reset(4 * CORE_PERIOD);
+        1:       core_reset(0.6 * AUDIO_PERIOD);
+        2:       core_reset(1.3 * AUDIO_PERIOD);
+        default: core_reset(1.95 * AUDIO_PERIOD);
+      endcase
+      short_window(1 + n % 5);
+      settle();
+    end
+
+    // core resets just over two audio cycles, at eight points of the cycle
+    for (int n = 0; n < 8; n++) begin
+      repeat (2) @(negedge audio_clk);
+      #(AUDIO_PERIOD * n / 8.0);
+      core_reset(2.05 * AUDIO_PERIOD);
+      release_window();
       settle();
     end
 
@@ -445,7 +511,7 @@ module pcm_port_tb;
       assert_core_reset();
       #(AUDIO_PERIOD * (1.3 + 0.4 * n));
       release_core_reset();
-      core_release_window();
+      core_window(AUDIO_PERIOD * (1.3 + 0.4 * n), 1 + n);
       traffic(4, 8);
       settle();
     end
@@ -456,7 +522,7 @@ module pcm_port_tb;
       traffic(5 + parity, 8);
       #(parity * 150ns);
       audio_reset(2.5 * AUDIO_PERIOD);
-      audio_release_window();
+      release_window();
       traffic(5, 8);
       settle();
     end
@@ -466,7 +532,7 @@ module pcm_port_tb;
     for (int n = 0; n < 6; n++) begin
       traffic(2 + n % 2, 8);
       repeat (4) @(negedge audio_clk);
-      send(next_word(), 1'b0);
+      send(next_word(), TAKE);
       fork
         idle();
       join_none
@@ -475,7 +541,7 @@ module pcm_port_tb;
       assert_audio_reset(1'b0);
       #(AUDIO_PERIOD * (1.1 + 0.3 * n));
       release_audio_reset();
-      audio_release_window();
+      release_window();
       traffic(3, 8);
       settle();
     end
@@ -485,7 +551,7 @@ module pcm_port_tb;
     for (int n = 0; n < 16; n++) begin
       traffic(1 + n % 2, 8);
       repeat (4) @(negedge audio_clk);
-      send(next_word(), 1'b0);
+      send(next_word(), TAKE);
       fork
         idle();
       join_none
@@ -502,6 +568,20 @@ module pcm_port_tb;
       release_audio_reset();
       repeat (6) @(negedge audio_clk);
       traffic(2, 8);
+      settle();
+    end
+
+    // short audio resets, each followed by the window
+    for (int n = 0; n < 8; n++) begin
+      repeat (2) @(negedge audio_clk);
+      #(AUDIO_PERIOD * ((n * 3) % 8) / 8.0);
+      case (n % 4)
+        0:       audio_reset(40ns);
+        1:       audio_reset(0.6 * AUDIO_PERIOD);
+        2:       audio_reset(1.3 * AUDIO_PERIOD);
+        default: audio_reset(1.95 * AUDIO_PERIOD);
+      endcase
+      release_window();
       settle();
     end
 
@@ -524,12 +604,12 @@ module pcm_port_tb;
     audio_reset(AUDIO_PERIOD);
     core_rst_n = 1'b1;
     release_edge = audio_edge;
-    core_release_window();
+    release_window();
     traffic(9, 8);
     settle();
 
-    $display("pcm_port: %0d sent, %0d received, %0d delivered, %0d lost to resets",
-             sent, received, delivered, lost);
+    $display("pcm_port: %0d sent, %0d received, %0d delivered, %0d lost to resets, %0d of %0d strobes after short core resets taken",
+             sent, received, delivered, lost, either_taken, either_sent);
     if (delivered == 0)
       report_error("no sample delivered");
     if (errors != 0)
