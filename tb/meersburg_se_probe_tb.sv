@@ -45,21 +45,40 @@ module meersburg_se_probe_tb;
   // Cycle 0 after its strobe
   // ==========================================================================
   // Every pass starts 4 to 6 core cycles after the edge that sampled its
-  // strobe, and a strobe starts at most one pass.
+  // strobe, and a strobe starts at most one pass. A strobe that the script
+  // marks as dropped must start none, and one that may be dropped must give
+  // an output if it starts a pass.
   always @(posedge bench.dut.u_warp_line.pass_start) begin
     real cycles;
+    int  strobe;
 
     cycles = ($realtime - strobe_ns) / bench.core_period_ns;
+    strobe = bench.samples_strobed - 1;
     if (bench.checking && bench.core_rst_n) begin
       if (!strobe_open)
         bench.fail($sformatf("pass_start %0.2f core cycles after the last strobe, which had started a pass already", cycles));
       else if (cycles <= real'(CYCLE0_FIRST) || cycles > real'(CYCLE0_LAST) + 0.001)
         bench.fail($sformatf("pass_start %0.2f core cycles after the reference edge, outside %0d to %0d",
                              cycles, CYCLE0_FIRST, CYCLE0_LAST));
+      if (strobe >= 0 && bench.sample[strobe][32])
+        bench.fail($sformatf("sample %0d, which must be dropped, started a pass", strobe));
+      else if (strobe >= 0 && bench.sample[strobe][33])
+        fork
+          check_either_output(strobe);
+        join_none
     end
     strobe_open = 1'b0;
     passes++;
   end
+
+  task automatic check_either_output(input int strobe);
+    int taken;
+
+    taken = bench.either_taken;
+    repeat (7) @(posedge bench.audio_clk);
+    if (bench.either_taken == taken)
+      bench.fail($sformatf("sample %0d after a short core reset started a pass but gave no output", strobe));
+  endtask
 
   final
     $display("probe: %0d passes started on %0d strobes", passes, strobes);

@@ -40,6 +40,7 @@ module meersburg_se_tb;
   localparam logic [7:0] OP_AT_OUTPUT      = 8'h10;
   localparam logic [7:0] OP_EQUAL          = 8'h11;
   localparam logic [7:0] OP_LOAD_RACE      = 8'h12;
+  localparam logic [7:0] OP_WAIT_TIME      = 8'h13;
 
   localparam logic [7:0] CODE_OK   = 8'd0;
   localparam logic [7:0] CODE_BUSY = 8'd5;
@@ -113,6 +114,8 @@ module meersburg_se_tb;
   int          outputs_checked  = 0;
   int          outputs_dropped  = 0;
   int          outputs_lost     = 0;
+  int          either_strobes   = 0;
+  int          either_taken     = 0;
   bit          optional [SAMPLE_ENTRIES];
   int          window_low       = 1000;
   int          window_high      = 0;
@@ -143,6 +146,8 @@ module meersburg_se_tb;
   task automatic finish_run();
     $display("%s: %0d output samples compared (%0d strobes dropped as expected, %0d outputs lost to resets), %0d response words compared, %0d request words sent, %0d resets",
              test_name, outputs_checked, outputs_dropped, outputs_lost, responses_received, requests_sent, resets_applied);
+    if (either_strobes > 0)
+      $display("%s: %0d of %0d strobes after short core resets taken", test_name, either_taken, either_strobes);
     if (outputs_checked > 0)
       $display("%s: port window %0d to %0d audio cycles after the reference edge", test_name, window_low, window_high);
     if (errors == 0)
@@ -217,14 +222,19 @@ module meersburg_se_tb;
 
   // A strobe is driven in the audio cycle before the edge that samples it.
   // Between strobes the data pins carry noise, which the design must ignore.
+  // A strobe marked in bit 33 may be dropped, but if its output shows, it
+  // is checked like any other.
   always @(negedge audio_clk) begin
     if (samples_strobed < samples_queued && sample_edge[samples_strobed] == audio_edge + 1) begin
       pcm_in_valid = 1'b1;
       pcm_in_data  = sample[samples_strobed][15:0];
-      if (sample[samples_strobed][32])
+      if (sample[samples_strobed][32]) begin
         outputs_dropped++;
-      else
+      end else begin
+        optional[samples_strobed] = sample[samples_strobed][33];
+        either_strobes += int'(sample[samples_strobed][33]);
         pending.push_back(samples_strobed);
+      end
       samples_strobed++;
     end else begin
       if (samples_strobed < samples_queued && sample_edge[samples_strobed] <= audio_edge)
@@ -260,6 +270,7 @@ module meersburg_se_tb;
             fail($sformatf("sample %0d: output expected %h got %h", index, sample[index][31:16], pcm_out_data));
           window_low  = (delay < window_low)  ? int'(delay) : window_low;
           window_high = (delay > window_high) ? int'(delay) : window_high;
+          either_taken += int'(sample[index][33]);
           outputs_checked++;
         end
         held_output = pcm_out_data;
@@ -271,7 +282,7 @@ module meersburg_se_tb;
         if (pending.size() > 0 && audio_edge - sample_edge[pending[0]] >= WINDOW_LAST) begin
           index = pending.pop_front();
           if (optional[index])
-            outputs_lost++;
+            outputs_lost += int'(!sample[index][33]);
           else
             fail($sformatf("sample %0d: no output within %0d audio cycles", index, WINDOW_LAST));
         end
@@ -569,6 +580,9 @@ module meersburg_se_tb;
         OP_WAIT_CYCLES:
           repeat (argument) @(negedge core_clk);
 
+        OP_WAIT_TIME:
+          #(real'(argument) / 1000.0);
+
         OP_WAIT_RESPONSES:
           while (responses_received < argument)
             @(negedge core_clk);
@@ -659,7 +673,7 @@ module meersburg_se_tb;
       "weights":     $display("weights: weight load refused while enabled or busy, ENABLE cleared in a network pass, ENABLE set while idle, readback during hop work, reload");
       "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends, in a network pass and in a coefficient unit, a knee below the floor");
       "overrun":     $display("overrun: a second strobe one audio cycle after the first, at an 18 ns core clock, is dropped and sets DROPPED");
-      "crossings":   $display("crossings: resets of one domain timed inside the other's clock cycle, drop windows after each release, the delay line kept over audio resets");
+      "crossings":   $display("crossings: resets of one domain timed inside the other's clock cycle, drop windows after each release and after short core resets, the delay line kept over audio resets");
       "sampling_point": $display("sampling_point: ENABLE cleared around hop sampling points and a weight load sent at once");
       "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128, extreme gains and features, WARP changed on every sample");
       default:       $display("%s: command script from tests/cases", test_name);

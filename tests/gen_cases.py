@@ -10,8 +10,9 @@
 #                  sample slots. Commands follow, each an opcode in bits 31:24
 #                  and an argument in bits 23:0, some with words of their own.
 #   NAME.pcm.hex   one sample slot a line. Bit 32 marks a strobe that the
-#                  design must drop, bits 31:16 hold the expected output and
-#                  bits 15:0 the input sample.
+#                  design must drop and bit 33 one that it may drop, bits
+#                  31:16 hold the expected output and bits 15:0 the input
+#                  sample.
 #   NAME.rsp.hex   one response word a line: compare mask (32 bits), first
 #                  flag (4 bits) and data (32 bits).
 #
@@ -48,13 +49,17 @@
 #                            right after; the load must be refused exactly
 #                            when the hop has started, and over the run both
 #                            outcomes must occur
+#   13      WAIT_TIME n      n picoseconds
 #
 # The model works at sample level. Every request that changes the design
 # completes between two strobes and is followed by a BEFORE check on the next
 # one. A WARP write that lands inside a pass counts as made after it. A sample
 # whose strobe is followed by an audio reset within a few core cycles is taken
-# by the model, and its output is lost.
+# by the model, and its output is lost. A strobe that the design may drop or
+# take must leave the model as it was, or be followed by a core reset before
+# anything else reaches the model.
 
+import copy
 import math
 import random
 import sys
@@ -84,12 +89,14 @@ RESET_RELEASE = 0x0F
 AT_OUTPUT = 0x10
 EQUAL = 0x11
 LOAD_RACE = 0x12
+WAIT_TIME = 0x13
 
 CORE = 1
 AUDIO = 2
 
 SLOT_CYCLES = 3600
 CORE_PERIOD_US = 0.00868
+AUDIO_PERIOD_NS = 488.28
 FULL_MASK = 0xFFFFFFFF
 BUSY_MASK = FULL_MASK & ~model.STATUS_BUSY
 CODE_MASK = FULL_MASK & ~0xFF
@@ -110,6 +117,7 @@ class Script:
         self.responses = []
         self.processed = 0
         self.cycles = 2000
+        self.unsettled = False
 
     def emit(self, opcode, argument=0, words=()):
         assert 0 <= argument < 1 << 24
@@ -117,12 +125,16 @@ class Script:
         self.commands.extend(word & 0xFFFFFFFF for word in words)
 
     # samples
-    def stream(self, values, dropped=(), spacing=0, overrun=()):
+    def stream(self, values, dropped=(), spacing=0, overrun=(), optional=()):
+        """Queue slots. A strobe in optional may be dropped, and the bench
+        pops it from its queue 6 audio cycles after its edge, so the next
+        strobe must come 8 or more cycles later."""
         first = len(self.slots)
+        assert not optional or spacing >= 8
         for offset, value in enumerate(values):
             index = first + offset
             self.slots.append({"input": value, "dropped": index in dropped or index in overrun,
-                               "overrun": index in overrun, "output": None})
+                               "overrun": index in overrun, "optional": index in optional, "output": None})
         self.emit(SAMPLES, spacing << 16 | len(values))
         self.cycles += len(values) * SLOT_CYCLES
         return first
@@ -131,10 +143,21 @@ class Script:
         while self.processed <= index:
             slot = self.slots[self.processed]
             if slot["overrun"]:
+                self.settle()
                 self.block.drop_sample()
+            elif slot["optional"]:
+                self.settle()
+                trial = copy.deepcopy(self.block)
+                slot["output"] = trial.sample(slot["input"])
+                trial.sample_count = self.block.sample_count
+                self.unsettled = vars(trial) != vars(self.block) or bool(self.block.registers[model.CONTROL] & 1)
             elif not slot["dropped"]:
+                self.settle()
                 slot["output"] = self.block.sample(slot["input"])
             self.processed += 1
+
+    def settle(self):
+        assert not self.unsettled, f"{self.name}: a strobe that may be dropped changed the model, and no core reset followed"
 
     def next_accepted(self):
         for index in range(self.processed, len(self.slots)):
@@ -161,6 +184,7 @@ class Script:
 
     # requests
     def feed(self, words, first):
+        self.settle()
         for position, word in enumerate(words):
             is_header = first and position == 0
             answer = self.port.feed(word, is_header)
@@ -211,6 +235,7 @@ class Script:
         self.emit(opcode, first << 12 | last)
         if opcode == CORE_RESET:
             self.port.reset()
+            self.unsettled = False
         else:
             self.block.reset_audio()
         self.processed = last + 1
@@ -231,6 +256,7 @@ class Script:
         self.emit(RESET_ASSERT, kinds)
         if kinds & CORE:
             self.port.reset()
+            self.unsettled = False
         elif kinds & AUDIO:
             self.block.reset_audio()
 
@@ -241,6 +267,14 @@ class Script:
         assert all(self.slots[slot]["dropped"] for slot in range(self.processed, last + 1))
         self.at_edge(index, edges, offset_ns)
         self.emit(RESET_RELEASE, kinds)
+
+    def core_reset_pulse(self, index, position, length_ns, release_ns):
+        """A core reset of length_ns, released release_ns after the audio
+        edge that comes position edges before the slot of sample index."""
+        before = max(0, math.ceil((length_ns - release_ns) / AUDIO_PERIOD_NS))
+        self.timed_reset(CORE, index, -position - before, before * AUDIO_PERIOD_NS + release_ns - length_ns)
+        self.emit(WAIT_TIME, round(length_ns * 1000))
+        self.emit(RESET_RELEASE, CORE)
 
     # common sequences
     def load_weights(self, weights, before=None):
@@ -297,7 +331,8 @@ class Script:
         CASES.mkdir(parents=True, exist_ok=True)
         (CASES / f"{self.name}.cmd.hex").write_text(note + "".join(f"{word:08X}\n" for word in head + self.commands))
         (CASES / f"{self.name}.pcm.hex").write_text(note + "".join(
-            f"{int(slot['dropped'])}{(slot['output'] or 0) & 0xFFFF:04X}{slot['input'] & 0xFFFF:04X}\n" for slot in self.slots))
+            f"{int(slot['dropped']) | int(slot['optional']) << 1:X}{(slot['output'] or 0) & 0xFFFF:04X}"
+            f"{slot['input'] & 0xFFFF:04X}\n" for slot in self.slots))
         (CASES / f"{self.name}.rsp.hex").write_text(note + "".join(
             f"{mask:08X}{first:01X}{data:08X}\n" for mask, first, data in self.responses))
         outputs = [slot["output"] for slot in self.slots if not slot["dropped"]]
@@ -802,31 +837,33 @@ def crossings():
         script.timed_reset(AUDIO, index, 30, 3.1 + 2.9 * offset)
         script.timed_release(AUDIO, index + 1, -20, 101.3)
 
-    # Strobes in the first two audio cycles after an audio reset ends are
-    # dropped, and the third is taken.
+    # Strobes at the first four audio edges after an audio reset ends are
+    # dropped, and the fifth is taken.
     script.timed_reset(AUDIO, first + 39, 12, 200.0)
-    window = script.stream([1111, -2222, 3333], dropped={len(script.slots), len(script.slots) + 1}, spacing=1)
+    window = script.stream([1111, -2222, 3333, -4444, 5555], dropped=set(range(len(script.slots), len(script.slots) + 4)),
+                           spacing=1)
     script.timed_release(AUDIO, window, -1, 333.3)
     script.stream(tone_and_noise(2, 1003, amplitude=9000, frequency=1200))
 
     # Core resets while pcm_out_valid is high, before and after the falling
-    # audio edge, with the strobes of the first four audio cycles after the
-    # release dropped
+    # audio edge, with the strobes at the first four audio edges after the
+    # release dropped and the fifth taken
     for offset_ns in (81.7, 402.9):
         index = len(script.slots) - 1
         script.wait_sample(index, 1)
         script.timed_reset(CORE, index, 0, offset_ns, output=True)
-        window = script.stream([4000, -4000, 4001, -4001], dropped=set(range(len(script.slots), len(script.slots) + 4)),
-                               spacing=1)
+        window = script.stream([4000, -4000, 4001, -4001, 4002],
+                               dropped=set(range(len(script.slots), len(script.slots) + 4)), spacing=1)
         script.timed_release(CORE, window, -1, 123.4)
+        script.wait_sample(window + 4, 1)
         script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
         script.stream(tone_and_noise(3, 1004 + len(script.slots), amplitude=9000))
 
-    # A core reset during a pass, released so that a strobe falls in the
-    # fourth audio cycle after the release and another in the sixth
+    # A core reset during a pass, released so that a strobe falls at the
+    # fourth audio edge after the release and another at the fifth
     index = len(script.slots) - 1
     script.timed_reset(CORE, index, 0, 20.5 * period)
-    window = script.stream([5000, -5000], dropped={len(script.slots)}, spacing=2)
+    window = script.stream([5000, -5000], dropped={len(script.slots)}, spacing=1)
     script.timed_release(CORE, window, -4, 17.7)
     script.wait_sample(window + 1, 1)
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
@@ -836,6 +873,22 @@ def crossings():
     index = len(script.slots) - 1
     script.timed_reset(CORE, index, 17, 250.1)
     script.timed_release(CORE, index, 40, 60.6)
+
+    # Core resets from 4 core cycles to 2.05 audio cycles, each released so
+    # that one strobe falls at edge 1 to 5 after the release. After the
+    # short ones a strobe at edges 1 to 4 may be dropped or taken. A core
+    # reset comes before the next strobe, so either outcome leaves the same
+    # state.
+    cases = [(length, position) for length in (2.05 * AUDIO_PERIOD_NS, 4 * period, 0.6 * AUDIO_PERIOD_NS,
+                                               1.3 * AUDIO_PERIOD_NS, 1.95 * AUDIO_PERIOD_NS)
+             for position in range(1, 6)]
+    start = len(script.slots)
+    window = {start + n for n, (_, position) in enumerate(cases) if position < 5}
+    either = {index for index in window if cases[index - start][0] < 2 * AUDIO_PERIOD_NS}
+    script.stream([(-1) ** n * (1000 + 1234 * n) for n in range(len(cases))], dropped=window - either, spacing=16,
+                  optional=either)
+    for n, (length, position) in enumerate(cases):
+        script.core_reset_pulse(start + n, position, length, 11.3 + (97.1 * n) % 460)
 
     # Silence with the engine off, so that a sample taken or not leaves the
     # same state. Audio resets from 0.4 to 7.6 core cycles after the edge
