@@ -63,12 +63,27 @@ crossings       audio resets 4.3 to 6.6 core cycles after a reference edge,
                 whose sample must enter the delay line with its output
                 lost, audio resets with no sample in flight, core resets
                 while ``pcm_out_valid`` is high, during a pass and with the
-                ports quiet, strobes in the release windows, and audio
+                ports quiet, strobes at edges 1 to 5 after an audio reset
+                and after core resets, 25 core reset pulses of 4 core cycles to 2.05 audio cycles
+                with one strobe at edge 1 to 5 after each, and audio
                 resets 0.4 to 7.6 core cycles after a strobe on silence
 sampling_point  ENABLE cleared at six successive core cycles around the
                 sampling points of six hops, each followed at once by a
                 weight load and a STATUS read
 ==============  =============================================================  ===============
+
+The drop windows are those of specification section 7.3. After an audio
+reset of any length, and after a core reset of two audio cycles or more, the
+strobes at the first four audio edges after the release must be dropped and
+the one at the fifth edge taken. After a shorter core reset a strobe at
+edges 1 to 4 may be dropped or taken, and the one at edge 5 must be taken. A
+strobe that is taken must give one output sample, whole and within the port
+window. The generator marks a strobe that may be dropped in bit 33 of the
+sample file, and the crossings run puts a core reset between each such strobe
+and the next, because the model cannot know whether the strobe was taken.
+The sign-off bench sees such a strobe only through its output, so a strobe
+that is taken and loses its output looks dropped to it. ``tb/probe.sh``
+catches that case.
 
 The sample whose strobe an audio reset follows within about four core
 cycles may or may not be taken, so the crossings run sweeps that range only
@@ -93,7 +108,9 @@ specification section 3.4 (``pass_start``, ``pass_busy``, ``pass_done``,
 ``hop_end``, ``section_valid``, ``result_valid``, ``tap_load_done``) to
 change only at a rising ``core_clk`` edge while ``core_rst_n`` is high, and
 every ``pass_start`` to follow a strobe that started no other pass by 4 to 6
-core cycles. CI runs it beside the sign-off bench.
+core cycles. A strobe that the script marks as dropped must start no pass,
+and an optional strobe that starts one must give its output within 7 audio
+cycles. CI runs it beside the sign-off bench.
 
 The new checks were each seen to fail once. The off-edge checks of the
 testbench and of the unit bench failed on the crossings before 5a79ada
@@ -107,6 +124,19 @@ RAMP_MAX (backpressure), and a sweep of two offsets before the sampling
 point (sampling_point). The load check failed on a copy of the testbench
 that read the BUSY code as 4.
 
+The drop windows were seen to fail in the same way. The unit bench failed on
+copies of ``pcm_port`` whose input side saw the core bridge one flop later
+(``strobe 97dd got no cycle 0``) and whose bridge synchronizer was not
+cleared by the audio reset (``sample without a strobe``), and its word
+compare on a copy that took the low byte from the previous audio cycle. The
+crossings run failed on case files with the fifth strobe after an audio reset
+marked dropped (``extra pcm_out_valid``), an edge-4 strobe after a 2.05-cycle
+core reset marked taken (``no output within 6 audio cycles``) and a wrong
+output on an optional strobe (``output expected``). The probe failed the
+first of these with ``sample 44, which must be dropped, started a pass``. The
+generator refuses a script in which an optional strobe is followed by a
+sample with no core reset between them.
+
 3. Unit benches
 ===============
 
@@ -117,13 +147,16 @@ expected value.
 ==============  ==============================================================
 Bench           Contents
 ==============  ==============================================================
-pcm_port        435 strobes on unrelated clocks, each reset alone after odd
+pcm_port        544 strobes on unrelated clocks, each reset alone after odd
                 and even counts, windows of both crossings, audio resets
                 inside the core cycle in which ``sample_valid`` is high and
                 at 16 points after a strobe, core resets while
-                ``pcm_out_valid`` is high, the strobes of the release
-                windows, and ``sample_valid`` and the output port changing
-                only at their own clock edges
+                ``pcm_out_valid`` is high, the release windows after audio
+                resets of 40 ns to 2.5 audio cycles and core resets of 2.05
+                and 2.5 audio cycles, 46 core resets shorter than two audio
+                cycles with a strobe at one of edges 1 to 5, and
+                ``sample_valid`` and the output port changing only at their
+                own clock edges
 warp_line       592 samples, every section output, dropped samples, resets
 warp_fir        420 passes and 12 tap loads, extreme falling targets
 band_analysis   45 hops, zero and full-scale taps, carried means
@@ -186,30 +219,57 @@ saturation within about ten samples, and the saturation run does so.
 Coverage and the mutants are judged by the sign-off command. The code that
 no input reaches is excluded in ``signoff/meersburg_se.toml`` with its
 reason, and every surviving mutant has a row in ``signoff/pending`` that
-explains why no test within the specification can catch it. Coverage and
-the mutants need every run to pass, so they have not been judged with the
-crossings and sampling_point runs while crossings fails (section 6).
+explains why no test within the specification can catch it. The results of
+``--only lock,design,bench,coverage,mutants`` at 51f19e4, with every run of
+the sign-off bench passing, are given below.
+
+=====================================  ===========  ============
+Figure                                 Result       Bar
+=====================================  ===========  ============
+all runs together                      26.5 s       40 s
+lines reached                          99.9%        90%
+branches reached                       99.6%        90%
+mutants caught, all                    27 of 30     26 of 30
+mutants caught, control logic          18 of 20     14 of 20
+=====================================  ===========  ============
+
+The run time was taken with three runs in parallel on a loaded machine. The
+five survivors are the rows ``mutant_*`` of ``signoff/pending``.
 
 6. Known misses
 ===============
 
 The tests below fail on the RTL at 727f7d6 and stay in until the
-specification or the RTL changes. Each is a disagreement between the
-specification's drop windows and the crossings with reset bridges.
+specification or the RTL changes. Each comes from the reset bridges of the
+output crossing, whose audio end follows the toggle without flagging a
+change while its bridge of the core reset is low and for four cycles after
+it rises.
 
 ==========================  ==============================================================
 Test                        Failure
 ==========================  ==============================================================
-crossings                   the strobe in the third audio cycle after an audio reset
-                            ends is dropped (``sample 42: no output within 6 audio
-                            cycles``), and the next two outputs differ, because the
-                            delay line lacks that sample
-pcm_port unit bench         the same strobe is dropped eight times (``strobe 079e got no
-                            cycle 0``), because the RTL drops every strobe up to the
-                            fourth audio cycle after the release
-pcm_port unit bench         after a core reset shorter than about two audio cycles
-                            (4 core cycles, 1.3 audio cycles) the strobes in the first
-                            and second audio cycles after the release are taken
-                            (``sample without a strobe``, five times)
-``tb/probe.sh`` crossings   the failure of the crossings run above
+pcm_port unit bench         a strobe at edge 1 or 2 after a core reset shorter than two
+                            audio cycles reaches the core, but its output never shows
+                            (``no output strobe 6 audio edges after the reference edge
+                            of a strobe taken after a short core reset``, 7 of the 38
+                            optional strobes). Specification section 7.3 lets such a
+                            strobe be taken only as one whole sample, and interface
+                            section 2 gives one output for each accepted sample.
+pcm_port unit bench         a core reset of 2.5 audio cycles asserted 2.5 audio cycles
+                            after a strobe lets that sample's output show at the fifth
+                            edge while ``core_rst_n`` is still low (``output strobe
+                            during a core reset``, twice), because the bridge falls only
+                            at the second audio edge after the reset. Specification
+                            section 7.2 holds ``pcm_out_valid`` low during a core
+                            reset.
+``tb/probe.sh`` crossings   the first case seen at the block: samples 73, 74 and 78,
+                            strobed at edges 1 and 2 after core resets of 4 core cycles
+                            and 0.6 audio cycles, start a pass and give no output
+                            (``sample 73 after a short core reset started a pass but
+                            gave no output``)
 ==========================  ==============================================================
+
+A sample lost in this way still enters the delay line and counts towards the
+hop, so the outputs that follow can differ from those of a design that
+dropped the strobe. The sign-off bench cannot see this, because the crossings
+run resets the core again before the next strobe.
