@@ -838,12 +838,14 @@ def crossings():
         script.timed_release(AUDIO, index + 1, -20, 101.3)
 
     # Strobes at the first four audio edges after an audio reset ends are
-    # dropped, and the fifth is taken.
+    # dropped, and the fifth is taken. The dropped ones must not set DROPPED.
     script.timed_reset(AUDIO, first + 39, 12, 200.0)
     window = script.stream([1111, -2222, 3333, -4444, 5555], dropped=set(range(len(script.slots), len(script.slots) + 4)),
                            spacing=1)
     script.timed_release(AUDIO, window, -1, 333.3)
     script.stream(tone_and_noise(2, 1003, amplitude=9000, frequency=1200))
+    script.wait_sample(window + 4, 1)
+    script.read(model.STATUS, 1)
 
     # Core resets while pcm_out_valid is high, before and after the falling
     # audio edge, with the strobes at the first four audio edges after the
@@ -856,6 +858,7 @@ def crossings():
                                dropped=set(range(len(script.slots), len(script.slots) + 4)), spacing=1)
         script.timed_release(CORE, window, -1, 123.4)
         script.wait_sample(window + 4, 1)
+        script.read(model.STATUS, 1)
         script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
         script.stream(tone_and_noise(3, 1004 + len(script.slots), amplitude=9000))
 
