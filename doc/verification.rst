@@ -64,7 +64,8 @@ crossings       audio resets 4.3 to 6.6 core cycles after a reference edge,
                 lost, audio resets with no sample in flight, core resets
                 while ``pcm_out_valid`` is high, during a pass and with the
                 ports quiet, strobes at edges 1 to 5 after an audio reset
-                and after core resets, 25 core reset pulses of 4 core cycles to 2.05 audio cycles
+                and after core resets with STATUS read after them (DROPPED
+                clear), 25 core reset pulses of 4 core cycles to 2.05 audio cycles
                 with one strobe at edge 1 to 5 after each, and audio
                 resets 0.4 to 7.6 core cycles after a strobe on silence
 sampling_point  ENABLE cleared at six successive core cycles around the
@@ -132,7 +133,8 @@ compare on a copy that took the low byte from the previous audio cycle. The
 crossings run failed on case files with the fifth strobe after an audio reset
 marked dropped (``extra pcm_out_valid``), an edge-4 strobe after a 2.05-cycle
 core reset marked taken (``no output within 6 audio cycles``) and a wrong
-output on an optional strobe (``output expected``). The probe failed the
+output on an optional strobe (``output expected``), and on response files
+that expected DROPPED after the windows. The probe failed the
 first of these with ``sample 44, which must be dropped, started a pass``. The
 generator refuses a script in which an optional strobe is followed by a
 sample with no core reset between them.
@@ -220,21 +222,22 @@ Coverage and the mutants are judged by the sign-off command. The code that
 no input reaches is excluded in ``signoff/meersburg_se.toml`` with its
 reason, and every surviving mutant has a row in ``signoff/pending`` that
 explains why no test within the specification can catch it. The results of
-``--only lock,design,bench,coverage,mutants`` at 51f19e4, with every run of
+``--only lock,design,bench,coverage,mutants`` at fe42f79, with every run of
 the sign-off bench passing, are given below.
 
 =====================================  ===========  ============
 Figure                                 Result       Bar
 =====================================  ===========  ============
-all runs together                      26.5 s       40 s
+all runs together                      33.3 s       40 s
 lines reached                          99.9%        90%
 branches reached                       99.6%        90%
 mutants caught, all                    27 of 30     26 of 30
 mutants caught, control logic          18 of 20     14 of 20
 =====================================  ===========  ============
 
-The run time was taken with three runs in parallel on a loaded machine. The
-five survivors are the rows ``mutant_*`` of ``signoff/pending``.
+The run time was taken with three runs in parallel on a loaded machine, and
+the same runs took 25.7 s one after another on one core. The five survivors
+are the rows ``mutant_*`` of ``signoff/pending``.
 
 6. Known misses
 ===============
