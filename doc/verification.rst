@@ -243,10 +243,11 @@ are the rows ``mutant_*`` of ``signoff/pending``.
 ===============
 
 The tests below fail on the RTL at 727f7d6 and stay in until the
-specification or the RTL changes. Each comes from the reset bridges of the
-output crossing, whose audio end follows the toggle without flagging a
-change while its bridge of the core reset is low and for four cycles after
-it rises.
+specification or the RTL changes. Both come from the bridge of the core
+reset at the audio end of the output crossing. That end follows the toggle
+without flagging a change while the bridge is low and for four cycles after
+it rises, and the bridge falls only at the second audio edge after the core
+reset is asserted.
 
 ==========================  ==============================================================
 Test                        Failure
@@ -261,10 +262,8 @@ pcm_port unit bench         a strobe at edge 1 or 2 after a core reset shorter t
 pcm_port unit bench         a core reset of 2.5 audio cycles asserted 2.5 audio cycles
                             after a strobe lets that sample's output show at the fifth
                             edge while ``core_rst_n`` is still low (``output strobe
-                            during a core reset``, twice), because the bridge falls only
-                            at the second audio edge after the reset. Specification
-                            section 7.2 holds ``pcm_out_valid`` low during a core
-                            reset.
+                            during a core reset``, twice). Specification section 7.2
+                            holds ``pcm_out_valid`` low during a core reset.
 ``tb/probe.sh`` crossings   the first case seen at the block: samples 73, 74 and 78,
                             strobed at edges 1 and 2 after core resets of 4 core cycles
                             and 0.6 audio cycles, start a pass and give no output
