@@ -51,10 +51,11 @@ input sample.
 
 An input strobe that arrives while the core is in reset, or while a sample
 pass is still running, is dropped without an output. So is a strobe at the
-first four audio edges after either reset ends (after a core reset shorter
-than two audio cycles, such a strobe may also be taken, see the
-specification, section 7.3). During a core reset the
-audio side keeps ``pcm_out_data`` and holds ``pcm_out_valid`` low. During an
+first eight audio edges after either reset ends (specification, section
+7.3). During a core reset the
+audio side keeps ``pcm_out_data`` and holds ``pcm_out_valid`` low from the
+fifth audio edge after the reset is asserted. At the first four, the output
+of a pass that ended before the reset can still appear. During an
 audio reset both sample ports are idle, ``pcm_out_valid`` is low and
 ``pcm_out_data`` is zero.
 
@@ -257,10 +258,10 @@ Write in the cycle of a sampling point                  takes effect at the foll
 Clearing ENABLE during hop work                         the hop's work and its tap load complete
 New tap set while the previous ramp runs                the ramp restarts from the current taps towards the new targets
 CLEAR in the cycle in which a figure is measured        the clear wins and that measurement is lost
-Core reset alone in mid-traffic                         core state cleared; output holds with pcm_out_valid low; see 7.2
+Core reset alone in mid-traffic                         core state cleared; output holds, pcm_out_valid low from the fifth audio edge; see 7.1
 Audio reset alone in mid-traffic                        samples stop; weights, parameters and taps are kept
 First request word in the cycle after reset ends        not accepted: cfg_req_ready is low until the SRAMs are cleared
-First input strobe in the cycle after a reset ends      dropped without setting DROPPED while the crossing's synchronizer settles
+First input strobe in the cycle after a reset ends      dropped without setting DROPPED, as is every strobe at the first eight audio edges
 ======================================================  =======================================================================================
 
 7. Reset behaviour
@@ -272,14 +273,15 @@ First input strobe in the cycle after a reset ends      dropped without setting 
 A core reset clears the registers to their reset values, the delay-line state,
 the taps (to a unit impulse), the status, the sample and hop counters and the
 parser, and then the state and history SRAMs. It keeps the weights. A packet in
-flight is lost without a response.
+flight is lost without a response. The audio side sees the core reset two
+or three audio cycles after it is asserted (specification, section 7.2).
 
 7.2 Audio reset
 ---------------
 
 An audio reset clears the audio-side sample registers and the audio ends of
-both crossings. The core ends see it through their reset bridge two or three
-core cycles later and are held without flagging a change. A sample pass
+both crossings. The core ends see it through the audio end's readiness two or
+three core cycles later and are held without flagging a change. A sample pass
 already running in the core completes, and its output is lost. No false or
 repeated sample appears after either reset, and no flop of the running domain
 changes between its clock edges (specification, section 7.3).

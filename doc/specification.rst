@@ -626,13 +626,15 @@ and input samples are dropped until the core is out of reset. An audio reset
 alone stops the samples, and the core keeps its weights, parameters, taps and
 delay-line state.
 
-Each domain learns of the other's reset through a reset bridge: a reset
-synchronizer of its own clock, asserted asynchronously by the other domain's
-reset pin, followed by a two-flop synchronizer. The bridge output (``live``)
-is low from two or three cycles after the other reset is asserted until four
-or five cycles after it is released, and it is used only as a synchronous
+The audio domain learns of a core reset through a reset bridge: a reset
+synchronizer of the audio clock, asserted asynchronously by ``core_rst_n``,
+followed by a two-flop synchronizer. The bridge output (``core_live``) is
+low from two or three audio cycles after the core reset is asserted until
+four cycles after it is released, and it is used only as a synchronous
 clear. The bridge holds a reset pulse of any width for at least two cycles,
-so a pulse shorter than a clock period is never missed.
+so a pulse shorter than a clock period is never missed. The core learns of
+an audio reset through the audio end's readiness (section 7.3), which an
+audio reset clears at once and a two-flop synchronizer carries into the core.
 
 7.3 Sample crossings
 --------------------
@@ -645,29 +647,34 @@ back the same way from the output holding register to the audio-domain
 output register.
 
 The sending end of each crossing is cleared by its own domain's reset, and
-the toggle changes to 0 when it was 1. The receiving end follows the toggle
-without flagging a change while its bridge is low and for four cycles after
-the bridge rises, until the four toggle flops and the flop that holds the
-last value seen have taken the toggle's value. The bridge falls at most three
-cycles after the reset, and the toggle change that the reset causes reaches
-the change detector four or five cycles after it, so the bridge always masks
-that change. A reset of one domain alone therefore never creates a false or
-repeated sample, and outside its bridge no flop of the running domain
-changes except on its own clock edge.
+the toggle changes to 0 when it was 1. The audio end of the output crossing
+follows the toggle without flagging a change while ``core_live`` is low and
+for four cycles after it rises, until the four toggle flops and the flop
+that holds the last value seen have taken the toggle's value. The audio end
+is ready (``audio_ready``) once those four cycles have passed. The core end
+of the input crossing follows the toggle without flagging a change while
+``audio_ready``, seen through its synchronizer, is low. Either mask falls at
+most three cycles after the reset that it stands for, and the toggle change
+that the reset causes reaches the change detector four or five cycles after
+it, so the mask always covers that change. A reset of one domain alone
+therefore never creates a false or repeated sample, and outside the
+synchronizers no flop of the running domain changes except on its own clock
+edge.
 
-A receiving end that is cleared by its own domain's reset starts with its
-bridge low, because the bridge's synchronizer is cleared too, and follows the
-toggle in the same way.
+The audio end takes strobes only while it is ready, so that the output of
+every sample that the core takes can be delivered. After the release of
+either reset, strobes at the first eight audio edges are dropped and the
+ninth is taken. After its own reset, the core end takes no sample until it
+has seen ``audio_ready`` low, because after a short core reset the audio
+end may not have noticed the reset yet. A strobe that the audio end takes in
+that time is followed without a flag in the core and dropped. A dropped
+strobe never reaches the delay line and does not set DROPPED. Every sample
+that the core takes gives an output unless a reset follows it.
 
-The audio end of the input crossing takes strobes only while the audio
-domain is out of reset and its bridge of the core reset is high. After the
-release of either reset, strobes at the first four audio edges are therefore
-dropped and the fifth is taken. A core reset shorter than two audio cycles
-can end before its bridge falls, and then each strobe at the first four
-edges after its release is either dropped or taken as one whole sample. A
-dropped strobe never reaches the core, so it does not set DROPPED. An output
-sample whose pass ends less than six audio cycles before a core reset can be
-lost, and none is created or repeated.
+A core reset reaches ``pcm_out_valid`` only through ``core_live``, so the
+output of a pass that ended before the reset can still appear at the first
+four audio edges after the reset is asserted, or be lost. From the fifth
+edge on, ``pcm_out_valid`` stays low until the core's next sample.
 
 The delay from port to port follows from the steps below, with the audio edge
 that samples ``pcm_in_valid`` high as the reference.
