@@ -18,9 +18,12 @@ module pcm_port_tb;
   localparam int LOST  = 2;
 
   // What the unit must do with a strobe
-  localparam int TAKE   = 0;
-  localparam int DROP   = 1;
-  localparam int EITHER = 2;
+  localparam int TAKE = 0;
+  localparam int DROP = 1;
+
+  // Last audio edge after a core reset's assertion at which an output
+  // already on its way may still show
+  localparam int CUT_LAST = 4;
 
   // ==========================================================================
   // Clocks, resets and the unit
@@ -84,8 +87,7 @@ module pcm_port_tb;
   int received = 0;
   int delivered = 0;
   int lost = 0;
-  int either_sent = 0;
-  int either_taken = 0;
+  int dropped = 0;
   bit checking = 1'b0;
 
   task automatic report_error(input string message);
@@ -98,6 +100,8 @@ module pcm_port_tb;
   // Edges
   // ==========================================================================
   int      audio_edge = 0;
+  int      release_edge = 0;
+  int      core_reset_edge = -100;
   realtime audio_rise = 0.0;
   realtime core_rise  = 0.0;
 
@@ -128,16 +132,18 @@ module pcm_port_tb;
   realtime     input_time [DEPTH];
   int          input_edge [DEPTH];
   bit          input_optional [DEPTH];
-  bit          input_either [DEPTH];
   int          input_fate [DEPTH];
   int          input_head = 0;
   int          input_tail = 0;
 
+  // words of the last dropped strobes, to name one that reaches the core
+  logic [15:0] dropped_word [8];
+  int          dropped_edge [8];
+
   // A strobe is set while audio_clk is low, so that rising edge number
   // target samples it, and send_at returns at that edge. Strobes on
   // successive edges are sent by successive calls, and idle() ends them. A
-  // strobe that the unit must drop is not queued. One that it may take is
-  // queued as optional, and if taken it must arrive whole and show.
+  // strobe that the unit must drop is not queued.
   task automatic send_at(input int target, input logic [15:0] word, input int kind);
     if (audio_edge >= target)
       report_error($sformatf("strobe for audio edge %0d sent late", target));
@@ -146,18 +152,27 @@ module pcm_port_tb;
     pcm_in_valid = 1'b1;
     pcm_in_data  = word;
     @(posedge audio_clk);
-    if (kind != DROP) begin
+    if (kind == DROP) begin
+      dropped_word[dropped % 8] = word;
+      dropped_edge[dropped % 8] = target - release_edge;
+      dropped++;
+    end else begin
       input_word[input_tail % DEPTH]     = word;
       input_time[input_tail % DEPTH]     = $realtime;
       input_edge[input_tail % DEPTH]     = target;
-      input_optional[input_tail % DEPTH] = kind == EITHER;
-      input_either[input_tail % DEPTH]   = kind == EITHER;
+      input_optional[input_tail % DEPTH] = 1'b0;
       input_fate[input_tail % DEPTH]     = SHOWN;
       input_tail++;
       sent++;
-      either_sent += int'(kind == EITHER);
     end
   endtask
+
+  function automatic string dropped_source(input logic [15:0] word);
+    for (int n = 0; n < 8 && n < dropped; n++)
+      if (dropped_word[n] === word)
+        return $sformatf(", the word of the strobe at edge %0d after a release, which must be dropped", dropped_edge[n]);
+    return "";
+  endfunction
 
   task automatic send(input logic [15:0] word, input int kind);
     @(negedge audio_clk);
@@ -184,7 +199,6 @@ module pcm_port_tb;
   int          core_cycle [DEPTH];
   int          core_edge [DEPTH];
   int          core_fate [DEPTH];
-  bit          core_either [DEPTH];
   int          core_head = 0;
   int          core_tail = 0;
   int          cycle = 0;
@@ -192,7 +206,7 @@ module pcm_port_tb;
   logic [15:0] output_word [DEPTH];
   int          output_edge [DEPTH];
   int          output_fate [DEPTH];
-  bit          output_either [DEPTH];
+  int          output_last [DEPTH];
   int          output_head = 0;
   int          output_tail = 0;
 
@@ -211,12 +225,11 @@ module pcm_port_tb;
                && $realtime - input_time[input_head % DEPTH] > CYCLE0_LAST * CORE_PERIOD + 1ps) begin
           if (!input_optional[input_head % DEPTH])
             report_error($sformatf("strobe %04h got no cycle 0", input_word[input_head % DEPTH]));
-          if (!input_either[input_head % DEPTH])
-            lost++;
+          lost++;
           input_head++;
         end
         if (input_head == input_tail) begin
-          report_error("sample without a strobe");
+          report_error($sformatf("sample %04h without a strobe%s", sample_data, dropped_source(sample_data)));
         end else begin
           delay = $realtime - input_time[input_head % DEPTH];
           if (delay <= CYCLE0_FIRST * CORE_PERIOD || delay > CYCLE0_LAST * CORE_PERIOD + 1ps)
@@ -227,9 +240,7 @@ module pcm_port_tb;
           core_cycle[core_tail % DEPTH] = cycle + LATENCY;
           core_edge[core_tail % DEPTH]  = input_edge[input_head % DEPTH];
           core_fate[core_tail % DEPTH]  = input_fate[input_head % DEPTH];
-          core_either[core_tail % DEPTH] = input_either[input_head % DEPTH];
           core_tail++;
-          either_taken += int'(input_either[input_head % DEPTH]);
           input_head++;
           received++;
         end
@@ -244,7 +255,7 @@ module pcm_port_tb;
           output_word[output_tail % DEPTH] = core_word[core_head % DEPTH];
           output_edge[output_tail % DEPTH] = core_edge[core_head % DEPTH];
           output_fate[output_tail % DEPTH] = core_fate[core_head % DEPTH];
-          output_either[output_tail % DEPTH] = core_either[core_head % DEPTH];
+          output_last[output_tail % DEPTH] = core_edge[core_head % DEPTH] + WINDOW_LAST;
           output_tail++;
         end
         core_head++;
@@ -257,7 +268,8 @@ module pcm_port_tb;
   // ==========================================================================
   // The strobe must be high in the cycle after the fifth audio edge that
   // follows the reference edge, or after the sixth when the synchronizer
-  // resolves late. Between strobes the word holds.
+  // resolves late. An output cut by a core reset may show only up to the
+  // fourth audio edge after the assertion. Between strobes the word holds.
   logic [15:0] held_word = '0;
 
   always @(negedge audio_clk) begin
@@ -266,12 +278,15 @@ module pcm_port_tb;
     if (checking && audio_rst_n) begin
       if (pcm_out_valid) begin
         while (output_head != output_tail && output_fate[output_head % DEPTH] == MAYBE
-               && audio_edge - output_edge[output_head % DEPTH] > WINDOW_LAST) begin
+               && audio_edge > output_last[output_head % DEPTH]) begin
           output_head++;
           lost++;
         end
         if (output_head == output_tail) begin
-          report_error($sformatf("output strobe %04h without a sample", pcm_out_data));
+          report_error($sformatf("output strobe %04h without a sample%s", pcm_out_data,
+                                 audio_edge - core_reset_edge <= 2 * WINDOW_LAST
+                                 ? $sformatf(", %0d audio edges after a core reset was asserted", audio_edge - core_reset_edge)
+                                 : ""));
         end else begin
           edges = audio_edge - output_edge[output_head % DEPTH];
           if (edges < WINDOW_FIRST || edges > WINDOW_LAST)
@@ -287,12 +302,11 @@ module pcm_port_tb;
           report_error($sformatf("output word changed to %04h between strobes", pcm_out_data));
           held_word = pcm_out_data;
         end
-        if (output_head != output_tail && audio_edge - output_edge[output_head % DEPTH] >= WINDOW_LAST) begin
+        if (output_head != output_tail && audio_edge >= output_last[output_head % DEPTH]) begin
           if (output_fate[output_head % DEPTH] == MAYBE)
             lost++;
           else
-            report_error($sformatf("no output strobe %0d audio edges after the reference edge%s", WINDOW_LAST,
-                                   output_either[output_head % DEPTH] ? " of a strobe taken after a short core reset" : ""));
+            report_error($sformatf("no output strobe %0d audio edges after the reference edge", WINDOW_LAST));
           output_head++;
         end
       end
@@ -302,45 +316,41 @@ module pcm_port_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  int release_edge = 0;
-
   // A core reset cuts the passes and drops strobes still crossing. Outputs
-  // already on their way to the audio side may be lost.
+  // already on their way to the audio side may show at the first four audio
+  // edges after the assertion, or be lost.
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
+    core_reset_edge = audio_edge;
     lost += (input_tail - input_head) + (core_tail - core_head);
     input_head = input_tail;
     core_head  = core_tail;
-    for (int i = output_head; i < output_tail; i++)
+    for (int i = output_head; i < output_tail; i++) begin
       output_fate[i % DEPTH] = MAYBE;
+      if (output_last[i % DEPTH] > audio_edge + CUT_LAST)
+        output_last[i % DEPTH] = audio_edge + CUT_LAST;
+    end
   endtask
 
   // An audio reset takes every output on its way to the audio side and the
-  // output of every pass, running or still to start. A strobe still crossing
-  // may or may not reach the core, except one whose sample_valid is already
-  // high. With short set, a pass may end after the release and its output
-  // may then show.
-  task automatic assert_audio_reset(input bit short);
-    int fate;
-
-    fate = short ? MAYBE : LOST;
+  // output of every pass, running or still to start, even one that ends
+  // after a short reset. A strobe still crossing may or may not reach the
+  // core, except one whose sample_valid is already high.
+  task automatic assert_audio_reset();
     audio_rst_n = 1'b0;
     held_word   = '0;
     lost += output_tail - output_head;
     output_head = output_tail;
     for (int i = core_head; i < core_tail; i++)
-      core_fate[i % DEPTH] = fate;
+      core_fate[i % DEPTH] = LOST;
     for (int i = input_head; i < input_tail; i++) begin
       input_optional[i % DEPTH] = !(i == input_head && sample_valid);
-      input_either[i % DEPTH]   = 1'b0;
-      input_fate[i % DEPTH]     = fate;
+      input_fate[i % DEPTH]     = LOST;
     end
   endtask
 
   task automatic release_core_reset();
-    if (pcm_out_valid !== 1'b0)
-      report_error("output strobe during a core reset");
-    if (pcm_out_data !== held_word)
+    if (pcm_out_valid !== 1'b1 && pcm_out_data !== held_word)
       report_error("output word not held during a core reset");
     core_rst_n = 1'b1;
     release_edge = audio_edge;
@@ -362,7 +372,7 @@ module pcm_port_tb;
 
   task automatic audio_reset(input realtime length);
     #3ns;
-    assert_audio_reset(length < AUDIO_PERIOD);
+    assert_audio_reset();
     #1ns;
     if (pcm_out_valid !== 1'b0 || pcm_out_data !== 16'h0000)
       report_error("output port not idle at once in an audio reset");
@@ -391,48 +401,34 @@ module pcm_port_tb;
   task automatic settle();
     repeat (10) @(negedge audio_clk);
     while (input_head != input_tail && input_optional[input_head % DEPTH]) begin
-      if (!input_either[input_head % DEPTH])
-        lost++;
+      lost++;
       input_head++;
     end
     if (input_head != input_tail || core_head != core_tail || output_head != output_tail)
       report_error("samples left in flight");
   endtask
 
-  // After an audio reset, or a core reset of two audio cycles or more,
-  // strobes at the first four audio edges after the release are dropped and
-  // the fifth is taken. Its output shows up to six audio cycles later, and
-  // the next strobe must wait for it.
+  // After the release of either reset, of any length, strobes at the first
+  // eight audio edges are dropped and the ninth is taken. Its output shows
+  // up to six audio cycles later, and the next strobe must wait for it.
   task automatic release_window();
-    for (int n = 1; n <= 4; n++)
+    for (int n = 1; n <= 8; n++)
       send_at(release_edge + n, next_word(), DROP);
-    send_at(release_edge + 5, next_word(), TAKE);
+    send_at(release_edge + 9, next_word(), TAKE);
     idle();
     repeat (6) @(negedge audio_clk);
   endtask
 
-  // A shorter core reset can end before its bridge falls, so a strobe at
-  // edges 1 to 4 may be taken. Each window holds one such strobe, because
-  // two taken strobes closer than about six audio cycles would overwrite
-  // the output holding register. The strobe 8 edges on must be taken.
-  // Position 5 sends only the fifth edge's strobe, which must be taken.
-  task automatic short_window(input int position);
-    if (position <= 4) begin
-      send_at(release_edge + position, next_word(), EITHER);
+  // One dropped strobe at the given edge, then the ninth edge's strobe.
+  // Position 9 sends only the latter.
+  task automatic single_window(input int position);
+    if (position <= 8) begin
+      send_at(release_edge + position, next_word(), DROP);
       idle();
-      send_at(release_edge + position + 8, next_word(), TAKE);
-    end else begin
-      send_at(release_edge + 5, next_word(), TAKE);
     end
+    send_at(release_edge + 9, next_word(), TAKE);
     idle();
     repeat (6) @(negedge audio_clk);
-  endtask
-
-  task automatic core_window(input realtime length, input int position);
-    if (length >= 2 * AUDIO_PERIOD)
-      release_window();
-    else
-      short_window(position);
   endtask
 
   initial begin
@@ -462,11 +458,11 @@ module pcm_port_tb;
       repeat (2) @(negedge audio_clk);
       #(parity * 37ns);
       core_reset(1.5 * AUDIO_PERIOD);
-      short_window(1 + parity);
+      single_window(1 + parity);
       traffic(5, 8);
       settle();
       core_reset(4 * CORE_PERIOD);
-      short_window(3 + parity);
+      single_window(3 + parity);
       traffic(3, 8);
       settle();
       traffic(3 + parity, 8);
@@ -480,16 +476,30 @@ module pcm_port_tb;
 
     // Short core resets with the window strobe at every position, each pair
     // twice at other points of the audio cycle
-    for (int n = 0; n < 40; n++) begin
+    for (int n = 0; n < 72; n++) begin
       repeat (2) @(negedge audio_clk);
       #(AUDIO_PERIOD * ((n * 37) % 64) / 64.0);
-      case ((n / 5) % 4)
+      case ((n / 9) % 4)
         0:       core_reset(4 * CORE_PERIOD);
         1:       core_reset(0.6 * AUDIO_PERIOD);
         2:       core_reset(1.3 * AUDIO_PERIOD);
         default: core_reset(1.95 * AUDIO_PERIOD);
       endcase
-      short_window(1 + n % 5);
+      single_window(1 + n % 9);
+      settle();
+    end
+
+    // short core resets with a strobe at every edge of the window
+    for (int n = 0; n < 8; n++) begin
+      repeat (2) @(negedge audio_clk);
+      #(AUDIO_PERIOD * ((n * 5) % 8) / 8.0);
+      case (n % 4)
+        0:       core_reset(4 * CORE_PERIOD);
+        1:       core_reset(0.6 * AUDIO_PERIOD);
+        2:       core_reset(1.3 * AUDIO_PERIOD);
+        default: core_reset(1.95 * AUDIO_PERIOD);
+      endcase
+      release_window();
       settle();
     end
 
@@ -511,8 +521,22 @@ module pcm_port_tb;
       assert_core_reset();
       #(AUDIO_PERIOD * (1.3 + 0.4 * n));
       release_core_reset();
-      core_window(AUDIO_PERIOD * (1.3 + 0.4 * n), 1 + n);
+      single_window(1 + 2 * n);
       traffic(4, 8);
+      settle();
+    end
+
+    // Core resets from 0.6 to 5.1 audio cycles after a strobe, short and
+    // long. Its output may show only up to the fourth audio edge after the
+    // assertion, and the pass is cut by the earliest ones.
+    for (int n = 0; n < 16; n++) begin
+      traffic(2 + n % 2, 8);
+      repeat (4) @(negedge audio_clk);
+      send_one(next_word());
+      #(AUDIO_PERIOD * (0.1 + 0.3 * n) - 3ns);
+      core_reset(n % 4 < 2 ? 4 * CORE_PERIOD : 2.5 * AUDIO_PERIOD);
+      single_window(9 - n % 9);
+      traffic(2, 8);
       settle();
     end
 
@@ -538,7 +562,7 @@ module pcm_port_tb;
       join_none
       @(posedge sample_valid);
       #(CORE_PERIOD * (0.15 + 0.14 * n));
-      assert_audio_reset(1'b0);
+      assert_audio_reset();
       #(AUDIO_PERIOD * (1.1 + 0.3 * n));
       release_audio_reset();
       release_window();
@@ -556,17 +580,17 @@ module pcm_port_tb;
         idle();
       join_none
       #(CORE_PERIOD * (0.3 + 0.55 * n));
-      assert_audio_reset(1'b0);
+      assert_audio_reset();
       #(AUDIO_PERIOD * 1.7);
       release_audio_reset();
-      repeat (6) @(negedge audio_clk);
+      repeat (8) @(negedge audio_clk);
       traffic(2, 8);
       repeat (20) @(negedge audio_clk);
       #(CORE_PERIOD * (0.37 * n));
-      assert_audio_reset(1'b0);
+      assert_audio_reset();
       #(AUDIO_PERIOD * 2.2);
       release_audio_reset();
-      repeat (6) @(negedge audio_clk);
+      repeat (8) @(negedge audio_clk);
       traffic(2, 8);
       settle();
     end
@@ -587,12 +611,11 @@ module pcm_port_tb;
 
     // A short audio reset that ends while the core's pass runs, so the pass
     // strobes its result after the core side of the crossing is released
-    // and before the audio side has settled. Its output is lost, or shows
-    // in its window.
+    // and before the audio side has settled. Its output must be lost.
     for (int parity = 0; parity < 2; parity++) begin
       traffic(5 + parity, 8);
       audio_reset(40ns);
-      repeat (6) @(negedge audio_clk);
+      repeat (8) @(negedge audio_clk);
       traffic(5, 8);
       settle();
     end
@@ -608,8 +631,8 @@ module pcm_port_tb;
     traffic(9, 8);
     settle();
 
-    $display("pcm_port: %0d sent, %0d received, %0d delivered, %0d lost to resets, %0d of %0d strobes after short core resets taken",
-             sent, received, delivered, lost, either_taken, either_sent);
+    $display("pcm_port: %0d sent, %0d received, %0d delivered, %0d lost to resets, %0d dropped in release windows",
+             sent, received, delivered, lost, dropped);
     if (delivered == 0)
       report_error("no sample delivered");
     if (errors != 0)
