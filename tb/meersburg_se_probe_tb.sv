@@ -12,6 +12,7 @@ module meersburg_se_probe_tb;
 
   realtime core_rise_ns  = 0.0;
   realtime strobe_ns     = 0.0;
+  int      strobe_resets = 0;
   bit      strobe_open   = 1'b0;
   int      passes        = 0;
   int      strobes       = 0;
@@ -24,8 +25,9 @@ module meersburg_se_probe_tb;
 
   always @(posedge bench.audio_clk)
     if (bench.audio_rst_n && bench.pcm_in_valid) begin
-      strobe_ns   = $realtime;
-      strobe_open = 1'b1;
+      strobe_ns     = $realtime;
+      strobe_resets = bench.resets_applied;
+      strobe_open   = 1'b1;
       strobes++;
     end
 
@@ -46,8 +48,8 @@ module meersburg_se_probe_tb;
   // ==========================================================================
   // Every pass starts 4 to 6 core cycles after the edge that sampled its
   // strobe, and a strobe starts at most one pass. A strobe that the script
-  // marks as dropped must start none, and one that may be dropped must give
-  // an output if it starts a pass.
+  // marks as dropped must start none, and every pass must give an output
+  // unless a reset follows its strobe.
   always @(posedge bench.dut.u_warp_line.pass_start) begin
     real cycles;
     int  strobe;
@@ -62,22 +64,23 @@ module meersburg_se_probe_tb;
                              cycles, CYCLE0_FIRST, CYCLE0_LAST));
       if (strobe >= 0 && bench.sample[strobe][32])
         bench.fail($sformatf("sample %0d, which must be dropped, started a pass", strobe));
-      else if (strobe >= 0 && bench.sample[strobe][33])
-        fork
-          check_either_output(strobe);
-        join_none
+      fork
+        check_output(strobe, strobe_resets);
+      join_none
     end
     strobe_open = 1'b0;
     passes++;
   end
 
-  task automatic check_either_output(input int strobe);
-    int taken;
+  // The output shows at the fifth or sixth audio edge after the reference
+  // edge, so seven edges after pass_start cover it.
+  task automatic check_output(input int strobe, input int resets);
+    int outputs;
 
-    taken = bench.either_taken;
+    outputs = bench.outputs_checked;
     repeat (7) @(posedge bench.audio_clk);
-    if (bench.either_taken == taken)
-      bench.fail($sformatf("sample %0d after a short core reset started a pass but gave no output", strobe));
+    if (bench.outputs_checked == outputs && bench.resets_applied == resets)
+      bench.fail($sformatf("sample %0d started a pass but gave no output, and no reset followed its strobe", strobe));
   endtask
 
   final

@@ -12,6 +12,7 @@ module meersburg_se_tb;
   localparam int  SLOT_CYCLES     = 64;
   localparam int  WINDOW_FIRST    = 5;
   localparam int  WINDOW_LAST     = 6;
+  localparam int  CUT_LAST        = 4;
   localparam int  CLEAR_CYCLES    = 256;
   localparam int  MAX_ERRORS      = 8;
   localparam real AUDIO_PERIOD_NS = 488.28;
@@ -114,14 +115,14 @@ module meersburg_se_tb;
   int          outputs_checked  = 0;
   int          outputs_dropped  = 0;
   int          outputs_lost     = 0;
-  int          either_strobes   = 0;
-  int          either_taken     = 0;
   bit          optional [SAMPLE_ENTRIES];
+  longint      last_edge [SAMPLE_ENTRIES];
   int          window_low       = 1000;
   int          window_high      = 0;
   int          pending [$];
   longint      audio_edge       = 0;
   longint      last_slot_edge   = -SLOT_CYCLES;
+  longint      core_reset_edge  = -1000;
   logic [15:0] held_output      = '0;
   int          audio_reset_negedges = 0;
 
@@ -146,8 +147,6 @@ module meersburg_se_tb;
   task automatic finish_run();
     $display("%s: %0d output samples compared (%0d strobes dropped as expected, %0d outputs lost to resets), %0d response words compared, %0d request words sent, %0d resets",
              test_name, outputs_checked, outputs_dropped, outputs_lost, responses_received, requests_sent, resets_applied);
-    if (either_strobes > 0)
-      $display("%s: %0d of %0d strobes after short core resets taken", test_name, either_taken, either_strobes);
     if (outputs_checked > 0)
       $display("%s: port window %0d to %0d audio cycles after the reference edge", test_name, window_low, window_high);
     if (errors == 0)
@@ -222,8 +221,6 @@ module meersburg_se_tb;
 
   // A strobe is driven in the audio cycle before the edge that samples it.
   // Between strobes the data pins carry noise, which the design must ignore.
-  // A strobe marked in bit 33 may be dropped, but if its output shows, it
-  // is checked like any other.
   always @(negedge audio_clk) begin
     if (samples_strobed < samples_queued && sample_edge[samples_strobed] == audio_edge + 1) begin
       pcm_in_valid = 1'b1;
@@ -231,8 +228,8 @@ module meersburg_se_tb;
       if (sample[samples_strobed][32]) begin
         outputs_dropped++;
       end else begin
-        optional[samples_strobed] = sample[samples_strobed][33];
-        either_strobes += int'(sample[samples_strobed][33]);
+        optional[samples_strobed]  = 1'b0;
+        last_edge[samples_strobed] = sample_edge[samples_strobed] + WINDOW_LAST;
         pending.push_back(samples_strobed);
       end
       samples_strobed++;
@@ -260,7 +257,10 @@ module meersburg_se_tb;
       audio_reset_negedges = 0;
       if (checking && pcm_out_valid === 1'b1) begin
         if (pending.size() == 0) begin
-          fail($sformatf("extra pcm_out_valid with data %h, no sample outstanding", pcm_out_data));
+          fail($sformatf("extra pcm_out_valid with data %h, no sample outstanding%s", pcm_out_data,
+                         audio_edge - core_reset_edge <= 2 * WINDOW_LAST
+                         ? $sformatf(", %0d audio edges after a core reset was asserted", audio_edge - core_reset_edge)
+                         : ""));
         end else begin
           index = pending.pop_front();
           delay = audio_edge - sample_edge[index];
@@ -270,7 +270,6 @@ module meersburg_se_tb;
             fail($sformatf("sample %0d: output expected %h got %h", index, sample[index][31:16], pcm_out_data));
           window_low  = (delay < window_low)  ? int'(delay) : window_low;
           window_high = (delay > window_high) ? int'(delay) : window_high;
-          either_taken += int'(sample[index][33]);
           outputs_checked++;
         end
         held_output = pcm_out_data;
@@ -279,10 +278,10 @@ module meersburg_se_tb;
           fail($sformatf("pcm_out_data changed from %h to %h without a strobe", held_output, pcm_out_data));
           held_output = pcm_out_data;
         end
-        if (pending.size() > 0 && audio_edge - sample_edge[pending[0]] >= WINDOW_LAST) begin
+        if (pending.size() > 0 && audio_edge >= last_edge[pending[0]]) begin
           index = pending.pop_front();
           if (optional[index])
-            outputs_lost += int'(!sample[index][33]);
+            outputs_lost++;
           else
             fail($sformatf("sample %0d: no output within %0d audio cycles", index, WINDOW_LAST));
         end
@@ -382,13 +381,19 @@ module meersburg_se_tb;
       fail($sformatf("reset release missed the audio cycle before sample %0d", last));
   endtask
 
-  // A core reset may take the outputs still in flight. An audio reset takes
-  // them all, because the audio end of the output crossing is cleared.
+  // A core reset may take the outputs still in flight, and those that show
+  // must do so by the fourth audio edge after the assertion. An audio reset
+  // takes them all, because the audio end of the output crossing is
+  // cleared.
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
+    core_reset_edge = audio_edge;
     resets_applied++;
-    foreach (pending[i])
+    foreach (pending[i]) begin
       optional[pending[i]] = 1'b1;
+      if (last_edge[pending[i]] > audio_edge + CUT_LAST)
+        last_edge[pending[i]] = audio_edge + CUT_LAST;
+    end
   endtask
 
   task automatic assert_audio_reset();
@@ -673,7 +678,7 @@ module meersburg_se_tb;
       "weights":     $display("weights: weight load refused while enabled or busy, ENABLE cleared in a network pass, ENABLE set while idle, readback during hop work, reload");
       "parameters":  $display("parameters: WARP written during a pass, hop parameters and ENABLE written around hop ends, in a network pass and in a coefficient unit, a knee below the floor");
       "overrun":     $display("overrun: a second strobe one audio cycle after the first, at an 18 ns core clock, is dropped and sets DROPPED");
-      "crossings":   $display("crossings: resets of one domain timed inside the other's clock cycle, drop windows after each release and after short core resets, the delay line kept over audio resets");
+      "crossings":   $display("crossings: resets of one domain timed inside the other's clock cycle, drop windows after each release and after short core resets, outputs cut by core resets, the delay line kept over audio resets");
       "sampling_point": $display("sampling_point: ENABLE cleared around hop sampling points and a weight load sent at once");
       "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128, extreme gains and features, WARP changed on every sample");
       default:       $display("%s: command script from tests/cases", test_name);

@@ -10,9 +10,8 @@
 #                  sample slots. Commands follow, each an opcode in bits 31:24
 #                  and an argument in bits 23:0, some with words of their own.
 #   NAME.pcm.hex   one sample slot a line. Bit 32 marks a strobe that the
-#                  design must drop and bit 33 one that it may drop, bits
-#                  31:16 hold the expected output and bits 15:0 the input
-#                  sample.
+#                  design must drop, bits 31:16 hold the expected output and
+#                  bits 15:0 the input sample.
 #   NAME.rsp.hex   one response word a line: compare mask (32 bits), first
 #                  flag (4 bits) and data (32 bits).
 #
@@ -55,11 +54,9 @@
 # completes between two strobes and is followed by a BEFORE check on the next
 # one. A WARP write that lands inside a pass counts as made after it. A sample
 # whose strobe is followed by an audio reset within a few core cycles is taken
-# by the model, and its output is lost. A strobe that the design may drop or
-# take must leave the model as it was, or be followed by a core reset before
-# anything else reaches the model.
+# by the model, and its output is lost. Every slot within the first eight
+# audio edges after a reset's release must be marked dropped.
 
-import copy
 import math
 import random
 import sys
@@ -94,6 +91,9 @@ WAIT_TIME = 0x13
 CORE = 1
 AUDIO = 2
 
+SLOT_EDGES = 64
+RELEASE_WINDOW = 8
+
 SLOT_CYCLES = 3600
 CORE_PERIOD_US = 0.00868
 AUDIO_PERIOD_NS = 488.28
@@ -117,7 +117,6 @@ class Script:
         self.responses = []
         self.processed = 0
         self.cycles = 2000
-        self.unsettled = False
 
     def emit(self, opcode, argument=0, words=()):
         assert 0 <= argument < 1 << 24
@@ -125,39 +124,42 @@ class Script:
         self.commands.extend(word & 0xFFFFFFFF for word in words)
 
     # samples
-    def stream(self, values, dropped=(), spacing=0, overrun=(), optional=()):
-        """Queue slots. A strobe in optional may be dropped, and the bench
-        pops it from its queue 6 audio cycles after its edge, so the next
-        strobe must come 8 or more cycles later."""
+    def stream(self, values, dropped=(), spacing=0, overrun=()):
+        """Queue slots, each stream from a fresh 64-cycle slot."""
         first = len(self.slots)
-        assert not optional or spacing >= 8
         for offset, value in enumerate(values):
             index = first + offset
             self.slots.append({"input": value, "dropped": index in dropped or index in overrun,
-                               "overrun": index in overrun, "optional": index in optional, "output": None})
+                               "overrun": index in overrun, "output": None,
+                               "stream": first, "edge": offset * (spacing or SLOT_EDGES)})
         self.emit(SAMPLES, spacing << 16 | len(values))
         self.cycles += len(values) * SLOT_CYCLES
         return first
+
+    def check_window(self, index, edges):
+        """Refuse a slot not marked dropped at the first eight audio edges
+        after a release in the audio cycle that starts edges after the slot
+        of sample index. Other streams lie 64 or more edges from this one,
+        and the release must stay close enough that none of their slots can
+        fall in the window."""
+        stream = self.slots[index]["stream"]
+        release = self.slots[index]["edge"] + edges
+        own = [number for number, slot in enumerate(self.slots) if slot["stream"] == stream]
+        assert -SLOT_EDGES <= release < self.slots[own[-1]]["edge"] + SLOT_EDGES - RELEASE_WINDOW, \
+            f"{self.name}: a release {edges} edges after the slot of sample {index} is too far from its stream"
+        for number in own:
+            if 0 < self.slots[number]["edge"] - release <= RELEASE_WINDOW:
+                assert self.slots[number]["dropped"], \
+                    f"{self.name}: sample {number} lies in the window after a release, but is not marked dropped"
 
     def advance(self, index):
         while self.processed <= index:
             slot = self.slots[self.processed]
             if slot["overrun"]:
-                self.settle()
                 self.block.drop_sample()
-            elif slot["optional"]:
-                self.settle()
-                trial = copy.deepcopy(self.block)
-                slot["output"] = trial.sample(slot["input"])
-                trial.sample_count = self.block.sample_count
-                self.unsettled = vars(trial) != vars(self.block) or bool(self.block.registers[model.CONTROL] & 1)
             elif not slot["dropped"]:
-                self.settle()
                 slot["output"] = self.block.sample(slot["input"])
             self.processed += 1
-
-    def settle(self):
-        assert not self.unsettled, f"{self.name}: a strobe that may be dropped changed the model, and no core reset followed"
 
     def next_accepted(self):
         for index in range(self.processed, len(self.slots)):
@@ -184,7 +186,6 @@ class Script:
 
     # requests
     def feed(self, words, first):
-        self.settle()
         for position, word in enumerate(words):
             is_header = first and position == 0
             answer = self.port.feed(word, is_header)
@@ -232,10 +233,10 @@ class Script:
     def reset(self, opcode, first, last):
         self.advance(first - 1)
         assert all(self.slots[index]["dropped"] for index in range(first, last + 1))
+        self.check_window(last, -1)
         self.emit(opcode, first << 12 | last)
         if opcode == CORE_RESET:
             self.port.reset()
-            self.unsettled = False
         else:
             self.block.reset_audio()
         self.processed = last + 1
@@ -256,7 +257,6 @@ class Script:
         self.emit(RESET_ASSERT, kinds)
         if kinds & CORE:
             self.port.reset()
-            self.unsettled = False
         elif kinds & AUDIO:
             self.block.reset_audio()
 
@@ -265,6 +265,7 @@ class Script:
         while they were asserted must be marked dropped."""
         last = index if edges >= 0 else index - 1
         assert all(self.slots[slot]["dropped"] for slot in range(self.processed, last + 1))
+        self.check_window(index, edges + int(offset_ns // AUDIO_PERIOD_NS))
         self.at_edge(index, edges, offset_ns)
         self.emit(RESET_RELEASE, kinds)
 
@@ -272,6 +273,7 @@ class Script:
         """A core reset of length_ns, released release_ns after the audio
         edge that comes position edges before the slot of sample index."""
         before = max(0, math.ceil((length_ns - release_ns) / AUDIO_PERIOD_NS))
+        self.check_window(index, -position)
         self.timed_reset(CORE, index, -position - before, before * AUDIO_PERIOD_NS + release_ns - length_ns)
         self.emit(WAIT_TIME, round(length_ns * 1000))
         self.emit(RESET_RELEASE, CORE)
@@ -331,7 +333,7 @@ class Script:
         CASES.mkdir(parents=True, exist_ok=True)
         (CASES / f"{self.name}.cmd.hex").write_text(note + "".join(f"{word:08X}\n" for word in head + self.commands))
         (CASES / f"{self.name}.pcm.hex").write_text(note + "".join(
-            f"{int(slot['dropped']) | int(slot['optional']) << 1:X}{(slot['output'] or 0) & 0xFFFF:04X}"
+            f"{int(slot['dropped']):X}{(slot['output'] or 0) & 0xFFFF:04X}"
             f"{slot['input'] & 0xFFFF:04X}\n" for slot in self.slots))
         (CASES / f"{self.name}.rsp.hex").write_text(note + "".join(
             f"{mask:08X}{first:01X}{data:08X}\n" for mask, first, data in self.responses))
@@ -821,11 +823,11 @@ def crossings():
 
     # Audio resets 4.3 to 6.6 core cycles after a strobe's reference edge,
     # inside the cycle in which the core takes the sample or the one after.
-    # The core bridge falls at least a cycle after the reset, so the sample
-    # must be taken and its pass must run, and only its output is lost. Each
-    # is released 54 audio cycles before the next slot. They come after the
-    # first hop's taps have left the unit impulse, so that every later
-    # output depends on the delay line.
+    # The core sees the reset through the audio end's readiness two or three
+    # cycles later, so the sample must be taken and its pass must run, and
+    # only its output is lost. Each is released 54 audio cycles before the
+    # next slot. They come after the first hop's taps have left the unit
+    # impulse, so that every later output depends on the delay line.
     first = script.stream(tone_and_noise(40, 1002, amplitude=9000, frequency=1200))
     for offset, index in enumerate(range(first + 18, first + 29, 2)):
         script.timed_reset(AUDIO, index, 0, (4.3 + 0.46 * offset) * period)
@@ -837,37 +839,36 @@ def crossings():
         script.timed_reset(AUDIO, index, 30, 3.1 + 2.9 * offset)
         script.timed_release(AUDIO, index + 1, -20, 101.3)
 
-    # Strobes at the first four audio edges after an audio reset ends are
-    # dropped, and the fifth is taken. The dropped ones must not set DROPPED.
+    # Strobes at the first eight audio edges after an audio reset ends are
+    # dropped, and the ninth is taken. The dropped ones must not set DROPPED.
     script.timed_reset(AUDIO, first + 39, 12, 200.0)
-    window = script.stream([1111, -2222, 3333, -4444, 5555], dropped=set(range(len(script.slots), len(script.slots) + 4)),
-                           spacing=1)
+    window = script.stream([(-1) ** n * 1111 * (n + 1) for n in range(9)],
+                           dropped=set(range(len(script.slots), len(script.slots) + 8)), spacing=1)
     script.timed_release(AUDIO, window, -1, 333.3)
     script.stream(tone_and_noise(2, 1003, amplitude=9000, frequency=1200))
-    script.wait_sample(window + 4, 1)
+    script.wait_sample(window + 8, 1)
     script.read(model.STATUS, 1)
 
     # Core resets while pcm_out_valid is high, before and after the falling
-    # audio edge, with the strobes at the first four audio edges after the
-    # release dropped and the fifth taken
+    # audio edge, with the same window after the release
     for offset_ns in (81.7, 402.9):
         index = len(script.slots) - 1
         script.wait_sample(index, 1)
         script.timed_reset(CORE, index, 0, offset_ns, output=True)
-        window = script.stream([4000, -4000, 4001, -4001, 4002],
-                               dropped=set(range(len(script.slots), len(script.slots) + 4)), spacing=1)
+        window = script.stream([4000 + (-1) ** n * (n // 2) for n in range(9)],
+                               dropped=set(range(len(script.slots), len(script.slots) + 8)), spacing=1)
         script.timed_release(CORE, window, -1, 123.4)
-        script.wait_sample(window + 4, 1)
+        script.wait_sample(window + 8, 1)
         script.read(model.STATUS, 1)
         script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
         script.stream(tone_and_noise(3, 1004 + len(script.slots), amplitude=9000))
 
     # A core reset during a pass, released so that a strobe falls at the
-    # fourth audio edge after the release and another at the fifth
+    # eighth audio edge after the release and another at the ninth
     index = len(script.slots) - 1
     script.timed_reset(CORE, index, 0, 20.5 * period)
     window = script.stream([5000, -5000], dropped={len(script.slots)}, spacing=1)
-    script.timed_release(CORE, window, -4, 17.7)
+    script.timed_release(CORE, window, -8, 17.7)
     script.wait_sample(window + 1, 1)
     script.set_parameters(0x5B, 4, limit_word(0, 0x40, -80), 3)
     script.stream(tone_and_noise(3, 1005, amplitude=9000))
@@ -877,21 +878,31 @@ def crossings():
     script.timed_reset(CORE, index, 17, 250.1)
     script.timed_release(CORE, index, 40, 60.6)
 
+    # Core resets 0.85 to 4.35 audio cycles after a strobe's reference edge,
+    # after its pass has ended. The output may show only up to the fourth
+    # audio edge after the assertion, so it must be lost when the reset
+    # comes in the reference edge's own cycle.
+    first = script.stream(tone_and_noise(9, 1006, amplitude=9000), spacing=16)
+    for offset, index in enumerate(range(first, first + 8)):
+        delay_ns = (0.85 + 0.5 * offset) * AUDIO_PERIOD_NS
+        script.timed_reset(CORE, index, int(delay_ns // AUDIO_PERIOD_NS), delay_ns % AUDIO_PERIOD_NS)
+        script.timed_release(CORE, index + 1, -10, 211.9)
+
     # Core resets from 4 core cycles to 2.05 audio cycles, each released so
-    # that one strobe falls at edge 1 to 5 after the release. After the
-    # short ones a strobe at edges 1 to 4 may be dropped or taken. A core
-    # reset comes before the next strobe, so either outcome leaves the same
-    # state.
+    # that one strobe falls at edge 1 to 9 after the release. Those at edges
+    # 1 to 8 are dropped, also after the short resets, and must not set
+    # DROPPED, and the one at edge 9 is taken.
     cases = [(length, position) for length in (2.05 * AUDIO_PERIOD_NS, 4 * period, 0.6 * AUDIO_PERIOD_NS,
                                                1.3 * AUDIO_PERIOD_NS, 1.95 * AUDIO_PERIOD_NS)
-             for position in range(1, 6)]
+             for position in range(1, 10)]
     start = len(script.slots)
-    window = {start + n for n, (_, position) in enumerate(cases) if position < 5}
-    either = {index for index in window if cases[index - start][0] < 2 * AUDIO_PERIOD_NS}
-    script.stream([(-1) ** n * (1000 + 1234 * n) for n in range(len(cases))], dropped=window - either, spacing=16,
-                  optional=either)
+    script.stream([(-1) ** n * (1000 + 678 * n) for n in range(len(cases))], spacing=24,
+                  dropped={start + n for n, (_, position) in enumerate(cases) if position <= RELEASE_WINDOW})
     for n, (length, position) in enumerate(cases):
         script.core_reset_pulse(start + n, position, length, 11.3 + (97.1 * n) % 460)
+        script.wait_sample(start + n, 1)
+        script.read(model.STATUS, 1)
+        script.wait_responses()
 
     # Silence with the engine off, so that a sample taken or not leaves the
     # same state. Audio resets from 0.4 to 7.6 core cycles after the edge
