@@ -63,28 +63,31 @@ crossings       audio resets 4.3 to 6.6 core cycles after a reference edge,
                 whose sample must enter the delay line with its output
                 lost, audio resets with no sample in flight, core resets
                 while ``pcm_out_valid`` is high, during a pass and with the
-                ports quiet, strobes at edges 1 to 5 after an audio reset
+                ports quiet, strobes at edges 1 to 9 after an audio reset
                 and after core resets with STATUS read after them (DROPPED
-                clear), 25 core reset pulses of 4 core cycles to 2.05 audio cycles
-                with one strobe at edge 1 to 5 after each, and audio
-                resets 0.4 to 7.6 core cycles after a strobe on silence
+                clear), core resets 0.85 to 4.35 audio cycles after a
+                reference edge, 45 core reset pulses of 4 core cycles to
+                2.05 audio cycles with one strobe at edge 1 to 9 after
+                each and STATUS read after it, and audio resets 0.4 to
+                7.6 core cycles after a strobe on silence
 sampling_point  ENABLE cleared at six successive core cycles around the
                 sampling points of six hops, each followed at once by a
                 weight load and a STATUS read
 ==============  =============================================================  ===============
 
-The drop windows are those of specification section 7.3. After an audio
-reset of any length, and after a core reset of two audio cycles or more, the
-strobes at the first four audio edges after the release must be dropped and
-the one at the fifth edge taken. After a shorter core reset a strobe at
-edges 1 to 4 may be dropped or taken, and the one at edge 5 must be taken. A
-strobe that is taken must give one output sample, whole and within the port
-window. The generator marks a strobe that may be dropped in bit 33 of the
-sample file, and the crossings run puts a core reset between each such strobe
-and the next, because the model cannot know whether the strobe was taken.
-The sign-off bench sees such a strobe only through its output, so a strobe
-that is taken and loses its output looks dropped to it. ``tb/probe.sh``
-catches that case.
+The drop windows are those of specification section 7.3. After the release
+of either reset, of any length, the strobes at the first eight audio edges
+must be dropped and the one at the ninth edge taken. A strobe that is taken
+must give one output sample, whole and within the port window, unless a
+reset follows it. An output already on its way when a core reset is
+asserted may show up to the fourth audio edge after the assertion, and from
+the fifth edge ``pcm_out_valid`` must stay low until a sample taken after
+the reset comes out. The generator refuses a script with a slot in the
+first eight edges after a release that is not marked dropped. After a core
+reset the taps are a unit impulse, so the sign-off bench cannot see a
+dropped strobe that reaches the delay line without giving an output.
+``tb/probe.sh`` checks that a dropped strobe starts no pass, and the
+crossings run reads STATUS after every core reset pulse (DROPPED clear).
 
 The sample whose strobe an audio reset follows within about four core
 cycles may or may not be taken, so the crossings run sweeps that range only
@@ -110,8 +113,8 @@ specification section 3.4 (``pass_start``, ``pass_busy``, ``pass_done``,
 change only at a rising ``core_clk`` edge while ``core_rst_n`` is high, and
 every ``pass_start`` to follow a strobe that started no other pass by 4 to 6
 core cycles. A strobe that the script marks as dropped must start no pass,
-and an optional strobe that starts one must give its output within 7 audio
-cycles. CI runs it beside the sign-off bench.
+and every pass must give an output within 7 audio edges unless a reset
+follows its strobe. CI runs it beside the sign-off bench.
 
 The new checks were each seen to fail once. The off-edge checks of the
 testbench and of the unit bench failed on the crossings before 5a79ada
@@ -125,19 +128,38 @@ RAMP_MAX (backpressure), and a sweep of two offsets before the sampling
 point (sampling_point). The load check failed on a copy of the testbench
 that read the BUSY code as 4.
 
-The drop windows were seen to fail in the same way. The unit bench failed on
-copies of ``pcm_port`` whose input side saw the core bridge one flop later
-(``strobe 97dd got no cycle 0``) and whose bridge synchronizer was not
-cleared by the audio reset (``sample without a strobe``), and its word
-compare on a copy that took the low byte from the previous audio cycle. The
-crossings run failed on case files with the fifth strobe after an audio reset
-marked dropped (``extra pcm_out_valid``), an edge-4 strobe after a 2.05-cycle
-core reset marked taken (``no output within 6 audio cycles``) and a wrong
-output on an optional strobe (``output expected``), and on response files
-that expected DROPPED after the windows. The probe failed the
-first of these with ``sample 44, which must be dropped, started a pass``. The
-generator refuses a script in which an optional strobe is followed by a
-sample with no core reset between them.
+The drop windows and the output cut by a core reset were seen to fail in
+the same way. The results are listed below.
+
+==============================  ===========================================  ==============================================
+Check                           Bad input                                    Failure
+==============================  ===========================================  ==============================================
+unit bench, windows             ``pcm_port`` at 7e8f593                      ``sample ff9d without a strobe, the word of
+                                                                             the strobe at edge 8 after a release, which
+                                                                             must be dropped``
+unit bench, windows             a copy whose core end believes the audio     ``sample c4be without a strobe, the word of
+                                end's readiness without first seeing it      the strobe at edge 2 after a release``
+                                low
+unit bench, core reset cut      a copy whose output load stays enabled for   ``output strobe f4fd without a sample, 5 audio
+                                two audio cycles after its mask falls        edges after a core reset was asserted``
+unit bench, audio reset         a copy that lets one output through at the   ``output strobe deb6 without a sample``, in
+                                first settle cycle after an audio reset      a short audio reset during a pass
+crossings run                   the ninth strobe after an audio reset        ``extra pcm_out_valid``, and in the probe
+                                marked dropped                               ``sample 48, which must be dropped, started
+                                                                             a pass``
+crossings run                   the eighth strobe marked taken               ``sample 47: output expected 0000 got 0775``,
+                                                                             then ``sample 48: no output within 6 audio
+                                                                             cycles``
+crossings and core_reset runs   the copy with the longer output load         ``extra pcm_out_valid ..., 5 audio edges
+                                                                             after a core reset was asserted``
+crossings run and probe         the copy whose core end does not wait        ``sample 99 started a pass but gave no output,
+                                                                             and no reset followed its strobe``, and
+                                                                             DROPPED set in a STATUS read after a pulse
+generator                       the eighth strobe after an audio reset not   ``sample 47 lies in the window after a
+                                marked dropped                               release, but is not marked dropped``
+==============================  ===========================================  ==============================================
+
+The copies were made outside the repository and the RTL was not changed.
 
 3. Unit benches
 ===============
@@ -149,16 +171,17 @@ expected value.
 ==============  ==============================================================
 Bench           Contents
 ==============  ==============================================================
-pcm_port        544 strobes on unrelated clocks, each reset alone after odd
-                and even counts, windows of both crossings, audio resets
-                inside the core cycle in which ``sample_valid`` is high and
-                at 16 points after a strobe, core resets while
-                ``pcm_out_valid`` is high, the release windows after audio
-                resets of 40 ns to 2.5 audio cycles and core resets of 2.05
-                and 2.5 audio cycles, 46 core resets shorter than two audio
-                cycles with a strobe at one of edges 1 to 5, and
-                ``sample_valid`` and the output port changing only at their
-                own clock edges
+pcm_port        650 strobes taken and 366 dropped on unrelated clocks, each
+                reset alone after odd and even counts, windows of both
+                crossings, audio resets inside the core cycle in which
+                ``sample_valid`` is high and at 16 points after a strobe,
+                core resets while ``pcm_out_valid`` is high and 16 at 0.6
+                to 5.1 audio cycles after a strobe, the release windows
+                after audio resets of 40 ns to 2.5 audio cycles and core
+                resets of 4 core cycles to 2.5 audio cycles, 72 core resets
+                shorter than two audio cycles with one strobe at one of
+                edges 1 to 9, and ``sample_valid`` and the output port
+                changing only at their own clock edges
 warp_line       592 samples, every section output, dropped samples, resets
 warp_fir        420 passes and 12 tap loads, extreme falling targets
 band_analysis   45 hops, zero and full-scale taps, carried means
@@ -222,56 +245,42 @@ Coverage and the mutants are judged by the sign-off command. The code that
 no input reaches is excluded in ``signoff/meersburg_se.toml`` with its
 reason, and every surviving mutant has a row in ``signoff/pending`` that
 explains why no test within the specification can catch it. The results of
-``--only lock,design,bench,coverage,mutants`` at fe42f79, with every run of
-the sign-off bench passing, are given below.
+``--only lock,design,bench,coverage,mutants -j 4`` at 87c7d2e, with every
+run of the sign-off bench passing, are given below.
 
 =====================================  ===========  ============
 Figure                                 Result       Bar
 =====================================  ===========  ============
-all runs together                      33.3 s       40 s
+all runs together                      31.9 s       40 s
 lines reached                          99.9%        90%
 branches reached                       99.6%        90%
-mutants caught, all                    27 of 30     26 of 30
+mutants caught, all                    26 of 30     26 of 30
 mutants caught, control logic          18 of 20     14 of 20
 =====================================  ===========  ============
 
-The run time was taken with three runs in parallel on a loaded machine, and
-the same runs took 25.7 s one after another on one core. The five survivors
-are the rows ``mutant_*`` of ``signoff/pending``.
+The same runs took 31.7 s one after another on one core of a shared
+machine, of which the crossings run took 4.2 s. The six survivors are the
+rows ``mutant_*`` of ``signoff/pending``. One of them, ``count_n`` bit 5 in
+the coefficient unit, was proved equivalent by the sign-off command before
+the last change of ``pcm_port`` and left undecided at 87c7d2e, so the count
+of all mutants sits exactly on its bar.
 
 6. Known misses
 ===============
 
-The tests below fail on the RTL at 727f7d6 and stay in until the
-specification or the RTL changes. Both come from the bridge of the core
-reset at the audio end of the output crossing. That end follows the toggle
-without flagging a change while the bridge is low and for four cycles after
-it rises, and the bridge falls only at the second audio edge after the core
-reset is asserted.
+No test fails on the RTL at 9dd8857. The two misses at 727f7d6, a sample
+taken after a short core reset that gave no output and an output that
+showed while a core reset was asserted, now pass. The audio end takes
+strobes only while it is ready, and specification section 7.3 allows an
+output at the first four audio edges of a core reset. The results of the
+benches at 87c7d2e are given below.
 
 ==========================  ==============================================================
-Test                        Failure
+Bench                       Result
 ==========================  ==============================================================
-pcm_port unit bench         a strobe at edge 1 or 2 after a core reset shorter than two
-                            audio cycles reaches the core, but its output never shows
-                            (``no output strobe 6 audio edges after the reference edge
-                            of a strobe taken after a short core reset``, 7 of the 38
-                            optional strobes). Specification section 7.3 lets such a
-                            strobe be taken only as one whole sample, and interface
-                            section 2 gives one output for each accepted sample.
-pcm_port unit bench         a core reset of 2.5 audio cycles asserted 2.5 audio cycles
-                            after a strobe lets that sample's output show at the fifth
-                            edge while ``core_rst_n`` is still low (``output strobe
-                            during a core reset``, twice). Specification section 7.2
-                            holds ``pcm_out_valid`` low during a core reset.
-``tb/probe.sh`` crossings   the first case seen at the block: samples 73, 74 and 78,
-                            strobed at edges 1 and 2 after core resets of 4 core cycles
-                            and 0.6 audio cycles, start a pass and give no output
-                            (``sample 73 after a short core reset started a pass but
-                            gave no output``)
+pcm_port unit bench         ``650 sent, 645 received, 618 delivered, 32 lost to resets,
+                            366 dropped in release windows``, PASS
+``tb/probe.sh``             ``probe: 0 of 3 runs failed``, with 76 passes on 144 strobes
+                            in the crossings run
+sign-off bench              all eleven runs ``BENCH PASS``
 ==========================  ==============================================================
-
-A sample lost in this way still enters the delay line and counts towards the
-hop, so the outputs that follow can differ from those of a design that
-dropped the strobe. The sign-off bench cannot see this, because the crossings
-run resets the core again before the next strobe.
