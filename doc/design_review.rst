@@ -149,3 +149,96 @@ The findings are listed in the table below.
      - Testbench run ``saturation``: full-scale square waves at the largest
        coefficient, and a WARP alternating between -1 and 127/128 that
        saturates the state, compared with the model. Passes at 04c7a7a.
+
+3. Second review
+================
+
+A second reading of the plan against the requirements found the six cases
+below. Each held for the plan as written. Each case has a directed test,
+assertion or check, which was run on the design of 04c7a7a (the frozen RTL)
+and again after any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The audio reset cleared the core side of the input crossing
+       asynchronously, and the core reset the audio side of the output
+       crossing, so a change flag, a sample load or ``pcm_out_valid`` could
+       change between two edges of the running clock.
+     - serious
+     - Each reset clears only its own domain. The audio side sees a core
+       reset through a reset bridge, the core sees an audio reset through the
+       audio end's readiness, both as synchronous clears, and each toggle has
+       two more flops so that the mask always leads the change that the reset
+       causes. The audio end takes strobes only while it is ready, and the
+       core waits after its own reset until the audio end has seen it
+       (specification 7.2, 7.3).
+     - Runs ``crossings``, ``core_reset`` and ``audio_reset`` check that the
+       sample outputs change only on an audio edge, and ``tb/probe.sh`` that
+       the core's sample strobes change only on a core edge. On the frozen
+       RTL, with the benches set to its port window, ``pcm_out_valid``
+       changed 81.7 ns after an audio edge, and in the pcm_port unit bench
+       the sample strobe 1.3 ns after a core edge. A first fix (5a79ada) lost the
+       output of samples taken just after a short core reset; the pcm_port
+       unit bench and the probe found it, and 9dd8857 mended it. All pass at
+       e803c54.
+   * - S2
+     - A WEIGHT_LOAD sent after ENABLE is cleared during hop work, or after
+       ENABLE is set while no hop runs, could overwrite weights that a pass
+       reads.
+     - serious
+     - Already handled: the BUSY check reads the written ENABLE bit and the
+       engine's BUSY state, which stays high from the hop's sampling point to
+       its tap load (interface 3.1). The RTL assertion
+       ``weight_write_idle`` checks every weight write.
+     - Runs ``weights`` (both orders) and ``sampling_point`` (ENABLE cleared
+       in six successive cycles around six sampling points, each followed by
+       a load) pass on the frozen RTL and at e803c54.
+   * - S3
+     - A packet that runs long was answered with OK and then with a second
+       LONG status, which a controller that waits for each response takes
+       as the answer to its next packet.
+     - serious
+     - A packet is answered once, when its stated length is reached. Further
+       data words are dropped without a response and set the sticky STATUS
+       bit LONG (interface 3.2, 5).
+     - Run ``packets`` failed on the frozen RTL on the second response (``response
+       word 105``) and passes at e803c54. The cfg_port unit bench checks LONG,
+       its clear and its reset.
+   * - S4
+     - A READBACK of a whole weight macro that started just before the
+       network pass could hold the macro, delay the pass past its deadline or
+       stall it while ``cfg_rsp_ready`` is low.
+     - serious
+     - Already handled: a readback reads one word at a time in cycles that
+       the weight stream leaves free, into a response entry reserved before
+       the read, so it never holds a macro (interface 3.1, 6).
+     - Run ``backpressure`` reads weight0 from about cycle 500 of a hop with
+       ``cfg_rsp_ready`` low for two stretches of 3,000 cycles. pass_cycles
+       is 1,856 with and without the readback, and ramp_cycles 4,014, on the
+       frozen RTL and at e803c54.
+   * - S5
+     - A clock trunk on the Metal5 track beside a reserved one passes rule 1
+       in the block, but sits at single spacing from the chip's trim or
+       sensor line once that is routed.
+     - serious
+     - S5_FIX
+     - S5_COVER
+   * - S6
+     - A LIMIT, RELEASE or NORM write during hop work could change the
+       values in the middle of the coefficient unit's work, which runs past
+       the next sample.
+     - minor
+     - Already handled: the hop parameters are copied at the hop's sampling
+       point and held until the next one (specification 5). The RTL
+       assertion ``hop_parameters_held`` checks it.
+     - Run ``parameters`` writes at about cycles 1,000 and 3,650 of a hop and
+       compares every output with the model, which takes the values at the
+       next sampling point. Passes on the frozen RTL and at e803c54.
