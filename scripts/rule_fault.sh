@@ -14,11 +14,15 @@ count() {
   sed -n "s/^rule $1 .* \([0-9][0-9]*\) violations.*/\1/p" "$2"
 }
 
+beside() {
+  sed -n "s/^ *\([0-9][0-9]*\) trunk shapes below .* from a reserved track$/\1/p" "$1"
+}
+
 CHECK_DB=$base $openroad scripts/rule_report.tcl > "$work/clean.txt"
-grep "^rule [13] " "$work/clean.txt"
+grep "^rule [13] \|trunk shapes below .* from a reserved track$" "$work/clean.txt"
 
 status=0
-for entry in track_wire:3 track_near:3 trunk_metal3:1 trunk_single:1; do
+for entry in track_wire:3 track_near:3 trunk_metal3:1 trunk_single:1 trunk_track:1; do
   fault=${entry%:*}
   rule=${entry#*:}
   if ! CHECK_DB=$base FAULT_DB=$work/$fault.odb FAULT=$fault \
@@ -38,6 +42,21 @@ for entry in track_wire:3 track_near:3 trunk_metal3:1 trunk_single:1; do
   else
     echo "$fault: missed, rule $rule from ${before:-?} to ${after:-?} violations, exit $result"
     status=1
+  fi
+
+  # The trunk beside a reserved track is clear of other metal, so its whole
+  # rise must come from the reserved-track clause.
+  if [ "$fault" = trunk_track ]; then
+    near_before=$(beside "$work/clean.txt")
+    near_after=$(beside "$work/$fault.txt")
+    if [ -n "$before" ] && [ -n "$after" ] && [ -n "$near_before" ] && [ -n "$near_after" ] \
+        && [ "$near_after" -gt "$near_before" ] \
+        && [ $((after - before)) -eq $((near_after - near_before)) ]; then
+      echo "$fault: reserved-track clause from $near_before to $near_after shapes"
+    else
+      echo "$fault: reserved-track clause from ${near_before:-?} to ${near_after:-?} shapes, not the whole rise of rule 1"
+      status=1
+    fi
   fi
   rm -f "$work/$fault.odb"
 done

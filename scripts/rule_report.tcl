@@ -299,6 +299,38 @@ proc near_reserved {sx1 sy1 sx2 sy2} {
   return 0
 }
 
+# Trunk shapes beside reserved tracks
+# The chip routes a minimum wire of another net on every reserved track, so
+# a trunk shape on Metal5 must keep twice the spacing from each track box,
+# measured corner to corner as for the pairs of rule 1.
+proc reserved_distance {x1 y1 x2 y2 reach} {
+  set nearest {}
+  set first [expr {($y1 - $reach) / $::row_bucket - 1}]
+  set last  [expr {($y2 + $reach) / $::row_bucket + 1}]
+  for {set bucket $first} {$bucket <= $last} {incr bucket} {
+    if {![dict exists $::reserved_buckets $bucket]} continue
+    foreach box [dict get $::reserved_buckets $bucket] {
+      lassign $box rx1 ry1 rx2 ry2
+      set dx [expr {max(0, $rx1 - $x2, $x1 - $rx2)}]
+      set dy [expr {max(0, $ry1 - $y2, $y1 - $ry2)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance < $reach && ($nearest eq "" || $distance < $nearest)} {
+        set nearest $distance
+      }
+    }
+  }
+  return $nearest
+}
+
+set beside_reserved {}
+set reserved_reach [dict get $trunk_clearance Metal5]
+foreach shape $trunk_shapes {
+  lassign $shape layer x1 y1 x2 y2 net
+  if {$layer ne "Metal5"} continue
+  set distance [reserved_distance $x1 $y1 $x2 $y2 $reserved_reach]
+  if {$distance ne ""} { lappend beside_reserved [list {*}$shape $distance] }
+}
+
 # ============================================================================
 # Judging the metal
 # ============================================================================
@@ -444,19 +476,23 @@ foreach inst [$block getInsts] {
 # Rule 1: clock trunks on Metal4 and Metal5 at double spacing
 # ============================================================================
 # Counted are trunk shapes off Metal4 and Metal5, pairs of a trunk shape and
-# other metal closer than twice the minimum spacing, and unrouted trunks.
+# other metal closer than twice the minimum spacing, trunk shapes as close to
+# a reserved track, and unrouted trunks.
 set rule1 "clock trunks on Metal4/Metal5 at double spacing"
 if {!$routed_nets} {
   set reason "[llength $trunks] trunk nets, none routed yet"
   report 1 $rule1 n/a
 } else {
-  set trunk_violations [expr {[llength $off_layer] + $pair_count + [llength $unrouted_trunks]}]
+  set trunk_violations [expr {[llength $off_layer] + $pair_count + [llength $beside_reserved] \
+    + [llength $unrouted_trunks]}]
   report 1 $rule1 $trunk_violations
   puts [format "       %d trunk nets, %d routed, %d Metal4/Metal5 trunk shapes" \
     [llength $trunks] $routed_trunks [llength $trunk_shapes]]
   puts [format "       %d shapes off Metal4/Metal5, %d pairs below %.2f um, %d unrouted" \
     [llength $off_layer] $pair_count [ord::dbu_to_microns [dict get $trunk_clearance Metal5]] \
     [llength $unrouted_trunks]]
+  puts [format "       %d trunk shapes below %.2f um from a reserved track" \
+    [llength $beside_reserved] [ord::dbu_to_microns $reserved_reach]]
   set by_layer {}
   foreach shape $off_layer {
     dict incr by_layer [lindex $shape 2]
@@ -475,6 +511,11 @@ if {!$routed_nets} {
     lassign $trunk layer tx1 ty1 tx2 ty2 net
     puts [format "       %s %s (%s) (%s), %.3f um from %s" $net $layer \
       [microns $tx1 $ty1] [microns $tx2 $ty2] [ord::dbu_to_microns [expr {round($distance)}]] $owner]
+  }
+  foreach shape [lrange $beside_reserved 0 9] {
+    lassign $shape layer x1 y1 x2 y2 net distance
+    puts [format "       %s %s (%s) (%s), %.3f um from a reserved track" $net $layer \
+      [microns $x1 $y1] [microns $x2 $y2] [ord::dbu_to_microns [expr {round($distance)}]]]
   }
   foreach net [lrange $unrouted_trunks 0 9] {
     puts "       $net not routed"

@@ -66,6 +66,99 @@ proc trunk_segment {block layer} {
   error "no trunk segment on [$layer getName]"
 }
 
+proc routed_trunk {block} {
+  foreach net [trunk_nets $block] {
+    if {[$net getWire] ne "NULL"} { return $net }
+  }
+  error "no routed trunk net"
+}
+
+# Metal5 boxes of the block as {x1 y1 x2 y2}: wires, special wires, fill
+# and pins. A via that reaches Metal5 counts with its whole box.
+proc metal5_boxes {block} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+          set shape [$piece cget -shape]
+          set via [expr {[$shape isVia] ? [$shape getTechVia] : "NULL"}]
+          if {[$shape isVia] && $via eq "NULL"} { set via [$shape getVia] }
+          if {[on_metal5 $shape $via]} {
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set via [expr {[$box isVia] ? [$box getTechVia] : "NULL"}]
+        if {[$box isVia] && $via eq "NULL"} { set via [$box getBlockVia] }
+        if {[on_metal5 $box $via]} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ne "Metal5"} continue
+    set box [$fill getRect]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "Metal5"} continue
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc on_metal5 {box via} {
+  if {$via eq "NULL"} { return [expr {[[$box getTechLayer] getName] eq "Metal5"}] }
+  return [expr {"Metal5" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+}
+
+# Start point {x y} of a wire of the given length on the track below a
+# reserved track, with no other Metal5 within twice the spacing of it. The
+# search adds 0.5 um for the router's patches, which are not read, and takes
+# the reserved tracks from the middle of the die outward.
+proc beside_track {block length} {
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set half   [expr {[$metal5 getWidth] / 2}]
+  set reach  [expr {2 * [$metal5 getSpacing] + [ord::microns_to_dbu 0.5] + $half}]
+  set boxes  [metal5_boxes $block]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set tracks [lsort -integer -index 1 [lmap box [reserved_tracks $block] {
+    list $box [expr {abs([lindex $box 1] - $middle)}]
+  }]]
+
+  foreach entry $tracks {
+    lassign [lindex $entry 0] tx1 ty1 tx2 ty2
+    set y [expr {($ty1 + $ty2) / 2 - [$metal5 getPitch]}]
+    set taken {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$y2 <= $y - $reach || $y1 >= $y + $reach} continue
+      lappend taken [list [expr {$x1 - $reach}] [expr {$x2 + $reach}]]
+    }
+    set start [expr {$tx1 + $half}]
+    set end   [expr {$tx2 - $half}]
+    foreach span [concat [merged_spans $taken] [list [list $end $end]]] {
+      lassign $span low high
+      if {min($low, $end) - $start >= $length} { return [list $start $y] }
+      set start [expr {max($start, $high)}]
+    }
+  }
+  error "no clear stretch beside a reserved track"
+}
+
 set length [ord::microns_to_dbu 2.0]
 switch $fault {
   track_wire {
@@ -98,6 +191,13 @@ switch $fault {
     set x [expr {($x1 + $x2) / 2 + [$metal4 getPitch]}]
     set y [expr {($y1 + $y2) / 2}]
     add_segment [signal_net $block] $metal4 $x [expr {$y - $length / 2}] $x [expr {$y + $length / 2}]
+  }
+  trunk_track {
+    # A trunk wire on Metal5 on the track below a reserved track, 0.22 um
+    # from it and clear of all other metal. Only the reserved-track clause
+    # of rule 1 can see it.
+    lassign [beside_track $block $length] x y
+    add_segment [routed_trunk $block] $metal5 $x $y [expr {$x + $length}] $y
   }
   default {
     error "unknown fault $fault"
