@@ -769,7 +769,10 @@ violation count from the database.
    only its vias and the router's via patches reach down to the pins. The
    spacing is 0.42 um (twice the 0.21 um minimum), measured corner to corner
    to any metal of another net: wires, the power grid, fill, pins and macro
-   obstructions. An unrouted trunk net counts as a violation.
+   obstructions. Every reserved track of rule 3 counts as a minimum-width
+   wire of another net, although it is empty in the block's database,
+   because the chip routes its trim and sensor lines there. An unrouted
+   trunk net counts as a violation.
 2. Every flop, latch and clock gate, and every cell with five or more signal
    pins, has one empty site on its left and its right.
 3. In every gap between two Metal5 straps, the tracks are numbered upward
@@ -824,6 +827,31 @@ the SRAM clocks about 0.5 ns ahead of the registers (review finding R9).
 Trunk nets, the nets that drive a clock buffer, a clock gate or the clock
 multiplexer, are given the Metal4 to Metal5 layer range and, after global
 routing, the double-spacing rule of rule 1.
+
+The detailed router keeps a net's non-default spacing from routing
+obstructions as it does from the wires of other nets. The obstructions on
+the reserved tracks therefore hold trunk nets 0.42 um away and signal nets
+at the single Metal5 spacing of rule 3, and nothing else is added to the
+database for this. The table below gives the Metal5 tracks of one gap
+between two straps, measured from the rail below.
+
+=====  ===========  ======================================  =================
+Track  Centre (um)  Nearest fixed metal, edge to edge (um)  Open to trunks
+=====  ===========  ======================================  =================
+1      0.84         lower strap, 0.43                       yes
+2      1.26         reserved track, 0.64                    yes
+3      1.68         reserved track, 0.22                    no
+4      2.10         reserved                                no
+5      2.52         reserved track, 0.22                    no
+6      2.94         upper strap, 0.43                       yes
+=====  ===========  ======================================  =================
+
+Two trunk nets on tracks 1 and 2 would also be 0.22 um apart, so a row
+takes at most two trunk wires side by side on Metal5 (tracks 1 or 2, and
+6), where three would fit with tracks 3 and 5 open. A trunk that the router
+leaves beside a reserved track shows in its report as a Metal5 spacing
+marker between the trunk net and an obstruction, and the rule report counts
+the shape under rule 1.
 
 10.7 Antenna protection
 -----------------------
