@@ -229,8 +229,19 @@ and again after any fix.
        in the block, but sits at single spacing from the chip's trim or
        sensor line once that is routed.
      - serious
-     - S5_FIX
-     - S5_COVER
+     - The rule report reads every reserved track as a minimum-width wire
+       of another net and counts trunk shapes closer than 0.42 um to it under
+       rule 1 (specification 10.4). The flow already holds trunks off the
+       neighbours of reserved tracks, because the detailed router keeps the
+       trunks' double spacing from the reserved-track obstructions
+       (specification 10.6).
+     - The rule report on the routed layout of run route (commit daf1545,
+       rebuilt at 831fa1c) finds 3 trunk shapes beside a reserved track, at
+       one spot that the router's three passes left unfinished, so rule 1
+       reads 4,345 where it read 4,342. A planted trunk wire beside a
+       reserved track (``scripts/rule_fault.sh`` on the routed database) is
+       caught, and the report of
+       831fa1c missed it. Still open with rule 1 (``signoff/pending``).
    * - S6
      - A LIMIT, RELEASE or NORM write during hop work could change the
        values in the middle of the coefficient unit's work, which runs past
