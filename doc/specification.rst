@@ -904,3 +904,20 @@ of ``cfg_rsp_first`` (the four-state reset simulation) and one enum
 assignment that Icarus did not read. A later change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
+
+The changes after the freeze are listed below, each with the finding that
+called for it (plan review table, section 3).
+
+=======  ===========================================================  =========
+Commit   Change                                                       Finding
+=======  ===========================================================  =========
+5a79ada  each reset clears only its own domain, reset bridges and     S1
+         two more toggle flops in the sample crossings
+89adbae  a long packet sets STATUS bit LONG instead of a second       S3
+         response
+d38f05d  assertions on the weight-load BUSY check and the hop          S2, S6
+         parameter copies
+9dd8857  the audio end takes strobes only while it is ready, and the  S1
+         core waits after its own reset until the audio end has seen
+         it
+=======  ===========================================================  =========

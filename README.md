@@ -19,21 +19,27 @@ configuration port cyan) and logic cells light grey.
 
 ## Status
 
-The RTL is frozen at commit 04c7a7a (specification section 11). The design
-is **not signed off**. Milestone 1 has landed: the whole RTL at 16 lanes
-passes its testbench, coverage and mutant bars in CI, and the placed
-database on the L floorplan meets the placement timing goal. Milestone 2 has
-taken the design through once, however dirty: scan, clock tree, repair,
-global route with no overflow and timing met on its parasitics, a detailed
-route of three passes, fill, and a GDS (runs/route.rst). The router left
-15,696 violations, two thirds of them in the gaps between the weight macros
-(upper portal and slot) and at the lower portal's mouth, where the placer
-fills the gaps with cells. The first whole sign-off run on that layout
-(runs/signoff.rst) ended SIGNOFF FAIL, with rtl, routing, antenna, drc, lvs,
-slack, clocks and electrical failing, and every failing item is now listed in
-`signoff/pending` with its figure. A changed synthesis script that keeps
-the RTL's register structure passes the rtl check (runs/rtl-check.rst), but
-its placement overflowed at global route, so it stays on branch rtlcheck.
+The RTL was frozen at commit 04c7a7a and changed since for the second plan
+review (doc/design_review.rst, section 3): each reset now clears only its
+own domain and reaches the other through a reset bridge, a packet that runs
+long sets a sticky status bit instead of sending a second response, and two
+assertions guard the weight loads and the hop parameters (specification
+section 11). The design is **not signed off**. Milestone 1 has landed: the
+whole RTL at 16 lanes passes its testbench, coverage and mutant bars in CI,
+and the placed database on the L floorplan meets the placement timing goal.
+Milestone 2 has taken the frozen RTL through once, however dirty: scan,
+clock tree, repair, global route with no overflow and timing met on its
+parasitics, a detailed route of three passes, fill, and a GDS
+(runs/route.rst). The router left 15,696 violations, two thirds of them in
+the gaps between the weight macros (upper portal and slot) and at the lower
+portal's mouth, where the placer fills the gaps with cells. The first whole
+sign-off run on that layout (runs/signoff.rst) ended SIGNOFF FAIL, with rtl,
+routing, antenna, drc, lvs, slack, clocks and electrical failing, and every
+failing item is now listed in `signoff/pending` with its figure. The layout
+has not yet been made again from the changed RTL, so the layout and sign-off
+figures below are those of the frozen RTL. A rebuild of that layout from
+commit 831fa1c repeated the router's violation counts exactly (38,801,
+17,081 and 15,696 after its three passes).
 
 ![routed layout, power grid on top](runs/route.png)
 
@@ -49,13 +55,13 @@ figures are from the whole run on the routed layout (runs/signoff.rst).
 |---|---|---|---|---|
 | Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | setup -0.758 ns in func at the slow corner, 44 endpoints, on the z gate enables of the engine; met at global route on its own parasitics | daf1545, run signoff; fd8d39f, run macro-diodes | open |
 | Hold | met at every corner in both modes | func: met (+0.203 ns at fast); shift: -0.639 ns at slow on the sample inputs (17 to 19 endpoints at each corner) | daf1545, run signoff | open |
-| Network pass | at most 3,600 cycles | 1,856 cycles | 04c7a7a, bench run workload | met in RTL |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | 04c7a7a, bench run workload | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 3 audio cycles port to port | 04c7a7a, bench run workload | met in RTL |
-| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist (69.9% routed, without fill) | 1acee4b, `make check-floorplan`; daf1545, `make final-floorplan` | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload | met in RTL |
+| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist, and 52.0% on the changed RTL's netlist (69.9% routed, without fill) | 1acee4b and ead60c5, `make check-floorplan`; daf1545, `make final-floorplan` | met |
 | Size | about 32,000 cells | 48,419 placed standard cells, of which 1,783 are tie cells | 1acee4b, `make place` | open, see runs/lanes.rst |
 | Routing | no violation | 15,696 router violations after three passes | daf1545, run route | open |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,342: 3,869 trunk shapes on Metal2 and Metal3, 473 pairs below 0.42 um | daf1545, `make final-rules` | open |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,345: 3,869 trunk shapes on Metal2 and Metal3, 473 pairs below 0.42 um, 3 shapes below 0.42 um from a reserved track | daf1545, run route, read by the rule report of 557dde1 | open |
 | Rule 2, one-site padding | 0 violations | 0 on the routed database | daf1545, `make final-rules` | met |
 | Rule 3, reserved Metal5 tracks | 0 violations | 0 on the routed database; a planted via reads 1 | daf1545, `make final-rules`; `make rule-fault` | met |
 | Skew | at most 0.6 ns | 1.436 ns slow, 0.853 ns fast on the extracted routed database (0.505 and 0.225 ns after the tree on placement parasitics) | f626e57, `make clock-skew` on run route; 9b8e3c5, run clock-tree | open |
@@ -63,9 +69,9 @@ figures are from the whole run on the routed layout (runs/signoff.rst).
 | Static IR drop | 2% per rail | 0.25% (3.04 mV) at 18.4 mW | daf1545, run signoff | met |
 | Antenna | no violation | 21 nets by the router's rules; 132 markers above 220 in the strict deck | daf1545, run signoff; `make antenna-strict` | open |
 | DRC, LVS | clean | DRC: 2,973 markers (M2.b 2,558); LVS: 396 shorts | daf1545, run signoff | open |
-| Testbench | every run passes | 13 of 13 items | daf1545, run signoff | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 04c7a7a, same bench | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | daf1545, run signoff | met; the 4 survivors are explained in `signoff/pending` |
+| Testbench | every run passes | 11 of 11 runs, 15 of 15 items; the probe of the core's sample strobes passes its 3 runs | e803c54, `make ci` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e803c54, same bench | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | ead60c5, `make ci` | met; the survivors are explained in `signoff/pending` |
 | Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the routed layout | daf1545, run signoff | met |
 | RTL against netlist | every register matches | 465 of 8,304 registers differ on the routed layout, from recoded state machines, registers folded into case tables and merged rings; the changed synthesis on branch rtlcheck passes (527 points on random cycles) on its floorplan database, and overflowed at global route | daf1545, run signoff; 360fc4f, run rtl-check | open |
 | Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,026 and 1,027 flops flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | met |
@@ -89,7 +95,7 @@ runs the model's self-test, the unit benches, `signoff run
 signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
-line 'N passed, N failed' and takes about 13 minutes on 8 threads.
+line 'N passed, N failed' and takes about 15 minutes on 8 threads.
 
 | Target | Result |
 |---|---|
@@ -98,7 +104,7 @@ line 'N passed, N failed' and takes about 13 minutes on 8 threads.
 | `make cts resize groute` | clock tree, repair after the tree, global route |
 | `make route final gds` | detailed route, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and arm |
-| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); with `ROUTE_PASSES=2` it rebuilds the layout of run route, whose groute stage ran on 4 threads and its route on 11 (a run repeats exactly only at the same thread count) |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); at commit 831fa1c with `ROUTE_PASSES=2` it rebuilds the layout of run route, whose groute stage ran on 4 threads and its route on 11 (a run repeats exactly only at the same thread count) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
