@@ -38,27 +38,3 @@ foreach region $open_rows {
   set_global_routing_region_adjustment $region -layer Metal4 -adjustment 0.15
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.15
 }
-
-# ============================================================================
-# Left edge of the portals
-# ============================================================================
-# The gcell column over the portals' left edge is mostly macro, so its
-# horizontal edges have no capacity, while the two micrometres of portal in
-# it give it a few vertical tracks. The global router then ran nets down the
-# column and out sideways, and every overflow left by the groute stage lay
-# there (two units a run, at weight0's right edge). Its vertical tracks are
-# taken out for the global router, which then never enters the column.
-set route_block [ord::get_db_block]
-set portal_left [[[$route_block findInst weight0.macro] getBBox] xMax]
-foreach inst [$route_block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] != $portal_left} continue
-  set region [list [expr {[ord::dbu_to_microns $portal_left] - 1.0}] \
-    [ord::dbu_to_microns [$box yMin]] \
-    [expr {[ord::dbu_to_microns $portal_left] + 1.0}] \
-    [ord::dbu_to_microns [$box yMax]]]
-  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 1.0
-  set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-  puts "portal edge column closed beside [$inst getName]"
-}
