@@ -24,6 +24,9 @@ macro-diodes       fd8d39f  global route  0.000     0.00      +0.020     0      
 gap-blockages      -        global route  n/a       n/a       n/a        3,038     n/a     52.0% / n/a
 route              daf1545  route pass 2  -0.424    -3.84     +0.015     0         15,696  52.0% / 69.9%
 signoff            daf1545  sign-off      -0.758    -12.28    -0.639     n/a       12,696  52.0% / 69.9%
+route rebuilt      831fa1c  route pass 2  n/a       n/a       n/a        0         15,696  52.0% / n/a
+changed RTL, 4     2034ed8  global route  -0.149    -0.39     -0.193     0         n/a     52.0% / n/a
+changed RTL, 6     -        global route  0.000     0.00      -0.080     stopped   n/a     n/a / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -54,3 +57,12 @@ the command's own router check. The gap-blockages row is the try of
 route.rst with no cells in the slots and at most 30% in the upper portal,
 whose floorplan change was not committed, and whose global route stopped
 with overflow.
+
+The route rebuilt row is the layout of run route made again from a clean
+build at commit 831fa1c with the same thread counts; its router counts
+equal those of run route after every pass. The changed RTL rows are tries 4
+and 6 of changed-rtl-groute.rst, on the RTL after the second plan review:
+try 4 with main's synthesis, and try 6 with the synthesis of 360fc4f and
+Metal2 and Metal4 blocked at the portals' left edge (not committed), whose
+antenna repair did not end. Their hold figure is the groute stage's worst
+slack over both corners.
