@@ -91,7 +91,9 @@ The tools below are needed. They are installed on the project's machines.
 | Python 3 | reference model and vector generators |
 
 The test command, which `.ci/run` calls, is `make ci` (scripts/ci.sh). It
-runs the model's self-test, the unit benches, `signoff run
+runs the model's self-test, the unit benches, three testbench runs with the
+core's sample strobes probed (tb/probe.sh, which the sign-off bench cannot
+do, because it keeps the bench outside the design), `signoff run
 signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
