@@ -147,10 +147,14 @@ if {$mode ne "shift"} {
 
 if {$mode eq "flow"} {
   # With test_mode free, core_clk also reaches the audio registers through the
-  # test clock multiplexer. The sample pins are timed against audio_clk only,
-  # since in shift their paths are tester paths of 50 ns.
-  set_false_path -from $pcm_inputs -to [get_clocks core_clk]
-  set_false_path -from [get_clocks core_clk] -to $pcm_outputs
+  # test clock multiplexer. Setup at the sample pins is timed against
+  # audio_clk only, since in shift they are tester paths of 50 ns. Their
+  # shift-mode hold budget of 0 ns against core_clk stays, so that hold
+  # repair also covers the sample inputs in shift.
+  set_input_delay  {*}$core_outside -min 0.0 -add_delay $pcm_inputs
+  set_output_delay {*}$core_outside -min 0.0 -add_delay $pcm_outputs
+  set_false_path -setup -from $pcm_inputs -to [get_clocks core_clk]
+  set_false_path -setup -from [get_clocks core_clk] -to $pcm_outputs
 }
 
 # ============================================================================

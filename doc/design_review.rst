@@ -131,7 +131,7 @@ The findings are listed in the table below.
        15 um2 a hold buffer, and is derived again from the first synthesis.
      - Utilization over the L: 55.0% on the first outline (run
        first-placement), 52.0% on the outline derived from the frozen netlist
-       (specification 10.5, ``make check-floorplan`` at 1acee4b).
+       (record Floorplan revision 1, ``make check-floorplan`` at 1acee4b).
    * - R11
      - History readback and the status events of the lower arm had no path
        back to the configuration port across the lower portal.
@@ -253,3 +253,129 @@ and again after any fix.
      - Run ``parameters`` writes at about cycles 1,000 and 3,650 of a hop and
        compares every output with the model, which takes the values at the
        next sampling point. Passes on the frozen RTL and at e803c54.
+
+4. Review of floorplan revision 2
+=================================
+
+Floorplan revision 2 replaced the first outline after the first routed
+layout (run route, commit daf1545). A reading of its first draft against the
+requirements and the figures of that layout found the seven cases below.
+Each fix is in the specification. The covers run on the first placement and
+the routed layout of revision 2, and each row says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The draft put the engine, the lanes, the configuration port, the
+       sample path, the band analysis and the coefficient unit at or right
+       of x = 800 um. The left third, about 440,000 um2 between weight0 and
+       weight3, would hold only the capture registers of those two macros,
+       and the rest of the band would need about 113% of its rows. The
+       coefficient unit alone, about 240,000 um2 after repair, did not fit
+       right of the notch edge.
+     - serious
+     - The history macro stands at the left end of the top row and the
+       coefficient unit in the left third beside it, on register-to-register
+       paths to the engine and the output filter. No region's density may
+       stand more than five points above the band's average (specification
+       10.2).
+     - The unit map and the region density table at placement and after
+       repair, in the record of run floorplan-r2. Not yet run.
+   * - F2
+     - ``sg13g2_slgcp_1`` reaches the 150 ps clock-pin slew limit at about
+       35 fF. A gate over the 64 capture registers of weight0, spread along
+       763 um, carries about 260 fF and slews about 1 ns. On the first
+       layout, twins of up to eight registers left 1,587 of 8,211 clock pins
+       over the limit (run signoff, daf1545).
+     - serious
+     - A gate drives at most five registers within 80 um, or a last level of
+       clock buffers, in which case its output net is a trunk net under
+       rule 1 (specification 10.6).
+     - The sign-off command's clock-pin slew check at the typical corner and
+       rule 1 of the rule report, on the routed database of revision 2. Not
+       yet run.
+   * - F3
+     - Every clock buffer and gate pin is on Metal1, so a literal reading of
+       rule 1 counts the via stack at each end of every trunk net.
+     - minor
+     - The via stack at a trunk net's cell pins, with its landing pads on
+       Metal2 and Metal3, is pin access, and a trunk wire segment below
+       Metal4 is a violation. The rule report already reads the rule this
+       way, and specification 10.4 states it.
+     - The planted Metal3 trunk wire of the rule report's faults (case
+       ``trunk_metal3`` of ``scripts/rule_fault.sh``, a 2 um Metal3 jog from
+       the middle of a Metal4 trunk wire) must raise rule 1. No via stack
+       at a pin is planted, so the pin-access side rests on the clean routed
+       database, which holds the pin stacks of every trunk net. Not yet run
+       on revision 2.
+   * - F4
+     - Tracks 3 and 5 of a gap lie 0.42 um from reserved track 4, centre to
+       centre, so a trunk on either comes within 0.22 um, edge to edge, of
+       the chip line that is later routed on track 4.
+     - minor
+     - Reserved tracks count as wires of another net, so a Metal5 trunk
+       uses tracks 1, 2 or 6. The specification (10.4, 10.6) and the rule
+       report already do this.
+     - The planted trunk beside a reserved track (case ``trunk_track`` of
+       ``scripts/rule_fault.sh``), whose whole rise of rule 1 must come from
+       the reserved-track clause. Caught on the routed database of run route
+       (finding S5). Not yet run on revision 2.
+   * - F5
+     - The lower arm's three macros and two gaps take 2,005.60 of the
+       2,022.72 um core width, which leaves narrow strips 191 um deep beside
+       them.
+     - minor
+     - Placement blockages also cover every space narrower than 20 um
+       between a macro and the core edge (specification 10.2).
+     - The floorplan check's sliver fault, a cell planted in such a space,
+       which the check must fail. Not yet run.
+   * - F6
+     - The slow Liberty gives A_DIN and A_BM a hold requirement of 1.03 to
+       1.08 ns at realistic clock slews. A scan flop's clock-to-output (0.32
+       to 0.36 ns) and one delay cell (0.59 ns) give 0.87 to 0.91 ns after
+       the early derate, so most of the 958 macro inputs need two delay
+       cells.
+     - minor
+     - The hold requirement is stated as 0.85 to 1.08 ns, about 1,900 delay
+       cells are budgeted, and the macro clocks are balanced with the
+       registers instead of running early as in finding R9 (specification 1,
+       10.6).
+     - Hold at the slow and fast corners in both modes in the sign-off run,
+       and the delay-cell count in its record. Not yet run.
+   * - F7
+     - The first outline was derived on the netlist before scan replacement,
+       but the flow replaces every flop before placement. Each flop grows by
+       14.5 to 16.3 um2, so the first placement started at about 61%, not
+       52%.
+     - serious
+     - Utilization is measured on the netlist that placement starts from,
+       with scan twins and without ABC buffers. Revision 2 is derived for
+       849,300 um2 (841,900 to 856,500), which gives 51.5% to 52.4%
+       (specification 10.5).
+     - The scan stage's measurement, with the flop mix and the figure in
+       specification 10.5: 8,198 ``sg13g2_sdfrbpq_1``, 844,472.6 um2 and
+       51.64% (stage scan of run floorplan-r2). The utilization check on the
+       placed database of revision 2 has not run yet.
+   * - F8
+     - The plan of revision 2 pairs weight k with weight k+3 in bank k, one
+       macro on the top edge and one below. The RTL, the reference model and
+       specification 4.4 pair weight(2b) with weight(2b+1), so with the
+       macros placed by name bank 0 lies wholly on the top edge and bank 1
+       spans weight2 (top right) and weight3 (bottom left), about 1,900 um
+       apart. Found in writing the specification of revision 2.
+     - minor
+     - None in the RTL, which stays as it is. The macros keep the places
+       that the plan gives by name, and specification 10.2 states the real
+       pairing. Every lane reads all six macros in a pass, so the pairing
+       changes which two macros are enabled together, not the distances
+       that the read data travels. The capture, bank multiplexer and lane
+       operand registers give that path three stages.
+     - Setup on the capture-to-operand paths at global route and in the
+       sign-off run of revision 2.

@@ -21,6 +21,15 @@ runs at 115.2 MHz, which gives exactly 3,600 core cycles per 32 kHz sample. The
 sample path runs once per sample in 38 core cycles. The analysis, network and
 coefficient work runs once per hop in the cycles between samples.
 
+The design is planned at about 44,000 logic cells at 16 lanes, before about
+1,900 delay cells at the macro inputs (section 10.6), with eight SRAM macros
+(section 6). The first synthesis gave 43,958 logic cells with 8,071 flops at
+16 lanes and 49,946 logic cells at 24 lanes (run lanes, commit bce4033). In
+the unit synthesis of the same run the largest units were the lanes (14,544
+cells), the coefficient unit (11,030), the band analysis (5,755) and the
+delay line (4,145). The register-keeping synthesis gives 8,198 flops (stage
+scan of run floorplan-r2).
+
 The sample formats and rates follow the surrounding audio chain: 16-bit samples
 at 32 kHz into the class-D modulator's interpolator and a 2.048 MHz modulator
 clock ("A Sub 1V 96 uW Fully Operational Digital Hearing Aid Chip With Internal
@@ -741,40 +750,155 @@ capture registers and parameter registers.
 10.1 Outline
 ------------
 
-The outline is an L on the 0.48 um site and 3.78 um row grid. Its lower-right
-notch holds the converter digital block (decimator and modulator). The sizes
-below are derived from the frozen netlist (section 10.5).
+The outline is an L on the 0.48 um site and 3.78 um row grid. It is the
+bounding box less a notch at the lower right, which holds the converter
+digital block (decimator and modulator). The part left of the notch is the
+lower arm, which runs the full height, and the part above the notch is the
+upper arm. This is floorplan revision 2. Every macro stands on an edge of the
+core with its pins facing one connected band of logic, and no cell or
+through-wire lies in a gap between two macros, except in the portal that
+carries the top-edge pins. The first outline and the reasons for its
+replacement are kept in the run record Floorplan revision 1.
 
-====================  =====================  ==========================================
-Item                  Size (um)              Derivation
-====================  =====================  ==========================================
-Weight strip          2,489.44               3 x 784.48 + 96 (portal) + 40 (slot)
-Bounding box          2,499.84 x 1,198.26    strip plus 5.2 clearance a side, 317 rows
-Upper arm             2,499.84 x 699.30      185 rows
-Lower arm             1,299.84 x 498.96      132 rows
-Notch                 1,200.00 x 498.96      lower right
-Lane channel          305.12 high            between the two weight strips, 80.7 rows
-Core inset            3.84 at the sides      one row at the top and the bottom
-====================  =====================  ==========================================
+The sizes are derived from the macro rows and the start utilization as
+listed below.
 
-10.2 Macros and pins
---------------------
+=================  ========================  ===================================================
+Item               Size (um)                 Derivation
+=================  ========================  ===================================================
+Lower macro row    2,005.60                  weight3, state and weight4 (1,985.60), two 10 gaps
+Lower arm          2,030.40 wide             lower macro row and 24.80 clearance, 4,230 sites
+Notch              799.68 x 400.68           weight5 and 15.20 clearance, 1,666 sites, 106 rows
+Upper arm          646.38 high               171 rows, the count nearest 52% (section 10.5)
+Bounding box       2,830.08 x 1,047.06       5,896 sites, 106 + 171 = 277 rows
+Top macro row      2,706.24                  history, weight0, weight1 and weight2, two 10 gaps
+                                             and the 96 portal
+Core inset         3.84 at the sides         eight sites
+Core inset         3.78 top and bottom       one row
+Band, lower arm    653.04 high               weight3 to weight0 (197.01 to 850.05)
+Band, notch        252.36 high               weight5 to weight2 (597.69 to 850.05)
+=================  ========================  ===================================================
 
-The macros are placed as listed below. Their pins face the lane channel or the
-logic of the lower arm.
+The clearance of the lower arm is the two core insets (7.68), the first
+macro's offset of 1.44 and 15.68 right of weight4. The clearance of the notch
+is the inset and offset at the die edge (5.28) and 9.92 between the notch's
+inner edge and weight5. The top macro row leaves 114.72 between weight2 and
+the core's right edge. The band heights are measured between macro edges,
+before the halos. The notch height of 106 rows is set by the converter block.
 
-==========================  ===============================================  ===========
-Instance                    Position                                         Orientation
-==========================  ===============================================  ===========
-weight0, weight1, weight2   strip A along the top edge, gaps of 96 and 40    R0, pins down
-weight3, weight4, weight5   strip B under the lane channel, gaps aligned     MX, pins up
-state, history              top of the lower arm, left of the portal         R0, pins down
-==========================  ===============================================  ===========
+The areas follow from these sizes as below.
 
-The configuration streams, core clock, core reset and test pins enter the top
-edge on Metal4 through the upper portal, below the controller. The sample
-pins and the audio reset sit on the notch's inner vertical edge on Metal3,
-and audio_clk on Metal5.
+==================  ===============  ======================================================
+Area                Value (um2)      Derivation
+==================  ===============  ======================================================
+Bounding box        2,963,264        2,830.08 x 1,047.06
+Core                2,613,469        2,822.40 x 638.82 + 2,022.72 x 400.68
+Macros              978,230          6 x 784.48 x 191.34 + 416.64 x 118.78 + 236.8 x 118.78
+Free                1,635,239        core less macros
+Start cell area     844,472.6        scan netlist (section 10.5)
+==================  ===============  ======================================================
+
+The start utilization is 844,472.6 / 1,635,239 = 51.64% (section 10.5).
+
+10.2 Macros, pins and placement
+-------------------------------
+
+Every macro stands half a row (1.89 um) inside the core's top or bottom edge,
+so that its edges lie off the 3.78 um lattice and no strap of a macro grid
+straddles one. The first macro of each row stands three sites (1.44 um) in
+from the core's left edge, and the macros of a row are 10 um apart, except at
+the portal. weight5 stands on the notch's top edge, 1.44 um in from the
+core's right edge. The positions below follow from these rules and the macro
+sizes, as lower-left and upper-right corners in um.
+
+=========  ===========  ====================  ====================  ==============
+Instance   Edge         Lower left (x, y)     Upper right (x, y)    Orientation
+=========  ===========  ====================  ====================  ==============
+history    top          5.28, 922.61          242.08, 1,041.39      R0, pins down
+weight0    top          252.08, 850.05        1,036.56, 1,041.39    R0, pins down
+weight1    top          1,046.56, 850.05      1,831.04, 1,041.39    R0, pins down
+portal     top          1,831.04, 850.05      1,927.04, 1,041.39    -
+weight2    top          1,927.04, 850.05      2,711.52, 1,041.39    R0, pins down
+weight3    bottom       5.28, 5.67            789.76, 197.01        MX, pins up
+state      bottom       799.76, 5.67          1,216.40, 124.45      MX, pins up
+weight4    bottom       1,226.40, 5.67        2,010.88, 197.01      MX, pins up
+weight5    notch top    2,040.32, 406.35      2,824.80, 597.69      MX, pins up
+=========  ===========  ====================  ====================  ==============
+
+Because every macro faces the band, no net has to pass between two macros.
+The weight banks pair weight0 with weight1, weight2 with weight3 and weight4
+with weight5 (section 4.4), so bank 0 lies on the top edge, bank 1 joins the
+right end of the top row with the left end of the lower arm, and bank 2 joins
+the right end of the lower arm with the notch. Lanes 0 to 7 take the bytes
+of weight0, weight2 and weight4, and lanes 8 to 15 those of weight1, weight3
+and weight5. The read data of weight5 reaches the lanes across the inner
+corner of the L.
+
+The controller sits above the block and the converter block in the notch, so
+the ports are placed on two edges as listed below.
+
+===========================  =======  ==========================================================
+Ports                        Layer    Position
+===========================  =======  ==========================================================
+configuration, clock, test   Metal4   top edge in the portal, 0.96 pitch, x = 1,836.48 to
+                                      1,921.92, core_clk at 1,880.64
+sample ports, audio_rst_n    Metal3   notch's inner edge (x = 2,030.40), 0.84 pitch,
+                                      y = 235.62 to 264.18
+audio_clk                    Metal5   notch's inner edge, y = 250.32
+===========================  =======  ==========================================================
+
+The 90 top-edge pins are the two configuration streams, ``core_clk``,
+``core_rst_n`` and the test pins. They are centred on the portal in the order
+``scan_in``, ``test_mode``, ``scan_en``, the request stream, ``core_rst_n``,
+``core_clk``, the response stream and ``scan_out``, so the clock enters in
+the middle. The 35 sample pins rise from ``pcm_out_data[15]`` to
+``pcm_in_data[15]``, starting 31 um above weight4's halo. audio_clk takes the
+first Metal5 track above the rail at 249.48, clear of the reserved tracks.
+
+The floorplan stage makes the placement blockages below. Without them the
+gaps, the portal and the slivers fill with cells whose pins take the tracks
+that the macro pins and the top-edge wires need.
+
+==========  ===============================================================  =====
+Blockage    Extent                                                           Count
+==========  ===============================================================  =====
+Halo        two rows (7.56) above and below every macro, ten sites (4.8)     8
+            beside it
+Gap         between two macros of a row, over the height that both share,    5
+            the portal included
+Sliver      every space narrower than 20 um between a macro and the core     12
+            edge
+Row end     first and last site of every row                                 -
+==========  ===============================================================  =====
+
+The gaps are history to weight0, weight0 to weight1, the portal, weight3 to
+state and state to weight4. The slivers are the half rows between each of
+the eight macros and the core edge that it stands on, the 1.44 offsets left
+of history and weight3 and right of weight5, and the 15.68 right of weight4.
+
+The units are arranged in the band as below. Every capture register stands
+within 50 um of its macro's pins.
+
+=====================  ====================================================================
+Unit                   Place in the band
+=====================  ====================================================================
+lanes                  middle, between weight1 and weight4
+bank multiplexer       middle, beside the lanes
+engine                 middle, above the state macro
+configuration port     under the portal
+delay line             lower right, beside the audio pins
+output filter          lower right, beside the audio pins
+sample port            lower right, at the audio pins
+band analysis          between the delay line and the engine
+coefficient unit       left third, beside the history macro and the capture registers of
+                       weight0 and weight3
+=====================  ====================================================================
+
+The coefficient unit's paths to the engine and the output filter run between
+registers, so it can stand away from them. Placement is judged by the cell
+density of four regions (the left third, the middle, the lower right and the
+band over the notch), and no region may stand more than five points above
+the band's average.
 
 10.3 Power grid
 ---------------
@@ -796,8 +920,10 @@ violation count from the database.
 
 1. Every clock net that drives another clock buffer or clock gate is a trunk
    net. Trunk nets route only on Metal4 and Metal5, with twice the minimum
-   spacing. Every wire segment of a trunk net lies on Metal4 or Metal5, and
-   only its vias and the router's via patches reach down to the pins. The
+   spacing. Every wire segment of a trunk net lies on Metal4 or Metal5. The
+   clock buffer and gate pins are on Metal1, so the via stack down to each
+   cell pin, with its landing pads on Metal2 and Metal3, is pin access and
+   not a trunk wire. A trunk wire segment below Metal4 is a violation. The
    spacing is 0.42 um (twice the 0.21 um minimum), measured corner to corner
    to any metal of another net: wires, the power grid, fill, pins and macro
    obstructions. Every reserved track of rule 3 counts as a minimum-width
@@ -815,46 +941,62 @@ violation count from the database.
 4. The report reads the database and gives each rule's count, which must be
    zero.
 
-10.5 Outline from the frozen netlist
-------------------------------------
+10.5 Start utilization
+----------------------
 
-Utilization is the standard-cell area over the L's core area less the macro
-area, measured on the synthesized netlist with the ABC buffers removed,
-before scan replacement. The frozen RTL (section 11) gives the figures below.
+Utilization is the standard-cell area over the free area of section 10.1. It
+is measured on the netlist that placement starts from, which is the flow's
+synthesis with the ABC buffers removed and every flop replaced by its scan
+twin, before repair, tie cells, delay cells and the clock tree. The scan
+stage writes this area beside its database. The scan twins must be counted,
+because each flop grows by 14.5 to 16.3 um2 when it is replaced.
 
-===============================  ==============  ==========================================
-Quantity                         Value           Derivation
-===============================  ==============  ==========================================
-Standard-cell area at start      724,726 um2     flow synthesis of the frozen RTL
-Macro area                       978,230 um2     6 x 784.48 x 191.34 + 416.64 x 118.78
-                                                 + 236.8 x 118.78
-Core area, first outline         2,330,982 um2   2,492.16 x 676.62 + 1,292.16 x 498.96
-Free area, first outline         1,352,751 um2   core less macros
-Utilization, first outline       53.6%           724,726 / 1,352,751
-Free area needed at 52%          1,393,704 um2   724,726 / 0.52
-Area of one row across the L     9,420 um2       2,492.16 x 3.78
-Rows added to the lane channel   4               40,953 / 9,420 = 4.35, nearest 52%
-Free area, derived outline       1,390,433 um2
-Utilization, derived outline     52.1%           724,726 / 1,390,433
-===============================  ==============  ==========================================
+The outline was derived for a planned start area and is measured as below.
 
-The rows go into the lane channel, which carries the lanes, the bank
-multiplexer and the operand buses, where the padding rule and the reserved
-Metal5 tracks take the most resource. With four rows the utilization is
-52.1% and with five 51.8%, so four are added and the channel grows from 290
-to 305.12 um.
+=========================  =====================  ==========================================
+Quantity                   Value                  Source
+=========================  =====================  ==========================================
+Scan flops                 8,198                  all sg13g2_sdfrbpq_1, stage scan
+Start cell area            844,472.6 um2          stage scan
+Free area                  1,635,239 um2          section 10.1
+Start utilization          51.64%                 844,472.6 / 1,635,239
+Planned start area         849,300 um2            range 841,900 to 856,500
+Planned utilization        51.9%                  range 51.5% to 52.4%
+Accepted band              51.5% to 52.5%         utilization check
+One row above the notch    10,669 um2             2,822.40 x 3.78, about 0.34 points
+=========================  =====================  ==========================================
+
+The measured figures are those of stage scan of run floorplan-r2, whose
+commit the run table gives, on the register-keeping synthesis. The upper arm's 171 rows give the planned area 51.9%, the figure
+nearest 52%, where 170 rows would give 52.3% and 172 rows 51.6%.
+
+A later synthesis of the same RTL is measured on this outline and does not
+move it. The utilization check judges each measurement against the accepted
+band.
 
 10.6 Clock tree
 ---------------
 
-The core_clk trunk is built by script: a hub buffer below the upper portal
-drives four branch buffers, and these drive eight taps in each arm, placed
-along the lane channel and down the lower portal. The tree builder makes the
-leaf trees from each tap down to the registers, with at most eight loads per
-buffer. Each clock gate of the RTL is split in the layout into twins on the
-same enable, one for each group of at most eight registers within 80 um. The
-clock gate of each SRAM hangs from its tap through one buffer, which brings
-the SRAM clocks about 0.5 ns ahead of the registers (review finding R9).
+core_clk enters through the portal. A hub buffer below the portal drives
+branch buffers along the middle of the band on Metal5, and Metal4 drops lead
+from these to taps spread over the band at about 350 um spacing. The tree
+builder makes the leaf trees from each tap to the registers, with at most
+eight loads per buffer.
+
+A clock gate (``sg13g2_slgcp_1``) drives at most five registers within 80 um.
+Each clock gate of the RTL is split in the layout into twins on the same
+enable, one for each group. The gate reaches the clock-pin slew limit of
+150 ps at the typical corner at about 35 fF, which is about five scan flops
+with their wire. A gate may drive a last level of clock buffers instead, and
+its output net is then a trunk net under rule 1.
+
+The SRAM clock pins are balanced with the registers, with no intended offset,
+so the skew limit of 0.6 ns covers every core_clk register and macro clock
+pin. The macro inputs need 0.85 to 1.08 ns of hold at the slow corner, which
+hold repair meets with delay cells in mode func and again in mode shift. One
+``sg13g2_dlygate4sd3_1`` gives about 0.59 ns, so most of the 958 macro inputs
+take two, about 1,900 cells in all.
+
 Trunk nets, the nets that drive a clock buffer, a clock gate or the clock
 multiplexer, are given the Metal4 to Metal5 layer range and, after global
 routing, the double-spacing rule of rule 1.

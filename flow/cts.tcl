@@ -31,17 +31,7 @@ proc move_loads {loads net} {
   }
 }
 
-# Regions keep a sink on its own side of the macro walls. The lower arm and
-# the lower half of the lower portal form one region, the rest of the upper
-# arm the other.
-set region_split 600.0
-
-proc region_of {inst} {
-  set y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
-  return [expr {$y < $::region_split ? "lower" : "upper"}]
-}
-
-proc loads_by_region {net} {
+proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -51,7 +41,7 @@ proc loads_by_region {net} {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    dict lappend loads [region_of $inst] [list $x $y $iterm]
+    lappend loads [list $x $y $iterm]
   }
   return $loads
 }
@@ -59,15 +49,16 @@ proc loads_by_region {net} {
 # ============================================================================
 # Leaf cells
 # ============================================================================
-# Every register hangs from a leaf cell with at most eight registers close
-# by. A clock gate is split into twins on the same enable, one for each group
-# of its registers, and the free registers get a leaf buffer per group. Gated
-# and free registers then sit at the same depth below the taps, and no gated
-# branch crosses the lower portal. The gates of the SRAM clocks stay as
-# they are. A group spans at most 80 um (half perimeter), because a twin of
-# sg13g2_slgcp_1 on scattered registers took 0.9 ns at the slow corner.
-set leaf_size 8
-set leaf_span 80.0
+# A clock gate drives at most five registers within 80 um (half perimeter),
+# because sg13g2_slgcp_1 reaches the 150 ps clock-pin slew limit at the
+# typical corner at about 35 fF, five scan flops with their wire. Each gate
+# of the RTL is split into twins on the same enable, one for each group of
+# its registers. The free registers get a leaf buffer for each group of up
+# to eight, so gated and free registers sit at the same depth below the
+# taps. The gates of the SRAM clocks stay as they are.
+set gate_size   5
+set buffer_size 8
+set leaf_span   80.0
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -76,15 +67,11 @@ foreach inst [$block getInsts] {
 set twins 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
-  set by_region [loads_by_region $output]
-  if {![dict size $by_region]} continue
-  set first [lindex [dict values $by_region] 0 0 2]
-  if {[[[$first getInst] getMaster] isBlock]} continue
+  set loads [loads_of $output]
+  if {![llength $loads]} continue
+  if {[[[[lindex $loads 0 2] getInst] getMaster] isBlock]} continue
 
-  set groups {}
-  dict for {region loads} $by_region {
-    lappend groups {*}[compact_groups $loads $leaf_size $leaf_span]
-  }
+  set groups [compact_groups $loads $gate_size $leaf_span]
   $gate setLocation {*}[lmap value [centre [lindex $groups 0]] { ord::microns_to_dbu $value }]
   set number 0
   foreach group [lrange $groups 1 end] {
@@ -104,85 +91,78 @@ $core_clk setSigType CLOCK
 
 # Free registers of core_clk. Gates, the SRAM clock gates and the test clock
 # multiplexer stay on the net as leaf cells themselves.
-set free {}
-foreach iterm [$core_clk getITerms] {
-  set master [[$iterm getInst] getMaster]
+set free_loads {}
+foreach load [loads_of $core_clk] {
+  set master [[[lindex $load 2] getInst] getMaster]
   if {[$master getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} continue
-  lappend free $iterm
+  lappend free_loads $load
 }
 set leaf_buffers 0
-set free_loads {}
-foreach iterm $free {
-  lassign [[$iterm getInst] getLocation] x y
-  dict lappend free_loads [region_of [$iterm getInst]] [list $x $y $iterm]
-}
-dict for {region loads} $free_loads {
-  foreach group [compact_groups $loads $leaf_size $leaf_span] {
-    set buffer [new_cell clock_leaf_$leaf_buffers sg13g2_buf_2 {*}[centre $group]]
-    [$buffer findITerm A] connect $core_clk
-    move_loads $group [new_output $buffer X clock_leaf_${leaf_buffers}_clk]
-    incr leaf_buffers
-  }
+foreach group [compact_groups $free_loads $buffer_size $leaf_span] {
+  set buffer [new_cell clock_leaf_$leaf_buffers sg13g2_buf_2 {*}[centre $group]]
+  [$buffer findITerm A] connect $core_clk
+  move_loads $group [new_output $buffer X clock_leaf_${leaf_buffers}_clk]
+  incr leaf_buffers
 }
 puts "leaf buffers: $leaf_buffers"
-set leaves [loads_by_region $core_clk]
+set leaves [loads_of $core_clk]
 
 # ============================================================================
 # Trunk
 # ============================================================================
-# The hub stands at the foot of the upper portal, so core_clk runs down the
-# portal on Metal4 from the pin. Four branches leave it: west and east along
-# the channel on Metal5, middle for the portal and the channel centre, and
-# lower at the foot of the lower portal, which holds no cells. Each branch
-# drives the taps of its region.
-# The leaf cells of each region are split into eight groups of equal size
-# with a tap at each centre, so that every tap gets a tree of equal depth.
-set portal_x  837.76
-set channel_y 848.0
+# core_clk comes down the portal on Metal4 to a hub buffer below it. The hub
+# drives four branch buffers along the middle of the band, three over the
+# lower arm and one over the notch, and each branch drives the taps nearest
+# to it. The leaf cells are split into sixteen groups of equal size, about
+# 350 um apart, with a tap at each centre, so every tap gets a tree of equal
+# depth.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set portal_x [ord::dbu_to_microns [[$clock_pin getBBox] xMin]]
+set arm_middle_y   523.0
+set notch_middle_y 724.0
 
-set hub    [new_cell clock_hub    sg13g2_buf_16 $portal_x 973.0]
-set west   [new_cell clock_west   sg13g2_buf_16 420.0     $channel_y]
-set middle [new_cell clock_middle sg13g2_buf_16 $portal_x 900.0]
-set east   [new_cell clock_east   sg13g2_buf_16 1680.0    $channel_y]
-set lower  [new_cell clock_lower  sg13g2_buf_16 $portal_x 490.0]
+set hub [new_cell clock_hub sg13g2_buf_16 $portal_x 830.0]
 [$hub findITerm A] connect $core_clk
 set hub_net [new_output $hub X clock_hub_clk]
-foreach branch [list $west $middle $east $lower] {
+set branches {}
+foreach {name x y} [list \
+    clock_west   350.0  $arm_middle_y \
+    clock_middle 1050.0 $arm_middle_y \
+    clock_east   1750.0 $arm_middle_y \
+    clock_notch  2430.0 $notch_middle_y] {
+  set branch [new_cell $name sg13g2_buf_16 $x $y]
   [$branch findITerm A] connect $hub_net
-  new_output $branch X [$branch getName]_clk
+  new_output $branch X ${name}_clk
+  lappend branches [list $x $y $branch]
 }
 
-set west_limit 700.0
-set east_limit 1200.0
-set taps_per_region 8
-
+set taps 16
+set size [expr {int(ceil([llength $leaves] / double($taps)))}]
 set tap_nets {}
-dict for {region loads} $leaves {
-  set size [expr {int(ceil([llength $loads] / double($taps_per_region)))}]
-  set number 0
-  foreach group [compact_groups $loads $size] {
-    lassign [centre $group] x y
-    if {$region eq "lower"} {
-      set branch $lower
-    } elseif {$x < $west_limit} {
-      set branch $west
-    } elseif {$x < $east_limit} {
-      set branch $middle
-    } else {
-      set branch $east
+set number 0
+foreach group [compact_groups $leaves $size] {
+  lassign [centre $group] x y
+  set nearest ""
+  set best 1e12
+  foreach entry $branches {
+    lassign $entry branch_x branch_y branch
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $branch
     }
-    set tap [new_cell clock_tap_${region}_$number sg13g2_buf_8 $x $y]
-    [$tap findITerm A] connect [[$branch findITerm X] getNet]
-    set net [new_output $tap X clock_tap_${region}_${number}_clk]
-    move_loads $group $net
-    lappend tap_nets [$net getName]
-    puts [format "%-20s %-14s %4d leaves at %8.2f %8.2f" [$tap getName] [$branch getName] [llength $group] $x $y]
-    incr number
   }
+  set tap [new_cell clock_tap_$number sg13g2_buf_8 $x $y]
+  [$tap findITerm A] connect [[$nearest findITerm X] getNet]
+  set net [new_output $tap X clock_tap_${number}_clk]
+  move_loads $group $net
+  lappend tap_nets [$net getName]
+  puts [format "%-14s %-14s %4d leaves at %8.2f %8.2f" [$tap getName] [$nearest getName] [llength $group] $x $y]
+  incr number
 }
 
 detailed_placement -max_displacement {2000 400}
-foreach name {clock_hub clock_west clock_middle clock_east clock_lower} {
+foreach name {clock_hub clock_west clock_middle clock_east clock_notch} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -194,22 +174,9 @@ foreach name {clock_hub clock_west clock_middle clock_east clock_lower} {
 # logic cells by 16 um on average.
 set audio_clock [[[$block findInst audio_clock_mux.mux] findITerm X] getNet]
 
-# The SRAM clock gates leave the tap nets while the trees are built and then
-# hang from their tap through one buffer each, so the SRAM clock pins come
-# about 0.4 ns early at the slow corner. Their input hold times are 0.85 to
-# 1.01 ns there, and the read path gains the same amount. Straight on the tap
-# they came 0.6 ns ahead of the latest register, past the skew limit.
-set sram_gates {}
-foreach gate $gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set clock [$gate findITerm CLK]
-      lappend sram_gates [list $clock [$clock getNet]]
-      $clock disconnect
-    }
-  }
-}
-
+# The SRAM clock gates stay on their taps, so the SRAM clock pins are
+# balanced with the registers. Their input hold times of 0.85 to 1.08 ns at
+# the slow corner are met by delay cells in hold repair.
 clock_tree_synthesis \
   -clk_nets [join [concat $tap_nets [list [$audio_clock getName]]] " "] \
   -root_buf sg13g2_buf_8 \
@@ -220,16 +187,6 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -apply_ndr none
 wire_estimates
-
-set number 0
-foreach entry $sram_gates {
-  lassign $entry clock net
-  lassign [[$clock getInst] getLocation] x y
-  set buffer [new_cell clock_sram_$number sg13g2_buf_4 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  [$buffer findITerm A] connect $net
-  $clock connect [new_output $buffer X clock_sram_${number}_clk]
-  incr number
-}
 
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

@@ -13,34 +13,20 @@ wire_estimates
 # better from the bare netlist. No clock tree exists yet, so every buffer can go.
 remove_buffers
 
-# Start utilization counts this netlist, before scan and repair.
-set start_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set start_area [expr {$start_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-set area_file [open $flow_dir/start_area.txt w]
-puts $area_file [format "%.1f" $start_area]
-close $area_file
-
 # ============================================================================
 # Outline
 # ============================================================================
-# All sizes are micrometres on the 0.48 site and 3.78 row grid.
-#   weight strip   3 x 784.48 + 96 (portal) + 40          = 2489.44
-#   die width      strip + 2 x 5.2 clearance              = 2499.84 (5208 sites)
-#   die height     317 rows                               = 1198.26
-#   upper arm      full width, 185 rows                   =  699.30 high
-#   lower arm      2708 sites wide, 132 rows              = 1299.84 x 498.96
-#   notch          lower right, for the converter block   = 1200.00 x 498.96
+# Sizes are micrometres on the 0.48 site and 3.78 row grid.
+#   die            5896 sites x 277 rows                   = 2830.08 x 1047.06
+#   lower arm      full height, 4230 sites                  = 2030.40 wide
+#   notch          lower right, 1666 sites x 106 rows       =  799.68 x 400.68
 #   core inset     8 sites at the sides, one row top and bottom
 # A row is nine Metal5 tracks, and the core starts one row up, so every rail
 # lies on a Metal5 track.
-set die_width    2499.84
-set die_height   1198.26
-set arm_width    1299.84
-set notch_height 498.96
+set die_width    2830.08
+set die_height   1047.06
+set arm_width    2030.40
+set notch_height 400.68
 set inset_x      3.84
 set inset_y      3.78
 
@@ -83,70 +69,81 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # ============================================================================
 # Macros
 # ============================================================================
-# Strip A runs along the top edge with its pins down, strip B faces it across
-# the lane channel with its pins up, and the gaps of the two strips line up.
-# The first gap of each strip (96) is a portal, the second (40) a slot.
-set weight_master  RM_IHPSG13_1P_512x64_c2_bm_bist
-set state_master   RM_IHPSG13_1P_256x32_c2_bm_bist
-set history_master RM_IHPSG13_1P_256x16_c2_bm_bist
-set weight_width   784.48
-set weight_height  191.34
-set channel_height 305.12
-set portal_width   96.0
-set slot_width     40.0
+# Every macro stands on an edge of the core with its pins facing the one
+# band of logic between the macro rows. Each bank pairs weight k on the top
+# edge with weight k+3 below it.
+#   top edge       history, weight0, weight1, portal, weight2 (R0, pins down)
+#   lower arm      weight3, state, weight4 on its bottom edge (MX, pins up)
+#   notch          weight5 on the notch's top edge (MX, pins up)
+# Macro edges stand half a row off the 3.78 lattice, so no strap of a macro
+# grid straddles one. The first macro of a row stands three sites in from
+# the core's edge.
+set block [ord::get_db_block]
+set macro_gap    10.0
+set portal_width 96.0
+set edge_offset  1.44
+set row_half     1.89
 
-# Strip A stands half a row below the core's top edge. With both macro edges
-# off the 3.78 lattice, no strap of a macro grid straddles a macro edge.
-set strip_left   5.28
-set strip_a_y    [expr {$core_top - 1.89 - $weight_height}]
-set strip_b_y    [expr {$strip_a_y - $channel_height - $weight_height}]
-set column_x [list \
-  $strip_left \
-  [expr {$strip_left + $weight_width + $portal_width}] \
-  [expr {$strip_left + 2 * $weight_width + $portal_width + $slot_width}]]
-
-proc macro_by_master {master pattern} {
+proc macro_named {name} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$name.*" [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "floorplan: [llength $found] instances of $master match $pattern"
+    error "floorplan: [llength $found] macros match $name"
   }
   return [lindex $found 0]
 }
 
-proc put_macro {inst x y orient} {
-  # An MX macro keeps its lower-left corner at the given point.
+proc width_of {name} {
+  return [ord::dbu_to_microns [[[macro_named $name] getMaster] getWidth]]
+}
+
+proc height_of {name} {
+  return [ord::dbu_to_microns [[[macro_named $name] getMaster] getHeight]]
+}
+
+proc put_macro {name x y orient} {
+  # The lower-left corner of the placed box lands on the given point in any
+  # orientation.
+  set inst [macro_named $name]
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   set box [$inst getBBox]
   set dx [expr {[ord::microns_to_dbu $x] - [$box xMin]}]
   set dy [expr {[ord::microns_to_dbu $y] - [$box yMin]}]
-  $inst setLocation [expr {[lindex [$inst getLocation] 0] + $dx}] [expr {[lindex [$inst getLocation] 1] + $dy}]
+  lassign [$inst getLocation] location_x location_y
+  $inst setLocation [expr {$location_x + $dx}] [expr {$location_y + $dy}]
   $inst setPlacementStatus FIRM
 }
 
-for {set column 0} {$column < 3} {incr column} {
-  put_macro [macro_by_master $weight_master "weight$column.*"] \
-    [lindex $column_x $column] $strip_a_y R0
-  put_macro [macro_by_master $weight_master "weight[expr {$column + 3}].*"] \
-    [lindex $column_x $column] $strip_b_y MX
+# Top edge, left to right
+set top_y [expr {$core_top - $row_half}]
+set x [expr {$core_left + $edge_offset}]
+foreach name {history weight0 weight1 portal weight2} {
+  if {$name eq "portal"} {
+    set portal_left $x
+    set x [expr {$x + $portal_width}]
+    set portal_right $x
+    continue
+  }
+  put_macro $name $x [expr {$top_y - [height_of $name]}] R0
+  set x [expr {$x + [width_of $name] + ($name in {history weight0} ? $macro_gap : 0)}]
 }
 
-# state sits against the lower portal, history to its left, both pins down
-# and right under strip B.
-set state_width   416.64
-set history_width 236.8
-set small_height  118.78
-set lower_portal_x [expr {$strip_left + $weight_width}]
-set state_x   [expr {$lower_portal_x - $state_width}]
-set history_x [expr {$state_x - $history_width}]
-set small_y   [expr {$strip_b_y - $small_height}]
-put_macro [macro_by_master $state_master "state.*"]     $state_x   $small_y R0
-put_macro [macro_by_master $history_master "history.*"] $history_x $small_y R0
+# Lower arm's bottom edge, left to right
+set bottom_y [expr {$core_bottom + $row_half}]
+set x [expr {$core_left + $edge_offset}]
+foreach name {weight3 state weight4} {
+  put_macro $name $x $bottom_y MX
+  set x [expr {$x + [width_of $name] + $macro_gap}]
+}
+
+# Notch's top edge, flush right
+put_macro weight5 [expr {$core_right - $edge_offset - [width_of weight5]}] \
+  [expr {$notch_top + $row_half}] MX
 
 # ============================================================================
 # Keep-outs
@@ -159,22 +156,68 @@ cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 9.6
 
 set keep_out_x 4.8
 set keep_out_y 7.56
-foreach inst [[ord::get_db_block] getInsts] {
+set macro_boxes {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set y2 [ord::dbu_to_microns [$box yMax]]
+  lappend macro_boxes [list $x1 $y1 $x2 $y2]
   create_blockage -region [list \
-    [expr {max($core_left, [ord::dbu_to_microns [$box xMin]] - $keep_out_x)}] \
-    [expr {max($core_bottom, [ord::dbu_to_microns [$box yMin]] - $keep_out_y)}] \
-    [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $keep_out_x)}] \
-    [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $keep_out_y)}]]
+    [expr {max($core_left, $x1 - $keep_out_x)}] [expr {max($core_bottom, $y1 - $keep_out_y)}] \
+    [expr {min($core_right, $x2 + $keep_out_x)}] [expr {min($core_top, $y2 + $keep_out_y)}]]
 }
 
-# The lower portal carries about 340 nets between the arms on its 200
-# Metal2 and 200 Metal4 tracks, so it holds no cells, whose pins would take
-# those tracks.
-set portal_left  [expr {$strip_left + $weight_width}]
-set portal_right [expr {$portal_left + $portal_width}]
-create_blockage -region [list $portal_left $strip_b_y $portal_right [expr {$strip_b_y + $weight_height}]]
+# Gaps between macros
+# Two macros of one row that face each other across less than the portal's
+# width enclose a gap, which holds no cells up to the lower of the two. The
+# portal holds none either, because the configuration pins' wires take its
+# tracks.
+set gaps 0
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    lassign $left  lx1 ly1 lx2 ly2
+    lassign $right rx1 ry1 rx2 ry2
+    set width [expr {$rx1 - $lx2}]
+    if {$width <= 0 || $width > $portal_width + 0.01} continue
+    if {$ly2 <= $ry1 || $ry2 <= $ly1} continue
+    create_blockage -region [list $lx2 [expr {max($ly1, $ry1)}] $rx1 [expr {min($ly2, $ry2)}]]
+    incr gaps
+  }
+}
+puts "gaps between macros: $gaps"
+
+# Slivers
+# A space narrower than 20 um between a macro and the core's edge holds no
+# cells. The edges are the core outline's segments.
+set sliver_limit 20.0
+set slivers 0
+foreach box $macro_boxes {
+  lassign $box x1 y1 x2 y2
+  # Left and right: the core's vertical edges at the macro's height
+  if {$x1 - $core_left > 0 && $x1 - $core_left < $sliver_limit} {
+    create_blockage -region [list $core_left $y1 $x1 $y2]
+    incr slivers
+  }
+  set right_edge [expr {$y1 < $notch_top ? $arm_right : $core_right}]
+  if {$right_edge - $x2 > 0 && $right_edge - $x2 < $sliver_limit} {
+    create_blockage -region [list $x2 $y1 $right_edge $y2]
+    incr slivers
+  }
+  # Top and bottom: the core's horizontal edges under the macro's width
+  set bottom_edge [expr {$x1 >= $arm_right ? $notch_top : $core_bottom}]
+  if {$y1 - $bottom_edge > 0 && $y1 - $bottom_edge < $sliver_limit} {
+    create_blockage -region [list $x1 $bottom_edge $x2 $y1]
+    incr slivers
+  }
+  if {$core_top - $y2 > 0 && $core_top - $y2 < $sliver_limit} {
+    create_blockage -region [list $x1 $y2 $x2 $core_top]
+    incr slivers
+  }
+}
+puts "slivers: $slivers"
 
 # A padded cell at the end of a row would have no site beside it, so the
 # first and last site of every row stay empty. Ends on one vertical line

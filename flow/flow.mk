@@ -54,6 +54,9 @@ endef
 
 .PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route final gds \
         timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
+        floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
+        floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
+        floorplan-fault-portal floorplan-fault-edge floorplan-fault-die floorplan-fault-core \
         route-more unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
@@ -169,12 +172,59 @@ rule-fault: $(FLOW_DIR)/4_grid.odb
 check-floorplan: $(FLOW_DIR)/8_place.odb
 	CHECK_DB=$(FLOW_DIR)/8_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A copy with a macro turned over must fail the floorplan check.
-check-floorplan-fault: $(FLOW_DIR)/8_place.odb
-	CHECK_DB=$(FLOW_DIR)/8_place.odb FAULT_DB=$(FLOW_DIR)/floorplan_fault.odb \
-	  $(OPENROAD) tests/cases/turn_macro.tcl > $(FLOW_LOGS)/floorplan_fault.log 2>&1
-	! CHECK_DB=$(FLOW_DIR)/floorplan_fault.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_fault.txt
-	@grep "^FAIL orientation" $(FLOW_DIR)/floorplan_fault.txt
+# Every fault is planted on a copy of the placed database, which must fail
+# the floorplan check on the line that FAULT_LINE matches. The copies read
+# the start area and the chain list of the flow.
+FLOORPLAN_FAULT_DIR ?= build/ownchecks/floorplan
+FLOORPLAN_FAULTS     = floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
+                       floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
+                       floorplan-fault-portal floorplan-fault-edge floorplan-fault-die floorplan-fault-core
+
+check-floorplan-fault: $(FLOORPLAN_FAULTS)
+
+floorplan-fault-turn:      FAULT_CASE    = tests/cases/turn_macro.tcl
+floorplan-fault-turn:      FAULT_LINE    = orientation .*weight4 R0
+floorplan-fault-gap:       FAULT_SETTING = PLANT_AT=gap
+floorplan-fault-gap:       FAULT_CASE    = tests/cases/plant_cell.tcl
+floorplan-fault-gap:       FAULT_LINE    = gaps .*planted_gap weight0-weight1
+floorplan-fault-sliver:    FAULT_SETTING = PLANT_AT=sliver
+floorplan-fault-sliver:    FAULT_CASE    = tests/cases/plant_cell.tcl
+floorplan-fault-sliver:    FAULT_LINE    = slivers .*planted_sliver beside weight4
+floorplan-fault-keep-out:  FAULT_SETTING = PLANT_AT=keep_out
+floorplan-fault-keep-out:  FAULT_CASE    = tests/cases/plant_cell.tcl
+floorplan-fault-keep-out:  FAULT_LINE    = keep_outs .*planted_keep_out
+floorplan-fault-pin-edge:  FAULT_SETTING = PIN_FAULT=edge
+floorplan-fault-pin-edge:  FAULT_CASE    = tests/cases/move_pin.tcl
+floorplan-fault-pin-edge:  FAULT_LINE    = pin_edges .*cfg_req_valid at
+floorplan-fault-pin-layer: FAULT_SETTING = PIN_FAULT=layer
+floorplan-fault-pin-layer: FAULT_CASE    = tests/cases/move_pin.tcl
+floorplan-fault-pin-layer: FAULT_LINE    = pin_layers .*cfg_req_valid on Metal2
+floorplan-fault-chain:     FAULT_SETTING = SCAN_FAULT=break
+floorplan-fault-chain:     FAULT_CASE    = tests/cases/scan_fault.tcl
+floorplan-fault-chain:     FAULT_LINE    = scan_chains .*chain 3 leaves the list
+floorplan-fault-wire:      FAULT_CASE    = tests/cases/plant_wire.tcl
+floorplan-fault-wire:      FAULT_LINE    = route_layers .*core_rst_n on TopMetal1
+floorplan-fault-portal:    FAULT_SETTING = MACRO_SHIFT=portal
+floorplan-fault-portal:    FAULT_CASE    = tests/cases/shift_macro.tcl
+floorplan-fault-portal:    FAULT_LINE    = macro_rows .*weight1 to weight2 86.00
+floorplan-fault-edge:      FAULT_SETTING = MACRO_SHIFT=edge
+floorplan-fault-edge:      FAULT_CASE    = tests/cases/shift_macro.tcl
+floorplan-fault-edge:      FAULT_LINE    = macro_edges .*weight5 11.89 from its edge
+floorplan-fault-die:       FAULT_SETTING = OUTLINE_FAULT=die
+floorplan-fault-die:       FAULT_CASE    = tests/cases/square_outline.tcl
+floorplan-fault-die:       FAULT_LINE    = outline .*4 corners
+floorplan-fault-core:      FAULT_SETTING = OUTLINE_FAULT=core
+floorplan-fault-core:      FAULT_CASE    = tests/cases/square_outline.tcl
+floorplan-fault-core:      FAULT_LINE    = core .*core not the inset L
+
+$(FLOORPLAN_FAULTS): floorplan-fault-%: $(FLOW_DIR)/8_place.odb
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	CHECK_DB=$(FLOW_DIR)/8_place.odb FAULT_DB=$(FLOORPLAN_FAULT_DIR)/$*.odb \
+	  $(FAULT_SETTING) $(OPENROAD) $(FAULT_CASE) > $(FLOORPLAN_FAULT_DIR)/$*.log 2>&1
+	! CHECK_DB=$(FLOORPLAN_FAULT_DIR)/$*.odb START_AREA=$(FLOW_DIR)/start_area.txt \
+	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$*.txt
+	@grep "^FAIL" $(FLOORPLAN_FAULT_DIR)/$*.txt
+	@grep -q "^FAIL $(FAULT_LINE)" $(FLOORPLAN_FAULT_DIR)/$*.txt
 
 early: $(FLOW_DIR)/8_place.odb
 	signoff run signoff/meersburg_se.toml --early $(FLOW_DIR)/8_place.odb

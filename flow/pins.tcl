@@ -41,8 +41,8 @@ proc ports_matching {pattern} {
 # Top edge
 # ============================================================================
 # The controller sits above the block, so the configuration, clock, reset and
-# test ports enter through the upper portal on Metal4, two tracks apart, with
-# core_clk in the middle.
+# test ports enter through the portal between weight1 and weight2 on Metal4,
+# two tracks apart, with core_clk in the middle.
 set top_ports [concat \
   [ports_matching scan_in*] \
   [ports_matching test_mode] \
@@ -60,8 +60,8 @@ set top_ports [concat \
   [ports_matching scan_out*]]
 
 set die_top       [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set portal_left   [macro_edge weight0.macro xMax]
-set portal_right  [macro_edge weight1.macro xMin]
+set portal_left   [macro_edge weight1.macro xMax]
+set portal_right  [macro_edge weight2.macro xMin]
 set top_pitch     0.96
 set top_span      [expr {([llength $top_ports] - 1) * $top_pitch}]
 set top_first     [expr {0.48 * round(($portal_left + $portal_right - $top_span) / 2 / 0.48)}]
@@ -77,8 +77,9 @@ foreach port $top_ports {
 # Notch edge
 # ============================================================================
 # The converter block sits in the notch, so the sample ports face it on the
-# lower arm's right edge, on Metal3 at two tracks. audio_clk takes the first
-# free Metal5 track above a rail, clear of the reserved tracks.
+# lower arm's right edge above weight4, on Metal3 at two tracks. audio_clk
+# takes the first free Metal5 track above a rail, clear of the reserved
+# tracks.
 set notch_ports [concat \
   [lreverse [ports_matching pcm_out_data*]] \
   [ports_matching pcm_out_valid] \

@@ -12,27 +12,27 @@ set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
 # ============================================================================
-# Adjustments in the open rows
+# Adjustments in the band
 # ============================================================================
-# The lower portal needs nearly every vertical track, so the adjustments are
-# given by region to the lane channel and the lower arm only. The portal,
-# its column, its mouth in the channel and the mouth of the upper slot stay
-# at zero, because the route overflowed there when the channel was adjusted
-# right up to them.
+# The band's rows take the adjustments that keep load off Metal2. The portal
+# stays at zero, because its tracks carry the top-edge pins' wires.
 #
 # Every rectangle stays a keep-out clear of the macros and 12 um inside the
 # die. A region adjustment on a gcell of no capacity (a macro, Metal2 to
-# Metal4 over strip B, the die edge) wraps to about 65,535 tracks (GRT-0113).
-set open_rows {
-  {12.00   703.69 760.00  993.69}
-  {760.00  740.00 915.00  993.69}
-  {915.00  703.69 1650.00 993.69}
-  {1650.00 703.69 1725.00 960.00}
-  {1725.00 703.69 2487.84 993.69}
-  {12.00   12.00  789.76  378.45}
-  {885.76  12.00  1287.84 497.23}
+# Metal4 over an SRAM, the die edge) wraps to about 65,535 tracks (GRT-0113).
+# A gcell that two rectangles touch takes the adjustment twice, so their
+# shared edges lie in different gcells (7.2 um).
+#   band over the notch's height   full width, above weight5
+#   lower arm's band               above weight3 and weight4
+#   pocket over state              between weight3 and weight4
+#   pocket right of weight2        at the top right corner
+set band_regions {
+  {12.00   606.00 2818.00 842.00}
+  {12.00   205.00 2018.00 598.00}
+  {795.00  132.00 1221.00 196.00}
+  {2717.00 852.00 2818.00 1035.00}
 }
-foreach region $open_rows {
+foreach region $band_regions {
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.65
   set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.5
   set_global_routing_region_adjustment $region -layer Metal4 -adjustment 0.15

@@ -19,12 +19,23 @@ foreach macro {512x64 256x32 256x16} {
 read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays and case tables
+# Memories are mapped to flops before generic synthesis, without widened
+# ports and without folding registers into read ports. Every ring entry and
+# every register in front of a case table then keeps its RTL name, which the
+# proof against the RTL needs.
+yosys proc
+flatten
+memory -nordff -nowiden
+
 # Generic synthesis
 # Multipliers get Booth encoding and adders a Kogge-Stone carry tree. The
 # default ripple carry left 60 gate levels in the output filter's products.
 # The generic quick ABC pass is skipped, since the delay mapping below
 # covers it and it took minutes on the Booth trees.
-synth -flatten -top $top -booth -run :fine
+# State machines keep their RTL encoding. A one-hot recoding keeps the
+# register names but not their meaning, so the proof fails on them.
+synth -flatten -top $top -booth -nofsm -nordff -run :fine
 opt -purge
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove

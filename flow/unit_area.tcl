@@ -1,55 +1,75 @@
 # ============================================================================
-# unit_area.tcl : cell area by unit and arm, portal crossings
+# unit_area.tcl : cell area by unit and by region of the band
 # ============================================================================
 read_db $::env(AREA_DB)
 source [file dirname [info script]]/units.tcl
 
 set block [ord::get_db_block]
-lassign [strip_b $block] split strip_b_top
 set units [unit_map $block]
 
-proc value_or_zero {entry key} {
-  return [expr {[dict exists $entry $key] ? [dict get $entry $key] : 0.0}]
+# ============================================================================
+# Regions
+# ============================================================================
+# The band is split at a third of the die's width, at the notch's inner
+# edge, and below the band's middle over the lower arm between the middle
+# of the remaining width and the notch edge.
+set die        [$block getDieArea]
+set die_width  [ord::dbu_to_microns [$die dx]]
+set notch_x    0.0
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point getY] == 0} { set notch_x [expr {max($notch_x, [ord::dbu_to_microns [$point getX]])}] }
+}
+set third_x    [expr {$die_width / 3.0}]
+set right_x    [expr {($third_x + $notch_x) / 2.0}]
+
+# The band over the lower arm runs from the top of weight3 to the bottom of
+# weight0.
+set band_bottom [ord::dbu_to_microns [[[$block findInst weight3.macro] getBBox] yMax]]
+set band_top    [ord::dbu_to_microns [[[$block findInst weight0.macro] getBBox] yMin]]
+set middle_y    [expr {($band_bottom + $band_top) / 2.0}]
+set regions {left middle "lower right" "over notch"}
+
+proc region_of {x y} {
+  if {$x >= $::notch_x} { return "over notch" }
+  if {$x < $::third_x} { return left }
+  if {$x >= $::right_x && $y < $::middle_y} { return "lower right" }
+  return middle
 }
 
-proc arm_of {y} {
-  return [expr {$y < $::split ? "lower" : "upper"}]
-}
-
-# ============================================================================
-# Rows
-# ============================================================================
-# Free row area leaves out the placement blockages (keep-outs, portal, row
-# ends), counted once where they overlap.
-set row_area [dict create lower 0.0 upper 0.0]
-set free_area [dict create lower 0.0 upper 0.0]
+# Free row area of each region: rows less placement blockages, split at the
+# region edges
+set cuts [list $third_x $right_x $notch_x]
+set free_area [dict create]
+foreach region $regions { dict set free_area $region 0.0 }
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set arm [arm_of [$box yMin]]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set height [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
-  dict set row_area $arm [expr {[dict get $row_area $arm] + [ord::dbu_to_microns $width] * $height}]
-
-  set spans {}
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  set spans [list [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]]
   foreach blocked $blockages {
     if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} continue
-    set x0 [expr {max([$blocked xMin], [$box xMin])}]
-    set x1 [expr {min([$blocked xMax], [$box xMax])}]
-    if {$x1 > $x0} { lappend spans [list $x0 $x1] }
+    set bx0 [ord::dbu_to_microns [$blocked xMin]]
+    set bx1 [ord::dbu_to_microns [$blocked xMax]]
+    set next {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$bx1 <= $sx0 || $bx0 >= $sx1} { lappend next $span; continue }
+      if {$bx0 > $sx0} { lappend next [list $sx0 $bx0] }
+      if {$bx1 < $sx1} { lappend next [list $bx1 $sx1] }
+    }
+    set spans $next
   }
-  set covered 0
-  set reach [$box xMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x0 x1
-    set x0 [expr {max($x0, $reach)}]
-    if {$x1 > $x0} {
-      incr covered [expr {$x1 - $x0}]
-      set reach $x1
+  foreach span $spans {
+    lassign $span sx0 sx1
+    set edges [lsort -real [concat [list $sx0 $sx1] [lmap cut $cuts { expr {$cut > $sx0 && $cut < $sx1 ? $cut : [continue]} }]]]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set region [region_of [expr {($left + $right) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      dict set free_area $region [expr {[dict get $free_area $region] + ($right - $left) * ($y1 - $y0)}]
     }
   }
-  set free [ord::dbu_to_microns [expr {$width - $covered}]]
-  dict set free_area $arm [expr {[dict get $free_area $arm] + $free * $height}]
 }
 
 # ============================================================================
@@ -64,7 +84,8 @@ foreach net [$block getNets] {
 }
 
 set by_unit {}
-set placed [dict create lower 0.0 upper 0.0]
+set placed [dict create]
+foreach region $regions { dict set placed $region 0.0 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
@@ -76,108 +97,46 @@ foreach inst [$block getInsts] {
     set unit "other"
   }
   set box [$inst getBBox]
-  set arm [arm_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set region [region_of [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set area [cell_area $inst]
   dict update by_unit $unit entry {
     dict incr entry cells
-    dict set entry total [expr {[value_or_zero $entry total] + $area}]
-    dict set entry $arm [expr {[value_or_zero $entry $arm] + $area}]
+    dict set entry total [expr {[dict exists $entry total] ? [dict get $entry total] + $area : $area}]
+    dict set entry $region [expr {[dict exists $entry $region] ? [dict get $entry $region] + $area : $area}]
   }
-  dict set placed $arm [expr {[dict get $placed $arm] + $area}]
+  dict set placed $region [expr {[dict get $placed $region] + $area}]
 }
 
-puts [format "%-18s %8s %12s %12s %12s %7s" unit cells "area um2" "lower um2" "upper um2" "lower"]
-set total 0.0
+# ============================================================================
+# Tables
+# ============================================================================
+puts [format "%-16s %7s %10s %10s %10s %12s %11s" unit cells "area um2" "left" "middle" "lower right" "over notch"]
 foreach unit [concat $unit_names {{clock tree} other}] {
   if {![dict exists $by_unit $unit]} continue
   set entry [dict get $by_unit $unit]
-  set lower [value_or_zero $entry lower]
-  set upper [value_or_zero $entry upper]
-  set sum [dict get $entry total]
-  set total [expr {$total + $sum}]
-  puts [format "%-18s %8d %12.0f %12.0f %12.0f %6.1f%%" $unit [dict get $entry cells] $sum $lower $upper \
-    [expr {100.0 * $lower / $sum}]]
-}
-puts [format "%-18s %8s %12.0f" total "" $total]
-
-# ============================================================================
-# Arms
-# ============================================================================
-puts ""
-puts [format "%-6s %12s %12s %12s %9s %9s" arm "rows um2" "free um2" "placed um2" "of rows" "of free"]
-foreach arm {lower upper} {
-  puts [format "%-6s %12.0f %12.0f %12.0f %8.1f%% %8.1f%%" $arm [dict get $row_area $arm] \
-    [dict get $free_area $arm] [dict get $placed $arm] \
-    [expr {100.0 * [dict get $placed $arm] / [dict get $row_area $arm]}] \
-    [expr {100.0 * [dict get $placed $arm] / [dict get $free_area $arm]}]]
+  set line [format "%-16s %7d %10.0f" $unit [dict get $entry cells] [dict get $entry total]]
+  foreach region $regions {
+    set share [expr {[dict exists $entry $region] ? 100.0 * [dict get $entry $region] / [dict get $entry total] : 0.0}]
+    append line [format " %9.1f%%" $share]
+  }
+  puts $line
 }
 
-# Plan placements
-# The clock tree and unmapped cells are shared in proportion to the
-# mapped area, which is how the tree follows the registers.
-set mapped 0.0
-foreach unit $unit_names {
-  if {[dict exists $by_unit $unit]} { set mapped [expr {$mapped + [dict get $by_unit $unit total]}] }
+set total_free 0.0
+set total_placed 0.0
+foreach region $regions {
+  set total_free   [expr {$total_free + [dict get $free_area $region]}]
+  set total_placed [expr {$total_placed + [dict get $placed $region]}]
 }
-set without_multiplier [lsearch -all -inline -not $lower_units coef_multiplier]
-set plans [list \
-  plan $lower_units \
-  "multiplier upper" $without_multiplier \
-  "coef_unit upper" [lsearch -all -inline -not $without_multiplier u_coef_unit]]
+set average [expr {100.0 * $total_placed / $total_free}]
 puts ""
-puts [format "%-18s %12s %12s %9s %9s" plan "lower um2" "upper um2" "lower" "upper"]
-foreach {plan lower_set} $plans {
-  set need [dict create lower 0.0 upper 0.0]
-  foreach unit $unit_names {
-    if {![dict exists $by_unit $unit]} continue
-    set arm [expr {$unit in $lower_set ? "lower" : "upper"}]
-    dict set need $arm [expr {[dict get $need $arm] + [dict get $by_unit $unit total]}]
-  }
-  set scale [expr {$total / $mapped}]
-  set lower [expr {[dict get $need lower] * $scale}]
-  set upper [expr {[dict get $need upper] * $scale}]
-  puts [format "%-18s %12.0f %12.0f %8.1f%% %8.1f%%" $plan $lower $upper \
-    [expr {100.0 * $lower / [dict get $row_area lower]}] [expr {100.0 * $upper / [dict get $row_area upper]}]]
+puts [format "%-12s %12s %12s %8s %8s" region "free um2" "cells um2" density "to mean"]
+foreach region $regions {
+  set density [expr {100.0 * [dict get $placed $region] / [dict get $free_area $region]}]
+  puts [format "%-12s %12.0f %12.0f %7.1f%% %+7.1f" $region [dict get $free_area $region] \
+    [dict get $placed $region] $density [expr {$density - $average}]]
 }
-
-# ============================================================================
-# Lower portal
-# ============================================================================
-# A net crosses when it has pins below strip B and above it.
-set crossing [dict create SIGNAL 0 CLOCK 0]
-set crossing_by_unit {}
-foreach net [$block getNets] {
-  set type [$net getSigType]
-  if {$type in {POWER GROUND}} continue
-  set below 0
-  set above 0
-  set owners {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      set y [$box yMin]
-    } else {
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$y < $split} { set below 1 }
-    if {$y >= $strip_b_top} { set above 1 }
-    if {[dict exists $units $inst]} { dict set owners [dict get $units $inst] 1 }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      set y [[$pin getBBox] yMin]
-      if {$y < $split} { set below 1 }
-      if {$y >= $strip_b_top} { set above 1 }
-    }
-  }
-  if {!($below && $above)} continue
-  set type [expr {$type eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
-  dict incr crossing $type
-  if {$type eq "SIGNAL"} { dict incr crossing_by_unit [join [lsort [dict keys $owners]] +] }
-}
-puts ""
-puts "nets crossing the lower portal: [dict get $crossing SIGNAL] signal, [dict get $crossing CLOCK] clock"
-foreach {owners count} [lsort -integer -decreasing -stride 2 -index 1 $crossing_by_unit] {
-  puts [format "  %-48s %5d" [expr {$owners eq "" ? "(unmapped)" : $owners}] $count]
-}
+puts [format "%-12s %12.0f %12.0f %7.1f%%" band $total_free $total_placed $average]
+puts [format "regions: left below x %.2f, lower right from x %.2f below y %.2f, notch from x %.2f" \
+  $third_x $right_x $middle_y $notch_x]

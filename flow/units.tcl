@@ -177,37 +177,3 @@ proc cell_area {inst} {
   set master [$inst getMaster]
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-
-# ============================================================================
-# Arms
-# ============================================================================
-# The lower arm is every row below strip B, whose macros are the lowest
-# weight SRAMs. Returns the bottom and top edge of strip B.
-proc strip_b {block} {
-  set edges {}
-  foreach inst [$block getInsts] {
-    if {![string match weight* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {![llength $edges] || [$box yMin] < [lindex $edges 0]} {
-      set edges [list [$box yMin] [$box yMax]]
-    }
-  }
-  return $edges
-}
-
-proc lower_arm_box {block} {
-  set split [lindex [strip_b $block] 0]
-  set box {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMax] > $split} continue
-    if {![llength $box]} {
-      set box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    set box [list [expr {min($x0, [$row_box xMin])}] [expr {min($y0, [$row_box yMin])}] \
-      [expr {max($x1, [$row_box xMax])}] [expr {max($y1, [$row_box yMax])}]]
-  }
-  return $box
-}

@@ -27,6 +27,7 @@ signoff            daf1545  sign-off      -0.758    -12.28    -0.639     n/a    
 route rebuilt      831fa1c  route pass 2  n/a       n/a       n/a        0         15,696  52.0% / n/a
 changed RTL, 4     2034ed8  global route  -0.149    -0.39     -0.193     0         n/a     52.0% / n/a
 changed RTL, 6     -        global route  0.000     0.00      -0.080     stopped   n/a     n/a / n/a
+floorplan rev. 1   9b8e3c5  floorplan     n/a       n/a       n/a        n/a       n/a     52.1% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -66,3 +67,9 @@ try 4 with main's synthesis, and try 6 with the synthesis of 360fc4f and
 Metal2 and Metal4 blocked at the portals' left edge (not committed), whose
 antenna repair did not end. Their hold figure is the groute stage's worst
 slack over both corners.
+
+The floorplan rev. 1 row is the outline under every run above from
+clock-tree on, taken at 9b8e3c5 and replaced by floorplan revision 2. Its
+start figure is the derivation's, on the netlist before scan replacement.
+Counted with the scan twins, the placement of run route started at about
+61%. The record is floorplan-revision-1.rst.

@@ -90,11 +90,12 @@ clock-skew-fault:
 utilization:
 	CHECK_DB=$(PLACED_DB) scripts/utilization.sh
 
-# A start area 15% larger than the recorded one must leave the target band.
+# A start area 3% larger than the recorded one must leave the band of 51.5
+# to 52.5%, from anywhere inside it.
 utilization-fault:
 	@mkdir -p $(OWN_FAULTS_DIR)/utilization
 	ln -sf $(abspath $(PLACED_DB)) $(OWN_FAULTS_DIR)/utilization/placed.odb
-	awk '{ printf "%.1f\n", $$1 * 1.15 }' $(FLOW_DIR)/start_area.txt > $(OWN_FAULTS_DIR)/utilization/start_area.txt
+	awk '{ printf "%.1f\n", $$1 * 1.03 }' $(FLOW_DIR)/start_area.txt > $(OWN_FAULTS_DIR)/utilization/start_area.txt
 	! CHECK_DB=$(OWN_FAULTS_DIR)/utilization/placed.odb BUILD_DIR=$(OWN_BUILD)/utilization_fault \
 	  scripts/utilization.sh > $(OWN_FAULTS_DIR)/utilization.txt
 	@cat $(OWN_FAULTS_DIR)/utilization.txt

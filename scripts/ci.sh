@@ -41,7 +41,7 @@ step signoff-early make early
 step rules make rules
 step rule-fault make rule-fault
 step floorplan make check-floorplan
-step floorplan-fault make check-floorplan-fault
+step floorplan-fault make -j 4 check-floorplan-fault
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

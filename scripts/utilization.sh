@@ -3,7 +3,7 @@
 # utilization.sh : start and placed utilization over the L
 # ============================================================================
 # The figures come from the utilization line of scripts/check_floorplan.tcl,
-# which reads the start area that the floorplan stage recorded beside the
+# which reads the start area that the scan stage recorded beside the
 # database. Only that line is judged here.
 set -uo pipefail
 cd "$(dirname "$0")/.."

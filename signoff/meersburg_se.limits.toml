@@ -1,7 +1,7 @@
 # Meersburg-SE: the specification's limits for the flat block meersburg_se.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 placed cells
+cells = 64000                  # ceiling over the planned 44,000 logic cells at 16 lanes
 
 [limits]
 ir_drop_pct = 2                # static drop on each rail
@@ -73,3 +73,8 @@ max = 7200
 [[goal]]
 figure = "bench_latency_cycles" # input sample to output sample, core cycles
 max = 44
+
+# Outline at 52% start utilization, from the frozen RTL (bounding box of the L)
+[[goal]]
+figure = "die_area_um2"        # 2,830.08 x 1,047.06 um
+max = 2963264

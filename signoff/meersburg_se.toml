@@ -133,6 +133,13 @@ stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # ============================================================================
+# Registers changed by synthesis
+# ============================================================================
+[[retimed]]
+registers = ["band_address[6]"]
+reason    = "every band address lies between 64 and 127, so synthesis ties bit 6 high, a value that the RTL flop takes at its first load"
+
+# ============================================================================
 # Coverage exclusions
 # ============================================================================
 [[coverage.exclude]]
