@@ -114,10 +114,14 @@ $(eval $(call stage,resize,$(FLOW_DIR)/10_resize.odb,$(FLOW_DIR)/9_cts.odb,$(CLO
 $(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/macro_diodes.tcl))
 # ROUTE_PASSES cuts the detailed router's passes (64 by default) and is
 # part of the stage's hash, so a short route is never taken for a full one.
-ROUTE_PASSES ?= 64
+# The router has a thread count of its own, also in the hash, because its
+# result changes with the count.
+ROUTE_PASSES  ?= 64
+ROUTE_THREADS ?= 11
 export ROUTE_PASSES
+ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl
-	$(call stamped,route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES))
+	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/12_route.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.
