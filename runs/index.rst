@@ -28,6 +28,9 @@ route rebuilt      831fa1c  route pass 2  n/a       n/a       n/a        0      
 changed RTL, 4     2034ed8  global route  -0.149    -0.39     -0.193     0         n/a     52.0% / n/a
 changed RTL, 6     -        global route  0.000     0.00      -0.080     stopped   n/a     n/a / n/a
 floorplan rev. 1   9b8e3c5  floorplan     n/a       n/a       n/a        n/a       n/a     52.1% / n/a
+floorplan-r2       4868c2f  placement     0.000     0.00      -0.665     n/a       n/a     51.6% / 54.8%
+floorplan-r2       4868c2f  resize        0.000     0.00      +0.013     n/a       n/a     51.6% / n/a
+floorplan-r2       4868c2f  global route  0.000     0.00      -0.009     0         n/a     51.6% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -73,3 +76,10 @@ clock-tree on, taken at 9b8e3c5 and replaced by floorplan revision 2. Its
 start figure is the derivation's, on the netlist before scan replacement.
 Counted with the scan twins, the placement of run route started at about
 61%. The record is floorplan-revision-1.rst.
+
+The floorplan-r2 rows take the register-keeping synthesis through floorplan
+revision 2 (floorplan-r2.rst). Their start utilization is measured after
+scan replacement. The placement row's hold is before the clock tree, and
+the global route row is the end of the groute stage after its second
+repair and antenna repair, with no overflow in the route that followed the
+redrawn region adjustments.

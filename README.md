@@ -9,72 +9,56 @@ log-gains become minimum-phase taps by a cepstral recursion. The block is one
 flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
 on an L-shaped outline.
 
-![placement after the clock tree, flops coloured by unit](runs/clock-tree-units.png)
+![placement on floorplan revision 2, flops coloured by unit](runs/floorplan-r2-units.png)
 
-The picture shows the database after the clock tree (run clock-tree, commit
-9b8e3c5), drawn by flow/unit_map.py: macros dark grey, flops coloured by
-unit (lanes violet, weight path magenta, network engine blue, output filter
-orange, coefficient unit green, band analysis yellow, delay line red,
-configuration port cyan) and logic cells light grey.
+The picture shows the placed database of floorplan revision 2 (run
+floorplan-r2, commit 4868c2f), drawn by flow/unit_map.py: macros dark grey,
+flops coloured by unit (lanes violet, weight path magenta, network engine
+blue, output filter orange, coefficient unit green, band analysis yellow,
+delay line red, configuration port cyan) and logic cells light grey. Every
+macro stands on an edge of the L and faces one band of logic, and the
+configuration pins enter through the portal between weight1 and weight2.
 
 ## Status
 
-The RTL was frozen at commit 04c7a7a and changed since for the second plan
-review (doc/design_review.rst, section 3): each reset now clears only its
-own domain and reaches the other through a reset bridge, a packet that runs
-long sets a sticky status bit instead of sending a second response, and two
-assertions guard the weight loads and the hop parameters (specification
-section 11). The design is **not signed off**. Milestone 1 has landed: the
-whole RTL at 16 lanes passes its testbench, coverage and mutant bars in CI,
-and the placed database on the L floorplan meets the placement timing goal.
-Milestone 2 has taken the frozen RTL through once, however dirty: scan,
-clock tree, repair, global route with no overflow and timing met on its
-parasitics, a detailed route of three passes, fill, and a GDS
-(runs/route.rst). The router left 15,696 violations, two thirds of them in
-the gaps between the weight macros (upper portal and slot) and at the lower
-portal's mouth, where the placer fills the gaps with cells. The first whole
-sign-off run on that layout (runs/signoff.rst) ended SIGNOFF FAIL, with rtl,
-routing, antenna, drc, lvs, slack, clocks and electrical failing, and every
-failing item is now listed in `signoff/pending` with its figure. The layout
-has not yet been made again from the changed RTL, so the layout and sign-off
-figures below are those of the frozen RTL. A rebuild of that layout from
-commit 831fa1c repeated the router's violation counts exactly (38,801,
-17,081 and 15,696 after its three passes).
-
-![routed layout, power grid on top](runs/route.png)
-
-The picture shows the routed database of run route (commit daf1545), drawn
-by `make route-picture`. The Metal5 and TopMetal1 straps of the power grid
-cover the cells. runs/route-violations.png maps the router's violations.
+The design is **not signed off**. The RTL passes its testbench, coverage
+and mutant bars, and the register-keeping synthesis passes the sign-off
+command's rtl check on the resized database. On floorplan revision 2
+(specification section 10) the flow reaches the global route with no
+overflow, setup met and hold at -0.009 ns on global-route parasitics
+(runs/floorplan-r2.rst). The detailed route and the whole sign-off run on
+revision 2 have not been made yet, so the routed figures in the table below
+are still those of the first layout (floorplan revision 1, frozen RTL,
+commit daf1545, runs/route.rst and runs/signoff.rst), which ended SIGNOFF
+FAIL. Every open item stands in `signoff/pending` with its figure.
 
 The table below gives the targets of the specification against the measured
-results, with the commit and run that each figure comes from. Sign-off
-figures are from the whole run on the routed layout (runs/signoff.rst).
+results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | setup -0.758 ns in func at the slow corner, 44 endpoints, on the z gate enables of the engine; met at global route on its own parasitics | daf1545, run signoff; fd8d39f, run macro-diodes | open |
-| Hold | met at every corner in both modes | func: met (+0.203 ns at fast); shift: -0.639 ns at slow on the sample inputs (17 to 19 endpoints at each corner) | daf1545, run signoff | open |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | met at placement and at global route on its parasitics (worst +0.024 ns); first layout: -0.758 ns in sign-off | 4868c2f, run floorplan-r2; daf1545, run signoff | open until sign-off |
+| Hold | met at every corner in both modes | -0.009 ns at global route (flow, both corners); first layout: -0.639 ns in shift on the sample inputs, which the flow now repairs | 4868c2f, run floorplan-r2; daf1545, run signoff | open |
 | Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload | met in RTL |
 | Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload | met in RTL |
 | Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload | met in RTL |
-| Start utilization | 52% over the L | 52.0% on the outline derived from the frozen netlist, and 52.0% on the changed RTL's netlist (69.9% routed, without fill) | 1acee4b and ead60c5, `make check-floorplan`; daf1545, `make final-floorplan` | met |
-| Size | about 32,000 cells | 48,419 placed standard cells, of which 1,783 are tie cells | 1acee4b, `make place` | open, see runs/lanes.rst |
-| Routing | no violation | 15,696 router violations after three passes | daf1545, run route | open |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,345: 3,869 trunk shapes on Metal2 and Metal3, 473 pairs below 0.42 um, 3 shapes below 0.42 um from a reserved track | daf1545, run route, read by the rule report of 557dde1 | open |
-| Rule 2, one-site padding | 0 violations | 0 on the routed database | daf1545, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the routed database; a planted via reads 1 | daf1545, `make final-rules`; `make rule-fault` | met |
-| Skew | at most 0.6 ns | 1.436 ns slow, 0.853 ns fast on the extracted routed database (0.505 and 0.225 ns after the tree on placement parasitics) | f626e57, `make clock-skew` on run route; 9b8e3c5, run clock-tree | open |
-| Clock pin slew | at most 150 ps at typical | 308 ps, 1,587 of 8,211 pins over | daf1545, run signoff | open |
-| Static IR drop | 2% per rail | 0.25% (3.04 mV) at 18.4 mW | daf1545, run signoff | met |
-| Antenna | no violation | 21 nets by the router's rules; 132 markers above 220 in the strict deck | daf1545, run signoff; `make antenna-strict` | open |
-| DRC, LVS | clean | DRC: 2,973 markers (M2.b 2,558); LVS: 396 shorts | daf1545, run signoff | open |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | 4868c2f, run floorplan-r2, `make check-floorplan` | met |
+| Region density | no region more than 5 points above the band | +2.3 points at most after repair (left third) | 4868c2f, run floorplan-r2, `make unit-area` | met |
+| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,122 cells after global route, with 2,137 clock gates, 1,530 antenna diodes and 519 delay cells | 4868c2f, run floorplan-r2 | as planned |
+| Routing | no violation | global route: no overflow; detailed route not yet run on revision 2 (first layout: 15,696 violations) | 4868c2f, run floorplan-r2; daf1545, run route | open |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not yet measured on revision 2 (first layout: 4,345) | daf1545, run route | open |
+| Rule 2, one-site padding | 0 violations | not yet measured on revision 2 (first layout: 0) | daf1545, `make final-rules` | open |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid of revision 2; a planted via reads 1 | 4868c2f, `make rules`, `make rule-fault` | met on the grid |
+| Skew | at most 0.6 ns | 0.536 ns slow, 0.317 ns fast on placement parasitics; routed not yet measured (first layout: 1.436 ns) | 4868c2f, run floorplan-r2, `make clock-skew` | open |
+| Clock pin slew | at most 150 ps at typical | not yet measured on revision 2, whose gates drive at most five registers (first layout: 308 ps) | daf1545, run signoff | open |
+| Static IR drop | 2% per rail | not yet measured on revision 2 (first layout: 0.25%) | daf1545, run signoff | open |
+| Antenna | no violation | router's count 0 after repair at global route; routed not yet measured | 4868c2f, run floorplan-r2 | open |
+| DRC, LVS | clean | not yet run on revision 2 (first layout: 2,973 DRC markers, 396 shorts) | daf1545, run signoff | open |
 | Testbench | every run passes | 11 of 11 runs, 15 of 15 items; the probe of the core's sample strobes passes its 3 runs | e803c54, `make ci` | met |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e803c54, same bench | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | ead60c5, `make ci` | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, structure, crossings | every check passes | 18 of 18 gatesim items; equiv, structure and crossings pass on the routed layout | daf1545, run signoff | met |
-| RTL against netlist | every register matches | 465 of 8,304 registers differ on the routed layout, from recoded state machines, registers folded into case tables and merged rings; the changed synthesis on branch rtlcheck passes (527 points on random cycles) on its floorplan database, and overflowed at global route | daf1545, run signoff; 360fc4f, run rtl-check | open |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,026 and 1,027 flops flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | met |
+| RTL against netlist | every register matches | 9 of 9 items on the resized database | 4868c2f, `signoff run --only lock,rtl -D layout=10_resize` | met before routing |
+| Scan and four-state reset | chains flush, no unknown control output | first layout: 8 chains flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | open on revision 2 |
 
 ## Use
 
@@ -104,9 +88,9 @@ line 'N passed, N failed' and takes about 15 minutes on 8 threads.
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
-| `make route final gds` | detailed route, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
-| `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and arm |
-| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); at commit 831fa1c with `ROUTE_PASSES=2` it rebuilds the layout of run route, whose groute stage ran on 4 threads and its route on 11 (a run repeats exactly only at the same thread count) |
+| `make route final gds` | detailed route on `ROUTE_THREADS` threads (11), final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
+| `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
@@ -114,7 +98,7 @@ line 'N passed, N failed' and takes about 15 minutes on 8 threads.
 Stages rerun only when the content of their inputs changes. build/ may be a
 link to a cache folder; nothing in it is committed.
 
-The documents are in `doc/`: the specification (with the floorplan, the
-derived outline and the RTL freeze), the interface specification, the
+The documents are in `doc/`: the specification (with floorplan revision 2,
+its derivation and the RTL freeze), the interface specification, the
 verification plan and the plan review table. Run records are in `runs/`,
 with their table in runs/index.rst.
