@@ -10,6 +10,7 @@ PYTHON         ?= python3
 all: place
 
 -include flow/flow.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 
 # ============================================================================

@@ -781,8 +781,8 @@ Band, notch        252.36 high               weight5 to weight2 (597.69 to 850.0
 
 The clearance of the lower arm is the two core insets (7.68), the first
 macro's offset of 1.44 and 15.68 right of weight4. The clearance of the notch
-is the inset and offset at the die edge (5.28) and 9.92 between the notch's
-inner edge and weight5. The top macro row leaves 114.72 between weight2 and
+is the inset at the die edge (3.84), the 4.32 between weight5 and the core's
+right edge and 7.04 between the notch's inner edge and weight5. The top macro row leaves 114.72 between weight2 and
 the core's right edge. The band heights are measured between macro edges,
 before the halos. The notch height of 106 rows is set by the converter block.
 
@@ -803,26 +803,33 @@ The start utilization is 844,472.6 / 1,635,239 = 51.64% (section 10.5).
 10.2 Macros, pins and placement
 -------------------------------
 
-Every macro stands half a row (1.89 um) inside the core's top or bottom edge,
-so that its edges lie off the 3.78 um lattice and no strap of a macro grid
-straddles one. The first macro of each row stands three sites (1.44 um) in
-from the core's left edge, and the macros of a row are 10 um apart, except at
-the portal. weight5 stands on the notch's top edge, 1.44 um in from the
-core's right edge. The positions below follow from these rules and the macro
-sizes, as lower-left and upper-right corners in um.
+Every weight macro stands half a row (1.89 um) inside the core's top or
+bottom edge, so that its edges lie off the 3.78 um lattice and no strap of a
+macro grid straddles one. The shorter history and state macros would then
+have their inner edge 0.29 um from a row boundary, whose Metal1 rail breaks
+the Metal1 spacing rule (M1.b) against the macro, so each moves 1.60 um
+towards its core edge and its inner edge stands half a row off the lattice.
+The first macro of each row stands three sites (1.44 um) in from the core's
+left edge, and the macros of a row are 10 um apart, except at the portal.
+weight5 stands on the notch's top edge, 4.32 um in from the core's right
+edge, because at 1.44 um its left edge lay under a TopMetal1 strap, where the
+via arrays of the standard-cell and macro grids met and broke TV1.a and
+TV1.b. Rows stop one site short of every macro, for the same M1.b rule. The
+positions below follow from these rules and the macro sizes, as lower-left
+and upper-right corners in um.
 
 =========  ===========  ====================  ====================  ==============
 Instance   Edge         Lower left (x, y)     Upper right (x, y)    Orientation
 =========  ===========  ====================  ====================  ==============
-history    top          5.28, 922.61          242.08, 1,041.39      R0, pins down
+history    top          5.28, 924.21          242.08, 1,042.99      R0, pins down
 weight0    top          252.08, 850.05        1,036.56, 1,041.39    R0, pins down
 weight1    top          1,046.56, 850.05      1,831.04, 1,041.39    R0, pins down
 portal     top          1,831.04, 850.05      1,927.04, 1,041.39    -
 weight2    top          1,927.04, 850.05      2,711.52, 1,041.39    R0, pins down
 weight3    bottom       5.28, 5.67            789.76, 197.01        MX, pins up
-state      bottom       799.76, 5.67          1,216.40, 124.45      MX, pins up
+state      bottom       799.76, 4.07          1,216.40, 122.85      MX, pins up
 weight4    bottom       1,226.40, 5.67        2,010.88, 197.01      MX, pins up
-weight5    notch top    2,040.32, 406.35      2,824.80, 597.69      MX, pins up
+weight5    notch top    2,037.44, 406.35      2,821.92, 597.69      MX, pins up
 =========  ===========  ====================  ====================  ==============
 
 Because every macro faces the band, no net has to pass between two macros.
@@ -874,7 +881,8 @@ Row end     first and last site of every row                                 -
 The gaps are history to weight0, weight0 to weight1, the portal, weight3 to
 state and state to weight4. The slivers are the half rows between each of
 the eight macros and the core edge that it stands on, the 1.44 offsets left
-of history and weight3 and right of weight5, and the 15.68 right of weight4.
+of history and weight3, the 4.32 right of weight5 and the 15.68 right of
+weight4.
 
 The units are arranged in the band as below. Every capture register stands
 within 50 um of its macro's pins.
@@ -993,7 +1001,9 @@ its output net is then a trunk net under rule 1.
 The SRAM clock pins are balanced with the registers, with no intended offset,
 so the skew limit of 0.6 ns covers every core_clk register and macro clock
 pin. The macro inputs need 0.85 to 1.08 ns of hold at the slow corner, which
-hold repair meets with delay cells in mode func and again in mode shift. One
+hold repair meets with delay cells. The flow's constraints leave test_mode
+and scan_en free and keep the shift-mode hold budget of the sample pins, so
+one repair covers both modes at both corners. One
 ``sg13g2_dlygate4sd3_1`` gives about 0.59 ns, so most of the 958 macro inputs
 take two, about 1,900 cells in all.
 

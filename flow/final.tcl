@@ -2,7 +2,7 @@
 # final.tcl : final database, DEF and extracted timing
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage 12_route
+load_stage 13_eco
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
 global_connect

@@ -109,6 +109,7 @@ proc put_macro {name x y orient} {
   # The lower-left corner of the placed box lands on the given point in any
   # orientation.
   set inst [macro_named $name]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   set box [$inst getBBox]
@@ -133,6 +134,28 @@ foreach name {history weight0 weight1 portal weight2} {
   set x [expr {$x + [width_of $name] + ($name in {history weight0} ? $macro_gap : 0)}]
 }
 
+# A macro whose inner edge lies less than 0.5 inside a row boundary has that
+# row's rail next to it (M1.b), so it moves towards its core edge until the
+# inner edge stands half a row off the lattice (history and state).
+proc clear_of_rails {name} {
+  set inst [macro_named $name]
+  set box  [$inst getBBox]
+  set low  [ord::dbu_to_microns [$box yMin]]
+  set high [ord::dbu_to_microns [$box yMax]]
+  set row  3.78
+  if {[$inst getOrient] eq "R0"} {
+    set below [expr {floor($low / $row + 1e-9) * $row}]
+    if {$low - $below >= 0.5} return
+    set shift [expr {$below + $row / 2 - $low}]
+  } else {
+    set above [expr {ceil($high / $row - 1e-9) * $row}]
+    if {$above - $high >= 0.5} return
+    set shift [expr {$above - $row / 2 - $high}]
+  }
+  put_macro $name [ord::dbu_to_microns [$box xMin]] [expr {$low + $shift}] [$inst getOrient]
+}
+clear_of_rails history
+
 # Lower arm's bottom edge, left to right
 set bottom_y [expr {$core_bottom + $row_half}]
 set x [expr {$core_left + $edge_offset}]
@@ -141,18 +164,29 @@ foreach name {weight3 state weight4} {
   set x [expr {$x + [width_of $name] + $macro_gap}]
 }
 
-# Notch's top edge, flush right
-put_macro weight5 [expr {$core_right - $edge_offset - [width_of weight5]}] \
-  [expr {$notch_top + $row_half}] MX
+clear_of_rails state
+
+# Notch's top edge, near the right end
+# A TopMetal1 strap of the grid (3.28 wide, every 100.8 from 20 in from the
+# core's edge) that straddles a macro edge gets the via arrays of both grids
+# there, which broke TV1.a and TV1.b at weight5's left edge. weight5 moves
+# left by whole sites until its left edge clears every strap by 0.5.
+set weight5_x [expr {$core_right - $edge_offset - [width_of weight5]}]
+while {1} {
+  set offset [expr {fmod($weight5_x - $core_left - 20.0, 100.8)}]
+  if {$offset > 1.64 + 0.5 && $offset < 100.8 - 1.64 - 0.5} break
+  set weight5_x [expr {$weight5_x - 0.48}]
+}
+put_macro weight5 $weight5_x [expr {$notch_top + $row_half}] MX
 
 # ============================================================================
 # Keep-outs
 # ============================================================================
-# Rows run right up to the macros, so that their rails and Metal5 straps
-# continue the macro grids' lattice without a wider gap. Placement blockages
+# Rows stop one site short of the macros, because a Metal1 rail that runs
+# up to a macro breaks M1.b against the macro's own Metal1. Placement blockages
 # keep two rows above and below every macro and ten sites beside it free of
 # cells, for pin access and the capture registers' first wiring.
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 9.6
+cut_rows -halo_width_x 0.48 -halo_width_y 0 -row_min_width 9.6
 
 set keep_out_x 4.8
 set keep_out_y 7.56

@@ -52,7 +52,7 @@ $(2): $(3) $(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4)
 	$$(call stamped,$(1),$$(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl,$(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4) $(3).stamp)
 endef
 
-.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route final gds \
+.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route eco final gds \
         timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
         floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
         floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
@@ -104,6 +104,7 @@ cts:    $(FLOW_DIR)/9_cts.odb
 resize: $(FLOW_DIR)/10_resize.odb
 groute: $(FLOW_DIR)/11_groute.odb
 route:  $(FLOW_DIR)/12_route.odb
+eco:    $(FLOW_DIR)/13_eco.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
 
@@ -122,7 +123,11 @@ export ROUTE_PASSES
 ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl
 	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
-$(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/12_route.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
+# The ECO stage repairs slew, capacitance and antennas on the routed
+# database and routes the touched nets again, on the router's thread count.
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
+	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+$(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/13_eco.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/stream.py

@@ -38,8 +38,12 @@ report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
+# Sign-off reads the slow corner with the extracted capacitance raised by
+# 12%, and routed wires run longer than their estimate, so slew and
+# capacitance are repaired with a margin of 20%. Without it 18 pins missed
+# the slew limit and 5 the capacitance limit in sign-off.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_buffering -max_passes 20
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement

@@ -103,8 +103,8 @@ driver = "sg13g2_buf_2"
 # ============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pcm_port.input_sync.data_in", "u_pcm_port.output_sync.data_in", "u_pcm_port.audio_ready_sync.data_in"]
-reason = "sample toggles and the audio end's readiness, each through a two-flop synchronizer"
+from = ["u_pcm_port.input_sync.data_in", "u_pcm_port.output_sync.data_in", "u_pcm_port.output_settle_3_"]
+reason = "sample toggles and the audio end's readiness (the last output_settle flop, which drives audio_ready_sync directly), each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
