@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 12_route
+source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 set block [ord::get_db_block]

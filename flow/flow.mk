@@ -125,8 +125,8 @@ $(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/route.tcl $(
 	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 # The ECO stage repairs slew, capacitance and antennas on the routed
 # database and routes the touched nets again, on the router's thread count.
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
-	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl
+	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/13_eco.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.

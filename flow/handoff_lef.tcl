@@ -133,11 +133,13 @@ proc near_edge_metal5 {} {
       foreach box [metal5_straps_of $net] { lappend boxes $box }
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set bounds [$wire getBBox]
-    if {$bounds eq "NULL" || $bounds eq ""} continue
-    lappend boxes [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    # The route's own Metal5 guides stand in for its wires, whose bounding
+    # box Tcl cannot read (dbWire getBBox returns an optional).
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "Metal5"} continue
+      set bounds [$guide getBox]
+      lappend boxes [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    }
   }
   dict for {name entry} $::signal_pins {
     foreach shape [lindex $entry 2] {
