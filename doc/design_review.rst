@@ -287,7 +287,11 @@ the routed layout of revision 2, and each row says what has run.
        stand more than five points above the band's average (specification
        10.2).
      - The unit map and the region density table at placement and after
-       repair, in the record of run floorplan-r2. Not yet run.
+       repair, in the record of run floorplan-r2 (4868c2f): the coefficient
+       unit fills the left third as planned, and every region lies within
+       five points of the average (+2.3 at most after repair). The engine
+       was placed in the lower left rather than above state, which the
+       record lists.
    * - F2
      - ``sg13g2_slgcp_1`` reaches the 150 ps clock-pin slew limit at about
        35 fF. A gate over the 64 capture registers of weight0, spread along
@@ -299,8 +303,12 @@ the routed layout of revision 2, and each row says what has run.
        clock buffers, in which case its output net is a trunk net under
        rule 1 (specification 10.6).
      - The sign-off command's clock-pin slew check at the typical corner and
-       rule 1 of the rule report, on the routed database of revision 2. Not
-       yet run.
+       rule 1 of the rule report, on the routed database of revision 2. Run
+       signoff-r2a (7b452b4) and run signoff-r2 (9fa6fe8) pass the
+       clock-pin slew check. Rule 1 fails on 4,685 trunk shapes on Metal2
+       and Metal3 in run signoff-r2, most of them short jogs at clock cell
+       pins and the rest on global-route guides that ignore the clock layer
+       range, not at the gates' fanout (record route-r2).
    * - F3
      - Every clock buffer and gate pin is on Metal1, so a literal reading of
        rule 1 counts the via stack at each end of every trunk net.
@@ -313,8 +321,9 @@ the routed layout of revision 2, and each row says what has run.
        ``trunk_metal3`` of ``scripts/rule_fault.sh``, a 2 um Metal3 jog from
        the middle of a Metal4 trunk wire) must raise rule 1. No via stack
        at a pin is planted, so the pin-access side rests on the clean routed
-       database, which holds the pin stacks of every trunk net. Not yet run
-       on revision 2.
+       database, which holds the pin stacks of every trunk net. On the
+       routed layout of run route-r2 (7b452b4) the planted jog takes rule 1
+       from 4,677 to 4,678 (``scripts/rule_fault.sh``).
    * - F4
      - Tracks 3 and 5 of a gap lie 0.42 um from reserved track 4, centre to
        centre, so a trunk on either comes within 0.22 um, edge to edge, of
@@ -326,7 +335,8 @@ the routed layout of revision 2, and each row says what has run.
      - The planted trunk beside a reserved track (case ``trunk_track`` of
        ``scripts/rule_fault.sh``), whose whole rise of rule 1 must come from
        the reserved-track clause. Caught on the routed database of run route
-       (finding S5). Not yet run on revision 2.
+       (finding S5). On the routed layout of run route-r2 it takes the
+       reserved-track clause from 0 to 1 shape.
    * - F5
      - The lower arm's three macros and two gaps take 2,005.60 of the
        2,022.72 um core width, which leaves narrow strips 191 um deep beside
@@ -335,7 +345,8 @@ the routed layout of revision 2, and each row says what has run.
      - Placement blockages also cover every space narrower than 20 um
        between a macro and the core edge (specification 10.2).
      - The floorplan check's sliver fault, a cell planted in such a space,
-       which the check must fail. Not yet run.
+       which the check must fail. It fails on its own line in CI and on the
+       placed database of run floorplan-r2.
    * - F6
      - The slow Liberty gives A_DIN and A_BM a hold requirement of 1.03 to
        1.08 ns at realistic clock slews. A scan flop's clock-to-output (0.32
@@ -348,7 +359,9 @@ the routed layout of revision 2, and each row says what has run.
        registers instead of running early as in finding R9 (specification 1,
        10.6).
      - Hold at the slow and fast corners in both modes in the sign-off run,
-       and the delay-cell count in its record. Not yet run.
+       and the delay-cell count in its record. Run signoff-r2a (7b452b4)
+       met hold at both corners in both modes with 519 delay cells, far
+       fewer than the estimate. Why so few were needed was not examined.
    * - F7
      - The first outline was derived on the netlist before scan replacement,
        but the flow replaces every flop before placement. Each flop grows by
@@ -362,7 +375,7 @@ the routed layout of revision 2, and each row says what has run.
      - The scan stage's measurement, with the flop mix and the figure in
        specification 10.5: 8,198 ``sg13g2_sdfrbpq_1``, 844,472.6 um2 and
        51.64% (stage scan of run floorplan-r2). The utilization check on the
-       placed database of revision 2 has not run yet.
+       placed database of revision 2 reads the same 51.64% and passes.
    * - F8
      - The plan of revision 2 pairs weight k with weight k+3 in bank k, one
        macro on the top edge and one below. The RTL, the reference model and
@@ -378,4 +391,5 @@ the routed layout of revision 2, and each row says what has run.
        that the read data travels. The capture, bank multiplexer and lane
        operand registers give that path three stages.
      - Setup on the capture-to-operand paths at global route and in the
-       sign-off run of revision 2.
+       sign-off run of revision 2. Run signoff-r2a (7b452b4) meets setup in
+       mode func at the slow corner on every path.

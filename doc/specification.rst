@@ -1043,7 +1043,39 @@ The SRAM abstracts carry no antenna values, so the router cannot judge the
 nets that end on a macro pin. Before global routing, an ``sg13g2_antennanp``
 diode is placed beside every SRAM input whose net has a gate driver and
 beside every gate input that an SRAM output drives. Nets driven by tie cells
-need none. The router's own antenna repair covers the other nets.
+need none. The router's own antenna repair covers the other nets, and the
+eco stage after the detailed route places diodes on the nets that its last
+passes leave over the ratio.
+
+10.8 Clock power
+----------------
+
+The sign-off power check reads 21.1 mW in the workload run (run
+signoff-r2a, commit 7b452b4). Its instance table, grouped as below, shows
+where the clock power goes and what the gates save.
+
+===================================  ==========  =====================================
+Group                                Power (mW)  Note
+===================================  ==========  =====================================
+Clock tree up to the gates           14.1        hub, branches, taps and leaf trees,
+                                                 ungated, every core cycle
+Clock gates (2,137)                  3.8         clock pins toggle every cycle
+Registers on free branches (475)     2.2         4.6 uW each, clocked every cycle
+Registers behind gates (7,723)       0.76        0.10 uW each
+Logic                                0.27
+Macros                               0.07
+===================================  ==========  =====================================
+
+Ungated, the 7,723 gated registers would each draw about the 4.6 uW of a
+free register, about 36 mW in all, so the gates save about 31 mW net of
+their own 3.8 mW. The figure is an estimate, because it leaves out the wire
+of the gated branches. The tree up to the gates, the gates themselves and
+the 475 free registers run ungated. The free registers are state machines,
+counters, pipeline valid flags and synchronizers that load every cycle,
+most of them in the engine (143), the coefficient unit (95), the
+configuration port (55) and the weight path (43). The tree is the largest
+part of the block's power. The activity comes from a run without cell delays, so
+glitch power is left out.
 
 11. RTL freeze
 ==============

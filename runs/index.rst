@@ -31,6 +31,9 @@ floorplan rev. 1   9b8e3c5  floorplan     n/a       n/a       n/a        n/a    
 floorplan-r2       4868c2f  placement     0.000     0.00      -0.665     n/a       n/a     51.6% / 54.8%
 floorplan-r2       4868c2f  resize        0.000     0.00      +0.013     n/a       n/a     51.6% / n/a
 floorplan-r2       4868c2f  global route  0.000     0.00      -0.009     0         n/a     51.6% / n/a
+route-r2           7b452b4  route pass 6  0.000     0.00      +0.022     0         0       51.6% / n/a
+signoff-r2a        7b452b4  sign-off      met       0.00      met        n/a       136     51.6% / n/a
+signoff-r2         9fa6fe8  sign-off      +0.467    0.00      +0.037     0         0       51.6% / 61.1%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -83,3 +86,13 @@ scan replacement. The placement row's hold is before the clock tree, and
 the global route row is the end of the groute stage after its second
 repair and antenna repair, with no overflow in the route that followed the
 redrawn region adjustments.
+
+The route-r2 row is the detailed route of run floorplan-r2's global route,
+timed by the flow's extraction, and the signoff-r2a row the sign-off command
+on the same layout, whose DRC column counts the KLayout deck's markers on
+the GDS (route-r2.rst).
+
+The signoff-r2 row is ``make signoff`` from a clean checkout at 9fa6fe8
+(signoff-r2.rst): setup is the sign-off command's worst slack in mode func
+at the slow corner, hold its worst over both modes and corners, and the
+utilization's second figure is the routed database's, without fill.

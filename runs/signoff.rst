@@ -14,8 +14,9 @@ It took 69 minutes, most of them in the KLayout decks, and ended::
   antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
   rebuilt, levels, faults, record
 
-Every failing item now stands in ``signoff/pending`` with its figure, and
-``runs/signoff.csv`` holds the run's main figures for the record check.
+Every failing item stood in ``signoff/pending`` with its figure, and
+``runs/signoff.csv`` held the run's main figures for the record check until
+run signoff-r2 replaced them.
 
 1. Results
 ==========

@@ -9,56 +9,65 @@ log-gains become minimum-phase taps by a cepstral recursion. The block is one
 flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
 on an L-shaped outline.
 
-![placement on floorplan revision 2, flops coloured by unit](runs/floorplan-r2-units.png)
+![routed layout of floorplan revision 2](runs/route-r2.png)
 
-The picture shows the placed database of floorplan revision 2 (run
-floorplan-r2, commit 4868c2f), drawn by flow/unit_map.py: macros dark grey,
-flops coloured by unit (lanes violet, weight path magenta, network engine
-blue, output filter orange, coefficient unit green, band analysis yellow,
-delay line red, configuration port cyan) and logic cells light grey. Every
-macro stands on an edge of the L and faces one band of logic, and the
-configuration pins enter through the portal between weight1 and weight2.
+The picture shows the routed database of run signoff-r2 (commit 9fa6fe8),
+drawn by `make route-picture`: the Metal5 straps over every rail and the
+TopMetal1 straps of the power grid cover the cells, and the eight SRAM
+macros stand on the edges of the L with their pins facing the band of logic
+between them. The placement with the flops coloured by unit is
+runs/floorplan-r2-units.png.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its testbench, coverage
-and mutant bars, and the register-keeping synthesis passes the sign-off
-command's rtl check on the resized database. On floorplan revision 2
-(specification section 10) the flow reaches the global route with no
-overflow, setup met and hold at -0.009 ns on global-route parasitics
-(runs/floorplan-r2.rst). The detailed route and the whole sign-off run on
-revision 2 have not been made yet, so the routed figures in the table below
-are still those of the first layout (floorplan revision 1, frozen RTL,
-commit daf1545, runs/route.rst and runs/signoff.rst), which ended SIGNOFF
-FAIL. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The whole rebuild from a clean checkout
+at commit 9fa6fe8 (run signoff-r2, runs/signoff-r2.rst) ended SIGNOFF FAIL, with 27 classes passed
+and two failed: electrical and record. The record check compared the run
+with the figures of the first layout, and runs/signoff.csv now holds this
+run's figures.
+Setup and hold are met in both modes at both corners on extracted
+parasitics with 5% OCV, the router finished with no violation, and DRC,
+LVS, antenna, IR drop, the clock checks, the crossings, equivalence and the
+register comparison with the RTL pass. The open items are listed below and stand in
+`signoff/pending` with their figures and causes.
 
+| Open item | Figure | Cause |
+|---|---|---|
+| Rule 1, clock trunks on Metal4 and Metal5 | 4,685 trunk wire shapes on Metal2 and Metal3 | 3,025 are jogs under 3 um between a clock cell's Metal1 pin and its access point; the longer ones follow global-route guides that ignore the clock layer range (runs/route-r2.rst) |
+| Rule 2, one-site padding | 9 cells | the eco stage placed antenna diodes without the padding; mended in the commit after the run, not yet rebuilt |
+| Electrical | 11 slew pins (SRAM data inputs up to 0.710 ns against 0.595) and 3 capacitance pins (up to 305.7 fF against 300, and an SRAM output at 69.2 fF against 64) at slow | weak placement buffers on SRAM data inputs and a few nets whose routes run longer than their global-route estimate |
 The table below gives the targets of the specification against the measured
-results, with the commit and run that each figure comes from.
+results, with the commit and run that each figure comes from. Run
+signoff-r2 is `make signoff` at 9fa6fe8 from a clean checkout with an empty
+build folder.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | met at placement and at global route on its parasitics (worst +0.024 ns); first layout: -0.758 ns in sign-off | 4868c2f, run floorplan-r2; daf1545, run signoff | open until sign-off |
-| Hold | met at every corner in both modes | -0.009 ns at global route (flow, both corners); first layout: -0.639 ns in shift on the sample inputs, which the flow now repairs | 4868c2f, run floorplan-r2; daf1545, run signoff | open |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | setup met in func at slow, 39 of 39 slack items | 9fa6fe8, run signoff-r2 | met |
+| Hold | met at every corner in both modes | met in func and shift at slow and fast | 9fa6fe8, run signoff-r2 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | 9fa6fe8, run signoff-r2 | met |
 | Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload | met in RTL |
 | Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload | met in RTL |
 | Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload | met in RTL |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | 4868c2f, run floorplan-r2, `make check-floorplan` | met |
-| Region density | no region more than 5 points above the band | +2.3 points at most after repair (left third) | 4868c2f, run floorplan-r2, `make unit-area` | met |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | 9fa6fe8, run signoff-r2, `make utilization` | met |
+| Region density | no region more than 5 points above the band | +2.3 points at most after repair | 4868c2f, run floorplan-r2, `make unit-area` | met |
 | Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,122 cells after global route, with 2,137 clock gates, 1,530 antenna diodes and 519 delay cells | 4868c2f, run floorplan-r2 | as planned |
-| Routing | no violation | global route: no overflow; detailed route not yet run on revision 2 (first layout: 15,696 violations) | 4868c2f, run floorplan-r2; daf1545, run route | open |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | not yet measured on revision 2 (first layout: 4,345) | daf1545, run route | open |
-| Rule 2, one-site padding | 0 violations | not yet measured on revision 2 (first layout: 0) | daf1545, `make final-rules` | open |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0 on the grid of revision 2; a planted via reads 1 | 4868c2f, `make rules`, `make rule-fault` | met on the grid |
-| Skew | at most 0.6 ns | 0.536 ns slow, 0.317 ns fast on placement parasitics; routed not yet measured (first layout: 1.436 ns) | 4868c2f, run floorplan-r2, `make clock-skew` | open |
-| Clock pin slew | at most 150 ps at typical | not yet measured on revision 2, whose gates drive at most five registers (first layout: 308 ps) | daf1545, run signoff | open |
-| Static IR drop | 2% per rail | not yet measured on revision 2 (first layout: 0.25%) | daf1545, run signoff | open |
-| Antenna | no violation | router's count 0 after repair at global route; routed not yet measured | 4868c2f, run floorplan-r2 | open |
-| DRC, LVS | clean | not yet run on revision 2 (first layout: 2,973 DRC markers, 396 shorts) | daf1545, run signoff | open |
-| Testbench | every run passes | 11 of 11 runs, 15 of 15 items; the probe of the core's sample strobes passes its 3 runs | e803c54, `make ci` | met |
+| Routing | no violation | 0 after 7 router passes; sign-off routing check passes | 9fa6fe8, run signoff-r2 | met |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,685 | 9fa6fe8, run signoff-r2, `make final-rules` | open |
+| Rule 2, one-site padding | 0 violations | 9 | 9fa6fe8, run signoff-r2, `make final-rules` | open |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | 9fa6fe8, run signoff-r2; 7b452b4, `scripts/rule_fault.sh` | met |
+| Skew | at most 0.6 ns | 0.458 ns slow, 0.256 ns fast over every core_clk register and macro clock pin on the extracted routed database (the sign-off command's own clock_skew figure, a report_clock_skew reading, is 0.784 ns) | 9fa6fe8, run signoff-r2, `make clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical | met (clocks check) | 9fa6fe8, run signoff-r2 | met |
+| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.63 mV) | 9fa6fe8, run signoff-r2 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | 9fa6fe8, run signoff-r2 | met |
+| Electrical | slew, capacitance and fanout within the limits | 11 slew and 3 capacitance pins over at slow | 9fa6fe8, run signoff-r2 | open |
+| DRC, LVS | clean, no waiver | DRC: 0 markers (density not checked by the command); LVS: clean | 9fa6fe8, run signoff-r2 | met |
+| Testbench | every run passes | 11 of 11 runs, 15 of 15 items; the probe of the core's sample strobes passes its 3 runs | 9fa6fe8, run signoff-r2; `make ci` | met |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e803c54, same bench | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | ead60c5, `make ci` | met; the survivors are explained in `signoff/pending` |
-| RTL against netlist | every register matches | 9 of 9 items on the resized database | 4868c2f, `signoff run --only lock,rtl -D layout=10_resize` | met before routing |
-| Scan and four-state reset | chains flush, no unknown control output | first layout: 8 chains flush on the routed database; no X after power-up, core or audio reset | daf1545, `make scan-shift`; 04c7a7a, `make reset-four-state` | open on revision 2 |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | 9fa6fe8, run signoff-r2 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL and the netlist | 9fa6fe8, run signoff-r2, `make scan-shift reset-four-state reset-four-state-netlist` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | 9fa6fe8, run signoff-r2, `make final-floorplan` | met |
 
 ## Use
 
@@ -68,7 +77,7 @@ The tools below are needed. They are installed on the project's machines.
 |---|---|
 | `signoff` | the project's sign-off command (only its SIGNOFF PASS is signed off) |
 | Yosys with read_slang | synthesis |
-| OpenROAD | floorplan, power grid, placement, scan stitching, clock tree, repair, routing |
+| OpenROAD | floorplan, power grid, placement, scan stitching, clock tree, repair, routing, hand-off views |
 | Icarus Verilog | four-state reset simulation |
 | KLayout (Python module and `klayout -b`) | GDS stream, strict antenna deck |
 | Verilator 5 | testbench and unit benches |
@@ -88,17 +97,20 @@ line 'N passed, N failed' and takes about 15 minutes on 8 threads.
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
-| `make route final gds` | detailed route on `ROUTE_THREADS` threads (11), final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
+| `make route eco final gds` | detailed route on `ROUTE_THREADS` threads (11), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
-link to a cache folder; nothing in it is committed.
+link to a cache folder; nothing in it is committed. At 9fa6fe8 the stages
+from synthesis to the GDS took about 1.5 hours and the sign-off command
+about 84 minutes on 8 threads (run signoff-r2).
 
 The documents are in `doc/`: the specification (with floorplan revision 2,
 its derivation and the RTL freeze), the interface specification, the
-verification plan and the plan review table. Run records are in `runs/`,
-with their table in runs/index.rst.
+verification plan, the plan review table and the integration notes for the
+chip team. Run records are in `runs/`, with their table in runs/index.rst.
