@@ -104,13 +104,27 @@ eco stage read the padding, and has not been rebuilt yet.
 4. Hand-off views
 =================
 
-``make handoff`` ran on this run's final database while the sign-off command
-was still running, and 10 of its 14 lines passed. The LEF writer stopped on
-the routed database (a wire's bounding box that Tcl cannot read), so the
-LEF and the two timing models that are read against it failed, and the
-sign-off reports were not yet there to copy. Commit 1f84e34 mends the LEF
-writer, which then wrote the abstract from this database, and the views have
-not been built again as a whole.
+``make handoff`` first ran on this run's final database while the sign-off
+command was still running, and 10 of its 14 lines passed. The LEF writer
+stopped on the routed database (a wire's bounding box that Tcl cannot
+read), so the LEF and the two timing models that are read against it
+failed, and the sign-off reports were not there yet. After commit 1f84e34,
+which mends the LEF writer, it ran again from a clone of that commit on the
+same database and sign-off reports. The check's sign-off line then failed
+on its own script (a backslash inside an f-string expression, which Python
+3.11 refuses), which the commit after this record mends. With that script
+the read-back gave::
+
+  lef            PASS  meersburg_se.lef: block 2830.08 x 1047.06 um, 128 pins, 860 obstruction shapes
+  liberty slow   PASS  meersburg_se_slow.lib: 122 setup and 120 hold endpoints on a chip around the block
+  spef fast      PASS  meersburg_se_fast.spef read at corner fast
+  sdc func       PASS  meersburg_se_func.sdc: clocks audio_clk, core_clk, worst setup 0.353 ns (slow), worst hold 0.020 ns (fast)
+  report signoff PASS  signoff/: verdict FAIL, static IR drop 0.22%
+  HANDOFF PASS: 14 views read back
+
+``make handoff-check-fault`` (a LEF cut in half and the fast SPEF removed)
+failed the LEF, both timing models and the fast SPEF, as it must. The views
+are of a layout that is not signed off.
 
 5. Not checked
 ==============

@@ -102,7 +102,7 @@ if ir=$(python3 -c '
 import json, sys
 report = json.load(open(sys.argv[1]))
 figures = report["figures"]
-print(f"verdict {report[\"verdict\"]}, static IR drop {figures[\"ir_drop_pct\"]}%")
+print("verdict %s, static IR drop %.2f%%" % (report["verdict"], figures["ir_drop_pct"]))
 ' "$signoff" 2> /dev/null) && [ -d "$reports/signoff/timing" ]; then
   line "report signoff" PASS "signoff/: $ir"
 else
