@@ -99,7 +99,9 @@ The own checks gave::
 Rule 1 has the cause given in record route-r2. The nine rule 2 cells each
 stand next to an antenna diode that the eco stage placed, because its
 detailed placement ran without the padding setting. Commit 1f84e34 makes the
-eco stage read the padding, and has not been rebuilt yet.
+eco stage read the padding. Its eco stage, run by hand on four threads on
+this run's routed database, left rule 2 at 0 and no antenna net (rule 1 at
+4,685, rule 3 at 0). The clean rebuild of that commit has not been made.
 
 4. Hand-off views
 =================

@@ -34,7 +34,7 @@ register comparison with the RTL pass. The open items are listed below and stand
 | Open item | Figure | Cause |
 |---|---|---|
 | Rule 1, clock trunks on Metal4 and Metal5 | 4,685 trunk wire shapes on Metal2 and Metal3 | 3,025 are jogs under 3 um between a clock cell's Metal1 pin and its access point; the longer ones follow global-route guides that ignore the clock layer range (runs/route-r2.rst) |
-| Rule 2, one-site padding | 9 cells | the eco stage placed antenna diodes without the padding; mended in the commit after the run, not yet rebuilt |
+| Rule 2, one-site padding | 9 cells | the eco stage placed antenna diodes without the padding; mended in 1f84e34, whose eco stage run by hand on the same routed database left 0, not yet rebuilt from a clean checkout |
 | Electrical | 11 slew pins (SRAM data inputs up to 0.710 ns against 0.595) and 3 capacitance pins (up to 305.7 fF against 300, and an SRAM output at 69.2 fF against 64) at slow | weak placement buffers on SRAM data inputs and a few nets whose routes run longer than their global-route estimate |
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from. Run
