@@ -57,7 +57,7 @@ endef
         floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
         floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
         floorplan-fault-portal floorplan-fault-edge floorplan-fault-die floorplan-fault-core \
-        route-more unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
+        route-more trunk-first unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
 # Synthesis
@@ -132,6 +132,16 @@ $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/13_eco.odb,$(FLOW_SC
 # KLayout streams the final DEF with the kit's layer map and cell layouts.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/stream.py
 	$(call stamped,stream,$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py,$(FLOW_SCRIPTS)/stream.py $(FLOW_DIR)/final.odb.stamp)
+
+# Trunk nets alone on the global-routed database, with guides of their own
+# on Metal4 and Metal5, and the rule report of that database (a trial of
+# rule 1, runs/rule1-trunk-first.rst). Nothing in the flow reads it.
+trunk-first: $(FLOW_DIR)/11_groute.odb
+	$(OPENROAD) $(FLOW_SCRIPTS)/trunk_guides.tcl > $(FLOW_LOGS)/trunk_guides.log 2>&1
+	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  $(FLOW_SCRIPTS)/trunk_first.tcl > $(FLOW_LOGS)/trunk_first.log 2>&1
+	CHECK_DB=$(FLOW_DIR)/12_trunk_first.odb $(OPENROAD) scripts/rule_report.tcl > $(FLOW_DIR)/trunk_first_rules.txt || true
+	@grep -A4 "^rule 1" $(FLOW_DIR)/trunk_first_rules.txt
 
 # Cell area by unit and arm and the nets through the lower portal, from the
 # resized database unless AREA_DB names another

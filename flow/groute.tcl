@@ -39,11 +39,14 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # Sign-off reads the slow corner with the extracted capacitance raised by
-# 12%, and routed wires run longer than their estimate, so slew and
-# capacitance are repaired with a margin of 20%. Without it 18 pins missed
-# the slew limit and 5 the capacitance limit in sign-off.
+# 12%, and the extracted wires of the band carry more coupling than the
+# estimate, so slew and capacitance are repaired with a margin of 35%. On
+# the nets that missed in sign-off the extracted figure was up to 1.39
+# times the estimate here (a 20% margin covers 1.25), and the wider margin
+# covers 1.54. On the global-routed database of that run it added 122
+# buffers (0.1% of the cell area).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 repair_timing -setup -setup_margin 0.05 -skip_buffering -max_passes 20
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement
@@ -58,8 +61,14 @@ report_worst_slack -min -digits 3
 # Second round
 # The incremental route gave back about half a nanosecond of the first
 # round's gain, so the repair runs once more on the rerouted nets.
+# Hold buffers left SRAM inputs over the slew limit at the end of this
+# stage (weight4.macro/A_DIN[8] at 0.605 ns against 0.595 in run
+# signoff-r2), so the design repair runs again after the hold repair, and
+# a last hold pass mends what its resizing takes back.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -skip_buffering -max_passes 20
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+repair_design -slew_margin 35 -cap_margin 35
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::flow_dir/11_groute_incremental2.rpt
@@ -109,3 +118,5 @@ puts "== timing"
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
