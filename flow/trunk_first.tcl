@@ -49,8 +49,16 @@ proc set_guides {net entries} {
   }
 }
 
+# Variants of the trial: TRUNK_PIN_GUIDES=0 drops the Metal2 and Metal3
+# guides at the pins, and TRUNK_RULE=0 routes without the trunk rule.
+set pin_guides [expr {[info exists ::env(TRUNK_PIN_GUIDES)] ? $::env(TRUNK_PIN_GUIDES) : 1}]
+set trunk_rule [expr {[info exists ::env(TRUNK_RULE)] ? $::env(TRUNK_RULE) : 1}]
+
 set replaced 0
 dict for {name entries} $trunk_guides {
+  if {!$pin_guides} {
+    set entries [lsearch -all -inline -not -regexp $entries {^Metal[23] }]
+  }
   set_guides [$block findNet $name] $entries
   incr replaced [llength $entries]
 }
@@ -67,6 +75,7 @@ source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set trunk_names {}
 foreach net [trunk_nets $block] {
   dict set trunk_names [$net getName] 1
+  if {!$trunk_rule} { $net setNonDefaultRule NULL }
 }
 set held {}
 foreach net [$block getNets] {
