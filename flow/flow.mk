@@ -57,7 +57,7 @@ endef
         floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
         floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
         floorplan-fault-portal floorplan-fault-edge floorplan-fault-die floorplan-fault-core \
-        route-more trunk-first unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
+        route-more trunk-first trunk-lift unit-area violation-picture route-picture congestion-picture final-rules final-floorplan signoff
 
 # ============================================================================
 # Synthesis
@@ -142,6 +142,14 @@ trunk-first: $(FLOW_DIR)/11_groute.odb
 	  $(FLOW_SCRIPTS)/trunk_first.tcl > $(FLOW_LOGS)/trunk_first.log 2>&1
 	CHECK_DB=$(FLOW_DIR)/12_trunk_first.odb $(OPENROAD) scripts/rule_report.tcl > $(FLOW_DIR)/trunk_first_rules.txt || true
 	@grep -A4 "^rule 1" $(FLOW_DIR)/trunk_first_rules.txt
+
+# The trunk-first database with every trunk wire on Metal2 and Metal3 drawn
+# again on Metal4, and its rule report (runs/rule1-trunk-first.rst).
+trunk-lift:
+	@test -f $(FLOW_DIR)/12_trunk_first.odb || { echo "trunk-lift: no 12_trunk_first.odb (make trunk-first)"; exit 1; }
+	$(OPENROAD) $(FLOW_SCRIPTS)/trunk_lift.tcl > $(FLOW_LOGS)/trunk_lift.log 2>&1
+	CHECK_DB=$(FLOW_DIR)/12_trunk_lift.odb $(OPENROAD) scripts/rule_report.tcl > $(FLOW_DIR)/trunk_lift_rules.txt || true
+	@grep -A4 "^rule 1" $(FLOW_DIR)/trunk_lift_rules.txt
 
 # Cell area by unit and arm and the nets through the lower portal, from the
 # resized database unless AREA_DB names another

@@ -93,14 +93,43 @@ Metal3 inside the guides throughout the pin's gcell, so such a jog costs
 the detailed router no more than a wire on Metal4, and those guides cannot
 be taken away.
 
-4. Conclusion
+4. Jogs moved to Metal4
+=======================
+
+A second trial took the database of the first variant and drew every trunk
+wire on Metal2 and Metal3 again on Metal4 at the same place, with a straight
+via stack wherever the trunk now changes layer and Metal2 kept only on top
+of a Via1 (``make trunk-lift``, flow/trunk_lift.tcl). The router's patches
+were kept. It moved 3,757 wires of 671 nets. The trunk-first pass was then
+run again on that database, by hand from a copy of flow/trunk_first.tcl
+without its fill and guide steps, so that the router could mend what the
+move had broken. Both ran on four threads.
+
+==============================  =========  ===========  ====================
+Database                        Off-layer  Pairs below  Router
+                                shapes     0.42 um
+==============================  =========  ===========  ====================
+trunk nets alone (variant 1)    3,757      0            0 violations
+jogs moved to Metal4            0          3,186        not routed
+moved, then routed again        6,497      0            0 after 7 passes
+==============================  =========  ===========  ====================
+
+Moved in place, most of the former jogs lie on or beside another trunk
+net's Metal4 wire (the report's first pairs are 0.000 um apart), so the
+Metal4 column above many pins was taken, which is a second reason for the
+jogs besides the pin guides. The router then tore up the colliding nets
+and rerouted them with more Metal2 than before (4,041 shapes, some of them
+95 um long), so a move after routing does not close the rule either.
+
+5. Conclusion
 =============
 
 The trunk shapes on Metal2 and Metal3 do not come from congestion by other
 nets. They come from the detailed router's pin access inside the pin
-gcells, which neither the clock layer range, the trunk guides nor the
-routing order controls. Routing the trunk nets first was therefore not put
-into the flow. A fix has to give each trunk pin its via stack up to Metal4
-before the detailed route, as a pre-route of the trunk nets that the router
-keeps, or move the jogs to Metal4 on the routed trunk nets. Neither was
-tried.
+gcells and from trunk nets that share a Metal4 column above a pin, which
+neither the clock layer range, the trunk guides, the routing order nor a
+move after routing controls. Neither trial was put into the flow, and rule
+1 stays open. A fix has to reserve each trunk pin's column up to Metal4
+before any trunk wire is routed, for example by placing the clock cells so
+that no two trunk pins share a Metal4 track within a gcell and pre-routing
+their via stacks as fixed wires of the trunk nets. That was not tried.
