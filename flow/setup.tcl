@@ -39,12 +39,16 @@ proc save_stage {name} {
 # Wire estimates
 # Per-micrometre values of the kit's correlated extraction, about twice the
 # capacitance that the technology LEF gives. Clock nets take the mean of
-# Metal4 and Metal5, where the trunk routes.
+# Metal4 and Metal5, where the trunk routes. Metal5 signal wires run between
+# the rail straps, so their capacitance is a fit of this layout's extraction
+# (0.177 fF/um over 27,164 nets of run signoff-r3, scripts/layer_cap_fit.py),
+# about twice the kit's value. With the kit's value the global-route
+# estimate of the SRAM inputs' long nets was half the extracted one.
 proc wire_estimates {} {
   set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.77200E-04
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
   set_wire_rc -clock  -resistance 6.57738E-04 -capacitance 1.26099E-04
 }
