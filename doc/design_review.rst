@@ -306,9 +306,10 @@ the routed layout of revision 2, and each row says what has run.
        rule 1 of the rule report, on the routed database of revision 2. Run
        signoff-r2a (7b452b4) and run signoff-r2 (9fa6fe8) pass the
        clock-pin slew check. Rule 1 fails on 4,685 trunk shapes on Metal2
-       and Metal3 in run signoff-r2, most of them short jogs at clock cell
-       pins and the rest on global-route guides that ignore the clock layer
-       range, not at the gates' fanout (record route-r2).
+       and Metal3 in run signoff-r2 and on 4,611 in run release-1.0
+       (ed01ba1), most of them short jogs at clock cell pins and the rest
+       on global-route guides that ignore the clock layer range, not at the
+       gates' fanout (records route-r2 and rule1-trunk-first).
    * - F3
      - Every clock buffer and gate pin is on Metal1, so a literal reading of
        rule 1 counts the via stack at each end of every trunk net.

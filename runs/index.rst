@@ -34,6 +34,9 @@ floorplan-r2       4868c2f  global route  0.000     0.00      -0.009     0      
 route-r2           7b452b4  route pass 6  0.000     0.00      +0.022     0         0       51.6% / n/a
 signoff-r2a        7b452b4  sign-off      met       0.00      met        n/a       136     51.6% / n/a
 signoff-r2         9fa6fe8  sign-off      +0.467    0.00      +0.037     0         0       51.6% / 61.1%
+trunk-first        -        trunk route   n/a       n/a       n/a        n/a       0       n/a / n/a
+signoff-r3         115bbf6  sign-off      +0.505    0.00      +0.023     0         0       51.6% / 61.2%
+release-1.0        ed01ba1  sign-off      +0.687    0.00      +0.028     0         0       51.6% / 61.4%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -96,3 +99,14 @@ The signoff-r2 row is ``make signoff`` from a clean checkout at 9fa6fe8
 (signoff-r2.rst): setup is the sign-off command's worst slack in mode func
 at the slow corner, hold its worst over both modes and corners, and the
 utilization's second figure is the routed database's, without fill.
+
+The trunk-first row routes only the 708 trunk nets of run signoff-r2's
+global-routed database on guides of their own (rule1-trunk-first.rst). Its
+DRC column is the router's count after its third pass. The trial and its
+variants give rule 1 figures only, and no timing was taken.
+
+The signoff-r3 row is ``make signoff`` from a clean checkout at 115bbf6
+(signoff-r3.rst), with the 35% repair margin at the global route, and the
+release-1.0 row the same at ed01ba1, with the Metal5 capacitance estimate
+fitted to the extraction (release-1.0.rst). Both are read as the
+signoff-r2 row.

@@ -38,7 +38,7 @@ Variant                                   Off-layer  Metal2   Metal3   Pairs bel
 run signoff-r2, all nets (reference)      4,685      2,024    2,661    0            0
 trunk nets alone, trunk rule              3,757      1,540    2,217    0            0
 trunk nets alone, no trunk rule           2,636      738      1,898    3,204        4,082
-trunk nets alone, no pin guides on 2, 3   not routed (DRT-0218 on 679 nets)
+trunk nets alone, no pin guides           refused    n/a      n/a      n/a          n/a
 ========================================  =========  =======  =======  ===========  ==============
 
 The router ended the first variant with no violation after its third pass::
@@ -54,8 +54,8 @@ The router ended the first variant with no violation after its third pass::
 The variant without the trunk rule shows that the rule's double spacing
 accounts for about 1,100 of the shapes, at the price of the spacing that
 rule 1 asks for. The last variant dropped the Metal2 and Metal3 guides at
-the pins, and the router refused it because the remaining guides no longer
-reach the pins::
+the pins, and the router refused it on 679 nets because the remaining
+guides no longer reach the pins::
 
   [ERROR DRT-0218] Guide is not connected to design for net core_clk
 

@@ -16,7 +16,7 @@ It took 69 minutes, most of them in the KLayout decks, and ended::
 
 Every failing item stood in ``signoff/pending`` with its figure, and
 ``runs/signoff.csv`` held the run's main figures for the record check until
-run signoff-r2 replaced them.
+run signoff-r2 replaced them. It now holds those of run release-1.0.
 
 1. Results
 ==========
