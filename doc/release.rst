@@ -1,0 +1,83 @@
+==============================
+Meersburg-SE release 1.0 notes
+==============================
+
+1. Release
+==========
+
+Release 1.0 of ``meersburg_se`` is commit 115bbf6 of this repository. It
+holds the RTL, the testbench and its reference model, the constraints of
+modes func and shift, the flow from synthesis through scan, floorplan
+revision 2, power grid, placement, clock tree, global and detailed routing
+and the eco stage to the GDS, the sign-off configuration with its locked
+limits, the project's own checks and the hand-off views that ``make
+handoff`` builds. The commits after it add only run records and documents.
+
+The release was built once from a clean checkout with an empty build folder
+(run release-1.0, runs/release-1.0.rst): ``make signoff`` and then ``make
+handoff``. The figures in the README come from that run.
+
+2. State
+========
+
+The block is not signed off. The sign-off command of run release-1.0 ended
+SIGNOFF FAIL with 27 classes passed and two failed. Electrical failed on one
+capacitance pin and on the pending row of the earlier slew misses, under
+which nothing failed any more. Record failed because setup slack rose from
++0.467 to +0.687 ns, outside the 2% band of the recorded figures. The row
+is now removed, and runs/signoff.csv holds this run's figures. Timing,
+routing, DRC, LVS, antenna, IR drop, the clock checks, the crossings,
+equivalence, the register comparison with the RTL and gate-level simulation
+passed, as did the project's own checks except the rule report.
+
+The items that stay open are given below, each with its figure in run
+release-1.0 and its cause. Each stands in ``signoff/pending``.
+
+The table below lists them.
+
+=============================  =================================  ==============================================
+Item                           Figure                             Cause
+=============================  =================================  ==============================================
+Rule 1, clock trunks on        4,611 trunk wire shapes on Metal2  the detailed router's jogs in a clock cell
+Metal4 and Metal5              and Metal3                         pin's gcell, where the pin guides include
+                                                                  Metal2 and Metal3 and another trunk net often
+                                                                  holds the Metal4 column above the pin
+Electrical, capacitance        weight0.macro/A_DOUT[23] at 67.44  the SRAM output drives its capture register
+                               fF against 64 fF at slow           274 um away, and the global-route repair left
+                                                                  this macro-driven net without a buffer
+=============================  =================================  ==============================================
+
+Rule 1 had four attempts (runs/route-r2.rst, runs/rule1-trunk-first.rst)
+and the electrical misses four (runs/signoff-r2.rst, runs/signoff-r3.rst and
+this run), each recorded with its figure. The slew misses of the earlier
+runs are closed in this one.
+
+3. Hand-off
+===========
+
+``make handoff`` builds the views listed in the integration notes (section
+1) from the final database into ``build/handoff``, and reads each of them
+back. In run release-1.0 all 14 views were built and read back (HANDOFF PASS). The views are those of a layout
+that is not signed off. The chip team must take the open items above into
+account: the trunk shapes on Metal2 and Metal3 are wires of the block that
+a chip-level rule check will count, and the SRAM output over its
+capacitance limit drives a load outside the range of its timing model.
+
+4. Rebuilding
+=============
+
+The table below gives the commands and their times in run release-1.0, on
+the project's machine with the stages on 8 threads and the router on 11.
+A run repeats exactly only at the same thread counts.
+
+========================  ==========================================  ==========
+Command                   What it does                                Time
+========================  ==========================================  ==========
+``make signoff``          every stage from synthesis to the GDS, the  83 min flow,
+                          sign-off command and the own checks         89 min sign-off,
+                                                                      27 min own checks
+``make handoff``          the hand-off views and their read-back      6 min
+``make ci``               what CI runs (the test command)             16 to 20 min
+========================  ==========================================  ==========
+
+The tools needed are listed in the README.

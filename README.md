@@ -9,9 +9,9 @@ log-gains become minimum-phase taps by a cepstral recursion. The block is one
 flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
 on an L-shaped outline.
 
-![routed layout of floorplan revision 2](runs/route-r2.png)
+![routed layout of release 1.0](runs/release-1.0.png)
 
-The picture shows the routed database of run signoff-r2 (commit 9fa6fe8),
+The picture shows the routed database of run release-1.0 (commit ed01ba1),
 drawn by `make route-picture`: the Metal5 straps over every rail and the
 TopMetal1 straps of the power grid cover the cells, and the eight SRAM
 macros stand on the edges of the L with their pins facing the band of logic
@@ -20,54 +20,56 @@ runs/floorplan-r2-units.png.
 
 ## Status
 
-The design is **not signed off**. The whole rebuild from a clean checkout
-at commit 9fa6fe8 (run signoff-r2, runs/signoff-r2.rst) ended SIGNOFF FAIL, with 27 classes passed
-and two failed: electrical and record. The record check compared the run
-with the figures of the first layout, and runs/signoff.csv now holds this
-run's figures.
-Setup and hold are met in both modes at both corners on extracted
+Release 1.0 is commit ed01ba1 (doc/release.rst). It is **not signed off**.
+Run release-1.0 is `make signoff` at that commit from a clean checkout with
+an empty build folder, followed by `make handoff` (runs/release-1.0.rst).
+The sign-off command ended SIGNOFF FAIL with 27 classes passed and two
+failed. Electrical failed on one capacitance pin and on the pending row of
+the earlier slew misses, under which nothing failed any more (that row is
+now removed). Record failed because setup slack rose from +0.467 to +0.687
+ns, outside the 2% band around runs/signoff.csv, which now holds this run's
+figures.
+Setup and hold are met in both modes at all three corners on extracted
 parasitics with 5% OCV, the router finished with no violation, and DRC,
 LVS, antenna, IR drop, the clock checks, the crossings, equivalence and the
-register comparison with the RTL pass. The open items are listed below and stand in
-`signoff/pending` with their figures and causes.
+register comparison with the RTL pass. Two items stay open. They stand in
+`signoff/pending` with their figures, causes and the attempts made on them.
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Rule 1, clock trunks on Metal4 and Metal5 | 4,685 trunk wire shapes on Metal2 and Metal3 | 3,025 are jogs under 3 um between a clock cell's Metal1 pin and its access point; the longer ones follow global-route guides that ignore the clock layer range (runs/route-r2.rst) |
-| Rule 2, one-site padding | 9 cells | the eco stage placed antenna diodes without the padding; mended in 1f84e34, whose eco stage run by hand on the same routed database left 0, not yet rebuilt from a clean checkout |
-| Electrical | 11 slew pins (SRAM data inputs up to 0.710 ns against 0.595) and 3 capacitance pins (up to 305.7 fF against 300, and an SRAM output at 69.2 fF against 64) at slow | weak placement buffers on SRAM data inputs and a few nets whose routes run longer than their global-route estimate |
+| Rule 1, clock trunks on Metal4 and Metal5 | 4,611 trunk wire shapes on Metal2 and Metal3 | the detailed router's jogs inside a clock cell pin's gcell, where the pin guides include Metal2 and Metal3 and another trunk net often holds the Metal4 column above the pin; four attempts failed (runs/route-r2.rst, runs/rule1-trunk-first.rst) |
+| Electrical | 1 capacitance pin at slow: weight0.macro/A_DOUT[23] at 67.44 fF against 64 | the SRAM output drives its capture register 274 um away, and the global-route repair left this macro-driven net without a buffer; the slew misses of the earlier runs are closed (runs/signoff-r3.rst) |
+
 The table below gives the targets of the specification against the measured
-results, with the commit and run that each figure comes from. Run
-signoff-r2 is `make signoff` at 9fa6fe8 from a clean checkout with an empty
-build folder.
+results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | setup met in func at slow, 39 of 39 slack items | 9fa6fe8, run signoff-r2 | met |
-| Hold | met at every corner in both modes | met in func and shift at slow and fast | 9fa6fe8, run signoff-r2 | met |
-| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | 9fa6fe8, run signoff-r2 | met |
-| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload | met in RTL |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload | met in RTL |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | 9fa6fe8, run signoff-r2, `make utilization` | met |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.687 ns in func at slow; all 39 slack items pass | ed01ba1, run release-1.0 | met |
+| Hold | met at every corner in both modes | +0.028 ns worst (fast corner, both modes); met in func and shift at slow, typical and fast | ed01ba1, run release-1.0 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | ed01ba1, run release-1.0 | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run release-1.0 | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run release-1.0 | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run release-1.0 | met in RTL |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | ed01ba1, run release-1.0, `make utilization` | met |
 | Region density | no region more than 5 points above the band | +2.3 points at most after repair | 4868c2f, run floorplan-r2, `make unit-area` | met |
 | Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,122 cells after global route, with 2,137 clock gates, 1,530 antenna diodes and 519 delay cells | 4868c2f, run floorplan-r2 | as planned |
-| Routing | no violation | 0 after 7 router passes; sign-off routing check passes | 9fa6fe8, run signoff-r2 | met |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,685 | 9fa6fe8, run signoff-r2, `make final-rules` | open |
-| Rule 2, one-site padding | 0 violations | 9 | 9fa6fe8, run signoff-r2, `make final-rules` | open |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | 9fa6fe8, run signoff-r2; 7b452b4, `scripts/rule_fault.sh` | met |
-| Skew | at most 0.6 ns | 0.458 ns slow, 0.256 ns fast over every core_clk register and macro clock pin on the extracted routed database (the sign-off command's own clock_skew figure, a report_clock_skew reading, is 0.784 ns) | 9fa6fe8, run signoff-r2, `make clock-skew` | met |
-| Clock pin slew | at most 150 ps at typical | met (clocks check) | 9fa6fe8, run signoff-r2 | met |
-| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.63 mV) | 9fa6fe8, run signoff-r2 | met |
-| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | 9fa6fe8, run signoff-r2 | met |
-| Electrical | slew, capacitance and fanout within the limits | 11 slew and 3 capacitance pins over at slow | 9fa6fe8, run signoff-r2 | open |
-| DRC, LVS | clean, no waiver | DRC: 0 markers (density not checked by the command); LVS: clean | 9fa6fe8, run signoff-r2 | met |
-| Testbench | every run passes | 11 of 11 runs, 15 of 15 items; the probe of the core's sample strobes passes its 3 runs | 9fa6fe8, run signoff-r2; `make ci` | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e803c54, same bench | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | ead60c5, `make ci` | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | 9fa6fe8, run signoff-r2 | met |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL and the netlist | 9fa6fe8, run signoff-r2, `make scan-shift reset-four-state reset-four-state-netlist` | met |
-| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | 9fa6fe8, run signoff-r2, `make final-floorplan` | met |
+| Routing | no violation | 0 after 7 router passes; sign-off routing check passes | ed01ba1, run release-1.0 | met |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,611 | ed01ba1, run release-1.0, `make final-rules` | open |
+| Rule 2, one-site padding | 0 violations | 0 | ed01ba1, run release-1.0, `make final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | ed01ba1, run release-1.0; 7b452b4, `scripts/rule_fault.sh` | met |
+| Skew | at most 0.6 ns | 0.472 ns slow, 0.267 ns fast over every core_clk register and macro clock pin on the extracted routed database (the sign-off command's own clock_skew figure, a report_clock_skew reading, is 0.787 ns) | ed01ba1, run release-1.0, `make clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical | 137 ps worst (clocks check) | ed01ba1, run release-1.0 | met |
+| Static IR drop | 2% per rail | 0.22% on VDD (2.63 mV) and on VSS (2.64 mV) | ed01ba1, run release-1.0 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | ed01ba1, run release-1.0 | met |
+| Electrical | slew, capacitance and fanout within the limits | no slew or fanout pin over; 1 capacitance pin over at slow (67.44 fF against 64) | ed01ba1, run release-1.0 | open |
+| DRC, LVS | clean, no waiver | DRC: 0 markers (density not checked by the command); LVS: clean | ed01ba1, run release-1.0 | met |
+| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | ed01ba1, run release-1.0; `make ci` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | ed01ba1, run release-1.0 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | ed01ba1, run release-1.0 | met; the survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | ed01ba1, run release-1.0 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL and on the synthesized netlist | ed01ba1, run release-1.0, `make scan-shift reset-four-state reset-four-state-netlist` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | ed01ba1, run release-1.0, `make final-floorplan` | met |
 
 ## Use
 
@@ -90,7 +92,8 @@ do, because it keeps the bench outside the design), `signoff run
 signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
-line 'N passed, N failed' and takes about 15 minutes on 8 threads.
+line 'N passed, N failed' and takes about 16 minutes on 8 threads (20
+minutes at ed01ba1 while a flow run shared the machine, with 18 passed).
 
 | Target | Result |
 |---|---|
@@ -100,17 +103,20 @@ line 'N passed, N failed' and takes about 15 minutes on 8 threads.
 | `make route eco final gds` | detailed route on `ROUTE_THREADS` threads (11), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
-| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. On the layout of run signoff-r2 all 14 views read back (runs/signoff-r2.rst), and they are views of a layout that is not signed off |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. In run release-1.0 all 14 views read back (runs/release-1.0.rst), and they are views of a layout that is not signed off |
+| `make trunk-first`, `make trunk-lift` | the trials of rule 1 on the global-routed database (runs/rule1-trunk-first.rst); nothing in the flow reads them |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
-link to a cache folder; nothing in it is committed. At 9fa6fe8 the stages
-from synthesis to the GDS took about 1.5 hours and the sign-off command
-about 84 minutes on 8 threads (run signoff-r2).
+link to a cache folder; nothing in it is committed. In run release-1.0 the
+stages from synthesis to the GDS took 83 minutes (the router on 11 threads,
+the rest on 8), the sign-off command 89 minutes on 8 jobs and the own
+checks 27 minutes, 3 hours 19 minutes for `make signoff` in all, and `make
+handoff` 6 minutes.
 
 The documents are in `doc/`: the specification (with floorplan revision 2,
 its derivation and the RTL freeze), the interface specification, the
-verification plan, the plan review table and the integration notes for the
-chip team. Run records are in `runs/`, with their table in runs/index.rst.
+verification plan, the plan review table, the integration notes for the
+chip team and the release notes. Run records are in `runs/`, with their table in runs/index.rst.
