@@ -77,7 +77,7 @@ Command                   What it does                                Time
                           sign-off command and the own checks         89 min sign-off,
                                                                       27 min own checks
 ``make handoff``          the hand-off views and their read-back      6 min
-``make ci``               what CI runs (the test command)             16 to 20 min
+``make ci``               what CI runs (the test command)             19 min
 ========================  ==========================================  ==========
 
 The tools needed are listed in the README.

@@ -92,8 +92,8 @@ do, because it keeps the bench outside the design), `signoff run
 signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
-line 'N passed, N failed' and takes about 16 minutes on 8 threads (20
-minutes at ed01ba1 while a flow run shared the machine, with 18 passed).
+line 'N passed, N failed'. In a clean clone with an empty HOME it took 19
+minutes on 8 threads at c1c9556, with 18 passed and 0 failed.
 
 | Target | Result |
 |---|---|
