@@ -5,7 +5,7 @@ Meersburg-SE release 1.0 notes
 1. Release
 ==========
 
-Release 1.0 of ``meersburg_se`` is commit 115bbf6 of this repository. It
+Release 1.0 of ``meersburg_se`` is commit ed01ba1 of this repository. It
 holds the RTL, the testbench and its reference model, the constraints of
 modes func and shift, the flow from synthesis through scan, floorplan
 revision 2, power grid, placement, clock tree, global and detailed routing

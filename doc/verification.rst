@@ -217,18 +217,30 @@ Scan shift, eight chains        ``make scan-shift``              ``make scan-shi
                                                                  flops swapped, one bypassed, a
                                                                  reset synchronizer not bypassed
 Four-state reset (Icarus)       ``make reset-four-state``,       ``make reset-four-state-fault``:
-                                ``reset-four-state-netlist``     one control flop's reset removed
+                                ``reset-four-state-netlist``,    one control flop's reset removed;
+                                ``reset-four-state-routed``      ``make reset-four-state-routed-fault``:
+                                                                 the resets of cfg_rsp_valid and
+                                                                 its fill count tied off in the
+                                                                 routed netlist
 Clock skew, at most 0.6 ns      ``make clock-skew``              ``make clock-skew-fault``: six
                                                                  delay cells before one flop
 Utilization over the L          ``make utilization``             ``make utilization-fault``: start
                                                                  area raised by 15%
+SRAM output load headroom,      ``make macro-output-load``       ``make macro-output-load-fault``:
+15% below each pin's limit                                       one output net's extracted
+                                                                 capacitance raised eight times
 ==============================  ===============================  ===============================
 
 The scan shift simulation flushes ten coded phases, all zeros and all ones
 through the eight chains of the stitched netlist in Verilator, and compares
 every bit at ``scan_out`` and the state of every chain flop. The four-state
 simulation starts the SRAM models at X and requires every control output to
-be known at every edge after power-up and after each reset alone.
+be known at every edge after power-up and after each reset alone. It runs on
+the RTL, on the synthesized netlist and on the netlist of the routed
+database without its fill and antenna cells. A flop's reset tied off alone
+does not fail the routed netlist at cfg_rsp_valid, because in reset that
+flop loads a known zero from the reset fill count at the first clock, so the
+planted fault also ties off the count.
 The records of these checks are in runs/own-checks.rst. Flat timing across a
 hierarchy does not apply, because the block is one level.
 

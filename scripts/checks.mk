@@ -12,13 +12,16 @@ PLACED_DB ?= $(FLOW_DIR)/8_place.odb
 SCAN_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(PLACED_DB))
 TREE_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(shell ls -t $(FLOW_DIR)/*cts*.odb 2> /dev/null))
 
-OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist clock-skew utilization antenna-strict
-OWN_FAULTS += scan-shift-fault reset-four-state-fault clock-skew-fault utilization-fault antenna-strict-fault
+OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed clock-skew \
+              utilization antenna-strict macro-output-load
+OWN_FAULTS += scan-shift-fault reset-four-state-fault reset-four-state-routed-fault clock-skew-fault \
+              utilization-fault antenna-strict-fault macro-output-load-fault
 
 .PHONY: own-faults scan-shift scan-shift-fault \
         reset-four-state reset-four-state-netlist reset-four-state-fault \
+        reset-four-state-routed reset-four-state-routed-fault routed-netlist \
         clock-skew clock-skew-fault utilization utilization-fault \
-        antenna-strict antenna-strict-fault
+        antenna-strict antenna-strict-fault macro-output-load macro-output-load-fault cell-counts
 
 own-faults: $(OWN_FAULTS)
 
@@ -66,6 +69,29 @@ reset-four-state-fault:
 	  scripts/reset_four_state.sh > $(OWN_FAULTS_DIR)/reset_fault.txt
 	@grep -m3 "^unknown\|^RESET FOUR-STATE" $(OWN_FAULTS_DIR)/reset_fault.txt
 	@grep -q "^unknown at .*: cfg_rsp_valid" $(OWN_FAULTS_DIR)/reset_fault.txt
+
+# Routed netlist, without the fill, decap and antenna cells
+ROUTED_NETLIST ?= $(OWN_BUILD)/routed_netlist.v
+
+routed-netlist:
+	@mkdir -p $(dir $(ROUTED_NETLIST))
+	CHECK_DB=$(FLOW_DIR)/final.odb NETLIST=$(ROUTED_NETLIST) $(OWN_OPENROAD) scripts/routed_netlist.tcl
+
+reset-four-state-routed: routed-netlist
+	NETLIST=$(ROUTED_NETLIST) BUILD_DIR=$(OWN_BUILD)/reset_four_state_routed scripts/reset_four_state.sh
+
+# A routed netlist copy whose cfg_rsp_valid flop and response fill count
+# have their reset pins tied high must fail on that output. The count is
+# included because the flop alone loads a known zero from the reset count at
+# the first clock in reset, and the netlist then passes.
+reset-four-state-routed-fault: routed-netlist
+	@mkdir -p $(OWN_FAULTS_DIR)
+	python3 tests/cases/tie_reset.py $(ROUTED_NETLIST) $(OWN_FAULTS_DIR)/routed_no_reset.v
+	! NETLIST=$(OWN_FAULTS_DIR)/routed_no_reset.v BUILD_DIR=$(OWN_BUILD)/reset_routed_fault \
+	  scripts/reset_four_state.sh > $(OWN_FAULTS_DIR)/reset_routed_fault.txt
+	@grep -m3 "^unknown" $(OWN_FAULTS_DIR)/reset_routed_fault.txt
+	@grep "^RESET FOUR-STATE" $(OWN_FAULTS_DIR)/reset_routed_fault.txt
+	@grep -q "^unknown at .*: cfg_rsp_valid" $(OWN_FAULTS_DIR)/reset_routed_fault.txt
 
 # ============================================================================
 # Clock skew
@@ -120,3 +146,29 @@ antenna-strict-fault:
 	  BUILD_DIR=$(OWN_BUILD)/antenna_diode scripts/antenna_strict.sh > $(OWN_FAULTS_DIR)/antenna_diode.txt
 	@grep -h "^Ant.b_Metal3 \|^ANTENNA" $(OWN_FAULTS_DIR)/antenna_fault.txt $(OWN_FAULTS_DIR)/antenna_diode.txt
 	@grep -q "^FAIL Ant.b_Metal3 .* ratio" $(OWN_FAULTS_DIR)/antenna_fault.txt
+
+# ============================================================================
+# SRAM output loads
+# ============================================================================
+# The sign-off command's slow-corner extraction, read against a headroom of
+# 15% below each pin's limit
+MACRO_LOAD_SPEF ?= build/signoff/meersburg_se/parasitics/slow_1p08V_125C.spef
+
+macro-output-load:
+	CHECK_DB=$(FLOW_DIR)/final.odb SPEF=$(MACRO_LOAD_SPEF) $(OWN_OPENROAD) scripts/macro_output_load.tcl
+
+# The first SRAM output net with its capacitance raised eight times must
+# fail on its pin.
+macro-output-load-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	python3 tests/cases/raise_macro_load.py $(MACRO_LOAD_SPEF) $(OWN_FAULTS_DIR)/macro_load.spef
+	! CHECK_DB=$(FLOW_DIR)/final.odb SPEF=$(OWN_FAULTS_DIR)/macro_load.spef \
+	  $(OWN_OPENROAD) scripts/macro_output_load.tcl > $(OWN_FAULTS_DIR)/macro_load.txt
+	@head -3 $(OWN_FAULTS_DIR)/macro_load.txt
+	@grep -q "^MACRO LOAD FAIL" $(OWN_FAULTS_DIR)/macro_load.txt
+
+# ============================================================================
+# Cell counts
+# ============================================================================
+cell-counts:
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OWN_OPENROAD) scripts/cell_counts.tcl
