@@ -44,7 +44,12 @@ proc save_stage {name} {
 # (0.177 fF/um over 27,164 nets of run signoff-r3, scripts/layer_cap_fit.py),
 # about twice the kit's value. With the kit's value the global-route
 # estimate of the SRAM inputs' long nets was half the extracted one.
+# The global router also runs long segments on Metal1, which the detailed
+# router carries on Metal3, so Metal1 takes Metal3's values. At the kit's
+# 0.069 fF/um an SRAM output with 245 um of Metal1 in its route read 32 fF
+# at global route, and 68 fF extracted (weight0.macro/A_DOUT[23]).
 proc wire_estimates {} {
+  set_layer_rc -layer Metal1 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
