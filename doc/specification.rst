@@ -1009,12 +1009,47 @@ take two, about 1,900 cells in all.
 
 Trunk nets, the nets that drive a clock buffer, a clock gate or the clock
 multiplexer, are given the Metal4 to Metal5 layer range and, after global
-routing, the double-spacing rule of rule 1.
+routing, the double-spacing rule of rule 1. They are not left to the
+detailed router, whose pin access reaches Metal4 through short Metal2 and
+Metal3 jogs wherever the Metal4 column above a pin is taken. The flow's trunk
+stage draws every trunk net itself after global routing, as follows.
+
+* Each trunk pin gets a via stack (Via1, Via2 and Via3 on one point) on a
+  Metal4 track, with the Via1 pad wholly inside the pin's Metal1 shape. The
+  Metal2 and Metal3 pads stand upright, 0.2 by 0.72 um for the layers'
+  minimum area, and a Metal4 stub runs 0.47 um up and down from the stack.
+  The pads are pin access and keep the single spacing of their layers. A
+  pin whose shape holds no such point takes the Via1 pad up to 60 nm past
+  its edge where no other Metal1, of its own cell or a neighbour, comes
+  within 0.18 um. A stack that can only stand within 0.42 um of another
+  trunk stack is reported by the stage as a rule 1 violation. This happens
+  at the clock multiplexer, whose A0 pin sits between the arms of A1, so the
+  two stacks stand on neighbouring Metal4 tracks.
+* The wires run on Metal4 along its 0.48 um tracks and on Metal5 along the
+  tracks that the table below opens to trunks. A node of this grid is a
+  Metal4 track crossing a Metal5 track. A wire on a node comes within 0.42
+  um of the eight nodes around it, so no other trunk net may use them, and
+  a stub holds every node within 0.625 um of its stack. Fixed metal is the
+  supply grid with its vias, the reserved tracks, the ports of other nets
+  and every macro grown by 1 um, and no node lies within 0.42 um of it, so
+  trunks never pass over a macro. Each net grows from its driver, or from
+  its port, to the nearest stack not yet reached. A net that finds no free
+  way takes one through other nets at a cost, and those nets are routed
+  again. The stage fails when a net stays unrouted or a pin has no stack.
+* The trunk wires are written as FIXED, and the detailed router leaves FIXED
+  wires as they are. It holds other nets only at the minimum spacing from
+  them, so during detailed routing every trunk shape on Metal4 and Metal5
+  carries a routing obstruction 0.21 um wider on each side, which is removed
+  afterwards. The stage writes these obstructions beside its database for
+  the route and eco stages.
+* Every cell with a trunk pin is FIRM from the trunk stage on, so the
+  legalization after the eco stage's antenna diodes cannot move it off its
+  stacks.
 
 The detailed router keeps a net's non-default spacing from routing
 obstructions as it does from the wires of other nets. The obstructions on
-the reserved tracks therefore hold trunk nets 0.42 um away and signal nets
-at the single Metal5 spacing of rule 3, and nothing else is added to the
+the reserved tracks therefore hold signal nets at the single Metal5 spacing
+of rule 3, and nothing else is added to the
 database for this. The table below gives the Metal5 tracks of one gap
 between two straps, measured from the rail below.
 
@@ -1031,10 +1066,9 @@ Track  Centre (um)  Nearest fixed metal, edge to edge (um)  Open to trunks
 
 Two trunk nets on tracks 1 and 2 would also be 0.22 um apart, so a row
 takes at most two trunk wires side by side on Metal5 (tracks 1 or 2, and
-6), where three would fit with tracks 3 and 5 open. A trunk that the router
-leaves beside a reserved track shows in its report as a Metal5 spacing
-marker between the trunk net and an obstruction, and the rule report counts
-the shape under rule 1.
+6), where three would fit with tracks 3 and 5 open. The trunk stage takes
+the reserved tracks as fixed metal, and the rule report counts any trunk
+shape within 0.42 um of one under rule 1.
 
 10.7 Antenna protection
 -----------------------

@@ -6,6 +6,7 @@ load_stage 12_route
 source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+source $::env(FLOW_SCRIPTS)/trunk_keepout.tcl
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -23,10 +24,12 @@ while {[check_antennas] && $round < 4} {
   puts "antenna round $round"
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_placement
+  set keepouts [trunk_keepouts_add $block]
   detailed_route \
     -output_drc $::flow_dir/13_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_PASSES) \
     -verbose 1
+  trunk_keepouts_remove $keepouts
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -52,7 +52,7 @@ $(2): $(3) $(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4)
 	$$(call stamped,$(1),$$(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl,$(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4) $(3).stamp)
 endef
 
-.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute route eco final gds \
+.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute trunk route eco final gds \
         timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
         floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
         floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
@@ -107,12 +107,19 @@ route:  $(FLOW_DIR)/12_route.odb
 eco:    $(FLOW_DIR)/13_eco.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
+trunk:  $(FLOW_DIR)/11_trunk.odb
 
 CLOCK_SCRIPTS = $(FLOW_SCRIPTS)/padding.tcl $(FLOW_SCRIPTS)/clock_nets.tcl
 
 $(eval $(call stage,cts,$(FLOW_DIR)/9_cts.odb,$(FLOW_DIR)/8_place.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/groups.tcl))
 $(eval $(call stage,resize,$(FLOW_DIR)/10_resize.odb,$(FLOW_DIR)/9_cts.odb,$(CLOCK_SCRIPTS)))
 $(eval $(call stage,groute,$(FLOW_DIR)/11_groute.odb,$(FLOW_DIR)/10_resize.odb,$(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/macro_diodes.tcl))
+# The trunk nets are drawn on Metal4 and Metal5 by a script of their own,
+# with a via stack on each clock cell pin (section 10.6 of the
+# specification), before the detailed router takes the other nets.
+$(FLOW_DIR)/11_trunk.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/trunk_route.py
+	$(call stamped,trunk,openroad -python -no_splash $(FLOW_SCRIPTS)/trunk_route.py,$(FLOW_SCRIPTS)/trunk_route.py $(FLOW_DIR)/11_groute.odb.stamp)
+
 # ROUTE_PASSES cuts the detailed router's passes (64 by default) and is
 # part of the stage's hash, so a short route is never taken for a full one.
 # The router has a thread count of its own, also in the hash, because its
@@ -121,12 +128,12 @@ ROUTE_PASSES  ?= 64
 ROUTE_THREADS ?= 11
 export ROUTE_PASSES
 ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
-$(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_groute.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl
-	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/11_groute.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+$(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_trunk.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl
+	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_DIR)/11_trunk.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 # The ECO stage repairs slew, capacitance and antennas on the routed
 # database and routes the touched nets again, on the router's thread count.
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl
-	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl
+	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/13_eco.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.
