@@ -22,8 +22,21 @@ set round 0
 while {[check_antennas] && $round < 4} {
   incr round
   puts "antenna round $round"
+  # The diodes already placed stay where their guides are. Beside the FIRM
+  # clock cells legalization moved one by 16.6 um, and the router stopped
+  # on its net (cfg_req_data[30] 1 pin not visited).
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   set keepouts [trunk_keepouts_add $block]
   detailed_route \
     -output_drc $::flow_dir/13_eco_drc.rpt \
