@@ -11,6 +11,40 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # ============================================================================
+# SRAM output buffers
+# ============================================================================
+# The repair below reads global-route estimates, which put some long SRAM
+# output nets at two thirds of their extracted load, so an output could
+# pass its aim there and extract near its 64 fF limit (weight0's A_DOUT[12]
+# at 55.3 fF in run trunk-r2). Every SRAM output whose placement estimate
+# exceeds 25 fF, 40% of the limit, gets a buffer two rows off its pin.
+estimate_parasitics -placement
+set scene [sta::cmd_scene]
+set row_height [ord::microns_to_dbu 3.78]
+set buffered 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set sta_net [get_nets [$net getName]]
+    if {[$sta_net capacitance $scene max] < 25e-15} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - 3 * $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] + 2 * $row_height}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $sta_net] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name macro_output_[incr buffered]
+  }
+}
+puts "SRAM output buffers: $buffered"
+
+# ============================================================================
 # SRAM pin diodes
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/macro_diodes.tcl

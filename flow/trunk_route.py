@@ -560,10 +560,6 @@ keepout = []
 m4_end = 55
 
 
-def node_xy(node):
-    return node[1] * column_pitch, node[2] * track_pitch
-
-
 def runs(points):
     points = sorted(points)
     start = previous = points[0]
