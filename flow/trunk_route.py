@@ -264,8 +264,11 @@ def free_node(net_id, level, column, k, crowded):
 def stack_exit(net_id, column, nodes, crowded):
     low = min(node[2] for node in nodes)
     high = max(node[2] for node in nodes)
+    # The Metal5 end keeps clear of other nets even for a crowded stack, so
+    # that no Metal5 pad breaks the minimum spacing (the multiplexer's A0
+    # and A1 exits stood 0.19 um apart on one track).
     for k in range(low, high + 1):
-        if free_node(net_id, 5, column, k, crowded):
+        if free_node(net_id, 5, column, k, False):
             return [(4, column, k), (5, column, k)]
     for distance in range(1, approach_limit + 1):
         for start, step in ((high, 1), (low, -1)):
@@ -273,7 +276,7 @@ def stack_exit(net_id, column, nodes, crowded):
             if not all(free_node(net_id, *node, crowded) for node in approach):
                 continue
             top = approach[-1]
-            if free_node(net_id, 5, column, top[2], crowded):
+            if free_node(net_id, 5, column, top[2], False):
                 return [(4, column, start)] + approach + [(5, column, top[2])]
     return None
 
@@ -571,6 +574,20 @@ def runs(points):
     yield start, previous
 
 
+def close_gaps(pieces, space=210):
+    gaps = []
+    pieces = sorted(pieces)
+    reach = pieces[0][1]
+    for start, end in pieces[1:]:
+        if reach < start < reach + space:
+            gaps.append((reach, start))
+        reach = max(reach, end)
+    return gaps
+
+
+joined_gaps = [0]
+
+
 def keep(name, x1, y1, x2, y2):
     keepout.append((name, x1 - 210, y1 - 210, x2 + 210, y2 + 210))
 
@@ -584,6 +601,8 @@ for net in trunks:
 
     # Stacks and their stubs, each stub reaching the nodes that the tree uses
     used = set(node for edge in routes.get(name, ()) for node in edge)
+    column_cover = defaultdict(list)
+    track_cover = defaultdict(list)
     for column, y, via_name, stub, iterm, exit_path in stacks[name]:
         x = column * column_pitch
         encoder.newPath(layer["Metal1"], fixed_type)
@@ -593,6 +612,7 @@ for net in trunks:
         reached = [node[2] * track_pitch for node in stub if node in used]
         low = min([y - stub_half] + reached)
         high = max([y + stub_half] + reached)
+        column_cover[column].append((low - 100, high + 100))
         encoder.newPath(layer["Metal4"], fixed_type)
         encoder.addPoint(x, low)
         encoder.addPoint(x, high)
@@ -617,6 +637,7 @@ for net in trunks:
             encoder.addPoint(x, y1 - extra)
             encoder.addPoint(x, y2 + extra)
             keep("Metal4", x - 100, y1 - extra - 100, x + 100, y2 + extra + 100)
+            column_cover[column].append((y1 - extra - 100, y2 + extra + 100))
     for k, steps in track_steps.items():
         for first, last in runs(steps):
             y, x1, x2 = k * track_pitch, first * column_pitch, (last + 1) * column_pitch
@@ -624,6 +645,7 @@ for net in trunks:
             encoder.addPoint(x1, y)
             encoder.addPoint(x2, y)
             keep("Metal5", x1 - 100, y - 100, x2 + 100, y + 100)
+            track_cover[k].append((x1 - 100, x2 + 100))
     for column, k in vias:
         x, y = column * column_pitch, k * track_pitch
         encoder.newPath(layer["Metal4"], fixed_type)
@@ -631,7 +653,30 @@ for net in trunks:
         encoder.addTechVia(via["Via4_YX"])
         keep("Metal4", x - 105, y - 145, x + 105, y + 145)
         keep("Metal5", x - 145, y - 100, x + 145, y + 100)
+        column_cover[column].append((y - 145, y + 145))
+        track_cover[k].append((x - 145, x + 145))
+
+    # Pieces of the net on one track that come closer than the minimum
+    # spacing without touching are joined, since the gap breaks the spacing
+    # rule within the net (two Via4 pads 0.13 um apart on one Metal4 track).
+    for column, pieces in column_cover.items():
+        for start, end in close_gaps(pieces):
+            x = column * column_pitch
+            encoder.newPath(layer["Metal4"], fixed_type)
+            encoder.addPoint(x, start - 100)
+            encoder.addPoint(x, end + 100)
+            keep("Metal4", x - 100, start - 100, x + 100, end + 100)
+            joined_gaps[0] += 1
+    for k, pieces in track_cover.items():
+        for start, end in close_gaps(pieces):
+            y = k * track_pitch
+            encoder.newPath(layer["Metal5"], fixed_type)
+            encoder.addPoint(start - 100, y)
+            encoder.addPoint(end + 100, y)
+            keep("Metal5", start - 100, y - 100, end + 100, y + 100)
+            joined_gaps[0] += 1
     encoder.end()
+print(f"gaps joined within nets: {joined_gaps[0]}")
 
 odb.write_db(db, f"{flow_dir}/{target}.odb")
 with open(f"{flow_dir}/{target}_keepout.txt", "w") as out:
