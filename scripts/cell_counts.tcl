@@ -2,8 +2,8 @@
 # cell_counts.tcl : cell counts of a database by kind
 # ============================================================================
 # Run as: CHECK_DB=build/flow/final.odb openroad -exit scripts/cell_counts.tcl
-# Fill is left out. A clock buffer is a buffer or inverter that drives a
-# clock net.
+# Fill is left out. A clock buffer is a buffer or inverter on a clock net,
+# the tree builder's dummy loads included.
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   puts "CELL COUNTS FAIL: no database (set CHECK_DB)"
   exit 1
@@ -30,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind flops
   } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         set kind "clock buffers"
       }
     }
