@@ -394,3 +394,122 @@ the routed layout of revision 2, and each row says what has run.
      - Setup on the capture-to-operand paths at global route and in the
        sign-off run of revision 2. Run signoff-r2a (7b452b4) meets setup in
        mode func at the slow corner on every path.
+
+5. Review of the trunk wiring
+=============================
+
+The trunk stage of specification 10.6 draws every trunk net itself, with a
+via stack on each clock cell pin, in place of the detailed router's pin
+access. Its section was read against the requirements and rules 1 and 3 by
+a reader with no part in the stage, before any detailed route with it. The
+cases found are below. The fixes are in the specification and the stage,
+and the cover column says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - The eco stage legalizes the placement after its antenna diodes, which
+       can move a clock cell off its FIXED stacks and leave an open. A diode
+       that the eco stage puts on a trunk net would need pin access below
+       Metal4.
+     - serious
+     - Every cell with a trunk pin is FIRM from the trunk stage on. The
+       first form of the stage let five trunk nets break the antenna ratio
+       on Metal4 at a clock gate, and the eco stage's diodes beside the
+       FIRM gates then pushed other cells off their guides until the router
+       stopped. Each sink now reaches Metal5 within ten Metal4 steps as part
+       of its stack, and the tree joins it on Metal5 only. The stop itself
+       came from antenna diodes of the global route that legalization moved
+       off their guides, so the eco stage holds the diodes already placed
+       FIRM while it places new ones.
+     - Run trunk-r2 (runs/rule1-trunk-stage.rst): no trunk net over the
+       antenna ratio on the trunk stage's database or after the detailed
+       route, so the eco stage puts no diode on a trunk net.
+   * - T2
+     - The first stage moved a cell along its row when its pin had no stack
+       site, but left the stacks of the cell's other trunk pin where they
+       were, and checked neither row ends nor blockages.
+     - serious
+     - The move is removed. No pin needed it: every pin but the clock
+       multiplexer's A0 has a site in place, and no move helps A0, whose
+       neighbour is its own cell's A1.
+     - The trunk stage's log: 4,014 trunk pins, 1 beside another trunk
+       stack, 0 without a site.
+   * - T3
+     - The section said that the detailed router keeps FIXED wires and
+       holds other nets only at minimum spacing from them, before any run
+       had shown it.
+     - serious
+     - A small routed case showed both before the stage was written
+       (runs/rule1-trunk-stage.rst, section 1), and the section now says
+       why the keep-outs are needed.
+     - Runs trunk-r1 and trunk-r2: the router reached 0 violations, and the
+       rule report read the same trunk shapes and pairs on the trunk stage's
+       database and on the routed one (34,552 shapes and 15 pairs in
+       trunk-r2), with no other net within 0.42 um of a trunk shape.
+   * - T4
+     - The 60 nm Via1 pad overhang was checked against the other pins of its
+       own cell only, not against its obstructions or a neighbour's Metal1.
+     - minor
+     - The check takes every Metal1 pin and obstruction of the cells within
+       1 um.
+     - The trunk stage's log: no pin needed the overhang on this database.
+   * - T5
+     - A stack beside another trunk stack was described as an accepted
+       outcome, though it breaks rule 1.
+     - minor
+     - The stage prints it as a rule 1 violation, and the section names the
+       one case, the clock multiplexer.
+     - The trunk stage's log and the rule report of run trunk-r2: the one
+       stack at the clock multiplexer's A0, and 15 pairs below 0.42 um
+       between it and A1, all counted under rule 1 and listed in
+       ``signoff/pending``.
+   * - T6
+     - The one-node halo did not keep 0.42 um at line ends: a one-step
+       Metal4 run with its 0.15 um extension, and a stub tip up to 0.31 um
+       past its last node, could come 0.34 um from another net.
+     - minor
+     - The extension is 55 nm, enough for the minimum area, and a stub
+       holds every node within 0.625 um of its stack.
+     - The rule report's pair count on the routed database (rule 1, pairs
+       below 0.42 um).
+   * - T7
+     - Fixed metal was not defined, and the section did not say that trunks
+       never cross a macro.
+     - minor
+     - Both are stated in the section.
+     - None needed.
+   * - T8
+     - Rule 1's 0.42 um to any metal of another net could be read to cover
+       the pin-access pads on Metal2 and Metal3.
+     - minor
+     - The section states that the pads are pin access and keep their
+       layers' single spacing.
+     - None needed.
+   * - T9
+     - The last paragraph still described trunks that the router leaves
+       beside a reserved track.
+     - minor
+     - Rewritten for the trunk stage.
+     - None needed.
+   * - T10
+     - The section did not say what happens when a net cannot be routed.
+     - minor
+     - The stage fails when a net stays unrouted or a pin has no stack, and
+       the section says so.
+     - None needed.
+   * - T11
+     - Rule 1 names nets that drive a buffer or gate, section 10.6 adds the
+       clock multiplexer, and the flow takes any cell that passes the clock
+       on.
+     - note
+     - Not changed here. The flow's definition includes both, and the rule
+       report applies it.
+     - None needed.

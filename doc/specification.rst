@@ -1073,6 +1073,12 @@ shape within 0.42 um of one under rule 1.
 10.7 Antenna protection
 -----------------------
 
+Every SRAM output whose load at placement exceeds 25 fF, 40% of its 64 fF
+limit, gets an ``sg13g2_buf_4`` two rows off its pin before global routing.
+The global-route estimate of such a long net can read two thirds of its
+extracted load, so without the buffer an output could pass the repair and
+extract close to its limit.
+
 The SRAM abstracts carry no antenna values, so the router cannot judge the
 nets that end on a macro pin. Before global routing, an ``sg13g2_antennanp``
 diode is placed beside every SRAM input whose net has a gate driver and

@@ -37,6 +37,8 @@ signoff-r2         9fa6fe8  sign-off      +0.467    0.00      +0.037     0      
 trunk-first        -        trunk route   n/a       n/a       n/a        n/a       0       n/a / n/a
 signoff-r3         115bbf6  sign-off      +0.505    0.00      +0.023     0         0       51.6% / 61.2%
 release-1.0        ed01ba1  sign-off      +0.687    0.00      +0.028     0         0       51.6% / 61.4%
+trunk-r1           -        route         n/a       n/a       n/a        0         0       51.6% / n/a
+trunk-r2           f2f9cde  sign-off      +0.454    0.00      +0.028     0         4       51.6% / 61.5%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -110,3 +112,13 @@ The signoff-r3 row is ``make signoff`` from a clean checkout at 115bbf6
 release-1.0 row the same at ed01ba1, with the Metal5 capacitance estimate
 fitted to the extraction (release-1.0.rst). Both are read as the
 signoff-r2 row.
+
+The trunk-r1 and trunk-r2 rows are the first runs with the trunk stage,
+which draws every trunk net before the detailed route
+(rule1-trunk-stage.rst), in the working build folder from the groute stage
+on. Trunk-r1 used a first form of the stage that was not committed and was
+read at the route stage only. Trunk-r2 went on through the eco stage and
+``signoff run --record``. Its DRC column counts the sign-off DRC markers,
+all four in the trunk wiring, and the same three Metal4 and one Metal5
+spots failed the routing check. The capacitance miss of release-1.0 is
+closed in it (macro-output-load.rst).

@@ -20,56 +20,63 @@ runs/floorplan-r2-units.png.
 
 ## Status
 
-Release 1.0 is commit ed01ba1 (doc/release.rst). It is **not signed off**.
-Run release-1.0 is `make signoff` at that commit from a clean checkout with
-an empty build folder, followed by `make handoff` (runs/release-1.0.rst).
-The sign-off command ended SIGNOFF FAIL with 27 classes passed and two
-failed. Electrical failed on one capacitance pin and on the pending row of
-the earlier slew misses, under which nothing failed any more (that row is
-now removed). Record failed because setup slack rose from +0.467 to +0.687
-ns, outside the 2% band around runs/signoff.csv, which now holds this run's
-figures.
-Setup and hold are met in both modes at all three corners on extracted
-parasitics with 5% OCV, the router finished with no violation, and DRC,
-LVS, antenna, IR drop, the clock checks, the crossings, equivalence and the
-register comparison with the RTL pass. Two items stay open. They stand in
-`signoff/pending` with their figures, causes and the attempts made on them.
+Release 1.0 is commit ed01ba1 (doc/release.rst, runs/release-1.0.rst). It
+is **not signed off**: it failed the capacitance limit at one SRAM output
+and rule 1 at 4,611 trunk wire shapes on Metal2 and Metal3.
+
+Release 1.1 is in progress and not built yet. Since release 1.0 the flow
+draws every clock trunk net itself in a trunk stage, with a via stack on
+each clock cell pin (specification 10.6, runs/rule1-trunk-stage.rst), and
+estimates Metal1 wires at Metal3's values, which closed the capacitance
+miss at its cause (runs/macro-output-load.rst). Run trunk-r2 is the flow
+at commit f2f9cde in the working build folder, followed by `signoff run
+--record` and the own checks; the table of targets gives its figures. The
+sign-off command ended SIGNOFF FAIL with 26 classes passed and three
+failed. Routing and DRC failed on three Metal4 spacing markers within one
+trunk net, where two Via4 pads stood 0.13 um apart, and on one Metal5
+marker between the clock multiplexer's two exits, 0.19 um apart. Commit
+55d069e fixes both in the trunk stage, and its run, trunk-r3, has not been
+read yet. Electrical failed only on the pending row of the capacitance
+miss, under which no pin failed any more, and the row is now removed. The
+own checks passed except the rule report.
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Rule 1, clock trunks on Metal4 and Metal5 | 4,611 trunk wire shapes on Metal2 and Metal3 | the detailed router's jogs inside a clock cell pin's gcell, where the pin guides include Metal2 and Metal3 and another trunk net often holds the Metal4 column above the pin; four attempts failed (runs/route-r2.rst, runs/rule1-trunk-first.rst) |
-| Electrical | 1 capacitance pin at slow: weight0.macro/A_DOUT[23] at 67.44 fF against 64 | the SRAM output drives its capture register 274 um away, and the global-route repair left this macro-driven net without a buffer; the slew misses of the earlier runs are closed (runs/signoff-r3.rst) |
+| Rule 1, clock trunks on Metal4 and Metal5 | 15 pairs below 0.42 um, all at the clock multiplexer; no trunk shape off Metal4 and Metal5 (run trunk-r2; 4,611 in run release-1.0) | the A0 pin of ``sg13g2_mux2_2`` sits between the arms of A1, so their stacks stand on neighbouring Metal4 tracks; one-sided stubs would leave 0.444 um and were not drawn |
+| Routing and DRC | 3 Metal4 and 1 Metal5 spacing markers of the trunk wiring (run trunk-r2) | a gap within one net on one Metal4 track, and the multiplexer's A0 exit beside A1's; fixed in 55d069e, not yet confirmed by a run |
+| SRAM output headroom | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below its 64 fF limit, against the 15% asked for (run trunk-r2); the sign-off command finds no capacitance pin over its limit | the global-route repair passed the net on an estimate about two thirds of its extracted load; commit 9e9134d buffers every SRAM output over 25 fF at placement, and its run, trunk-r3, has not been read yet |
 
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.687 ns in func at slow; all 39 slack items pass | ed01ba1, run release-1.0 | met |
-| Hold | met at every corner in both modes | +0.028 ns worst (fast corner, both modes); met in func and shift at slow, typical and fast | ed01ba1, run release-1.0 | met |
-| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | ed01ba1, run release-1.0 | met |
-| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run release-1.0 | met in RTL |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run release-1.0 | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run release-1.0 | met in RTL |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | ed01ba1, run release-1.0, `make utilization` | met |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.454 ns in func at slow; all 39 slack items pass | f2f9cde, run trunk-r2 | met |
+| Hold | met at every corner in both modes | +0.028 ns worst (fast corner, shift); met in func and shift at slow, typical and fast | f2f9cde, run trunk-r2 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | f2f9cde, run trunk-r2 | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | f2f9cde, run trunk-r2, `make utilization` | met |
 | Region density | no region more than 5 points above the band | +2.3 points at most after repair | 4868c2f, run floorplan-r2, `make unit-area` | met |
-| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,122 cells after global route, with 2,137 clock gates, 1,530 antenna diodes and 519 delay cells | 4868c2f, run floorplan-r2 | as planned |
-| Routing | no violation | 0 after 7 router passes; sign-off routing check passes | ed01ba1, run release-1.0 | met |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 4,611 | ed01ba1, run release-1.0, `make final-rules` | open |
-| Rule 2, one-site padding | 0 violations | 0 | ed01ba1, run release-1.0, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | ed01ba1, run release-1.0; 7b452b4, `scripts/rule_fault.sh` | met |
-| Skew | at most 0.6 ns | 0.472 ns slow, 0.267 ns fast over every core_clk register and macro clock pin on the extracted routed database (the sign-off command's own clock_skew figure, a report_clock_skew reading, is 0.787 ns) | ed01ba1, run release-1.0, `make clock-skew` | met |
-| Clock pin slew | at most 150 ps at typical | 137 ps worst (clocks check) | ed01ba1, run release-1.0 | met |
-| Static IR drop | 2% per rail | 0.22% on VDD (2.63 mV) and on VSS (2.64 mV) | ed01ba1, run release-1.0 | met |
-| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | ed01ba1, run release-1.0 | met |
-| Electrical | slew, capacitance and fanout within the limits | no slew or fanout pin over; 1 capacitance pin over at slow (67.44 fF against 64) | ed01ba1, run release-1.0 | open |
-| DRC, LVS | clean, no waiver | DRC: 0 markers (density not checked by the command); LVS: clean | ed01ba1, run release-1.0 | met |
-| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | ed01ba1, run release-1.0; `make ci` | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | ed01ba1, run release-1.0 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | ed01ba1, run release-1.0 | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | ed01ba1, run release-1.0 | met |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL and on the synthesized netlist | ed01ba1, run release-1.0, `make scan-shift reset-four-state reset-four-state-netlist` | met |
-| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | ed01ba1, run release-1.0, `make final-floorplan` | met |
+| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,308 cells without fill on the final database: 41,701 logic, 8,198 flops, 2,121 clock gates, 1,173 clock buffers (326 of them the tree's dummy loads), 533 delay cells, 1,574 antenna diodes, 8 macros | f2f9cde, run trunk-r2, `make cell-counts` | as planned |
+| Routing | no violation | router: 0 after 7 passes; sign-off routing check: 3 markers of the trunk wiring | f2f9cde, run trunk-r2 | open |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 15 pairs below 0.42 um, all at the clock multiplexer; 0 shapes off Metal4 and Metal5 (4,611 in run release-1.0) | f2f9cde, run trunk-r2, `make final-rules` | open |
+| Rule 2, one-site padding | 0 violations | 0 | f2f9cde, run trunk-r2, `make final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | f2f9cde, run trunk-r2; 7b452b4, `scripts/rule_fault.sh` | met |
+| Skew | at most 0.6 ns | 0.487 ns slow, 0.274 ns fast over every core_clk register and macro clock pin on the extracted routed database | f2f9cde, run trunk-r2, `make clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical | 131 ps worst (clocks check) | f2f9cde, run trunk-r2 | met |
+| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | f2f9cde, run trunk-r2 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | f2f9cde, run trunk-r2 | met |
+| Electrical | slew, capacitance and fanout within the limits | no pin over a limit; the class failed only on the stale capacitance row, now removed | f2f9cde, run trunk-r2 | met |
+| SRAM output headroom | 15% below each limit | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below 64 fF; every other output at least 26.7% below | f2f9cde, run trunk-r2, `make macro-output-load` | open |
+| DRC, LVS | clean, no waiver | DRC: 3 M4.b and 1 M5.b markers of the trunk wiring (density not checked by the command); LVS: clean | f2f9cde, run trunk-r2 | open |
+| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | f2f9cde, run trunk-r2; `make ci` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | f2f9cde, run trunk-r2 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | f2f9cde, run trunk-r2 | met; the survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | f2f9cde, run trunk-r2 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | f2f9cde, run trunk-r2, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | f2f9cde, run trunk-r2, `make final-floorplan` | met |
 
 ## Use
 
@@ -100,13 +107,15 @@ minutes on 8 threads at c1c9556, with 18 passed and 0 failed.
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
+| `make trunk` | the trunk stage: every trunk net drawn on Metal4 and Metal5 with a via stack on each clock cell pin, FIXED, with the keep-outs that the route and eco stages use (specification 10.6, runs/rule1-trunk-stage.rst) |
 | `make route eco final gds` | detailed route on `ROUTE_THREADS` threads (11), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
 | `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. In run release-1.0 all 14 views read back (runs/release-1.0.rst), and they are views of a layout that is not signed off |
 | `make trunk-first`, `make trunk-lift` | the trials of rule 1 on the global-routed database (runs/rule1-trunk-first.rst); nothing in the flow reads them |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make scan-shift`, `make reset-four-state`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
+| `make scan-shift`, `make reset-four-state`, `make reset-four-state-netlist`, `make reset-four-state-routed`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make macro-output-load`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
+| `make cell-counts` | cells of the final database by kind, fill left out |
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
