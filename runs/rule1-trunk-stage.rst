@@ -265,3 +265,40 @@ and the strict antenna deck (8 markers from 200 to 220, none above).
 runs/signoff.csv holds this run's figures, setup slack +0.454 ns and hold
 slack +0.028 ns among them. It is not yet the record of the final flow,
 since commits 9e9134d and 55d069e change the groute and trunk stages.
+
+7. Run trunk-r3
+===============
+
+Run trunk-r3 is the flow at commit 55d069e, with the SRAM output buffers of
+commit 9e9134d, from the groute stage on in a build folder of its own (the
+earlier stages from run trunk-r2's inputs), on 8 threads and the router on
+11. It was read with the rule report and with ``signoff run --only
+parasitics,electrical,routing``. The full sign-off was not run.
+
+=====================================  ====================================
+Figure                                 Run trunk-r3
+=====================================  ====================================
+trunk stage: pairs below 0.42 um       6, all at the clock multiplexer
+trunk stage: gaps joined within nets   1
+router passes to 0 violations          5
+rule 1 on the final database           8: 6 pairs and 2 unrouted trunk nets
+SRAM output headroom                   36.6% at the highest (40.55 fF)
+electrical class                       19 of 19 items passed
+parasitics class                       failed on the 2 unrouted trunk nets
+=====================================  ====================================
+
+The trunk stage's database and the routed one read 708 routed trunk nets.
+After the eco stage two of them, clknet_5_25__leaf_clock_tap_7_clk and
+clknet_5_23__leaf_clock_tap_7_clk, had no wire left, and the sign-off
+command found no parasitics on them::
+
+  fail slow_1p08V_125C: 2 of 53909 loaded nets have no or partial parasitics
+       (unrouted or open?): clknet_5_25__leaf_clock_tap_7_clk, clknet_5_23__leaf_clock_tap_7_clk
+
+The eco stage's second antenna round found 4 nets over the ratio, against
+none of the trunk nets after the route stage. Its antenna repair destroys
+the wire of every net that it gives a diode, so that the router routes it
+again, and the router cannot route a trunk net, whose Metal4 and Metal5
+are covered by its own keep-outs. Which nets the second round repaired was
+not logged, so that the two trunk nets were among them is the likely cause,
+not a shown one.
