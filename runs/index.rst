@@ -39,6 +39,7 @@ signoff-r3         115bbf6  sign-off      +0.505    0.00      +0.023     0      
 release-1.0        ed01ba1  sign-off      +0.687    0.00      +0.028     0         0       51.6% / 61.4%
 trunk-r1           -        route         n/a       n/a       n/a        0         0       51.6% / n/a
 trunk-r2           f2f9cde  sign-off      +0.454    0.00      +0.028     0         4       51.6% / 61.5%
+trunk-r3           55d069e  final         0.000     0.00      +0.017     0         n/a     51.6% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -122,3 +123,8 @@ read at the route stage only. Trunk-r2 went on through the eco stage and
 all four in the trunk wiring, and the same three Metal4 and one Metal5
 spots failed the routing check. The capacitance miss of release-1.0 is
 closed in it (macro-output-load.rst).
+
+The trunk-r3 row is the flow at 55d069e with the SRAM output buffers,
+from the groute stage on, with the flow's own timing of the final stage
+and ``signoff run --only parasitics,electrical,routing`` (section 7 of
+rule1-trunk-stage.rst). Its sign-off was not run in full.

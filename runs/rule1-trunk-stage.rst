@@ -156,12 +156,14 @@ look for, because they lie within one net or at the single spacing::
 In the first, the stub of a tap buffer's output and the stub of a dummy
 load right above it stand on one Metal4 track, joined through Metal5, and
 their Via4 pads lie 0.13 um apart. The halo of the stage keeps other nets
-off the neighbouring nodes but allowed the net itself there. In the second,
+off the neighbouring nodes but allowed the net itself there (section 7
+gives the cause as read in run trunk-r3). In the second,
 the exit of the clock multiplexer's A0, which was placed with the crowded
 rule, stood on the Metal5 track next to A1's exit, 0.19 um apart. Commit
 55d069e draws a piece of wire across every gap under 0.21 um between two
 pieces of one net on a track, and holds every exit's Metal5 node clear of
-other nets, crowded or not. Run trunk-r3 carries the fix.
+other nets, crowded or not. In run trunk-r3 the Metal5 marker is gone and
+the Metal4 markers stay (section 7).
 
 4. The clock multiplexer
 ========================
@@ -285,7 +287,26 @@ rule 1 on the final database           8: 6 pairs and 2 unrouted trunk nets
 SRAM output headroom                   36.6% at the highest (40.55 fF)
 electrical class                       19 of 19 items passed
 parasitics class                       failed on the 2 unrouted trunk nets
+routing class                          2 opens, 3 Metal4 spacing markers
 =====================================  ====================================
+
+The routing check still marks the two Via4 pads on one Metal4 track of
+clknet_5_22_0_clock_tap_3_clk, now on both tracks, and a third pair of
+audio_clk near the clock multiplexer::
+
+  Metal Spacing/Metal4: audio_clk at 1984.320 250.530 um
+  Metal Spacing/Metal4: clknet_5_22_0_clock_tap_3_clk at 15.840 692.790 um
+  Metal Spacing/Metal4: clknet_5_22_0_clock_tap_3_clk at 16.320 692.790 um
+
+The router's report gives each as a box 0.21 wide and 0.13 tall between
+two Via4 pads on adjacent nodes of one Metal4 wire (15.735 to 15.945 um
+across, 692.725 to 692.855 um up). The Metal4 pad of every Via4 is 0.21 um
+wide and the wire 0.2 um, so two pads 0.13 um apart on one wire leave a
+notch 5 nm deep and 0.13 um long beside the wire, which the notch rule
+(M4.b, 0.21 um) forbids. Joining the gap with a 0.2 um wire, as commit
+55d069e does, keeps the notch. A patch 0.21 um wide between such pads
+would remove it. That was not tried.
+
 
 The trunk stage's database and the routed one read 708 routed trunk nets.
 After the eco stage two of them, clknet_5_25__leaf_clock_tap_7_clk and

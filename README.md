@@ -35,16 +35,23 @@ sign-off command ended SIGNOFF FAIL with 26 classes passed and three
 failed. Routing and DRC failed on three Metal4 spacing markers within one
 trunk net, where two Via4 pads stood 0.13 um apart, and on one Metal5
 marker between the clock multiplexer's two exits, 0.19 um apart. Commit
-55d069e fixes both in the trunk stage, and its run, trunk-r3, has not been
-read yet. Electrical failed only on the pending row of the capacitance
+55d069e removed the Metal5 marker, and the Metal4 markers stay (run
+trunk-r3 below). Electrical failed only on the pending row of the capacitance
 miss, under which no pin failed any more, and the row is now removed. The
 own checks passed except the rule report.
 
+Run trunk-r3 is the flow at commit 55d069e, with the SRAM output buffers
+of 9e9134d, read with the rule report and `signoff run --only
+parasitics,electrical,routing` (runs/rule1-trunk-stage.rst, section 7).
+Its electrical class passed and every SRAM output stands at least 36.6%
+below its limit. Its eco stage left two trunk nets without wires. The open
+items are these.
+
 | Open item | Figure | Cause |
 |---|---|---|
-| Rule 1, clock trunks on Metal4 and Metal5 | 15 pairs below 0.42 um, all at the clock multiplexer; no trunk shape off Metal4 and Metal5 (run trunk-r2; 4,611 in run release-1.0) | the A0 pin of ``sg13g2_mux2_2`` sits between the arms of A1, so their stacks stand on neighbouring Metal4 tracks; one-sided stubs would leave 0.444 um and were not drawn |
-| Routing and DRC | 3 Metal4 and 1 Metal5 spacing markers of the trunk wiring (run trunk-r2) | a gap within one net on one Metal4 track, and the multiplexer's A0 exit beside A1's; fixed in 55d069e, not yet confirmed by a run |
-| SRAM output headroom | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below its 64 fF limit, against the 15% asked for (run trunk-r2); the sign-off command finds no capacitance pin over its limit | the global-route repair passed the net on an estimate about two thirds of its extracted load; commit 9e9134d buffers every SRAM output over 25 fF at placement, and its run, trunk-r3, has not been read yet |
+| Rule 1, clock trunks on Metal4 and Metal5 | 15 pairs below 0.42 um, all at the clock multiplexer, and no trunk shape off Metal4 and Metal5 (run trunk-r2; 4,611 in run release-1.0); 6 pairs and 2 unrouted trunk nets in run trunk-r3 | the A0 pin of `sg13g2_mux2_2` sits between the arms of A1, so their stacks stand on neighbouring Metal4 tracks, and one-sided stubs that would leave 0.444 um were not drawn; the unrouted nets are the next item |
+| Trunk nets lost in the eco stage | 2 nets without wires, open in the routing and parasitics checks (run trunk-r3) | likely the eco stage's antenna repair, which destroys the wire of a net it gives a diode; the eco stage now holds trunk nets special during the repair, not yet confirmed by a run |
+| Routing and DRC | 3 Metal4 markers (run trunk-r3), 3 Metal4 and 1 Metal5 in run trunk-r2 | a 5 nm notch between two Via4 pads 0.13 um apart on one Metal4 wire, since the pads are 0.21 um wide and the wire 0.2; the Metal5 marker at the multiplexer is gone in run trunk-r3 |
 
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from.
@@ -69,7 +76,7 @@ results, with the commit and run that each figure comes from.
 | Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | f2f9cde, run trunk-r2 | met |
 | Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | f2f9cde, run trunk-r2 | met |
 | Electrical | slew, capacitance and fanout within the limits | no pin over a limit; the class failed only on the stale capacitance row, now removed | f2f9cde, run trunk-r2 | met |
-| SRAM output headroom | 15% below each limit | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below 64 fF; every other output at least 26.7% below | f2f9cde, run trunk-r2, `make macro-output-load` | open |
+| SRAM output headroom | 15% below each limit | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below 64 fF (run trunk-r2); every output at least 36.6% below its limit with the SRAM output buffers (run trunk-r3) | f2f9cde, run trunk-r2; 55d069e, run trunk-r3; `make macro-output-load` | met in trunk-r3 |
 | DRC, LVS | clean, no waiver | DRC: 3 M4.b and 1 M5.b markers of the trunk wiring (density not checked by the command); LVS: clean | f2f9cde, run trunk-r2 | open |
 | Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | f2f9cde, run trunk-r2; `make ci` | met |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | f2f9cde, run trunk-r2 | met |
