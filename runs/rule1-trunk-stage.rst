@@ -323,3 +323,15 @@ again, and the router cannot route a trunk net, whose Metal4 and Metal5
 are covered by its own keep-outs. Which nets the second round repaired was
 not logged, so that the two trunk nets were among them is the likely cause,
 not a shown one.
+
+A first trial held the trunk nets special while the eco stage's antenna
+repair ran, so that it would leave them alone. The repair then stopped the
+run in the global router::
+
+  antenna round 1
+  Signal 11 received
+   2# grt::GlobalRouter::mergeSegments(...)
+
+The trial was not kept. Saving each trunk net's wire before the repair and
+writing it back afterwards, with any diode that the repair gave a trunk
+net taken out again, is the next step. It was not tried.

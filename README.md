@@ -50,7 +50,7 @@ items are these.
 | Open item | Figure | Cause |
 |---|---|---|
 | Rule 1, clock trunks on Metal4 and Metal5 | 15 pairs below 0.42 um, all at the clock multiplexer, and no trunk shape off Metal4 and Metal5 (run trunk-r2; 4,611 in run release-1.0); 6 pairs and 2 unrouted trunk nets in run trunk-r3 | the A0 pin of `sg13g2_mux2_2` sits between the arms of A1, so their stacks stand on neighbouring Metal4 tracks, and one-sided stubs that would leave 0.444 um were not drawn; the unrouted nets are the next item |
-| Trunk nets lost in the eco stage | 2 nets without wires, open in the routing and parasitics checks (run trunk-r3) | likely the eco stage's antenna repair, which destroys the wire of a net it gives a diode; the eco stage now holds trunk nets special during the repair, not yet confirmed by a run |
+| Trunk nets lost in the eco stage | 2 nets without wires, open in the routing and parasitics checks (run trunk-r3) | likely the eco stage's antenna repair, which destroys the wire of a net it gives a diode; holding the trunk nets special during the repair crashed the global router (signal 11), so the next step is to save and restore their wires around it |
 | Routing and DRC | 3 Metal4 markers (run trunk-r3), 3 Metal4 and 1 Metal5 in run trunk-r2 | a 5 nm notch between two Via4 pads 0.13 um apart on one Metal4 wire, since the pads are 0.21 um wide and the wire 0.2; the Metal5 marker at the multiplexer is gone in run trunk-r3 |
 
 The table below gives the targets of the specification against the measured
