@@ -107,7 +107,9 @@ signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
 line 'N passed, N failed'. In a clean clone with an empty HOME it took 19
-minutes on 8 threads at c1c9556, with 18 passed and 0 failed.
+minutes on 8 threads at c1c9556, with 18 passed and 0 failed, and 23
+minutes on 4 threads at 26fc612 (CI_JOBS=4 FLOW_THREADS=4, while a flow
+run shared the machine), with 18 passed and 0 failed.
 
 | Target | Result |
 |---|---|
