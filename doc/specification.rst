@@ -1022,9 +1022,27 @@ stage draws every trunk net itself after global routing, as follows.
   pin whose shape holds no such point takes the Via1 pad up to 60 nm past
   its edge where no other Metal1, of its own cell or a neighbour, comes
   within 0.18 um. A stack that can only stand within 0.42 um of another
-  trunk stack is reported by the stage as a rule 1 violation. This happens
-  at the clock multiplexer, whose A0 pin sits between the arms of A1, so the
-  two stacks stand on neighbouring Metal4 tracks.
+  trunk stack is reported by the stage as a rule 1 violation.
+* A cell with pins on two trunk nets, the clock multiplexer, gets its two
+  stacks first. Its A0 pin sits between the arms of A1, so the stacks stand
+  on neighbouring Metal4 tracks, where centred stubs are 0.28 um apart.
+  Each of the two stacks therefore stands at the end of its pin away from
+  the other, its stub runs away from the other only, and its Via1 and Via3
+  are chosen among the kit's vias for the largest distance between the two
+  Metal4 pads. On the tracks this leaves at most 0.403 um at the
+  multiplexer as placed, so a stack may also stand off its track at either
+  end of its pin, with the Via1 pad inside the pin; it then keeps the
+  nodes of the nearest column, and its stub runs straight on to its own
+  Via4. A pair on the tracks is taken before one off them. The pair is
+  taken only when every Metal4 shape of one stack, its exit via included,
+  stands at least 0.42 um from every Metal4 shape of the other; otherwise
+  the stage reports the cell and places the pins as any other. At the
+  multiplexer A0 stands 0.12 um off its track, and the two Metal4 pads are
+  0.48 um apart.
+* The Metal4 pad of a Via4 is 0.21 um wide and the wire 0.2 um, so two Via4
+  on neighbouring nodes of one Metal4 track, 0.13 um apart, leave a notch
+  5 nm deep beside the wire, which the notch rule (M4.b, 0.21 um) forbids.
+  The stage fills each such gap with a patch as wide as the pads.
 * The wires run on Metal4 along its 0.48 um tracks and on Metal5 along the
   tracks that the table below opens to trunks. A node of this grid is a
   Metal4 track crossing a Metal5 track. A wire on a node comes within 0.42
@@ -1045,6 +1063,14 @@ stage draws every trunk net itself after global routing, as follows.
 * Every cell with a trunk pin is FIRM from the trunk stage on, so the
   legalization after the eco stage's antenna diodes cannot move it off its
   stacks.
+* The eco stage's antenna repair can destroy the wire of a trunk net,
+  which the router then cannot draw again inside the net's own keep-outs:
+  in run trunk-r4 its second round took the wires of two trunk nets to
+  which it gave no diode. After each round of the repair the eco stage
+  therefore takes any diode off a trunk net and draws every trunk wire
+  again from the list that the trunk stage writes beside its database.
+  The antenna check at the end of the stage and the sign-off antenna
+  check still cover the trunk nets.
 
 The detailed router keeps a net's non-default spacing from routing
 obstructions as it does from the wires of other nets. The obstructions on

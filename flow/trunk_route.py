@@ -261,7 +261,7 @@ def free_node(net_id, level, column, k, crowded):
     return usable(net_id, level, column, k)
 
 
-def stack_exit(net_id, column, nodes, crowded):
+def stack_exit(net_id, column, nodes, crowded, direction=0):
     low = min(node[2] for node in nodes)
     high = max(node[2] for node in nodes)
     # The Metal5 end keeps clear of other nets even for a crowded stack, so
@@ -272,6 +272,8 @@ def stack_exit(net_id, column, nodes, crowded):
             return [(4, column, k), (5, column, k)]
     for distance in range(1, approach_limit + 1):
         for start, step in ((high, 1), (low, -1)):
+            if direction and step != direction:
+                continue
             approach = [(4, column, start + step * number) for number in range(1, distance + 1)]
             if not all(free_node(net_id, *node, crowded) for node in approach):
                 continue
@@ -298,16 +300,158 @@ def place_stack(net, iterm, sites, crowded=False):
             take(net_id, *node)
         for name, (px1, py1, px2, py2) in pad_box.items():
             add_pad(name, (x + px1, y + py1, x + px2, y + py2))
-        stacks[net.getName()].append((column, y, (via_name, *upper_vias), nodes, iterm, exit_path))
+        stacks[net.getName()].append((column, y, (via_name, *upper_vias), nodes, iterm, exit_path, 0, x))
+        return True
+    return False
+
+
+# ============================================================================
+# Pin pairs
+# ============================================================================
+# A cell with inputs on two trunk nets (the clock multiplexer) has them on
+# neighbouring columns: the multiplexer's A0 lies between the arms of its
+# A1. Centred stubs there stand 0.28 um apart. Instead each stack stands at
+# the end of its pin away from the other, with its stub running away from
+# the other only, and with whichever Via1 and Via3 give the Metal4 pads the
+# larger distance; the pair is taken only when every Metal4 shape of one
+# stands at least 0.42 um from every Metal4 shape of the other.
+m4_pad = {"Via3_YY": (100, 145), "Via3_YX": (145, 100), "Via4_YX": (105, 145)}
+
+
+def box_distance(a, b):
+    dx = max(0, b[0] - a[2], a[0] - b[2])
+    dy = max(0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def end_sites(iterm):
+    """Stack sites at both ends of each pin shape, the Via1 pad up to 60 nm
+    past the pin where no other Metal1 comes within 0.18 um of it."""
+    sites = []
+    others = other_metal1(iterm)
+    for shape_layer, rect in iterm.getGeometries():
+        if shape_layer.getName() != "Metal1":
+            continue
+        for via_name, half_x, half_y in (("Via1_YY_s", 105, 145), ("Via1_XY_s", 145, 105)):
+            x1, x2 = rect.xMin() + half_x - 60, rect.xMax() - half_x + 60
+            y1, y2 = rect.yMin() + half_y, rect.yMax() - half_y
+            if x1 > x2 or y1 > y2:
+                continue
+            # On a column, or off it at either end of the pin with the pad
+            # inside; an off-track stack keeps the nearest column's nodes.
+            places = [column * column_pitch for column in range(-(-x1 // column_pitch), x2 // column_pitch + 1)]
+            if x1 + 60 <= x2 - 60:
+                places += [-(-(x1 + 60) // 5) * 5, (x2 - 60) // 5 * 5]
+            for y in (-(-y1 // 5) * 5, y2 // 5 * 5):
+                for x in places:
+                    column = (x + column_pitch // 2) // column_pitch
+                    inside = rect.xMin() <= x - half_x and x + half_x <= rect.xMax()
+                    if not inside and any(
+                            other.xMin() < x + half_x + 180 and x - half_x - 180 < other.xMax()
+                            and other.yMin() < y + half_y + 180 and y - half_y - 180 < other.yMax()
+                            for other in others):
+                        continue
+                    sites.append((column, x, y, via_name))
+    return sorted(set(sites))
+
+
+def one_sided_shapes(x, y, via3, side, exit_path):
+    half_x, half_y = m4_pad[via3]
+    shapes = [(x - half_x, y - half_y, x + half_x, y + half_y)]
+    far = y + side * (2 * stub_half + 100)
+    shapes.append((x - 100, min(y - 100 * side, far), x + 100, max(y - 100 * side, far)))
+    for level, node_column, k in exit_path:
+        if level == 5:
+            half_x, half_y = m4_pad["Via4_YX"]
+            shapes.append((x - half_x, k * track_pitch - half_y, x + half_x, k * track_pitch + half_y))
+    return shapes
+
+
+def place_pair(first, second):
+    choices = []
+    for ca, xa, ya, via1_a in end_sites(first[1]):
+        for cb, xb, yb, via1_b in end_sites(second[1]):
+            if ca == cb or ya == yb:
+                continue
+            off_track = (xa != ca * column_pitch) + (xb != cb * column_pitch)
+            for via3_a in m4_pad:
+                for via3_b in m4_pad:
+                    if "Via4" in via3_a + via3_b:
+                        continue
+                    pa = (xa - m4_pad[via3_a][0], ya - m4_pad[via3_a][1], xa + m4_pad[via3_a][0], ya + m4_pad[via3_a][1])
+                    pb = (xb - m4_pad[via3_b][0], yb - m4_pad[via3_b][1], xb + m4_pad[via3_b][0], yb + m4_pad[via3_b][1])
+                    distance = box_distance(pa, pb)
+                    if distance >= trunk_space:
+                        choices.append((off_track, -distance, ca, xa, ya, via1_a, via3_a, cb, xb, yb, via1_b, via3_b))
+    # On-track pairs first, the widest first
+    for _, _, ca, xa, ya, via1_a, via3_a, cb, xb, yb, via1_b, via3_b in sorted(choices):
+        side_a = 1 if ya > yb else -1
+        placed = []
+        for (net, iterm), column, x, y, via1, via3, side in ((first, ca, xa, ya, via1_a, via3_a, side_a),
+                                                             (second, cb, xb, yb, via1_b, via3_b, -side_a)):
+            net_id = trunk_ids[net.getName()]
+            near = [(4, column, k) for k in range(-(-(y - stub_reach) // track_pitch), track_count)
+                    if k * track_pitch <= y + stub_reach]
+            # The away nodes reach as far past the stub's end as a centred
+            # stub's nodes do (0.625 um from a stack, 0.47 um to its end).
+            reach = 2 * stub_half + 100 + (stub_reach - stub_half - 100)
+            if side > 0:
+                first_k, last_k = -(-y // track_pitch), (y + reach) // track_pitch
+            else:
+                first_k, last_k = -(-(y - reach) // track_pitch), y // track_pitch
+            away = [(4, column, k) for k in range(first_k, last_k + 1)]
+            nodes = sorted(set(near) | set(away))
+            if not all(free_node(net_id, *node, True) for node in nodes):
+                break
+            if not pads_clear(x, y, pad_box):
+                break
+            exit_path = None
+            if not iterm.isOutputSignal():
+                exit_path = stack_exit(net_id, column, away, False, direction=side)
+                if exit_path is None:
+                    break
+            placed.append((net, iterm, column, x, y, via1, via3, side, nodes, exit_path or [], away))
+        if len(placed) < 2:
+            continue
+        shapes_a = one_sided_shapes(*placed[0][3:5], *placed[0][6:8], placed[0][9])
+        shapes_b = one_sided_shapes(*placed[1][3:5], *placed[1][6:8], placed[1][9])
+        if min(box_distance(a, b) for a in shapes_a for b in shapes_b) < trunk_space:
+            continue
+        for net, iterm, column, x, y, via1, via3, side, nodes, exit_path, away in placed:
+            net_id = trunk_ids[net.getName()]
+            for node in nodes + exit_path:
+                take(net_id, *node)
+            for name, (px1, py1, px2, py2) in pad_box.items():
+                add_pad(name, (x + px1, y + py1, x + px2, y + py2))
+            # The stack's own nodes are the away ones, so that a tree never
+            # reaches its stub from the partner's side.
+            stacks[net.getName()].append((column, y, (via1, "Via2_YY_s", via3), away, iterm, exit_path or None, side, x))
+            print(f"one-sided stack: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+                  f"at ({x / 1000:.3f}, {y / 1000:.3f}), {x - column * column_pitch} nm off its track, "
+                  f"with {via1} and {via3}, stub {'up' if side > 0 else 'down'}")
         return True
     return False
 
 
 stacks = defaultdict(list)
+paired = set()
+by_inst = defaultdict(list)
+for net in trunks:
+    for iterm in net.getITerms():
+        if iterm.isInputSignal():
+            by_inst[iterm.getInst().getName()].append((net, iterm))
+for inst_name, entries in sorted(by_inst.items()):
+    if len(entries) == 2 and entries[0][0] != entries[1][0]:
+        if place_pair(*entries):
+            paired.update((inst_name, iterm.getMTerm().getName()) for net, iterm in entries)
+        else:
+            print(f"no one-sided pair of stacks: {inst_name}")
+
 pins = []
 for net in trunks:
     for iterm in net.getITerms():
-        pins.append((net, iterm, stack_sites(iterm)))
+        if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in paired:
+            pins.append((net, iterm, stack_sites(iterm)))
 pins.sort(key=lambda entry: len(entry[2]))
 
 without_site = []
@@ -465,7 +609,7 @@ def route_net(net, penalty):
     name = net.getName()
     net_id = trunk_ids[name]
     groups = [set(stub) if exit_path is None else {exit_path[-1]}
-              for column, y, via_name, stub, iterm, exit_path in stacks[name]]
+              for column, y, via_name, stub, iterm, exit_path, side, x in stacks[name]]
     for bterm in net.getBTerms():
         nodes = port_nodes(bterm)
         if nodes:
@@ -508,7 +652,8 @@ def route_net(net, penalty):
 
         tree.update(path)
     for entry in stacks[name]:
-        if entry[5]:
+        # An off-track stack draws its own approach (see the drawing).
+        if entry[5] and entry[7] == entry[0] * column_pitch:
             edges.extend(zip(entry[5], entry[5][1:]))
     routes[name] = edges
     route_nodes[name] = set(node for edge in edges for node in edge)
@@ -586,14 +731,41 @@ def close_gaps(pieces, space=210):
 
 
 joined_gaps = [0]
+pad_patches = [0]
 
 
 def keep(name, x1, y1, x2, y2):
     keepout.append((name, x1 - 210, y1 - 210, x2 + 210, y2 + 210))
 
 
+# Every wire is also written to a file, path by path, so that the eco
+# stage can draw it again after its antenna repair (flow/trunk_keepout.tcl).
+wire_lines = []
+
+
+def new_path(name):
+    encoder.newPath(layer[name], fixed_type)
+    wire_lines.append(f"path {name}")
+
+
+def add_point(x, y):
+    encoder.addPoint(x, y)
+    wire_lines.append(f"point {x} {y}")
+
+
+def add_via(name):
+    encoder.addTechVia(via[name])
+    wire_lines.append(f"via {name}")
+
+
+def add_rect(x1, y1, x2, y2):
+    encoder.addRect(x1, y1, x2, y2)
+    wire_lines.append(f"rect {x1} {y1} {x2} {y2}")
+
+
 for net in trunks:
     name = net.getName()
+    wire_lines.append(f"net {name}")
     if net.getWire():
         odb.dbWire.destroy(net.getWire())
     wire = odb.dbWire.create(net)
@@ -603,19 +775,37 @@ for net in trunks:
     used = set(node for edge in routes.get(name, ()) for node in edge)
     column_cover = defaultdict(list)
     track_cover = defaultdict(list)
-    for column, y, via_name, stub, iterm, exit_path in stacks[name]:
-        x = column * column_pitch
-        encoder.newPath(layer["Metal1"], fixed_type)
-        encoder.addPoint(x, y)
+    for column, y, via_name, stub, iterm, exit_path, side, x in stacks[name]:
+        new_path("Metal1")
+        add_point(x, y)
         for name_of_via in via_name:
-            encoder.addTechVia(via[name_of_via])
+            add_via(name_of_via)
         reached = [node[2] * track_pitch for node in stub if node in used]
-        low = min([y - stub_half] + reached)
-        high = max([y + stub_half] + reached)
-        column_cover[column].append((low - 100, high + 100))
-        encoder.newPath(layer["Metal4"], fixed_type)
-        encoder.addPoint(x, low)
-        encoder.addPoint(x, high)
+        # A one-sided stub (section "Pin pairs") runs only away from its
+        # partner, from its own stack.
+        if side == 0:
+            low, high = y - stub_half, y + stub_half
+        elif side > 0:
+            low, high = y, y + 2 * stub_half
+        else:
+            low, high = y - 2 * stub_half, y
+        low = min([low] + reached)
+        high = max([high] + reached)
+        if x != column * column_pitch and exit_path:
+            # An off-track stub runs on to its exit and takes its Via4 there;
+            # the tree's Metal5 from the exit node covers that via's pad.
+            top = exit_path[-1][2] * track_pitch
+            low, high = min(low, top), max(high, top)
+            new_path("Metal4")
+            add_point(x, top)
+            add_via("Via4_YX")
+            keep("Metal4", x - 105, top - 145, x + 105, top + 145)
+            keep("Metal5", x - 145, top - 100, x + 145, top + 100)
+        else:
+            column_cover[column].append((low - 100, high + 100))
+        new_path("Metal4")
+        add_point(x, low)
+        add_point(x, high)
         keep("Metal4", x - 100, low - 100, x + 100, high + 100)
 
     # Straight runs and vias of the tree
@@ -633,28 +823,45 @@ for net in trunks:
         for first, last in runs(steps):
             x, y1, y2 = column * column_pitch, first * track_pitch, (last + 1) * track_pitch
             extra = m4_end if last == first else 0
-            encoder.newPath(layer["Metal4"], fixed_type)
-            encoder.addPoint(x, y1 - extra)
-            encoder.addPoint(x, y2 + extra)
+            new_path("Metal4")
+            add_point(x, y1 - extra)
+            add_point(x, y2 + extra)
             keep("Metal4", x - 100, y1 - extra - 100, x + 100, y2 + extra + 100)
             column_cover[column].append((y1 - extra - 100, y2 + extra + 100))
     for k, steps in track_steps.items():
         for first, last in runs(steps):
             y, x1, x2 = k * track_pitch, first * column_pitch, (last + 1) * column_pitch
-            encoder.newPath(layer["Metal5"], fixed_type)
-            encoder.addPoint(x1, y)
-            encoder.addPoint(x2, y)
+            new_path("Metal5")
+            add_point(x1, y)
+            add_point(x2, y)
             keep("Metal5", x1 - 100, y - 100, x2 + 100, y + 100)
             track_cover[k].append((x1 - 100, x2 + 100))
+    via_rows = defaultdict(list)
     for column, k in vias:
         x, y = column * column_pitch, k * track_pitch
-        encoder.newPath(layer["Metal4"], fixed_type)
-        encoder.addPoint(x, y)
-        encoder.addTechVia(via["Via4_YX"])
+        new_path("Metal4")
+        add_point(x, y)
+        add_via("Via4_YX")
         keep("Metal4", x - 105, y - 145, x + 105, y + 145)
         keep("Metal5", x - 145, y - 100, x + 145, y + 100)
         column_cover[column].append((y - 145, y + 145))
         track_cover[k].append((x - 145, x + 145))
+        via_rows[column].append(k)
+
+    # The Metal4 pad of a Via4 is 0.21 um wide and the wire 0.2 um, so two
+    # Via4 pads on adjacent nodes of one column, 0.13 um apart, leave a notch
+    # 5 nm deep beside the wire between them, which the notch rule (M4.b,
+    # 0.21 um) forbids. A patch as wide as the pads fills it.
+    for column, ks in via_rows.items():
+        ks.sort()
+        for k1, k2 in zip(ks, ks[1:]):
+            gap = (k2 - k1) * track_pitch - 290
+            if gap < 210:
+                x, y = column * column_pitch, k1 * track_pitch
+                new_path("Metal4")
+                add_point(x, y)
+                add_rect(-105, 145, 105, 145 + gap)
+                pad_patches[0] += 1
 
     # Pieces of the net on one track that come closer than the minimum
     # spacing without touching are joined, since the gap breaks the spacing
@@ -662,26 +869,30 @@ for net in trunks:
     for column, pieces in column_cover.items():
         for start, end in close_gaps(pieces):
             x = column * column_pitch
-            encoder.newPath(layer["Metal4"], fixed_type)
-            encoder.addPoint(x, start - 100)
-            encoder.addPoint(x, end + 100)
+            new_path("Metal4")
+            add_point(x, start - 100)
+            add_point(x, end + 100)
             keep("Metal4", x - 100, start - 100, x + 100, end + 100)
             joined_gaps[0] += 1
     for k, pieces in track_cover.items():
         for start, end in close_gaps(pieces):
             y = k * track_pitch
-            encoder.newPath(layer["Metal5"], fixed_type)
-            encoder.addPoint(start - 100, y)
-            encoder.addPoint(end + 100, y)
+            new_path("Metal5")
+            add_point(start - 100, y)
+            add_point(end + 100, y)
             keep("Metal5", start - 100, y - 100, end + 100, y + 100)
             joined_gaps[0] += 1
     encoder.end()
 print(f"gaps joined within nets: {joined_gaps[0]}")
+print(f"patches between Via4 pads: {pad_patches[0]}")
 
 odb.write_db(db, f"{flow_dir}/{target}.odb")
 with open(f"{flow_dir}/{target}_keepout.txt", "w") as out:
     for entry in keepout:
         out.write(" ".join(str(value) for value in entry) + "\n")
 print(f"trunk keep-outs: {len(keepout)}")
+with open(f"{flow_dir}/{target}_wires.txt", "w") as out:
+    out.write("\n".join(wire_lines) + "\n")
+print(f"trunk wire lines: {len(wire_lines)}")
 if still_without or failed:
     sys.exit(1)
