@@ -513,3 +513,103 @@ and the cover column says what has run.
      - Not changed here. The flow's definition includes both, and the rule
        report applies it.
      - None needed.
+
+The additions to section 10.6 for run trunk-r4 (the clock multiplexer's
+pair of stacks, the patches between Via4 pads and the trunk wires drawn
+again in the eco stage) were read the same way, against the requirements,
+the stage and the PDK's via and cell views, by a reader with no part in
+them. Its findings and their fixes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T12
+     - The pair search could choose Via3_YX, which the stage's via table
+       did not hold, so drawing it would have stopped the stage.
+     - serious
+     - The pair takes Via3_YY only. Via3_YX would also have needed its
+       own notch patch beside an exit Via4 (T20).
+     - The trunk stage rerun at the fixed commit wrote the same wire list
+       as run trunk-r4, line for line.
+   * - T13
+     - An off-track stub stands 0.12 um towards the neighbouring column,
+       while the grid's halo assumes shapes on their tracks, so a later
+       centred stack of another trunk net there could come 0.358 um from
+       it, and fixed metal 0.305 um.
+     - serious
+     - The stage measures every off-track shape against the drawn trunk
+       shapes of other nets and against fixed metal, and reports one
+       closer than 0.42 um as a rule 1 violation. The node holding itself
+       is unchanged.
+     - The stage's log of the rerun: no violation reported. The rule
+       report of run trunk-r4 reads 0 pairs below 0.42 um on the final
+       database.
+   * - T14
+     - The comment of the eco stage's procedure blamed the diode for the
+       lost wires, where the record shows nets lost without one.
+     - minor
+     - The comment and section 10.6 say that the repair can destroy a
+       trunk wire with or without a diode.
+     - None needed.
+   * - T15
+     - The section gave no reason for taking a diode off a trunk net, and
+       taking one off hides an antenna miss.
+     - minor
+     - The reason is stated (the drawn wire does not reach the diode),
+       and the stage prints a warning for each diode taken off.
+     - Run trunk-r4: no diode taken off a trunk net.
+   * - T16
+     - The clock network counts an antenna diode's input as a trunk sink,
+       so a diode on a leaf clock net would make that net a trunk net in
+       the rule report, and its lower metal would count under rule 1.
+     - weakness
+     - Not changed, because the change would rebuild the clock tree stage
+       of the release. Rule 1 names nets that drive a buffer or gate, and
+       a diode is neither.
+     - The rule report of run trunk-r4: 708 trunk nets, the same as the
+       trunk stage's, so no diode made a net a trunk net.
+   * - T17
+     - The eco stage reads the wire list by a fixed name, while a trial of
+       the trunk stage can write it under another, and nothing checked the
+       list against the database.
+     - minor
+     - The eco stage stops when the list's nets are not the database's
+       trunk nets.
+     - Drawing every trunk wire again on the final database of run
+       trunk-r4 left its DEF net section unchanged.
+   * - T18
+     - The rule report counts only wires below Metal4, so a Metal2 or
+       Metal3 jog drawn as a patch rectangle would pass as pin access.
+     - weakness
+     - Not changed. The trunk stage draws no patch below Metal4, and the
+       router does not touch the FIXED trunk nets.
+     - None. The rule report would not see such a patch.
+   * - T19
+     - The two pads of a pair were checked against earlier pads but not
+       against each other.
+     - minor
+     - The pair's Metal2 pads must keep 0.21 um.
+     - At the multiplexer they are 0.40 um apart.
+   * - T20
+     - A Via3 pad wider than the wire next to an exit Via4 would leave the
+       same notch as two Via4 pads.
+     - minor
+     - Removed with T12, since Via3_YY's Metal4 pad is as wide as the wire.
+     - None needed.
+   * - T21
+     - Wording: the on-track figure was tied to the multiplexer as placed,
+       the Via1 and Via3 choice was unclear, "end of its pin" meant two
+       things, the Via4 gap was given between vias rather than pads, the
+       bullets used nodes before defining them, and a run was cited in the
+       datasheet.
+     - note
+     - The section is rewritten: the pair is described after the grid,
+       with its stub length and held nodes, the run is left to the run
+       record, and 0.480 um is given corner to corner.
+     - None needed.

@@ -1015,7 +1015,8 @@ Metal3 jogs wherever the Metal4 column above a pin is taken. The flow's trunk
 stage draws every trunk net itself after global routing, as follows.
 
 * Each trunk pin gets a via stack (Via1, Via2 and Via3 on one point) on a
-  Metal4 track, with the Via1 pad wholly inside the pin's Metal1 shape. The
+  Metal4 track, with the Via1 pad wholly inside the pin's Metal1 shape
+  (the clock multiplexer's pair below may stand off its track). The
   Metal2 and Metal3 pads stand upright, 0.2 by 0.72 um for the layers'
   minimum area, and a Metal4 stub runs 0.47 um up and down from the stack.
   The pads are pin access and keep the single spacing of their layers. A
@@ -1023,26 +1024,6 @@ stage draws every trunk net itself after global routing, as follows.
   its edge where no other Metal1, of its own cell or a neighbour, comes
   within 0.18 um. A stack that can only stand within 0.42 um of another
   trunk stack is reported by the stage as a rule 1 violation.
-* A cell with pins on two trunk nets, the clock multiplexer, gets its two
-  stacks first. Its A0 pin sits between the arms of A1, so the stacks stand
-  on neighbouring Metal4 tracks, where centred stubs are 0.28 um apart.
-  Each of the two stacks therefore stands at the end of its pin away from
-  the other, its stub runs away from the other only, and its Via1 and Via3
-  are chosen among the kit's vias for the largest distance between the two
-  Metal4 pads. On the tracks this leaves at most 0.403 um at the
-  multiplexer as placed, so a stack may also stand off its track at either
-  end of its pin, with the Via1 pad inside the pin; it then keeps the
-  nodes of the nearest column, and its stub runs straight on to its own
-  Via4. A pair on the tracks is taken before one off them. The pair is
-  taken only when every Metal4 shape of one stack, its exit via included,
-  stands at least 0.42 um from every Metal4 shape of the other; otherwise
-  the stage reports the cell and places the pins as any other. At the
-  multiplexer A0 stands 0.12 um off its track, and the two Metal4 pads are
-  0.48 um apart.
-* The Metal4 pad of a Via4 is 0.21 um wide and the wire 0.2 um, so two Via4
-  on neighbouring nodes of one Metal4 track, 0.13 um apart, leave a notch
-  5 nm deep beside the wire, which the notch rule (M4.b, 0.21 um) forbids.
-  The stage fills each such gap with a patch as wide as the pads.
 * The wires run on Metal4 along its 0.48 um tracks and on Metal5 along the
   tracks that the table below opens to trunks. A node of this grid is a
   Metal4 track crossing a Metal5 track. A wire on a node comes within 0.42
@@ -1054,6 +1035,11 @@ stage draws every trunk net itself after global routing, as follows.
   its port, to the nearest stack not yet reached. A net that finds no free
   way takes one through other nets at a cost, and those nets are routed
   again. The stage fails when a net stays unrouted or a pin has no stack.
+* The Metal4 pad of a Via4 is 0.21 um wide and the wire 0.2 um. Two Via4 on
+  neighbouring nodes of one Metal4 wire have pads 0.13 um apart, which
+  leaves a notch 5 nm deep beside the wire, and the PDK's Metal4 space and
+  notch rule (M4.b, 0.21 um) forbids it. The stage fills each such gap with
+  a patch as wide as the pads.
 * The trunk wires are written as FIXED, and the detailed router leaves FIXED
   wires as they are. It holds other nets only at the minimum spacing from
   them, so during detailed routing every trunk shape on Metal4 and Metal5
@@ -1064,13 +1050,36 @@ stage draws every trunk net itself after global routing, as follows.
   legalization after the eco stage's antenna diodes cannot move it off its
   stacks.
 * The eco stage's antenna repair can destroy the wire of a trunk net,
-  which the router then cannot draw again inside the net's own keep-outs:
-  in run trunk-r4 its second round took the wires of two trunk nets to
-  which it gave no diode. After each round of the repair the eco stage
-  therefore takes any diode off a trunk net and draws every trunk wire
-  again from the list that the trunk stage writes beside its database.
-  The antenna check at the end of the stage and the sign-off antenna
-  check still cover the trunk nets.
+  whether or not it gives the net a diode, and the router cannot draw the
+  net again inside its own keep-outs. After each round of the repair the
+  eco stage draws every trunk wire again from the list that the trunk
+  stage writes beside its database, and takes any diode off a trunk net
+  with a warning, because the drawn wire does not reach it. The antenna
+  check at the end of the stage and the sign-off antenna check still
+  cover the trunk nets.
+
+A cell with inputs on two trunk nets, the clock multiplexer, gets its two
+stacks before any other pin. Its A0 pin sits between the arms of A1, and
+only neighbouring Metal4 tracks hold a Via1 pad in each, where centred stubs
+stand 0.28 um apart. Each stack therefore stands at the top or bottom of
+its pin away from the other, with a one-sided stub of 0.74 um (0.84 um with
+its end extension) that runs away from the other only. Such a stack holds
+the nodes of its column within 0.625 um on the near side and within 0.995
+um on the far side. Both stacks take Via3_YY, and Via1_YY_s or Via1_XY_s as
+the pin allows. On the tracks the Metal4 pads of the pair stand at most
+0.403 um apart, so one stack may also stand off its track, with its Via1
+pad at the left or right edge of its pin. It then holds the nodes of the
+nearest column, and its stub runs straight on to its own Via4. A pair on
+the tracks is tried before one off them. A pair is taken only when every
+Metal4 shape of one stack, its exit via included, stands at least 0.42 um
+from every Metal4 shape of the other and the Metal2 pads keep 0.21 um.
+Otherwise the stage reports the cell and places the pins as any other.
+Because the halo of the grid assumes shapes on their tracks, the stage
+measures the off-track shapes against the drawn trunk shapes of other nets
+and against fixed metal, and reports any closer than 0.42 um as a rule 1
+violation. At the multiplexer A0 stands 0.12 um off its track, and the two
+Metal4 pads are 0.480 um apart corner to corner (0.40 um across and 0.265
+um upright).
 
 The detailed router keeps a net's non-default spacing from routing
 obstructions as it does from the wires of other nets. The obstructions on

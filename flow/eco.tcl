@@ -33,7 +33,6 @@ while {[check_antennas] && $round < 4} {
     }
   }
   repair_antennas sg13g2_antennanp -ratio_margin 10
-  trunk_diodes_remove $block
   trunk_wires_draw $block
   detailed_placement
   foreach inst $held {

@@ -1,5 +1,5 @@
 # ============================================================================
-# trunk_keepout.tcl : router keep-outs around the drawn trunk wires
+# trunk_keepout.tcl : trunk keep-outs and trunk wires drawn again
 # ============================================================================
 # The detailed router holds other nets only at the minimum spacing from
 # FIXED wires, whatever their rule. Obstructions 0.21 um wider than each
@@ -24,49 +24,17 @@ proc trunk_keepouts_remove {made} {
   }
 }
 
-# The antenna repair of the eco stage destroys the wire of each net that it
-# gives a diode, so that the router draws it again, and the router cannot
-# draw a trunk net inside its own keep-outs: in run trunk-r3 two trunk nets
-# were left without wires. The trunk nets need no diode, since each sink's
-# stack reaches Metal5 within its own approach, so any diode that the repair
-# gives one is taken out, and every trunk wire is drawn again from the list
-# that the trunk stage wrote.
-proc trunk_diodes_remove {block} {
-  set removed 0
-  foreach name [trunk_wire_nets] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        puts "diode taken off trunk net $name: [$inst getName]"
-        $iterm disconnect
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-    }
-  }
-  puts "diodes taken off trunk nets: $removed"
-  return $removed
-}
-
-proc trunk_wire_nets {} {
-  set names {}
-  set file [open $::flow_dir/11_trunk_wires.txt]
-  while {[gets $file line] >= 0} {
-    if {[lindex $line 0] eq "net"} {
-      lappend names [lindex $line 1]
-    }
-  }
-  close $file
-  return $names
-}
-
+# The eco stage's antenna repair can destroy a trunk net's wire, diode or
+# not, and the router cannot draw it again inside its own keep-outs. Every
+# trunk wire is therefore drawn again from the trunk stage's list, and a
+# diode on a trunk net comes out, since the drawn wire does not reach it.
 proc trunk_wires_draw {block} {
   set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]
   set file [open $::flow_dir/11_trunk_wires.txt]
   set drawn 0
-  set missing 0
+  set lost 0
+  set diodes 0
   set open_net 0
   while {[gets $file line] >= 0} {
     set fields [lassign $line op]
@@ -79,9 +47,18 @@ proc trunk_wires_draw {block} {
         if {$net eq "NULL"} {
           error "trunk_wires_draw: no net [lindex $fields 0]"
         }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            puts "WARNING: diode [$inst getName] taken off trunk net [$net getName]"
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            incr diodes
+          }
+        }
         if {[$net getWire] eq "NULL"} {
           puts "trunk wire lost and drawn again: [$net getName]"
-          incr missing
+          incr lost
         } else {
           odb::dbWire_destroy [$net getWire]
         }
@@ -100,5 +77,17 @@ proc trunk_wires_draw {block} {
     $encoder end
   }
   close $file
-  puts "trunk wires drawn again: $drawn, of them lost: $missing"
+
+  # The list must be the database's trunk nets
+  set rule [$block findNonDefaultRule trunk_rule]
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      incr trunks
+    }
+  }
+  if {$drawn != $trunks} {
+    error "trunk_wires_draw: $drawn nets in the list, $trunks trunk nets in the database"
+  }
+  puts "trunk wires drawn again: $drawn, of them lost: $lost, diodes taken off: $diodes"
 }

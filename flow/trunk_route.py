@@ -311,11 +311,15 @@ def place_stack(net, iterm, sites, crowded=False):
 # A cell with inputs on two trunk nets (the clock multiplexer) has them on
 # neighbouring columns: the multiplexer's A0 lies between the arms of its
 # A1. Centred stubs there stand 0.28 um apart. Instead each stack stands at
-# the end of its pin away from the other, with its stub running away from
-# the other only, and with whichever Via1 and Via3 give the Metal4 pads the
-# larger distance; the pair is taken only when every Metal4 shape of one
-# stands at least 0.42 um from every Metal4 shape of the other.
-m4_pad = {"Via3_YY": (100, 145), "Via3_YX": (145, 100), "Via4_YX": (105, 145)}
+# the top or bottom of its pin away from the other, with its stub running
+# away from the other only. On the tracks that leaves at most 0.403 um at
+# the multiplexer, so a stack may also stand off its track with its Via1 pad
+# at the left or right edge of its pin, holding the nodes of the nearest
+# column, and its stub then runs straight on to its own Via4. A pair is
+# taken only when every Metal4 shape of one stands at least 0.42 um from
+# every Metal4 shape of the other, and its Metal2 and Metal3 pads keep their
+# layers' spacing.
+m4_pad = {"Via3_YY": (100, 145), "Via4_YX": (105, 145)}
 
 
 def box_distance(a, b):
@@ -374,15 +378,15 @@ def place_pair(first, second):
             if ca == cb or ya == yb:
                 continue
             off_track = (xa != ca * column_pitch) + (xb != cb * column_pitch)
-            for via3_a in m4_pad:
-                for via3_b in m4_pad:
-                    if "Via4" in via3_a + via3_b:
-                        continue
-                    pa = (xa - m4_pad[via3_a][0], ya - m4_pad[via3_a][1], xa + m4_pad[via3_a][0], ya + m4_pad[via3_a][1])
-                    pb = (xb - m4_pad[via3_b][0], yb - m4_pad[via3_b][1], xb + m4_pad[via3_b][0], yb + m4_pad[via3_b][1])
-                    distance = box_distance(pa, pb)
-                    if distance >= trunk_space:
-                        choices.append((off_track, -distance, ca, xa, ya, via1_a, via3_a, cb, xb, yb, via1_b, via3_b))
+            half_x, half_y = m4_pad["Via3_YY"]
+            pa = (xa - half_x, ya - half_y, xa + half_x, ya + half_y)
+            pb = (xb - half_x, yb - half_y, xb + half_x, yb + half_y)
+            px1, py1, px2, py2 = pad_box["Metal2"]
+            pads_apart = box_distance((xa + px1, ya + py1, xa + px2, ya + py2),
+                                      (xb + px1, yb + py1, xb + px2, yb + py2)) >= 210
+            distance = box_distance(pa, pb)
+            if distance >= trunk_space and pads_apart:
+                choices.append((off_track, -distance, ca, xa, ya, via1_a, "Via3_YY", cb, xb, yb, via1_b, "Via3_YY"))
     # On-track pairs first, the widest first
     for _, _, ca, xa, ya, via1_a, via3_a, cb, xb, yb, via1_b, via3_b in sorted(choices):
         side_a = 1 if ya > yb else -1
@@ -732,10 +736,14 @@ def close_gaps(pieces, space=210):
 
 joined_gaps = [0]
 pad_patches = [0]
+drawn = defaultdict(list)
+off_track_shapes = []
+drawing = [None]
 
 
 def keep(name, x1, y1, x2, y2):
     keepout.append((name, x1 - 210, y1 - 210, x2 + 210, y2 + 210))
+    drawn[name].append((drawing[0], (x1, y1, x2, y2)))
 
 
 # Every wire is also written to a file, path by path, so that the eco
@@ -765,6 +773,7 @@ def add_rect(x1, y1, x2, y2):
 
 for net in trunks:
     name = net.getName()
+    drawing[0] = name
     wire_lines.append(f"net {name}")
     if net.getWire():
         odb.dbWire.destroy(net.getWire())
@@ -801,6 +810,11 @@ for net in trunks:
             add_via("Via4_YX")
             keep("Metal4", x - 105, top - 145, x + 105, top + 145)
             keep("Metal5", x - 145, top - 100, x + 145, top + 100)
+            off_track_shapes.extend([
+                (name, "Metal4", (x - 105, top - 145, x + 105, top + 145)),
+                (name, "Metal5", (x - 145, top - 100, x + 145, top + 100)),
+                (name, "Metal4", (x - 100, y - 145, x + 100, y + 145)),
+                (name, "Metal4", (x - 100, min(low, top) - 100, x + 100, max(high, top) + 100))])
         else:
             column_cover[column].append((low - 100, high + 100))
         new_path("Metal4")
@@ -884,6 +898,19 @@ for net in trunks:
             joined_gaps[0] += 1
     encoder.end()
 print(f"gaps joined within nets: {joined_gaps[0]}")
+
+# The grid's halo and fixed-metal test assume shapes on their tracks, so
+# the shapes of an off-track stack are measured against the drawn trunk
+# shapes of other nets and against fixed metal.
+for owner_name, name, box in off_track_shapes:
+    others = [(other, shape) for other, shape in drawn[name] if other != owner_name]
+    others += [("fixed metal", shape) for shape in fixed[name]]
+    for other, shape in others:
+        distance = box_distance(box, shape)
+        if distance < trunk_space:
+            print(f"RULE 1 VIOLATION: off-track stack of {owner_name} {distance / 1000:.3f} um "
+                  f"from {other} on {name}")
+print(f"off-track stack shapes measured: {len(off_track_shapes)}")
 print(f"patches between Via4 pads: {pad_patches[0]}")
 
 odb.write_db(db, f"{flow_dir}/{target}.odb")
