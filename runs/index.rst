@@ -40,6 +40,7 @@ release-1.0        ed01ba1  sign-off      +0.687    0.00      +0.028     0      
 trunk-r1           -        route         n/a       n/a       n/a        0         0       51.6% / n/a
 trunk-r2           f2f9cde  sign-off      +0.454    0.00      +0.028     0         4       51.6% / 61.5%
 trunk-r3           55d069e  final         0.000     0.00      +0.017     0         n/a     51.6% / n/a
+trunk-r4           e38e37b  sign-off      +0.711    0.00      +0.015     0         0       51.6% / 61.5%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -128,3 +129,10 @@ The trunk-r3 row is the flow at 55d069e with the SRAM output buffers,
 from the groute stage on, with the flow's own timing of the final stage
 and ``signoff run --only parasitics,electrical,routing`` (section 7 of
 rule1-trunk-stage.rst). Its sign-off was not run in full.
+
+The trunk-r4 row is the flow at e38e37b built from synthesis in an empty
+build folder, with the clock multiplexer's one-sided pair, the Via4 pad
+patches and the trunk wires drawn again in the eco stage, followed by
+``signoff run --record -j 8`` and the own checks (section 8 of
+rule1-trunk-stage.rst). It ended SIGNOFF PASS with rule 1 at 0, and
+runs/signoff.csv holds its figures.

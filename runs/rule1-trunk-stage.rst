@@ -184,6 +184,12 @@ the lowest point of its arm with a stub that runs downward only, and the A0
 stack at the highest point of its pin with a stub that runs upward only,
 leaves 0.444 um corner to corner between the Metal4 pads.
 
+That hand figure holds for the cell as drawn in its library. The
+multiplexer is placed mirrored (MX), where A1's arm holds a Via1 pad only
+0.555 um above the lowest one in A0, and the best pair on the tracks then
+leaves 0.403 um. Run trunk-r4 draws the pair with one-sided stubs and A0
+0.12 um off its track, 0.48 um apart (section 8).
+
 5. Trunk pins
 =============
 
@@ -335,3 +341,110 @@ run in the global router::
 The trial was not kept. Saving each trunk net's wire before the repair and
 writing it back afterwards, with any diode that the repair gave a trunk
 net taken out again, is the next step. It was not tried.
+
+8. Run trunk-r4
+===============
+
+Run trunk-r4 is the flow at commit e38e37b, built from synthesis in an
+empty build folder on a new machine, on 8 threads and the router on 11.
+It carries three changes to the trunk and eco stages, one for each open
+item of run trunk-r3.
+
+* Via4 pads. Two Via4 on neighbouring nodes of one Metal4 wire get a
+  Metal4 patch as wide as their pads (0.21 um) over the 0.13 um between
+  them. The stage drew 3 patches, at the three places of the notch
+  markers of run trunk-r3.
+* The clock multiplexer. Its two stacks are drawn first, as a pair with
+  one-sided stubs (section 4). The stage found no such pair on the tracks,
+  the best leaving 0.403 um between the Metal4 pads, because the
+  multiplexer is placed mirrored (MX) and A1's arm then holds a Via1 pad
+  only 0.555 um above A0's lowest. It took A0 0.12 um off its track, at
+  the left end of its pin::
+
+    one-sided stack: audio_clock_mux.mux/A1 at (1984.320, 252.085), 0 nm off its track, with Via1_YY_s and Via3_YY, stub up
+    one-sided stack: audio_clock_mux.mux/A0 at (1983.720, 251.530), -120 nm off its track, with Via1_YY_s and Via3_YY, stub down
+    trunk pins: 4012, beside another trunk stack: 0, without a stack site: 0
+
+  The Metal4 pads of the pair are 0.40 um apart across and 0.265 um
+  apart upright, 0.48 um corner to corner. runs/trunk-r4-mux.png shows the
+  multiplexer on the final database (``PICTURE_AREA="1980.5 248.5 1987.5
+  255.5"`` to flow/picture.tcl, 7 by 7 um): A0's stub runs down from the
+  left end of its pin, A1's up from the top of its right arm.
+* Trunk wires in the eco stage. The trunk stage writes every trunk wire to
+  a list beside its database, and after each round of the antenna repair
+  the eco stage takes any diode off a trunk net and draws every trunk wire
+  again from that list. The second round took the wires of the same two
+  nets as in run trunk-r3, although it gave them no diode, so the diode
+  was not the cause. Both were drawn again::
+
+    antenna round 2
+    [INFO GRT-0015] Inserted 8 diodes.
+    diodes taken off trunk nets: 0
+    trunk wire lost and drawn again: clknet_5_25__leaf_clock_tap_7_clk
+    trunk wire lost and drawn again: clknet_5_23__leaf_clock_tap_7_clk
+    trunk wires drawn again: 708, of them lost: 2
+
+The rule report on the trunk stage's database, with only the trunk nets
+routed, read rule 1 at 0, and on the final database as well::
+
+  rule 1 clock trunks on Metal4/Metal5 at double spacing      0 violations
+         708 trunk nets, 708 routed, 34545 Metal4/Metal5 trunk shapes
+         0 shapes off Metal4/Metal5, 0 pairs below 0.42 um, 0 unrouted
+         0 trunk shapes below 0.42 um from a reserved track
+
+The table below compares the runs.
+
+=====================================  ================  ================
+Figure                                 Run trunk-r3      Run trunk-r4
+=====================================  ================  ================
+trunk stage: pairs below 0.42 um       6                 0
+trunk stage: patches between Via4      none              3
+router violations, first pass          n/a               23,145
+router passes to 0 violations          5                 5
+eco stage: trunk wires lost            2, left open      2, drawn again
+rule 1 on the final database           8                 0
+routing and DRC markers (sign-off)     3 Metal4          0
+electrical class                       19 of 19          19 of 19
+setup slack, func, slow (ns)           n/a               +0.711
+hold slack, fast (ns)                  n/a               +0.015
+clock pin slew, typical (ps)           n/a               144
+=====================================  ================  ================
+
+The full sign-off ran on the final database with ``signoff run --record -j
+8``, in 88 minutes, while the own checks and a CI run shared the machine.
+It ended SIGNOFF PASS, and runs/signoff.csv now holds its figures::
+
+  PASS  electrical   19 of 19 items passed, 203 s
+  PASS  slack        39 of 39 items passed, 211 s
+  PASS  clocks       13 of 13 items passed, 349 s
+  PASS  routing      6 of 6 items passed, 900 s
+  PASS  lvs          12 of 12 items passed, 1290 s
+  PASS  ir           2 of 2 items passed, 1378 s
+  PASS  gatesim      22 of 22 items passed, 1873 s
+  PASS  drc          3 of 3 items passed, 5250 s
+  SIGNOFF PASS meersburg_se: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed on the same database: the rule
+report (above), the floorplan check, scan shift through all 8 chains, the
+four-state reset on the RTL, the synthesized and the routed netlist, skew
+of 0.485 ns at slow and 0.272 ns at fast, utilization 51.64%, the strict
+antenna deck with no marker at 200 or above, and the SRAM outputs, the
+highest at 40.55 fF (36.6% below its limit). The clock pin slew rose from
+131 ps in run trunk-r2 to 144.12 ps, 6 ps under the limit, at
+``u_weight_path.g_macro[3].address_q_5_$_DFF_P_/CLK``. Its cause was not
+read in this run.
+
+Commit 899cf3d, which follows run trunk-r4, changes only checks and
+comments of the stage (doc/design_review.rst, rows T12 to T21). Rerun on
+the same global-routed database it wrote the same wire list and keep-outs
+byte for byte. Run trunk-r4 ran in the working build folder, each stage
+from the content that commit e38e37b holds, and is not a release run.
+Release 1.1 is still to be built from a clean checkout.
+
+Two trials of the trunk stage came before the one above and were not
+kept. The first took every cell with two trunk pins as a pair, so that
+705 clock buffers (input and output) got one-sided stubs while the
+multiplexer, with three trunk pins, got none. It was stopped after 40
+minutes, since each pair's search read the Metal1 of every cell. The
+second took inputs only and found no pair on the tracks at the
+multiplexer, which led to the off-track stack.

@@ -24,66 +24,57 @@ Release 1.0 is commit ed01ba1 (doc/release.rst, runs/release-1.0.rst). It
 is **not signed off**: it failed the capacitance limit at one SRAM output
 and rule 1 at 4,611 trunk wire shapes on Metal2 and Metal3.
 
-Release 1.1 is in progress and not built yet. Since release 1.0 the flow
-draws every clock trunk net itself in a trunk stage, with a via stack on
-each clock cell pin (specification 10.6, runs/rule1-trunk-stage.rst), and
-estimates Metal1 wires at Metal3's values, which closed the capacitance
-miss at its cause (runs/macro-output-load.rst). Run trunk-r2 is the flow
-at commit f2f9cde in the working build folder, followed by `signoff run
---record` and the own checks; the table of targets gives its figures. The
-sign-off command ended SIGNOFF FAIL with 26 classes passed and three
-failed. Routing and DRC failed on three Metal4 spacing markers within one
-trunk net, where two Via4 pads stood 0.13 um apart, and on one Metal5
-marker between the clock multiplexer's two exits, 0.19 um apart. Commit
-55d069e removed the Metal5 marker, and the Metal4 markers stay (run
-trunk-r3 below). Electrical failed only on the pending row of the capacitance
-miss, under which no pin failed any more, and the row is now removed. The
-own checks passed except the rule report.
-
-Run trunk-r3 is the flow at commit 55d069e, with the SRAM output buffers
-of 9e9134d, read with the rule report and `signoff run --only
-parasitics,electrical,routing` (runs/rule1-trunk-stage.rst, section 7).
-Its electrical class passed and every SRAM output stands at least 36.6%
-below its limit. Its eco stage left two trunk nets without wires. The open
-items are these.
+Release 1.1 is not built yet. The flow for it is settled: run trunk-r4,
+the flow at commit e38e37b built from synthesis in an empty build folder
+and followed by `signoff run --record` and the own checks, ended **SIGNOFF
+PASS** with every own check passing and rule 1 at 0 (runs/rule1-trunk-stage.rst,
+section 8). runs/signoff.csv holds its figures, and the table of targets
+below gives them. Since release 1.0 the flow draws every clock trunk net
+itself in a trunk stage, with a via stack on each clock cell pin and a
+one-sided pair of stacks at the clock multiplexer (specification 10.6),
+estimates Metal1 wires at Metal3's values and buffers every SRAM output
+over 25 fF at placement (runs/macro-output-load.rst). Run trunk-r4 is not
+a release run, because it was built in the working build folder while the
+commit was written. Release 1.1 is the next step: `make signoff` and `make
+handoff` from a clean checkout.
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Rule 1, clock trunks on Metal4 and Metal5 | 15 pairs below 0.42 um, all at the clock multiplexer, and no trunk shape off Metal4 and Metal5 (run trunk-r2; 4,611 in run release-1.0); 6 pairs and 2 unrouted trunk nets in run trunk-r3 | the A0 pin of `sg13g2_mux2_2` sits between the arms of A1, so their stacks stand on neighbouring Metal4 tracks, and one-sided stubs that would leave 0.444 um were not drawn; the unrouted nets are the next item |
-| Trunk nets lost in the eco stage | 2 nets without wires, open in the routing and parasitics checks (run trunk-r3) | likely the eco stage's antenna repair, which destroys the wire of a net it gives a diode; holding the trunk nets special during the repair crashed the global router (signal 11), so the next step is to save and restore their wires around it |
-| Routing and DRC | 3 Metal4 markers (run trunk-r3), 3 Metal4 and 1 Metal5 in run trunk-r2 | a 5 nm notch between two Via4 pads 0.13 um apart on one Metal4 wire, since the pads are 0.21 um wide and the wire 0.2; the Metal5 marker at the multiplexer is gone in run trunk-r3 |
+| Release 1.1 | not built | the release run takes about 3.5 hours from a clean checkout, more than was left of the session after the record run of the final flow |
+| Clock pin slew margin | 144.12 ps against 150 ps at typical (run trunk-r4), 131 ps in run trunk-r2 | not read yet; the pin is `u_weight_path.g_macro[3].address_q_5_$_DFF_P_/CLK` |
+| Review weaknesses T16 and T18 (doc/design_review.rst) | none seen in run trunk-r4 | an antenna diode on a leaf clock net would make it a trunk net in the rule report, and the rule report does not count a patch rectangle below Metal4 on a trunk net |
 
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.454 ns in func at slow; all 39 slack items pass | f2f9cde, run trunk-r2 | met |
-| Hold | met at every corner in both modes | +0.028 ns worst (fast corner, shift); met in func and shift at slow, typical and fast | f2f9cde, run trunk-r2 | met |
-| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | f2f9cde, run trunk-r2 | met |
-| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run trunk-r2 | met in RTL |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | f2f9cde, run trunk-r2, `make utilization` | met |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.711 ns in func at slow; all 39 slack items pass | e38e37b, run trunk-r4 | met |
+| Hold | met at every corner in both modes | +0.015 ns worst (fast corner, func and shift, history.macro/A_DIN[6]); met in func and shift at slow, typical and fast | e38e37b, run trunk-r4 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | e38e37b, run trunk-r4 | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | e38e37b, run trunk-r4, `make utilization` | met |
 | Region density | no region more than 5 points above the band | +2.3 points at most after repair | 4868c2f, run floorplan-r2, `make unit-area` | met |
-| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,308 cells without fill on the final database: 41,701 logic, 8,198 flops, 2,121 clock gates, 1,173 clock buffers (326 of them the tree's dummy loads), 533 delay cells, 1,574 antenna diodes, 8 macros | f2f9cde, run trunk-r2, `make cell-counts` | as planned |
-| Routing | no violation | router: 0 after 7 passes; sign-off routing check: 3 markers of the trunk wiring | f2f9cde, run trunk-r2 | open |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 15 pairs below 0.42 um, all at the clock multiplexer; 0 shapes off Metal4 and Metal5 (4,611 in run release-1.0) | f2f9cde, run trunk-r2, `make final-rules` | open |
-| Rule 2, one-site padding | 0 violations | 0 | f2f9cde, run trunk-r2, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | f2f9cde, run trunk-r2; 7b452b4, `scripts/rule_fault.sh` | met |
-| Skew | at most 0.6 ns | 0.487 ns slow, 0.274 ns fast over every core_clk register and macro clock pin on the extracted routed database | f2f9cde, run trunk-r2, `make clock-skew` | met |
-| Clock pin slew | at most 150 ps at typical | 131 ps worst (clocks check) | f2f9cde, run trunk-r2 | met |
-| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | f2f9cde, run trunk-r2 | met |
-| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker above 220, 8 from 200 to 220 | f2f9cde, run trunk-r2 | met |
-| Electrical | slew, capacitance and fanout within the limits | no pin over a limit; the class failed only on the stale capacitance row, now removed | f2f9cde, run trunk-r2 | met |
-| SRAM output headroom | 15% below each limit | weight0.macro/A_DOUT[12] at 55.34 fF, 13.5% below 64 fF (run trunk-r2); every output at least 36.6% below its limit with the SRAM output buffers (run trunk-r3) | f2f9cde, run trunk-r2; 55d069e, run trunk-r3; `make macro-output-load` | met in trunk-r3 |
-| DRC, LVS | clean, no waiver | DRC: 3 M4.b and 1 M5.b markers of the trunk wiring (density not checked by the command); LVS: clean | f2f9cde, run trunk-r2 | open |
-| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | f2f9cde, run trunk-r2; `make ci` | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | f2f9cde, run trunk-r2 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | f2f9cde, run trunk-r2 | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | f2f9cde, run trunk-r2 | met |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | f2f9cde, run trunk-r2, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
-| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | f2f9cde, run trunk-r2, `make final-floorplan` | met |
+| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,334 cells without fill on the final database: 41,726 logic, 8,198 flops, 2,121 clock gates, 1,173 clock buffers (326 of them the tree's dummy loads), 529 delay cells, 1,579 antenna diodes, 8 macros | e38e37b, run trunk-r4, `make cell-counts` | as planned |
+| Routing | no violation | router: 0 after 5 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | e38e37b, run trunk-r4 | met |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 708 trunk nets, 34,545 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um (4,611 in run release-1.0) | e38e37b, run trunk-r4, `make final-rules` | met |
+| Rule 2, one-site padding | 0 violations | 0 | e38e37b, run trunk-r4, `make final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; 7b452b4, `scripts/rule_fault.sh` | met |
+| Skew | at most 0.6 ns | 0.485 ns slow, 0.272 ns fast over every core_clk register and macro clock pin on the extracted routed database | e38e37b, run trunk-r4, `make clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical | 144.12 ps worst (clocks check) | e38e37b, run trunk-r4 | met, 6 ps margin |
+| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | e38e37b, run trunk-r4 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker at 200 or above | e38e37b, run trunk-r4 | met |
+| Electrical | slew, capacitance and fanout within the limits | 19 of 19 items, no pin over a limit | e38e37b, run trunk-r4 | met |
+| SRAM output headroom | 15% below each limit | every output at least 36.6% below its limit, the highest weight1.macro/A_DOUT[30] at 40.55 fF | e38e37b, run trunk-r4, `make macro-output-load` | met |
+| DRC, LVS | clean, no waiver | DRC: 862 rules, no marker (density not checked by the command); LVS: clean | e38e37b, run trunk-r4 | met |
+| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | e38e37b, run trunk-r4; `make ci` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e38e37b, run trunk-r4 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | e38e37b, run trunk-r4 | met; the survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | e38e37b, run trunk-r4 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | e38e37b, run trunk-r4, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | e38e37b, run trunk-r4, `make final-floorplan` | met |
 
 ## Use
 
@@ -108,15 +99,17 @@ flow through placement, `signoff run --early` on the placed database, and
 the floorplan and rule checks with their planted faults. It closes with a
 line 'N passed, N failed'. In a clean clone with an empty HOME it took 19
 minutes on 8 threads at c1c9556, with 18 passed and 0 failed, and 23
-minutes on 4 threads at 26fc612 (CI_JOBS=4 FLOW_THREADS=4, while a flow
-run shared the machine), with 18 passed and 0 failed.
+minutes on 4 threads at 26fc612 and 24 minutes at 899cf3d (CI_JOBS=4
+FLOW_THREADS=4, while a sign-off run shared the machine), each with 18
+passed and 0 failed. The 20-minute aim was met on 8 threads and missed
+on 4 threads with the machine shared.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, build/flow/synth.v |
 | `make place` | placed database, build/flow/8_place.odb |
 | `make cts resize groute` | clock tree, repair after the tree, global route |
-| `make trunk` | the trunk stage: every trunk net drawn on Metal4 and Metal5 with a via stack on each clock cell pin, FIXED, with the keep-outs that the route and eco stages use (specification 10.6, runs/rule1-trunk-stage.rst) |
+| `make trunk` | the trunk stage: every trunk net drawn on Metal4 and Metal5 with a via stack on each clock cell pin, FIXED, with the keep-outs that the route and eco stages use and the list of wires that the eco stage draws again after its antenna repair (specification 10.6, runs/rule1-trunk-stage.rst) |
 | `make route eco final gds` | detailed route on `ROUTE_THREADS` threads (11), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
