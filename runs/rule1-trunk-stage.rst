@@ -431,8 +431,18 @@ of 0.485 ns at slow and 0.272 ns at fast, utilization 51.64%, the strict
 antenna deck with no marker at 200 or above, and the SRAM outputs, the
 highest at 40.55 fF (36.6% below its limit). The clock pin slew rose from
 131 ps in run trunk-r2 to 144.12 ps, 6 ps under the limit, at
-``u_weight_path.g_macro[3].address_q_5_$_DFF_P_/CLK``. Its cause was not
-read in this run.
+``u_weight_path.g_macro[3].address_q_5_$_DFF_P_/CLK``. Read afterwards
+with OpenSTA on the typical SPEF of the run, that pin's net is the output
+of the clock gate ``u_weight_path.g_macro[3].address_gate.gate_1``
+(``sg13g2_slgcp_1``), which drives five registers spread over 75 um::
+
+  Pin capacitance: 0.013-0.016
+  Wire capacitance: 0.019-0.019
+  Total capacitance: 0.032-0.035
+
+That is the load of about 35 fF at which specification 10.6 puts the gate
+at the limit, and the net is not a trunk net, so the trunk stage did not
+draw it. No change was made for it.
 
 Commit 899cf3d, which follows run trunk-r4, changes only checks and
 comments of the stage (doc/design_review.rst, rows T12 to T21). Rerun on

@@ -41,7 +41,7 @@ handoff` from a clean checkout.
 | Open item | Figure | Cause |
 |---|---|---|
 | Release 1.1 | not built | the release run takes about 3.5 hours from a clean checkout, more than was left of the session after the record run of the final flow |
-| Clock pin slew margin | 144.12 ps against 150 ps at typical (run trunk-r4), 131 ps in run trunk-r2 | not read yet; the pin is `u_weight_path.g_macro[3].address_q_5_$_DFF_P_/CLK` |
+| Clock pin slew margin | 144.12 ps against 150 ps at typical (run trunk-r4), 131 ps in run trunk-r2 | the clock gate `u_weight_path.g_macro[3].address_gate.gate_1` (`sg13g2_slgcp_1`) drives 5 registers spread over 75 um, 32 to 35 fF with 19 fF of wire on the typical SPEF, the load at which specification 10.6 puts the gate at the limit; no change was made |
 | Review weaknesses T16 and T18 (doc/design_review.rst) | none seen in run trunk-r4 | an antenna diode on a leaf clock net would make it a trunk net in the rule report, and the rule report does not count a patch rectangle below Metal4 on a trunk net |
 
 The table below gives the targets of the specification against the measured
