@@ -587,9 +587,11 @@ them. Its findings and their fixes are below.
      - The rule report counts only wires below Metal4, so a Metal2 or
        Metal3 jog drawn as a patch rectangle would pass as pin access.
      - weakness
-     - Not changed. The trunk stage draws no patch below Metal4, and the
-       router does not touch the FIXED trunk nets.
-     - None. The rule report would not see such a patch.
+     - The rule report counts a patch below Metal4 on a trunk net unless
+       it lies within a via pad of the same net on its layer.
+     - ``scripts/rule_fault.sh`` plants a 2 by 0.2 um Metal2 patch on a
+       trunk net, and the report reads rule 1 from 0 to 1 on the final
+       database of run trunk-r4, where the clean database still reads 0.
    * - T19
      - The two pads of a pair were checked against earlier pads but not
        against each other.

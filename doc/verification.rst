@@ -208,9 +208,11 @@ Manufacturability rules 1-3     ``make rules``, and on a routed  ``make rule-fau
                                 ``scripts/rule_report.tcl``      ``scripts/rule_fault.sh``: a wire
                                                                  on and a wire beside a reserved
                                                                  track, a trunk segment on
-                                                                 Metal3, a trunk at single
-                                                                 spacing, a trunk wire on the
-                                                                 track beside a reserved one
+                                                                 Metal3, a Metal2 patch on a
+                                                                 trunk outside its via pads, a
+                                                                 trunk at single spacing, a
+                                                                 trunk wire on the track beside
+                                                                 a reserved one
 Floorplan and scan targets      ``make check-floorplan``         ``make check-floorplan-fault``:
                                                                  a macro turned over
 Scan shift, eight chains        ``make scan-shift``              ``make scan-shift-fault``: two

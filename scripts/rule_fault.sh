@@ -22,7 +22,7 @@ CHECK_DB=$base $openroad scripts/rule_report.tcl > "$work/clean.txt"
 grep "^rule [13] \|trunk shapes below .* from a reserved track$" "$work/clean.txt"
 
 status=0
-for entry in track_wire:3 track_near:3 trunk_metal3:1 trunk_single:1 trunk_track:1; do
+for entry in track_wire:3 track_near:3 trunk_metal3:1 trunk_patch:1 trunk_single:1 trunk_track:1; do
   fault=${entry%:*}
   rule=${entry#*:}
   if ! CHECK_DB=$base FAULT_DB=$work/$fault.odb FAULT=$fault \

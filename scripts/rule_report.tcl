@@ -183,6 +183,15 @@ proc wire_shapes {wire {keep {}}} {
 # A trunk net may have wires on Metal4 and Metal5 only. Vias and the
 # router's patches below Metal4 form the stacks down to its pins and are
 # allowed, and nothing may go above Metal5.
+proc inside_pad {pads layer x1 y1 x2 y2} {
+  if {![dict exists $pads $layer]} { return 0 }
+  foreach pad [dict get $pads $layer] {
+    lassign $pad px1 py1 px2 py2
+    if {$px1 <= $x1 && $py1 <= $y1 && $x2 <= $px2 && $y2 <= $py2} { return 1 }
+  }
+  return 0
+}
+
 set trunks [trunk_nets $block]
 set trunk_names {}
 set trunk_shapes {}
@@ -203,11 +212,19 @@ foreach net $trunks {
     dict set unread $name $shapes
     continue
   }
+  # A patch below Metal4 is pin access only inside a via pad of its net
+  set pads {}
+  foreach shape $shapes {
+    lassign $shape kind layer x1 y1 x2 y2
+    if {$kind eq "via"} { dict lappend pads $layer [list $x1 $y1 $x2 $y2] }
+  }
   foreach shape $shapes {
     lassign $shape kind layer x1 y1 x2 y2
     if {$layer in $trunk_layers} {
       lappend trunk_shapes [list $layer $x1 $y1 $x2 $y2 $name]
     } elseif {[dict get $levels $layer] > $metal5_level || $kind eq "wire"} {
+      lappend off_layer [list $name {*}$shape]
+    } elseif {$kind eq "patch" && ![inside_pad $pads $layer $x1 $y1 $x2 $y2]} {
       lappend off_layer [list $name {*}$shape]
     }
   }

@@ -184,6 +184,21 @@ switch $fault {
     set y [expr {($y1 + $y2) / 2}]
     add_segment $net $metal3 $x $y [expr {$x + $length}] $y
   }
+  trunk_patch {
+    # A Metal2 rectangle of 2 by 0.2 um on a trunk net, drawn as a patch
+    # from the middle of one of its Metal4 wires, outside every via pad.
+    lassign [trunk_segment $block $metal4] net x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer Metal2] ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect 0 -100 $length 100
+    $encoder end
+    puts [format "planted %s Metal2 patch at (%.3f %.3f)" [$net getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
   trunk_single {
     # A signal wire on the next Metal4 track beside a trunk wire, 0.28 um from
     # it where the trunk needs 0.42 um.

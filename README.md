@@ -42,7 +42,7 @@ handoff` from a clean checkout.
 |---|---|---|
 | Release 1.1 | not built | the release run takes about 3.5 hours from a clean checkout, more than was left of the session after the record run of the final flow |
 | Clock pin slew margin | 144.12 ps against 150 ps at typical (run trunk-r4), 131 ps in run trunk-r2 | the clock gate `u_weight_path.g_macro[3].address_gate.gate_1` (`sg13g2_slgcp_1`) drives 5 registers spread over 75 um, 32 to 35 fF with 19 fF of wire on the typical SPEF, the load at which specification 10.6 puts the gate at the limit; no change was made |
-| Review weaknesses T16 and T18 (doc/design_review.rst) | none seen in run trunk-r4 | an antenna diode on a leaf clock net would make it a trunk net in the rule report, and the rule report does not count a patch rectangle below Metal4 on a trunk net |
+| Review weakness T16 (doc/design_review.rst) | none seen in run trunk-r4 | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
 
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from.
@@ -61,7 +61,7 @@ results, with the commit and run that each figure comes from.
 | Routing | no violation | router: 0 after 5 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | e38e37b, run trunk-r4 | met |
 | Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 708 trunk nets, 34,545 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um (4,611 in run release-1.0) | e38e37b, run trunk-r4, `make final-rules` | met |
 | Rule 2, one-site padding | 0 violations | 0 | e38e37b, run trunk-r4, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; 7b452b4, `scripts/rule_fault.sh` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; `scripts/rule_fault.sh` on its final database at the commit after 494c389 | met |
 | Skew | at most 0.6 ns | 0.485 ns slow, 0.272 ns fast over every core_clk register and macro clock pin on the extracted routed database | e38e37b, run trunk-r4, `make clock-skew` | met |
 | Clock pin slew | at most 150 ps at typical | 144.12 ps worst (clocks check) | e38e37b, run trunk-r4 | met, 6 ps margin |
 | Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | e38e37b, run trunk-r4 | met |
