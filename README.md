@@ -61,7 +61,7 @@ results, with the commit and run that each figure comes from.
 | Routing | no violation | router: 0 after 5 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | e38e37b, run trunk-r4 | met |
 | Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 708 trunk nets, 34,545 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um (4,611 in run release-1.0) | e38e37b, run trunk-r4, `make final-rules` | met |
 | Rule 2, one-site padding | 0 violations | 0 | e38e37b, run trunk-r4, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; `scripts/rule_fault.sh` on its final database at the commit after 494c389 | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; `scripts/rule_fault.sh` on its final database at c70c35d | met |
 | Skew | at most 0.6 ns | 0.485 ns slow, 0.272 ns fast over every core_clk register and macro clock pin on the extracted routed database | e38e37b, run trunk-r4, `make clock-skew` | met |
 | Clock pin slew | at most 150 ps at typical | 144.12 ps worst (clocks check) | e38e37b, run trunk-r4 | met, 6 ps margin |
 | Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | e38e37b, run trunk-r4 | met |
