@@ -1,9 +1,107 @@
-==============================
-Meersburg-SE release 1.0 notes
-==============================
+==========================
+Meersburg-SE release notes
+==========================
 
-1. Release
-==========
+Release 1.1 is given first and release 1.0 after it. Release 1.1
+replaces release 1.0.
+
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 of ``meersburg_se`` is commit 066fc11 of this repository. It
+holds what release 1.0 holds, with these changes to the flow:
+
+* a trunk stage after global routing, which draws every clock trunk net on
+  Metal4 and Metal5 with a via stack on each clock cell pin and a
+  one-sided pair of stacks at the clock multiplexer, fixes the wires and
+  writes the keep-outs that the route and eco stages use (specification
+  10.6, runs/rule1-trunk-stage.rst);
+* an eco stage that draws every trunk wire again after each round of its
+  antenna repair, and holds the placed antenna diodes while it legalizes
+  its new ones;
+* wire estimates that take Metal1 at Metal3's values, and a buffer on each
+  SRAM output whose estimated load is over 25 fF at placement
+  (runs/macro-output-load.rst);
+* own checks added since release 1.0: the four-state reset on the routed
+  netlist, the SRAM output loads and the cell counts, and a rule report
+  that also counts a patch below Metal4 on a trunk net outside the net's
+  via pads.
+
+The commits after it add only run records, documents and
+scripts/liberty_summary.py, which prints the model tables of the
+integration notes and is not part of the flow.
+
+The release was built once from a clean checkout with an empty build folder
+(run release-1.1, runs/release-1.1.rst): ``make signoff`` and then ``make
+handoff``. The figures in the README come from that run.
+
+1.2 State
+---------
+
+The block is signed off. The sign-off command of run release-1.1 ended
+SIGNOFF PASS with 29 classes passed and none failed; lock, frozen,
+rebuilt, levels and faults do not apply to this run. Its record check
+passed against runs/signoff.csv, which holds the figures of run trunk-r4,
+and every figure of its report equals that run's except the simulator's
+own run time. Every own check of ``make signoff`` passed: the rule report
+(rules 1, 2 and 3 at 0), the floorplan check, scan shift through all eight
+chains, the four-state reset on the RTL, the synthesized and the routed
+netlist, clock skew, utilization, the strict antenna deck and the SRAM
+output loads. ``signoff/pending`` holds only the six surviving mutants, each with the
+reason why it survives.
+
+The items that stay open are given below.
+
+=============================  =================================  ==============================================
+Item                           Figure                             Cause
+=============================  =================================  ==============================================
+Clock pin slew margin          144.12 ps at typical against 150   the clock gate
+                               ps                                 ``u_weight_path.g_macro[3].address_gate.gate_1``
+                                                                  (``sg13g2_slgcp_1``) drives five registers
+                                                                  spread over 75 um, 32 to 35 fF with 19 fF of
+                                                                  wire; no change was made
+Review weakness T16            none seen                          an antenna diode on a leaf clock net would make
+                                                                  that net a trunk net in the rule report; the
+                                                                  fix would rebuild the clock tree stage
+=============================  =================================  ==============================================
+
+1.3 Hand-off
+------------
+
+``make handoff`` builds the views listed in the integration notes (section
+1) from the final database into ``build/handoff``, and reads each of them
+back. In run release-1.1 all 14 views were built and read back (HANDOFF
+PASS). Section 12 of the integration notes gives their figures.
+
+1.4 Rebuilding
+--------------
+
+The table below gives the commands and their times in run release-1.1, on
+the project's machine with the stages on 8 threads and the router on 11.
+A run repeats exactly only at the same thread counts: run release-1.1
+repeated run trunk-r4 byte for byte in its synthesized netlist, its trunk
+wires and its final database.
+
+========================  ==========================================  ==========
+Command                   What it does                                Time
+========================  ==========================================  ==========
+``make signoff``          every stage from synthesis to the GDS, the  99.5 min flow,
+                          sign-off command and the own checks         98 min sign-off,
+                                                                      36 min own checks
+``make handoff``          the hand-off views and their read-back      6 min
+``make ci``               what CI runs (the test command)             19 min
+========================  ==========================================  ==========
+
+The tools needed are listed in the README.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``meersburg_se`` is commit ed01ba1 of this repository. It
 holds the RTL, the testbench and its reference model, the constraints of
@@ -17,8 +115,8 @@ The release was built once from a clean checkout with an empty build folder
 (run release-1.0, runs/release-1.0.rst): ``make signoff`` and then ``make
 handoff``. The figures in the README come from that run.
 
-2. State
-========
+2.2 State
+---------
 
 The block is not signed off. The sign-off command of run release-1.0 ended
 SIGNOFF FAIL with 27 classes passed and two failed. Electrical failed on one
@@ -52,8 +150,8 @@ and the electrical misses four (runs/signoff-r2.rst, runs/signoff-r3.rst and
 this run), each recorded with its figure. The slew misses of the earlier
 runs are closed in this one.
 
-3. Hand-off
-===========
+2.3 Hand-off
+------------
 
 ``make handoff`` builds the views listed in the integration notes (section
 1) from the final database into ``build/handoff``, and reads each of them
@@ -63,8 +161,8 @@ account: the trunk shapes on Metal2 and Metal3 are wires of the block that
 a chip-level rule check will count, and the SRAM output over its
 capacitance limit drives a load outside the range of its timing model.
 
-4. Rebuilding
-=============
+2.4 Rebuilding
+--------------
 
 The table below gives the commands and their times in run release-1.0, on
 the project's machine with the stages on 8 threads and the router on 11.
@@ -80,4 +178,3 @@ Command                   What it does                                Time
 ``make ci``               what CI runs (the test command)             19 min
 ========================  ==========================================  ==========
 
-The tools needed are listed in the README.

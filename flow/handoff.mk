@@ -20,7 +20,7 @@ HANDOFF_VIEWS    = handoff-gds handoff-lef handoff-netlist handoff-spef \
                    $(addprefix handoff-sdc-,$(HANDOFF_MODES)) \
                    $(addprefix handoff-model-,$(HANDOFF_CORNERS)) handoff-reports
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-pins $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-check handoff-check-fault handoff-pins handoff-summary $(HANDOFF_VIEWS)
 
 # ============================================================================
 # Views
@@ -102,3 +102,9 @@ handoff-check-fault:
 # ============================================================================
 handoff-pins:
 	@CHECK_DB=$(HANDOFF_DB) openroad -no_init -no_splash -exit -threads 2 scripts/handoff_pins.tcl
+
+# ============================================================================
+# Model tables of the integration notes (section 12)
+# ============================================================================
+handoff-summary:
+	@python3 scripts/liberty_summary.py $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib

@@ -41,6 +41,7 @@ trunk-r1           -        route         n/a       n/a       n/a        0      
 trunk-r2           f2f9cde  sign-off      +0.454    0.00      +0.028     0         4       51.6% / 61.5%
 trunk-r3           55d069e  final         0.000     0.00      +0.017     0         n/a     51.6% / n/a
 trunk-r4           e38e37b  sign-off      +0.711    0.00      +0.015     0         0       51.6% / 61.5%
+release-1.1        066fc11  sign-off      +0.711    0.00      +0.015     0         0       51.6% / 61.5%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -136,3 +137,8 @@ patches and the trunk wires drawn again in the eco stage, followed by
 ``signoff run --record -j 8`` and the own checks (section 8 of
 rule1-trunk-stage.rst). It ended SIGNOFF PASS with rule 1 at 0, and
 runs/signoff.csv holds its figures.
+
+The release-1.1 row is ``make signoff`` and ``make handoff`` at 066fc11 from
+a clean checkout with an empty build folder (release-1.1.rst). It ended
+SIGNOFF PASS with every own check passing and all 14 hand-off views read
+back, and its final database is byte for byte that of run trunk-r4.

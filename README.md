@@ -9,72 +9,71 @@ log-gains become minimum-phase taps by a cepstral recursion. The block is one
 flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
 on an L-shaped outline.
 
-![routed layout of release 1.0](runs/release-1.0.png)
+![routed layout of release 1.1](runs/release-1.1.png)
 
-The picture shows the routed database of run release-1.0 (commit ed01ba1),
-drawn by `make route-picture`: the Metal5 straps over every rail and the
-TopMetal1 straps of the power grid cover the cells, and the eight SRAM
-macros stand on the edges of the L with their pins facing the band of logic
-between them. The placement with the flops coloured by unit is
-runs/floorplan-r2-units.png.
+The picture shows the routed database of run release-1.1 (commit 066fc11),
+drawn by flow/picture.tcl as `make route-picture` does: the Metal5 straps
+over every rail and the TopMetal1 straps of the power grid cover the cells,
+and the eight SRAM macros stand on the edges of the L with their pins
+facing the band of logic between them. The placement with the flops
+coloured by unit is runs/floorplan-r2-units.png.
 
 ## Status
 
-Release 1.0 is commit ed01ba1 (doc/release.rst, runs/release-1.0.rst). It
-is **not signed off**: it failed the capacitance limit at one SRAM output
-and rule 1 at 4,611 trunk wire shapes on Metal2 and Metal3.
+Release 1.1 is commit 066fc11 (doc/release.rst, runs/release-1.1.rst). It
+is **signed off**: run release-1.1, `make signoff` and `make handoff` from a
+clean checkout with an empty build folder, ended **SIGNOFF PASS** with 29
+classes passed, every own check passing (rules 1, 2 and 3 at 0) and all 14
+hand-off views read back. The run repeated run trunk-r4 (commit e38e37b)
+byte for byte in its final database, and its record check passed against
+runs/signoff.csv. The sign-off command's lock class did not apply in the
+release clone; run in the working checkout on the same locked copies, it
+passed (runs/release-1.1.rst, section 2).
 
-Release 1.1 is not built yet. The flow for it is settled: run trunk-r4,
-the flow at commit e38e37b built from synthesis in an empty build folder
-and followed by `signoff run --record` and the own checks, ended **SIGNOFF
-PASS** with every own check passing and rule 1 at 0 (runs/rule1-trunk-stage.rst,
-section 8). runs/signoff.csv holds its figures, and the table of targets
-below gives them. Since release 1.0 the flow draws every clock trunk net
-itself in a trunk stage, with a via stack on each clock cell pin and a
-one-sided pair of stacks at the clock multiplexer (specification 10.6),
-estimates Metal1 wires at Metal3's values and buffers every SRAM output
-over 25 fF at placement (runs/macro-output-load.rst). Run trunk-r4 is not
-a release run, because it was built in the working build folder while the
-commit was written. Release 1.1 is the next step: `make signoff` and `make
-handoff` from a clean checkout.
+Since release 1.0 (commit ed01ba1, not signed off: one SRAM output over its
+capacitance limit and 4,611 trunk shapes on Metal2 and Metal3 under rule 1)
+the flow draws every clock trunk net itself in a trunk stage, with a via
+stack on each clock cell pin and a one-sided pair of stacks at the clock
+multiplexer (specification 10.6), estimates Metal1 wires at Metal3's
+values and buffers every SRAM output over 25 fF at placement
+(runs/macro-output-load.rst).
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Release 1.1 | not built | the release run takes about 3.5 hours from a clean checkout, more than was left of the session after the record run of the final flow |
-| Clock pin slew margin | 144.12 ps against 150 ps at typical (run trunk-r4), 131 ps in run trunk-r2 | the clock gate `u_weight_path.g_macro[3].address_gate.gate_1` (`sg13g2_slgcp_1`) drives 5 registers spread over 75 um, 32 to 35 fF with 19 fF of wire on the typical SPEF, the load at which specification 10.6 puts the gate at the limit; no change was made |
-| Review weakness T16 (doc/design_review.rst) | none seen in run trunk-r4 | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
+| Clock pin slew margin | 144.12 ps against 150 ps at typical (run release-1.1), 131 ps in run trunk-r2 | the clock gate `u_weight_path.g_macro[3].address_gate.gate_1` (`sg13g2_slgcp_1`) drives 5 registers spread over 75 um, 32 to 35 fF with 19 fF of wire on the typical SPEF, the load at which specification 10.6 puts the gate at the limit; no change was made |
+| Review weakness T16 (doc/design_review.rst) | none seen in run release-1.1 | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
 
 The table below gives the targets of the specification against the measured
 results, with the commit and run that each figure comes from.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.711 ns in func at slow; all 39 slack items pass | e38e37b, run trunk-r4 | met |
-| Hold | met at every corner in both modes | +0.015 ns worst (fast corner, func and shift, history.macro/A_DIN[6]); met in func and shift at slow, typical and fast | e38e37b, run trunk-r4 | met |
-| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | e38e37b, run trunk-r4 | met |
-| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
-| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run trunk-r4 | met in RTL |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | e38e37b, run trunk-r4, `make utilization` | met |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.711 ns in func at slow; all 39 slack items pass | 066fc11, run release-1.1 | met |
+| Hold | met at every corner in both modes | +0.015 ns worst (fast corner, func and shift, history.macro/A_DIN[6]); met in func and shift at slow, typical and fast | 066fc11, run release-1.1 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | 066fc11, run release-1.1 | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | e803c54, bench run workload; same in run release-1.1 | met in RTL |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | e803c54, bench run workload; same in run release-1.1 | met in RTL |
+| Sample latency | at most 44 core cycles | 36 cycles; 5 audio cycles port to port | e803c54, bench run workload; same in run release-1.1 | met in RTL |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 51.64% on the scan netlist (844,472.6 um2 of 1,635,239 um2) | 066fc11, run release-1.1, `make utilization` | met |
 | Region density | no region more than 5 points above the band | +2.3 points at most after repair | 4868c2f, run floorplan-r2, `make unit-area` | met |
-| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,334 cells without fill on the final database: 41,726 logic, 8,198 flops, 2,121 clock gates, 1,173 clock buffers (326 of them the tree's dummy loads), 529 delay cells, 1,579 antenna diodes, 8 macros | e38e37b, run trunk-r4, `make cell-counts` | as planned |
-| Routing | no violation | router: 0 after 5 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | e38e37b, run trunk-r4 | met |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 708 trunk nets, 34,545 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um (4,611 in run release-1.0) | e38e37b, run trunk-r4, `make final-rules` | met |
-| Rule 2, one-site padding | 0 violations | 0 | e38e37b, run trunk-r4, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0; planted faults read 1 | e38e37b, run trunk-r4; `scripts/rule_fault.sh` on its final database at c70c35d | met |
-| Skew | at most 0.6 ns | 0.485 ns slow, 0.272 ns fast over every core_clk register and macro clock pin on the extracted routed database | e38e37b, run trunk-r4, `make clock-skew` | met |
-| Clock pin slew | at most 150 ps at typical | 144.12 ps worst (clocks check) | e38e37b, run trunk-r4 | met, 6 ps margin |
-| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | e38e37b, run trunk-r4 | met |
-| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker at 200 or above | e38e37b, run trunk-r4 | met |
-| Electrical | slew, capacitance and fanout within the limits | 19 of 19 items, no pin over a limit | e38e37b, run trunk-r4 | met |
-| SRAM output headroom | 15% below each limit | every output at least 36.6% below its limit, the highest weight1.macro/A_DOUT[30] at 40.55 fF | e38e37b, run trunk-r4, `make macro-output-load` | met |
-| DRC, LVS | clean, no waiver | DRC: 862 rules, no marker (density not checked by the command); LVS: clean | e38e37b, run trunk-r4 | met |
-| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | e38e37b, run trunk-r4; `make ci` | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | e38e37b, run trunk-r4 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | e38e37b, run trunk-r4 | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | e38e37b, run trunk-r4 | met |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | e38e37b, run trunk-r4, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
-| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | e38e37b, run trunk-r4, `make final-floorplan` | met |
+| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,334 cells without fill on the final database: 41,726 logic, 8,198 flops, 2,121 clock gates, 1,173 clock buffers (326 of them the tree's dummy loads), 529 delay cells, 1,579 antenna diodes, 8 macros | 066fc11, run release-1.1, `make cell-counts` | as planned |
+| Routing | no violation | router: 0 after 5 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | 066fc11, run release-1.1 | met |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 708 trunk nets, 34,545 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um (4,611 in run release-1.0) | 066fc11, run release-1.1, `make final-rules` | met |
+| Rule 2, one-site padding | 0 violations | 0 | 066fc11, run release-1.1, `make final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0; all 6 planted faults of rules 1 and 3 caught, each reading 1 | 066fc11, run release-1.1; `scripts/rule_fault.sh` on its final database | met |
+| Skew | at most 0.6 ns | 0.485 ns slow, 0.272 ns fast over every core_clk register and macro clock pin on the extracted routed database | 066fc11, run release-1.1, `make clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical | 144.12 ps worst (clocks check) | 066fc11, run release-1.1 | met, 6 ps margin |
+| Static IR drop | 2% per rail | 0.22% on VDD (2.62 mV) and on VSS (2.64 mV) | 066fc11, run release-1.1 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker at 200 or above | 066fc11, run release-1.1 | met |
+| Electrical | slew, capacitance and fanout within the limits | 19 of 19 items, no pin over a limit | 066fc11, run release-1.1 | met |
+| SRAM output headroom | 15% below each limit | every output at least 36.6% below its limit, the highest weight1.macro/A_DOUT[30] at 40.55 fF | 066fc11, run release-1.1, `make macro-output-load` | met |
+| DRC, LVS | clean, no waiver | DRC: 862 rules, no marker (density not checked by the command); LVS: clean | 066fc11, run release-1.1 | met |
+| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | 066fc11, run release-1.1; `make ci` | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 066fc11, run release-1.1 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 control mutants | 066fc11, run release-1.1 | met; the survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | 066fc11, run release-1.1 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains of 1,024 and 1,025 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | 066fc11, run release-1.1, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | 066fc11, run release-1.1, `make final-floorplan` | met |
 
 ## Use
 
@@ -114,7 +113,7 @@ on 4 threads with the machine shared.
 | `make route eco final gds` | detailed route on `ROUTE_THREADS` threads (11), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
-| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. In run release-1.0 all 14 views read back (runs/release-1.0.rst), and they are views of a layout that is not signed off |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. In run release-1.1 all 14 views read back (runs/release-1.1.rst); `make handoff-summary` prints the timing models' tables of the integration notes (section 12) |
 | `make trunk-first`, `make trunk-lift` | the trials of rule 1 on the global-routed database (runs/rule1-trunk-first.rst); nothing in the flow reads them |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make reset-four-state-netlist`, `make reset-four-state-routed`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make macro-output-load`, `make final-rules`, `make final-floorplan` | the project's own checks; `make own-faults` runs their planted faults |
@@ -122,11 +121,11 @@ on 4 threads with the machine shared.
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
-link to a cache folder; nothing in it is committed. In run release-1.0 the
-stages from synthesis to the GDS took 83 minutes (the router on 11 threads,
-the rest on 8), the sign-off command 89 minutes on 8 jobs and the own
-checks 27 minutes, 3 hours 19 minutes for `make signoff` in all, and `make
-handoff` 6 minutes.
+link to a cache folder; nothing in it is committed. In run release-1.1 the
+stages from synthesis to the GDS took 99.5 minutes (the router on 11
+threads, the rest on 8), the sign-off command 98 minutes on 8 jobs and the
+own checks 36 minutes, 3 hours 53 minutes for `make signoff` in all, and
+`make handoff` 6 minutes.
 
 The documents are in `doc/`: the specification (with floorplan revision 2,
 its derivation and the RTL freeze), the interface specification, the
