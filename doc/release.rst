@@ -92,7 +92,7 @@ Command                   What it does                                Time
                           sign-off command and the own checks         98 min sign-off,
                                                                       36 min own checks
 ``make handoff``          the hand-off views and their read-back      6 min
-``make ci``               what CI runs (the test command)             19 min
+``make ci``               what CI runs (the test command)             18 min at 56829f2
 ========================  ==========================================  ==========
 
 The tools needed are listed in the README.
@@ -175,6 +175,6 @@ Command                   What it does                                Time
                           sign-off command and the own checks         89 min sign-off,
                                                                       27 min own checks
 ``make handoff``          the hand-off views and their read-back      6 min
-``make ci``               what CI runs (the test command)             19 min
+``make ci``               what CI runs (the test command)             18 min at 56829f2
 ========================  ==========================================  ==========
 

@@ -100,9 +100,9 @@ line 'N passed, N failed'. In a clean clone with an empty HOME it took 19
 minutes on 8 threads at c1c9556, with 18 passed and 0 failed, and 23
 minutes on 4 threads at 26fc612 and 24 minutes at 899cf3d (CI_JOBS=4
 FLOW_THREADS=4, while a sign-off run shared the machine), and 19 minutes
-at a4da97a with the default thread counts on an idle machine, each with 18
-passed and 0 failed. The 20-minute aim was met on 8 threads and missed
-on 4 threads with the machine shared.
+at a4da97a and 18 minutes at 56829f2 with the default thread counts on an
+idle machine, each with 18 passed and 0 failed. The 20-minute aim was met
+on 8 threads and missed on 4 threads with the machine shared.
 
 | Target | Result |
 |---|---|
