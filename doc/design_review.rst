@@ -615,3 +615,110 @@ them. Its findings and their fixes are below.
        with its stub length and held nodes, the run is left to the run
        record, and 0.480 um is given corner to corner.
      - None needed.
+
+6. Review of the clock power plan
+=================================
+
+The unit clock gates of specification section 12 were read against the
+requirements and the released design's documents and RTL by a reader with no
+part in the plan, before the section was written. The first form of the plan
+listed each unit gate's enable by hand, shared one gate between the delay line
+and the output filter, and left the depth of the new tree level to the tree
+builder. Each row gives the failing case in that form, the fix now in section
+12, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The sample-path gate opened on the loaded sample, ``pass_busy``
+       (cycles 0 to 33) and the output strobes. The last product in cycle
+       34 sets ``sum_ready`` in cycle 35, which loads the output holding
+       register, but no listed term is high in cycle 35. ``sum_ready``
+       stays at 1 without a clock, ``result_valid`` comes about 3,600
+       cycles late with the next sample, ``latency_cycles`` saturates at
+       255, OVERRUN is set and ``pcm_out`` runs one sample behind.
+     - serious
+     - Every register of a gated unit has an explicit load enable, and the
+       unit enable is their OR, exact by construction (section 12.3). The
+       delay line and the output filter have a gate each.
+     - The trace comparison against release 1.1 on every testbench and
+       probe run, and the lockstep run against a copy with every unit gate
+       forced open. Not yet run on the new RTL.
+   * - P2
+     - The 32 ``gain_valid`` strobes reach the coefficient unit before
+       ``coef_start``, and ``target_send`` after ``coef_done``, both while
+       the unit is idle. With the gate opened only by ``coef_start`` the
+       gains are never written to the history, ``tap_load_done`` never
+       comes, the sequencer hangs with ``engine_busy`` high and every later
+       weight load is refused. The state SRAM port behind the network gate
+       lost the band analysis's mean reads and feature writes.
+     - serious
+     - As P1. Every input that a unit samples opens its gate through the
+       load enables that it drives. The state SRAM port is behind the
+       engine's own gate, whose enable includes ``band_request``.
+     - The trace comparison on the workload, weights and parameters runs,
+       and the lockstep run. Not yet run on the new RTL.
+   * - P3
+     - The coefficient unit's ``released`` flag is cleared on a clock edge
+       with ``engine_busy`` low, which falls the cycle after
+       ``tap_load_done``, when no listed term is high. The flag stays at 1,
+       and a history readback during the next hop's network pass is
+       answered at once with 0, where release 1.1 waits for the hop's last
+       release read and returns its gain about 1,500 cycles later.
+     - serious
+     - As P1. The flag's load enable (``engine_busy`` low with the flag
+       set) opens the gate.
+     - The readback runs of the testbench in the trace comparison, and the
+       lockstep run. Not yet run on the new RTL.
+   * - P4
+     - Release 1.1 reads 0.485 ns of skew at the slow corner, and its tree
+       builder did not balance gated trees against a tap's ungated sinks.
+       A twin (CLK to GCLK 0.26 to 0.36 ns at slow) in front of the gated
+       registers only puts skew at about 1.0 ns. At the fast corner every
+       path from an ungated to a gated register loses 0.12 to 0.17 ns of
+       hold against +0.015 ns, and the mean clock arrival of the port
+       budgets moves by about 0.5 ns.
+     - serious
+     - The ungated registers sit behind open gates of the same cell, so
+       every sink is at the same depth below its tap (section 12.4). Skew
+       is measured after the clock tree, before routing (section 12.5).
+     - The skew script after the clock tree and on the routed database,
+       hold at both corners in both modes in the sign-off run, and the
+       port budgets. Not yet run.
+   * - P5
+     - Release 1.1's worst clock pin, 144.12 ps, is on a gate with five
+       registers over 75 um (32 to 35 fF). Five-register groups keep that
+       gate at 144 ps, 6 ps from the limit where 10 ps are asked.
+     - minor
+     - A gate's group is bounded by its load, at most 30 fF of pins and
+       wire at typical (section 12.5).
+     - The sign-off clocks check, at most 140 ps at typical. Not yet run.
+   * - P6
+     - The delay line is also open for the band analysis's 512 tap reads
+       (about 2.0% of a hop, not 1.1%), and the network datapath runs to
+       the last gain (1,382 cycles) and through the analysis's state SRAM
+       traffic (about 3.3%). A check held to the first shares fails a
+       correct design.
+     - minor
+     - The activity check takes each unit's count from the schedule, with
+       a stated tolerance (section 12.7).
+     - The activity check, seen to fail on an enable stuck open. Not yet
+       run on the new RTL.
+   * - P7
+     - The first form drove each unit's ``clk`` port from a gate in
+       ``meersburg_se``. ``nn_engine`` has one clock port, and its hop
+       sequencer, ``engine_busy`` and deadline counters must keep running,
+       so the hop would never start.
+     - minor
+     - Every unit gates its own clock inside its module, and the engine's
+       gate covers only its datapath, activation and result registers and
+       the state SRAM port (section 12.2). No port list changes.
+     - The unit testbenches and the testbench runs, which are those of
+       release 1.1. Not yet run on the new RTL.

@@ -987,16 +987,18 @@ band.
 
 core_clk enters through the portal. A hub buffer below the portal drives
 branch buffers along the middle of the band on Metal5, and Metal4 drops lead
-from these to taps spread over the band at about 350 um spacing. The tree
-builder makes the leaf trees from each tap to the registers, with at most
+from these to taps spread over the band at about 350 um spacing. A tap
+drives the twins of the unit gates and open gates (section 12.4), and the tree
+builder makes the leaf trees from each twin to the leaf cells, with at most
 eight loads per buffer.
 
-A clock gate (``sg13g2_slgcp_1``) drives at most five registers within 80 um.
-Each clock gate of the RTL is split in the layout into twins on the same
-enable, one for each group. The gate reaches the clock-pin slew limit of
-150 ps at the typical corner at about 35 fF, which is about five scan flops
-with their wire. A gate may drive a last level of clock buffers instead, and
-its output net is then a trunk net under rule 1.
+Each fine clock gate of the RTL (``sg13g2_slgcp_1``) is split in the layout
+into twins on the same enable, one for each group of its registers. The gate
+reaches the clock-pin slew limit of 150 ps at the typical corner at about
+35 fF, which is about five scan flops with their wire, so a group is bounded
+by its load (section 12.5). The unit gates and open gates of section 12 sit
+between the taps and the leaf trees, and their twins' outputs are trunk nets
+under rule 1.
 
 The SRAM clock pins are balanced with the registers, with no intended offset,
 so the skew limit of 0.6 ns covers every core_clk register and macro clock
@@ -1125,32 +1127,8 @@ passes leave over the ratio.
 10.8 Clock power
 ----------------
 
-The sign-off power check reads 21.1 mW in the workload run (run
-signoff-r2a, commit 7b452b4). Its instance table, grouped as below, shows
-where the clock power goes and what the gates save.
-
-===================================  ==========  =====================================
-Group                                Power (mW)  Note
-===================================  ==========  =====================================
-Clock tree up to the gates           14.1        hub, branches, taps and leaf trees,
-                                                 ungated, every core cycle
-Clock gates (2,137)                  3.8         clock pins toggle every cycle
-Registers on free branches (475)     2.2         4.6 uW each, clocked every cycle
-Registers behind gates (7,723)       0.76        0.10 uW each
-Logic                                0.27
-Macros                               0.07
-===================================  ==========  =====================================
-
-Ungated, the 7,723 gated registers would each draw about the 4.6 uW of a
-free register, about 36 mW in all, so the gates save about 31 mW net of
-their own 3.8 mW. The figure is an estimate, because it leaves out the wire
-of the gated branches. The tree up to the gates, the gates themselves and
-the 475 free registers run ungated. The free registers are state machines,
-counters, pipeline valid flags and synchronizers that load every cycle,
-most of them in the engine (143), the coefficient unit (95), the
-configuration port (55) and the weight path (43). The tree is the largest
-part of the block's power. The activity comes from a run without cell delays, so
-glitch power is left out.
+The clock power, the unit clock gates and the power budget are specified in
+section 12.
 
 11. RTL freeze
 ==============
@@ -1180,3 +1158,235 @@ d38f05d  assertions on the weight-load BUSY check and the hop          S2, S6
          core waits after its own reset until the audio end has seen
          it
 =======  ===========================================================  =========
+
+The clock power table of section 12.1 reopened the freeze for the unit
+clock gates of section 12 and for no other change. The RTL of release 1.1
+(commit 066fc11) is the reference for that change, and every port must
+give its values cycle for cycle.
+
+12. Clock power
+===============
+
+12.1 Release 1.1
+----------------
+
+Release 1.1 draws 21.0 mW in the workload run, and 17.7 mW of it is clock
+power (run release-1.1, commit 066fc11). The table below groups the sign-off
+power check's instance table of that run. Every fine clock gate sits on a
+tree that runs in every core cycle, although every unit is idle for more
+than 96% of a hop.
+
+===================================  =========  ==========  =====================================
+Group                                Cells      Power (mW)  Note
+===================================  =========  ==========  =====================================
+Hub, branches and taps               21         0.47        every core cycle
+Leaf trees                           685        12.55       buffers from the taps to the leaf
+                                                            cells, every core cycle
+Leaf buffers of free registers       131        0.69        every core cycle
+Fine and SRAM clock gates            2,121      3.75        clock pins toggle every cycle
+Free registers                       458        2.2         about 4.8 uW each
+Gated registers                      7,740      0.76
+Logic, delay cells and other cells   115,515    0.54
+Macros                               8          0.07
+===================================  =========  ==========  =====================================
+
+A buffer of the leaf trees draws about 18 uW and a fine gate about 1.8 uW,
+most of it the switching of its output net. The units' busy cycles per hop
+of 57,600 core cycles are given in section 12.7.
+
+12.2 Unit clock gates
+---------------------
+
+Every unit that is idle for most of a hop gates its own clock. A unit clock
+gate is a ``clock_gate`` instance named ``unit_gate`` at the top of the
+unit's module. It takes the unit's ``clk`` port and clocks every register,
+fine clock gate and SRAM clock gate of the unit, so the fine gates sit
+below it. No unit's port list changes. The test enable of every unit gate
+is ``scan_en``, as for the fine gates.
+
+The gated units and the registers that stay on the open clock are listed
+below.
+
+===================  =====  =========================================  ==============================
+Unit                 Gates  Behind the unit gate                       On the open clock
+===================  =====  =========================================  ==============================
+``warp_line``        1      every register
+``warp_fir``         1      every register
+``band_analysis``    1      every register
+``mac_lane``         16     every register of the lane, one gate a
+                            lane
+``weight_path``      1      every register and the six weight SRAM
+                            clock gates
+``nn_engine``        1      datapath, rings, activation and result     hop sequencer, ``engine_busy``,
+                            registers, state SRAM port and its clock   deadline and latency counters,
+                            gate                                       hop parameter sampling
+``coef_unit``        1      every register and the history SRAM
+                            clock gate
+``cfg_port``         none                                              every register, both queues
+``pcm_port``         none                                              the core side
+``reset_sync``       none                                              the core reset synchronizer
+===================  =====  =========================================  ==============================
+
+The registers on the open clock sit behind ``clock_gate`` instances named
+``open_gate``, whose enable is tied high: one in ``meersburg_se`` for the
+configuration port, the core side of the sample port and the core reset
+synchronizer, and one in ``nn_engine`` for its sequencer. They give these
+registers the same depth below a tap as the gated ones (section 12.5). The
+audio domain and the test clock multiplexer are not affected.
+
+12.3 Enable rule
+----------------
+
+The enable of a unit gate is the OR of the load enables of every register
+behind it. These are the enables of its fine gates and SRAM clock gates,
+and an explicit load enable that the RTL gives every register of the unit
+that is not behind a fine gate. A register that loaded in every cycle in
+release 1.1 gets an enable that is high in every cycle in which its next
+value can differ from its current one. A one-cycle strobe's register is
+enabled while its input or its output is high, a counter while it runs,
+and a register cleared by a level input (for example a flag cleared while
+``engine_busy`` is low) while the flag is set and the level clears it.
+
+The unit enable is therefore exact by construction. It is formed from the
+unit's own registers and its inputs, never from a register that needs the
+closed clock to change. Every input that a unit samples, strobe or level,
+opens the gate through the load enables that it drives. The state SRAM port
+sits behind the engine's gate, whose enable includes the band analysis's
+``band_request``. The asynchronous resets act whether the gate is open or
+not.
+
+The values at every port are those of release 1.1, cycle for cycle, for
+the same inputs. A register whose load enable is missing from the unit
+enable keeps its old value and can change what the ports see. A unit
+enable that is high in more cycles than needed clocks only registers whose
+own load enables are low, so it changes nothing at the ports and shows only
+in the open share of section 12.7.
+
+12.4 Open gates and depth
+-------------------------
+
+The tree builder does not balance gated trees against the ungated sinks of
+a tap (run record of the release 1.1 clock tree). The depth is therefore
+equal by structure. Every core_clk register and macro clock pin sits at the
+same number of cells below its tap.
+
+=======  ============================================================
+Level    Cell
+=======  ============================================================
+0        tap (``sg13g2_buf_8``)
+1        twin of a unit gate or of an open gate (``sg13g2_slgcp_1``)
+2 to n   leaf tree from the tree builder
+n + 1    fine gate, SRAM clock gate or leaf buffer
+n + 2    register clock pin or SRAM clock pin
+=======  ============================================================
+
+Registers of a unit that are not behind a fine gate get a leaf buffer for
+each group, as the free registers did in release 1.1. The test clock
+multiplexer stays on core_clk.
+
+12.5 Layout
+-----------
+
+Each unit gate and each open gate is split in the layout into twins on one
+enable, one twin beside every tap that feeds a register of that unit, and
+the tree builder makes the unit's leaf tree below each twin. A tap drives
+only twins, so the hub, the branches and the taps are the only clock cells
+that switch in every cycle apart from the open gates' trees. The twins'
+outputs drive buffers and gates, so they are trunk nets under rule 1, and
+the trunk stage draws them.
+
+A fine gate's group is bounded by its load, at most 30 fF of clock pins and
+wire at the typical corner, instead of a count of five registers. The
+gate reaches the 150 ps clock-pin slew limit at about 35 fF (section 10.6),
+and release 1.1's worst clock pin, 144.12 ps, was on a gate with five
+registers spread over 75 um (32 to 35 fF). At 30 fF the slew stays below
+140 ps, which keeps 10 ps to the limit.
+
+The enable of a unit gate reaches its twins over up to about 2 mm of
+buffered wire. Its clock gating check is met against the twin's clock,
+which arrives about 0.8 ns before the leaf clock that launches the enable's
+registers. The enable therefore has about 8.68 - 0.8 - 0.26 = 7.6 ns less
+the gate's setup time, which leaves about 5 ns for its OR tree and wire.
+
+Skew is measured on the placed database after the clock tree, before any
+routing, and again on the routed database. It must stay within 0.6 ns over
+every core_clk register and macro clock pin, with the hold of release 1.1
+kept at both corners in both modes. The mean clock arrival, from which the
+port budgets are counted, is measured again after the tree.
+
+12.6 Power budget
+-----------------
+
+The budget below scales the release 1.1 cell figures of section 12.1 by the
+share of cycles in which each part switches. The gated shares are those of
+section 12.7, about 3% of the cycles on average over the workload.
+
+=============================================  ==========  =================================
+Part                                           Power (mW)  Derivation
+=============================================  ==========  =================================
+Hub, branches and taps                         0.5         as in release 1.1
+Clock pins of the twins                        0.1         about 80 twins, 1.5 uW each
+Open trees and their leaf buffers              0.6         about 35 buffers at 18 uW
+Registers and fine gates on the open clock     0.9         about 170 registers at 4.8 uW,
+                                                           about 30 gates at 1.8 uW
+Gated trees and fine gates                     0.5         650 buffers and 2,100 gates at
+                                                           3% of their release 1.1 power
+Gated registers                                0.8         as in release 1.1
+Logic, delay cells and macros                  0.6         as in release 1.1
+Total                                          about 4.0   limit 5.0 (``power_mw``)
+=============================================  ==========  =================================
+
+The limit is the figure ``power_mw`` of the sign-off power check on the
+workload run, at most 5.0 mW. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+12.7 Open shares
+----------------
+
+The busy cycles of each unit follow from the schedule of sections 3.4 and
+4.1. The table below gives, for each unit gate, the core cycles per hop in
+which its enable is high in a hop with the engine enabled, derived from
+that schedule. The activity check on the workload run counts them for each
+full hop and accepts a count within 20% of the table. An enable stuck open
+gives 57,600 cycles and fails by far.
+
+===================  =====================================================  ==============
+Unit gate            Derivation                                             Cycles per hop
+===================  =====================================================  ==============
+``warp_line``        16 sample passes of 36 cycles (input register to       1,090
+                     ``pass_done``), 512 tap reads of the band analysis
+``warp_fir``         16 passes of 37 cycles (first product to               630
+                     ``result_valid``), one tap load of 33 cycles
+``band_analysis``    525 cycles of the analysis and its strobes             530
+``nn_engine``        the analysis's state SRAM traffic within its 525       1,900
+                     cycles, the network pass to the last gain (1,382)
+``mac_lane``         1,294 stream words, the last group's unload and        1,350
+                     result shifts
+``weight_path``      1,294 stream words through three register stages       1,300
+``coef_unit``        1,809 to 2,035 cycles of the coefficient work, the     2,100
+                     32 gains during the network pass, the target send
+===================  =====================================================  ==============
+
+The first hop after a reset also clears the state and history SRAMs
+(section 6.3), and weight loads and readbacks open the weight path, the
+engine and the coefficient unit outside the hop's work. These are not in
+the table and are counted apart.
+
+12.8 Verification
+-----------------
+
+The testbench and its expected responses are those of release 1.1. Three
+checks cover the gating:
+
+* a trace comparison: every testbench run and every probe run of the RTL
+  gives, at every port in every core cycle, the values that release 1.1's
+  RTL gives (traces generated from commit 066fc11);
+* a lockstep run of the design against a copy with every unit gate forced
+  open, on the workload run and on each reset run, comparing every unit
+  instance's output ports in every core cycle;
+* the activity check of section 12.7.
+
+Each is seen to fail on a bad input: an enable term removed, an enable
+stuck open. An enable held open is invisible at the ports, so a mutant
+that holds one open can survive the testbench, and the activity check is
+the test that catches it.

@@ -99,6 +99,14 @@ name = "scan_en"
 driver = "sg13g2_buf_2"
 
 # ============================================================================
+# Goals beyond the specification's
+# ============================================================================
+# Clock power with the unit clock gates (specification 12.6)
+[[goal]]
+figure = "power_mw"
+max    = 5.0
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]
