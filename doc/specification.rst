@@ -1172,23 +1172,25 @@ give its values cycle for cycle.
 
 Release 1.1 draws 21.0 mW in the workload run, and 17.7 mW of it is clock
 power (run release-1.1, commit 066fc11). The table below groups the sign-off
-power check's instance table of that run. Every fine clock gate sits on a
-tree that runs in every core cycle, although every unit is idle for more
-than 96% of a hop.
+power check's instance table of that run by the level of each cell in the
+clock network (``make power-groups``). Every fine clock gate sits on a tree
+that runs in every core cycle, although every unit is idle for more than
+96% of a hop.
 
-===================================  =========  ==========  =====================================
-Group                                Cells      Power (mW)  Note
-===================================  =========  ==========  =====================================
-Hub, branches and taps               21         0.47        every core cycle
-Leaf trees                           685        12.55       buffers from the taps to the leaf
-                                                            cells, every core cycle
-Leaf buffers of free registers       131        0.69        every core cycle
-Fine and SRAM clock gates            2,121      3.75        clock pins toggle every cycle
-Free registers                       458        2.2         about 4.8 uW each
-Gated registers                      7,740      0.76
-Logic, delay cells and other cells   115,515    0.54
-Macros                               8          0.07
-===================================  =========  ==========  =====================================
+==================================  =========  ==========  ==================================
+Group                               Cells      Power (mW)  Note
+==================================  =========  ==========  ==================================
+Hub, branches and taps              21         0.47        every core cycle
+Leaf trees                          1,140      13.50       686 buffers, 131 leaf buffers of
+                                                           free registers and 323 load
+                                                           cells, every core cycle
+Fine and SRAM clock gates           2,113      3.75        clock pins toggle every cycle
+Free registers                      458        2.19        about 4.8 uW each
+Gated registers                     7,691      0.76
+Audio clock tree and registers      70         0.01
+Logic and other cells               115,173    0.27        fill, tap and diode cells included
+Macros                              8          0.07
+==================================  =========  ==========  ==================================
 
 A buffer of the leaf trees draws about 18 uW and a fine gate about 1.8 uW,
 most of it the switching of its output net. The units' busy cycles per hop
@@ -1332,8 +1334,8 @@ Registers and fine gates on the open clock     0.9         about 170 registers a
 Gated trees and fine gates                     0.5         650 buffers and 2,100 gates at
                                                            3% of their release 1.1 power
 Gated registers                                0.8         as in release 1.1
-Logic, delay cells and macros                  0.6         as in release 1.1
-Total                                          about 4.0   limit 5.0 (``power_mw``)
+Logic, audio clock and macros                  0.35        as in release 1.1
+Total                                          about 3.8   limit 5.0 (``power_mw``)
 =============================================  ==========  =================================
 
 The limit is the figure ``power_mw`` of the sign-off power check on the

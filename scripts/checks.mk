@@ -13,15 +13,16 @@ SCAN_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(PLACED_DB))
 TREE_DB   ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(shell ls -t $(FLOW_DIR)/*cts*.odb 2> /dev/null))
 
 OWN_CHECKS += scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed clock-skew \
-              utilization antenna-strict macro-output-load
+              utilization antenna-strict macro-output-load power-groups
 OWN_FAULTS += scan-shift-fault reset-four-state-fault reset-four-state-routed-fault clock-skew-fault \
-              utilization-fault antenna-strict-fault macro-output-load-fault
+              utilization-fault antenna-strict-fault macro-output-load-fault power-groups-fault
 
 .PHONY: own-faults scan-shift scan-shift-fault \
         reset-four-state reset-four-state-netlist reset-four-state-fault \
         reset-four-state-routed reset-four-state-routed-fault routed-netlist \
         clock-skew clock-skew-fault utilization utilization-fault \
-        antenna-strict antenna-strict-fault macro-output-load macro-output-load-fault cell-counts
+        antenna-strict antenna-strict-fault macro-output-load macro-output-load-fault cell-counts \
+        power-groups power-groups-fault
 
 own-faults: $(OWN_FAULTS)
 
@@ -166,6 +167,23 @@ macro-output-load-fault:
 	  $(OWN_OPENROAD) scripts/macro_output_load.tcl > $(OWN_FAULTS_DIR)/macro_load.txt
 	@head -3 $(OWN_FAULTS_DIR)/macro_load.txt
 	@grep -q "^MACRO LOAD FAIL" $(OWN_FAULTS_DIR)/macro_load.txt
+
+# ============================================================================
+# Power by clock tree level
+# ============================================================================
+POWER_TABLE ?= build/signoff/meersburg_se/power/instances.tsv
+
+power-groups:
+	CHECK_DB=$(FLOW_DIR)/final.odb POWER_TABLE=$(POWER_TABLE) $(OWN_OPENROAD) scripts/power_groups.tcl
+
+# A table with one line cut short must fail on that line.
+power-groups-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)
+	awk -F'\t' -v OFS='\t' 'NR == 2 { NF = 3 } { print }' $(POWER_TABLE) > $(OWN_FAULTS_DIR)/power_table.tsv
+	! CHECK_DB=$(FLOW_DIR)/final.odb POWER_TABLE=$(OWN_FAULTS_DIR)/power_table.tsv \
+	  $(OWN_OPENROAD) scripts/power_groups.tcl > $(OWN_FAULTS_DIR)/power_groups.txt
+	@grep "^POWER GROUPS" $(OWN_FAULTS_DIR)/power_groups.txt
+	@grep -q "^POWER GROUPS FAIL: unparsed line" $(OWN_FAULTS_DIR)/power_groups.txt
 
 # ============================================================================
 # Cell counts
