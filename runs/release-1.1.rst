@@ -197,7 +197,34 @@ the final database of run trunk-r4, which is the same database, into a
 folder of their own, to write that script; the tables it printed there
 equal those of this run.
 
-5. Not checked
+5. Power by clock tree level
+============================
+
+After the run, ``make power-groups`` (scripts/power_groups.tcl, added at
+commit d60c682) grouped the sign-off power check's instance table of this
+run by the level of each cell in the clock network of its final database.
+The table below is its output, rounded.
+
+==================================  =========  ==========
+Group                               Cells      Power (mW)
+==================================  =========  ==========
+Hub, branches and taps              21         0.467
+Unit and open gates                 0          0.000
+Leaf trees                          1,140      13.503
+Fine and SRAM clock gates           2,113      3.748
+Registers on the free clock         458        2.193
+Registers behind gates              7,691      0.763
+Audio clock tree and registers      70         0.005
+Logic and other cells               115,173    0.272
+Macros                              8          0.065
+Total                               126,674    21.016
+==================================  =========  ==========
+
+The leaf trees, which run in every core cycle, draw 64% of the block's
+power. The release has no unit gates, so every leaf tree and fine gate is
+on the free clock.
+
+6. Not checked
 ==============
 
 The sign-off command did not check density (its DRC note), and its lock
