@@ -722,3 +722,133 @@ builder. Each row gives the failing case in that form, the fix now in section
        the state SRAM port (section 12.2). No port list changes.
      - The unit testbenches and the testbench runs, which are those of
        release 1.1. Not yet run on the new RTL.
+
+7. Review of the clock power section
+====================================
+
+Section 12 of the specification, as first written from the plan, was read
+against the requirements and the released design's RTL, documents and
+sign-off data by a reader with no part in it, before any RTL was changed.
+The cases worked through were a hop, a tap load, a weight load and its
+refusal, the readbacks, each reset alone in mid-traffic with an access in
+the first cycle after it, scan shift and capture, and the layout and power
+figures. No simulation or flow run was made for the review. The findings
+are below, and the fixes are in section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - With release 1.1's placement a twin at every tap for every unit
+       gives 86 twins with 1 to 140 leaf cells each, so the tree builder
+       makes trees of one to five levels below them. On release 1.1's
+       worst setup path a level costs 0.111 to 0.147 ns at slow. The
+       ``warp_fir`` twins at ``clock_tap_9`` and ``clock_tap_10`` have 2
+       leaf cells each and the one at ``clock_tap_15`` 129, and the tap
+       ring runs between them with no logic. Two or three levels more put
+       skew over 0.6 ns and take as much off fast-corner hold.
+     - serious
+     - Every twin's leaf tree is built to the same number of levels, with
+       buffers added to the shallow ones, and the flow reports each sink's
+       count of cells below its tap, which must be equal (section 12.4).
+     - The depth report after the clock tree, the skew script after the
+       clock tree and on the routed database, and hold at both corners in
+       both modes. Not yet run.
+   * - C2
+     - The section did not place the test clock multiplexer. In mode shift
+       the audio-domain flops run on core_clk through it, and a twin level
+       in front of the core flops alone changes shift-mode hold between
+       audio and core flops on the chains, where release 1.1 already has
+       ``sample_data_10`` 0.5 ns after the mean arrival.
+     - minor
+     - The multiplexer takes the top open gate's clock and sits at the
+       level of the fine gates (section 12.4).
+     - Shift-mode hold at the fast corner and the shift-mode port skew in
+       the sign-off run. Not yet run.
+   * - C3
+     - The engine already has a fine gate named ``unit_gate`` (the GRU
+       update stage, 9 twins in release 1.1), so a script that finds unit
+       gates by name would take it for the unit gate, and an activity count
+       would read about 128 cycles a hop.
+     - minor
+     - The fine gate is renamed ``update_gate`` (section 12.3). The
+       grouping script also takes a unit gate only where it sits on a tap.
+     - ``make power-groups`` on release 1.1 finds no unit gates (runs
+       release-1.1 record, section 5). Elaboration of the new RTL.
+   * - C4
+     - The engine's row counted all 525 cycles of the band analysis, but
+       the port serves 96 requests in that time, each 3 to 4 cycles open,
+       so a correct design gives about 1,550 cycles, 19% under the first
+       figure of 1,900, while an enable left open through the analysis
+       gives about 1,910 and fits best. The output filter gives 36 cycles
+       a pass and 34 for the load, 610 and not 630.
+     - minor
+     - The rows read 1,550 and 610 (section 12.7). The over-open engine
+       enable, 23% over its row, must fail.
+     - The activity check on the workload run, with that over-open enable
+       planted as a fault. Not yet run.
+   * - C5
+     - The budget allowed about 30 fine gates on the open clock, but the
+       configuration port has 94 gate twins and the engine's open part 20,
+       0.20 mW and not 0.05. The gates' 3.75 mW in release 1.1 is almost
+       all internal power of the clock pins, not output switching, and the
+       tree builder's 323 load cells were not placed in any row.
+     - minor
+     - The budget counts 114 gates and reads about 4.0 mW. Section 12.1
+       says where the gates' power goes and counts the load cells with the
+       leaf trees.
+     - The sign-off power check's ``power_mw`` on the workload run,
+       grouped by ``make power-groups``. Not yet run.
+   * - C6
+     - Section 9 says every register bank with an enable is clock-gated,
+       and the requirements ask for clock gating throughout, but the section
+       did not say what form an explicit load enable takes. About 290
+       registers of release 1.1 in the gated units load every cycle.
+     - minor
+     - A load enable is a condition in the RTL, a hold multiplexer for a
+       wide register, and the register stays behind its unit gate, so
+       every register of a gated unit is clock-gated (sections 9 and 12.3).
+     - The register-keeping synthesis and the utilization check (51.5% to
+       52.5%). Not yet run.
+   * - C7
+     - The enable budget took the twin's clock 0.8 ns ahead of the launch
+       and left out clock-to-output. On release 1.1's worst path the
+       register is 0.97 ns below its tap, so the lead is about 1.3 ns, the
+       clock-to-output 0.715 ns, and the weight path's twins at 15 taps are
+       up to about 2.9 mm apart.
+     - weakness
+     - The derivation uses 1.3 ns, 0.7 ns and 2.9 mm and still leaves about
+       5 ns for the OR tree and wire (section 12.5).
+     - The clock gating checks at slow in the sign-off run. Not yet run.
+   * - C8
+     - The gate's typical table gives 140 ps at about 32.3 fF, 2.3 fF over
+       the 30 fF bound, and release 1.1's worst leaf net extracted at 33.6
+       fF. A bound on an estimate at placement can extract over 32 fF.
+     - weakness
+     - The flow's estimate must not read below the extracted load, and its
+       script gives the estimate and margin. The sign-off slew at typical
+       must stay at or below 140 ps (section 12.5).
+     - The sign-off clock-pin slew at typical. Not yet run.
+   * - C9
+     - The section said the first hop after a reset clears the SRAMs, but
+       they are cleared in the 256 cycles after every core reset, before
+       any hop.
+     - note
+     - Corrected with a reference to section 6.3 (section 12.7).
+     - None needed.
+   * - C10
+     - ``warp_line.tap_read_value`` has no reset and loaded every cycle
+       from ``tap_state``, which a core reset clears. With the gate closed
+       during the reset it keeps its old value, where the copy forced open
+       and release 1.1 read 0 from the first edge in reset, so the lockstep
+       run fails a design that passes the trace comparison.
+     - weakness
+     - Every unit enable includes the unit's reset being applied (section
+       12.3).
+     - The lockstep run on the core_reset run. Not yet run.

@@ -742,7 +742,8 @@ domain is clocked from core_clk through the test clock multiplexer, and each
 reset synchronizer passes its reset pin straight through. Clock gates are
 ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``. Every register
 bank with an enable is clock-gated: delay-line state, tap registers, lanes,
-capture registers and parameter registers.
+capture registers and parameter registers. From release 1.2 every register
+of a gated unit is also behind its unit gate (section 12).
 
 10. Floorplan
 =============
@@ -1170,8 +1171,8 @@ give its values cycle for cycle.
 12.1 Release 1.1
 ----------------
 
-Release 1.1 draws 21.0 mW in the workload run, and 17.7 mW of it is clock
-power (run release-1.1, commit 066fc11). The table below groups the sign-off
+Release 1.1 draws 21.0 mW in the workload run, and the power check counts
+17.7 mW of it as clock power (run release-1.1, commit 066fc11). The table below groups the sign-off
 power check's instance table of that run by the level of each cell in the
 clock network (``make power-groups``). Every fine clock gate sits on a tree
 that runs in every core cycle, although every unit is idle for more than
@@ -1192,8 +1193,10 @@ Logic and other cells               115,173    0.27        fill, tap and diode c
 Macros                              8          0.07
 ==================================  =========  ==========  ==================================
 
-A buffer of the leaf trees draws about 18 uW and a fine gate about 1.8 uW,
-most of it the switching of its output net. The units' busy cycles per hop
+A buffer of the leaf trees draws about 18 uW, most of it the switching of
+its output net, and a fine gate about 1.8 uW, almost all of it the internal
+power of its clock pin. The 323 load cells that the tree builder adds to
+balance its trees are counted with the leaf trees. The units' busy cycles per hop
 of 57,600 core cycles are given in section 12.7.
 
 12.2 Unit clock gates
@@ -1248,6 +1251,17 @@ value can differ from its current one. A one-cycle strobe's register is
 enabled while its input or its output is high, a counter while it runs,
 and a register cleared by a level input (for example a flag cleared while
 ``engine_busy`` is low) while the flag is set and the level clears it.
+Every unit enable also includes the unit's reset being applied, so a
+register without a reset that follows a register cleared by the reset (for
+example the delay line's ``tap_read_value``) loads during the reset as it
+did in release 1.1.
+
+An explicit load enable is written in the RTL as a condition on the
+register's assignment. A one-bit strobe's register needs no multiplexer,
+because its enable is redundant where the gate is open. A wider register
+gets a hold multiplexer in front of it. It stays behind the unit gate, so
+every register of a gated unit is clock-gated, by a fine gate or by its
+unit gate, and a leaf buffer drives its clock pin as in release 1.1.
 
 The unit enable is therefore exact by construction. It is formed from the
 unit's own registers and its inputs, never from a register that needs the
@@ -1256,6 +1270,10 @@ opens the gate through the load enables that it drives. The state SRAM port
 sits behind the engine's gate, whose enable includes the band analysis's
 ``band_request``. The asynchronous resets act whether the gate is open or
 not.
+
+The engine's fine gate of the GRU update stage, which release 1.1 named
+``unit_gate``, is renamed ``update_gate``, so the name belongs to the unit
+gates alone.
 
 The values at every port are those of release 1.1, cycle for cycle, for
 the same inputs. A register whose load enable is missing from the unit
@@ -1270,7 +1288,7 @@ in the open share of section 12.7.
 The tree builder does not balance gated trees against the ungated sinks of
 a tap (run record of the release 1.1 clock tree). The depth is therefore
 equal by structure. Every core_clk register and macro clock pin sits at the
-same number of cells below its tap.
+same number of cells below its tap, as the table below gives.
 
 =======  ============================================================
 Level    Cell
@@ -1284,7 +1302,18 @@ n + 2    register clock pin or SRAM clock pin
 
 Registers of a unit that are not behind a fine gate get a leaf buffer for
 each group, as the free registers did in release 1.1. The test clock
-multiplexer stays on core_clk.
+multiplexer takes the top open gate's clock and sits at level n + 1, so in
+mode shift the audio-domain flops stand as deep below their tap as the core
+flops.
+
+The twins of one tap feed from 1 to about 140 leaf cells each, so the tree
+builder alone would give a twin with a few leaf cells a tree of one level
+and one with 130 a tree of four. A difference of one level is 0.11 to 0.15
+ns at the slow corner, and the skew limit leaves 0.115 ns above release
+1.1's 0.485 ns. Every twin's leaf tree is therefore built to the same
+number of levels n - 1, with buffers added to the shallow ones. After the
+clock tree the flow reports each sink's count of cells below its tap, and
+every core_clk register and macro clock pin must have the same count.
 
 12.5 Layout
 -----------
@@ -1299,16 +1328,22 @@ the trunk stage draws them.
 
 A fine gate's group is bounded by its load, at most 30 fF of clock pins and
 wire at the typical corner, instead of a count of five registers. The
-gate reaches the 150 ps clock-pin slew limit at about 35 fF (section 10.6),
+gate's typical table gives about 4 ps per fF and 140 ps at about 32 fF,
 and release 1.1's worst clock pin, 144.12 ps, was on a gate with five
-registers spread over 75 um (32 to 35 fF). At 30 fF the slew stays below
-140 ps, which keeps 10 ps to the limit.
+registers spread over 75 um (33.6 fF extracted, 18.9 fF of it wire). The
+flow bounds its estimate of the load at grouping, pins from Liberty and
+wire from the group's spread, and its estimate must not read below the
+extracted load, so the flow's script gives the estimate and the margin it
+takes. The sign-off slew at the typical corner must stay at or below 140
+ps, which keeps 10 ps to the limit.
 
-The enable of a unit gate reaches its twins over up to about 2 mm of
-buffered wire. Its clock gating check is met against the twin's clock,
-which arrives about 0.8 ns before the leaf clock that launches the enable's
-registers. The enable therefore has about 8.68 - 0.8 - 0.26 = 7.6 ns less
-the gate's setup time, which leaves about 5 ns for its OR tree and wire.
+The enable of a unit gate reaches its twins over up to about 2.9 mm of
+buffered wire (the weight path's twins at 15 taps). Its clock gating check
+is met against the twin's clock, which arrives about 1.3 ns before the leaf
+clock that launches the enable's registers (release 1.1's worst path has
+its register 0.97 ns below the tap). With a clock-to-output time of about
+0.7 ns, the enable has about 8.68 - 1.3 - 0.26 - 0.7 = 6.4 ns less the
+gate's setup time, which leaves about 5 ns for its OR tree and wire.
 
 Skew is measured on the placed database after the clock tree, before any
 routing, and again on the routed database. It must stay within 0.6 ns over
@@ -1329,13 +1364,13 @@ Part                                           Power (mW)  Derivation
 Hub, branches and taps                         0.5         as in release 1.1
 Clock pins of the twins                        0.1         about 80 twins, 1.5 uW each
 Open trees and their leaf buffers              0.6         about 35 buffers at 18 uW
-Registers and fine gates on the open clock     0.9         about 170 registers at 4.8 uW,
-                                                           about 30 gates at 1.8 uW
+Registers and fine gates on the open clock     1.0         about 170 registers at 4.8 uW,
+                                                           114 gates at 1.75 uW
 Gated trees and fine gates                     0.5         650 buffers and 2,100 gates at
                                                            3% of their release 1.1 power
 Gated registers                                0.8         as in release 1.1
 Logic, audio clock and macros                  0.35        as in release 1.1
-Total                                          about 3.8   limit 5.0 (``power_mw``)
+Total                                          about 4.0   limit 5.0 (``power_mw``)
 =============================================  ==========  =================================
 
 The limit is the figure ``power_mw`` of the sign-off power check on the
@@ -1357,11 +1392,12 @@ Unit gate            Derivation                                             Cycl
 ===================  =====================================================  ==============
 ``warp_line``        16 sample passes of 36 cycles (input register to       1,090
                      ``pass_done``), 512 tap reads of the band analysis
-``warp_fir``         16 passes of 37 cycles (first product to               630
-                     ``result_valid``), one tap load of 33 cycles
+``warp_fir``         16 passes of 36 cycles (cycles 1 to 36), one tap       610
+                     load of 34 cycles
 ``band_analysis``    525 cycles of the analysis and its strobes             530
-``nn_engine``        the analysis's state SRAM traffic within its 525       1,900
-                     cycles, the network pass to the last gain (1,382)
+``nn_engine``        96 state SRAM requests of the analysis (32 mean        1,550
+                     reads, 64 writes) at 3 to 4 cycles each, the network
+                     pass to the last gain (1,382)
 ``mac_lane``         1,294 stream words, the last group's unload and        1,350
                      result shifts
 ``weight_path``      1,294 stream words through three register stages       1,300
@@ -1369,10 +1405,12 @@ Unit gate            Derivation                                             Cycl
                      32 gains during the network pass, the target send
 ===================  =====================================================  ==============
 
-The first hop after a reset also clears the state and history SRAMs
-(section 6.3), and weight loads and readbacks open the weight path, the
-engine and the coefficient unit outside the hop's work. These are not in
-the table and are counted apart.
+The state and history SRAMs are cleared in the 256 cycles after every core
+reset (section 6.3), before any hop, and weight loads and readbacks open
+the weight path, the engine and the coefficient unit outside the hops'
+work. These are not in the table. An engine enable left open through the
+whole band analysis would read about 1,910 cycles, 23% over its row, and
+must fail the check.
 
 12.8 Verification
 -----------------
