@@ -44,16 +44,27 @@ module meersburg_se #(
   // ==========================================================================
   logic audio_clock;
   logic core_reset_n;
+  logic open_clk;
+
+  // The ports, the reset synchronizer and the test clock stay on an
+  // always-open gate, so that they sit as deep below the clock taps as the
+  // registers behind the units' own gates.
+  clock_gate open_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
 
   clock_mux audio_clock_mux (
     .functional_clk (audio_clk),
-    .test_clk       (core_clk),
+    .test_clk       (open_clk),
     .test_mode      (test_mode),
     .clk_out        (audio_clock)
   );
 
   reset_sync core_reset_sync (
-    .clk       (core_clk),
+    .clk       (open_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
@@ -190,7 +201,7 @@ module meersburg_se #(
   pcm_port u_pcm_port (
     .audio_clk      (audio_clock),
     .audio_rst_n    (audio_rst_n),
-    .core_clk       (core_clk),
+    .core_clk       (open_clk),
     .core_rst_n     (core_rst_n),
     .core_reset_n   (core_reset_n),
     .test_mode      (test_mode),
@@ -413,7 +424,7 @@ module meersburg_se #(
   // Configuration port
   // ==========================================================================
   cfg_port u_cfg_port (
-    .clk                   (core_clk),
+    .clk                   (open_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (scan_en),
     .req_valid             (cfg_req_valid),
