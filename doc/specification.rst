@@ -1263,7 +1263,10 @@ gets a hold multiplexer in front of it. It stays behind the unit gate, so
 every register of a gated unit is clock-gated, by a fine gate or by its
 unit gate, and a leaf buffer drives its clock pin as in release 1.1.
 
-The unit enable is therefore exact by construction. It is formed from the
+The unit enable may take a term that covers several load enables in place
+of them, such as a running flag for enables that are high only while the
+unit runs, where an assertion or the logic shows the cover. The unit
+enable is therefore exact by construction. It is formed from the
 unit's own registers and its inputs, never from a register that needs the
 closed clock to change. Every input that a unit samples, strobe or level,
 opens the gate through the load enables that it drives. The state SRAM port
@@ -1401,8 +1404,9 @@ Unit gate            Derivation                                             Cycl
 ``mac_lane``         1,294 stream words, the last group's unload and        1,350
                      result shifts
 ``weight_path``      1,294 stream words through three register stages       1,300
-``coef_unit``        1,809 to 2,035 cycles of the coefficient work, the     2,100
-                     32 gains during the network pass, the target send
+``coef_unit``        2,035 cycles of the coefficient work at release        2,100
+                     shift 3 (1,809 at shift 0), the 32 gains during the
+                     network pass, the target send
 ===================  =====================================================  ==============
 
 The state and history SRAMs are cleared in the 256 cycles after every core

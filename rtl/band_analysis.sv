@@ -33,6 +33,19 @@ module band_analysis (
   localparam logic [4:0] CAPTURE_TAP  = READ_TAP + 5'(READ_LATENCY + 1);
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_clk;
+  logic unit_enable;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   logic       sweep;
@@ -46,7 +59,7 @@ module band_analysis (
 
   assign finish = post_active & (post_step == 3'd7) & ~sweep;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep       <= 1'b0;
       pair        <= '0;
@@ -84,8 +97,10 @@ module band_analysis (
         post_step <= post_step + 3'd1;
       end
 
-      last_write <= finish;
-      done       <= last_write;
+      if (finish | last_write)
+        last_write <= finish;
+      if (last_write | done)
+        done <= last_write;
     end
   end
 
@@ -131,13 +146,13 @@ module band_analysis (
   );
 
   clock_gate sweep_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (sweep | multiply_valid | add_valid),
     .test_enable (test_enable),
     .gated_clk   (sweep_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
       multiply_first <= 1'b0;
@@ -147,13 +162,23 @@ module band_analysis (
       add_last       <= 1'b0;
       sum_valid      <= 1'b0;
     end else begin
-      multiply_valid <= sweep;
-      multiply_first <= tap == 5'd0;
-      multiply_last  <= tap == 5'd31;
-      add_valid      <= multiply_valid;
-      add_first      <= multiply_first;
-      add_last       <= multiply_last;
-      sum_valid      <= add_valid & add_last;
+      if (sweep | multiply_valid)
+        multiply_valid <= sweep;
+      if (multiply_valid | add_valid)
+        add_valid <= multiply_valid;
+      if ((add_valid & add_last) | sum_valid)
+        sum_valid <= add_valid & add_last;
+
+      // The position flags hold between sweeps. A stale flag reaches only
+      // the sums ahead of the first valid position, which restarts them.
+      if (sweep) begin
+        multiply_first <= tap == 5'd0;
+        multiply_last  <= tap == 5'd31;
+      end
+      if (multiply_valid) begin
+        add_first <= multiply_first;
+        add_last  <= multiply_last;
+      end
     end
   end
 
@@ -183,7 +208,7 @@ module band_analysis (
   logic [38:0] magnitude_odd;
 
   clock_gate magnitude_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (sum_valid),
     .test_enable (test_enable),
     .gated_clk   (magnitude_clk)
@@ -208,14 +233,14 @@ module band_analysis (
   assign capture_odd  = sweep & (tap == CAPTURE_TAP + 5'd1);
 
   clock_gate mean_even_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_even),
     .test_enable (test_enable),
     .gated_clk   (mean_even_clk)
   );
 
   clock_gate mean_odd_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_odd),
     .test_enable (test_enable),
     .gated_clk   (mean_odd_clk)
@@ -258,7 +283,7 @@ module band_analysis (
   assign mean      = post_odd ? mean_odd : mean_even;
 
   clock_gate post_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (post_active),
     .test_enable (test_enable),
     .gated_clk   (post_clk)
@@ -342,19 +367,21 @@ module band_analysis (
   assign post_band = {pair - 4'd1, post_odd};
 
   clock_gate port_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (access),
     .test_enable (test_enable),
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_request <= 1'b0;
       state_write   <= 1'b0;
     end else begin
-      state_request <= access;
-      state_write   <= write_feature | write_mean;
+      if (access | state_request)
+        state_request <= access;
+      if (write_feature | write_mean | state_write)
+        state_write <= write_feature | write_mean;
     end
   end
 
@@ -372,6 +399,16 @@ module band_analysis (
   end
 
   // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // Terms covered by those below, such as state_write and the fine gate
+  // enables, are left out. The reset term lets the unit load while the core
+  // reset is applied, as it did on the free clock.
+  assign unit_enable = start | sweep | multiply_valid | add_valid | sum_valid
+                     | post_active | last_write | done | state_request
+                     | ~rst_n;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
   logic working;
@@ -380,6 +417,9 @@ module band_analysis (
 
   start_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
     !(start && working));
+
+  write_with_request : assert property (@(posedge clk) disable iff (!rst_n)
+    !(state_write && !state_request));
 
   mean_sign_extended : assert property (@(posedge clk) disable iff (!rst_n)
     !(capture_even || capture_odd) || state_read_data[31:16] == {16{state_read_data[15]}});

@@ -44,6 +44,19 @@ module coef_unit (
   input  logic [15:0] history_read_data_m
 );
 
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_enable;
+  logic unit_clk;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_LIMIT,
@@ -106,6 +119,7 @@ module coef_unit (
   logic               limit_clk2;
   logic               limit_valid1;
   logic               limit_valid2;
+  logic               limit_load;
   logic signed [16:0] excess_next;
   logic signed [7:0]  lower_next;
   logic [4:0]         limit_index1;
@@ -123,26 +137,27 @@ module coef_unit (
   // Below the knee the result is max(G, floor), which lies in 8 bits.
   assign excess_next = $signed(gain_value) - 17'($signed(limit_knee));
   assign lower_next  = 8'(($signed(gain_value) < 16'($signed(limit_floor))) ? 16'($signed(limit_floor)) : $signed(gain_value));
+  assign limit_load  = gain_valid | limit_valid1 | limit_valid2;
 
   clock_gate limit_gate1 (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (gain_valid),
     .test_enable (test_enable),
     .gated_clk   (limit_clk1)
   );
 
   clock_gate limit_gate2 (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (limit_valid1),
     .test_enable (test_enable),
     .gated_clk   (limit_clk2)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_valid1 <= 1'b0;
       limit_valid2 <= 1'b0;
-    end else begin
+    end else if (limit_load) begin
       limit_valid1 <= gain_valid;
       limit_valid2 <= limit_valid1;
     end
@@ -199,6 +214,8 @@ module coef_unit (
   logic       sum_pending;
   logic       diff_pending;
   logic       c_aligned;
+  logic       running;
+  logic       sequence_load;
 
   assign age_last  = 3'((4'd1 << release_shift) - 4'd1);
   assign issuing   = gap == 4'd0;
@@ -210,7 +227,12 @@ module coef_unit (
   // cycle. This happens only after the last term of h_31.
   assign advance = (phase == PHASE_RECURSION) & issuing & ~(recip_due & term_turn);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // In idle with done low, gap and the division slot have already settled
+  // (idle_settled), so the sequence loads only on start.
+  assign running       = phase != PHASE_IDLE;
+  assign sequence_load = start | running | done;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= PHASE_IDLE;
       gap           <= '0;
@@ -222,7 +244,7 @@ module coef_unit (
       recip_delay   <= '0;
       recip_index   <= '0;
       done          <= 1'b0;
-    end else begin
+    end else if (sequence_load) begin
       done <= 1'b0;
       if (recip_pending && recip_delay != 2'd0) begin
         recip_delay <= recip_delay - 2'd1;
@@ -365,12 +387,18 @@ module coef_unit (
   logic       read_last1;
   logic       read_last2;
   logic       read_last3;
+  logic       clear_load;
+  logic       release_last;
+  logic       release_clear;
+  logic       pin_load;
+  logic       tag_load;
 
   // A hop owns the history from its start to its last release read, so a
   // readback in that window returns the hop's new values.
   assign history_busy   = engine_busy & ~released;
   assign release_issue  = (phase == PHASE_RELEASE) & issuing;
   assign readback_issue = history_read_request & ~readback_pending & ~history_busy & ~clearing & ~limit_valid2 & ~release_issue;
+  assign release_last   = release_issue & (count_k == 6'd31) & (count_i == age_last);
 
   always_comb begin
     port_access  = 1'b1;
@@ -391,7 +419,11 @@ module coef_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clear, release and readback flags
+  assign clear_load    = clearing | ~history_clear_done;
+  assign release_clear = released & ~engine_busy;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing           <= 1'b1;
       clear_address      <= '0;
@@ -399,17 +431,19 @@ module coef_unit (
       released           <= 1'b0;
       readback_pending   <= 1'b0;
     end else begin
-      if (clearing) begin
-        clear_address <= clear_address + 8'd1;
+      if (clear_load) begin
+        if (clearing) begin
+          clear_address <= clear_address + 8'd1;
+        end
+        if (clearing && clear_address == 8'd255) begin
+          clearing <= 1'b0;
+        end
+        history_clear_done <= ~clearing;
       end
-      if (clearing && clear_address == 8'd255) begin
-        clearing <= 1'b0;
-      end
-      history_clear_done <= ~clearing;
 
-      if (!engine_busy) begin
+      if (release_clear) begin
         released <= 1'b0;
-      end else if (release_issue && count_k == 6'd31 && count_i == age_last) begin
+      end else if (engine_busy && release_last) begin
         released <= 1'b1;
       end
 
@@ -423,17 +457,19 @@ module coef_unit (
 
   // Port registers
   clock_gate port_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_access),
     .test_enable (test_enable),
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pin_load = port_access | history_enable;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_enable <= 1'b0;
       history_write  <= 1'b0;
-    end else begin
+    end else if (pin_load) begin
       history_enable <= port_access;
       history_write  <= port_write;
     end
@@ -447,14 +483,18 @@ module coef_unit (
   assign history_write_mask = '1;
 
   clock_gate macro_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (history_enable),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
   );
 
   // Read tags, port stage to capture stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read_first and read_last are used only beside read_release3, so they
+  // load with the tags and hold stale values in between.
+  assign tag_load = release_issue | read_release1 | read_release2 | read_release3 | readback_issue | read_readback1 | read_readback2 | history_read_ack;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_release1    <= 1'b0;
       read_release2    <= 1'b0;
@@ -468,7 +508,7 @@ module coef_unit (
       read_last1       <= 1'b0;
       read_last2       <= 1'b0;
       read_last3       <= 1'b0;
-    end else begin
+    end else if (tag_load) begin
       read_release1    <= release_issue;
       read_release2    <= read_release1;
       read_release3    <= read_release2;
@@ -486,7 +526,7 @@ module coef_unit (
 
   // The macro's clock-to-output leaves no room for logic before this register.
   clock_gate capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_release2 | read_readback2),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -520,7 +560,7 @@ module coef_unit (
   assign smoothed_valid = read_release3 & read_last3;
 
   clock_gate release_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_release3),
     .test_enable (test_enable),
     .gated_clk   (release_clk)
@@ -570,7 +610,7 @@ module coef_unit (
   end
 
   clock_gate h_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (h_step),
     .test_enable (test_enable),
     .gated_clk   (h_clk)
@@ -612,7 +652,7 @@ module coef_unit (
   assign c_in       = sum_write ? sum_hold : diff_write ? diff_hold : c_ring[0];
 
   clock_gate c_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (c_step),
     .test_enable (test_enable),
     .gated_clk   (c_clk)
@@ -624,7 +664,7 @@ module coef_unit (
     c_ring[32] <= c_in;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_place      <= '0;
       sum_count    <= '0;
@@ -658,14 +698,14 @@ module coef_unit (
   // c_n from a_n and c_(32-n) from a_(32-n), the latter one cycle later
   // when sum_count already reads n + 1
   clock_gate sum_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (result_kind == SLOT_SUM),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
   clock_gate diff_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (result_kind == SLOT_DIFFERENCE),
     .test_enable (test_enable),
     .gated_clk   (diff_clk)
@@ -688,21 +728,23 @@ module coef_unit (
   // second send repeats the targets.
   logic       target_clk;
   logic [5:0] target_next;
+  logic       target_load;
 
   assign target_next = target_send ? 6'd0 : target_index + 6'd1;
   assign streaming   = target_send | (target_valid & (target_index != 6'd32));
+  assign target_load = target_send | target_valid;
 
   clock_gate target_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (streaming),
     .test_enable (test_enable),
     .gated_clk   (target_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       target_valid <= 1'b0;
-    end else begin
+    end else if (target_load) begin
       target_valid <= streaming;
     end
   end
@@ -867,8 +909,13 @@ module coef_unit (
   logic               product_add;
   logic signed [45:0] acc_base;
   logic signed [22:0] even_sum;
+  logic               slot_busy;
+  logic               slot_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slot_busy = (fetch_kind != SLOT_NONE) | (operand_kind != SLOT_NONE) | (product_kind != SLOT_NONE) | (result_kind != SLOT_NONE);
+  assign slot_load = (issue_kind != SLOT_NONE) | slot_busy;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_kind   <= SLOT_NONE;
       fetch_load   <= 1'b0;
@@ -884,7 +931,7 @@ module coef_unit (
       product_wide <= 1'b0;
       result_kind  <= SLOT_NONE;
       result_wide  <= 1'b0;
-    end else begin
+    end else if (slot_load) begin
       fetch_kind   <= issue_kind;
       fetch_load   <= issue_load;
       fetch_save   <= issue_save;
@@ -904,7 +951,7 @@ module coef_unit (
 
   // Fetch
   clock_gate fetch_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue_kind != SLOT_NONE),
     .test_enable (test_enable),
     .gated_clk   (fetch_clk)
@@ -930,7 +977,7 @@ module coef_unit (
   end
 
   clock_gate operand_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_kind != SLOT_NONE),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -953,7 +1000,7 @@ module coef_unit (
   logic [45:0] product_carry;
 
   clock_gate partial_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (operand_kind != SLOT_NONE),
     .test_enable (test_enable),
     .gated_clk   (partial_clk)
@@ -1021,7 +1068,7 @@ module coef_unit (
   end
 
   clock_gate acc_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (product_kind != SLOT_NONE),
     .test_enable (test_enable),
     .gated_clk   (acc_clk)
@@ -1032,7 +1079,7 @@ module coef_unit (
   end
 
   clock_gate even_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (product_save),
     .test_enable (test_enable),
     .gated_clk   (even_clk)
@@ -1090,7 +1137,7 @@ module coef_unit (
   logic latest_clk;
 
   clock_gate latest_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((result_kind == SLOT_EXP) | (result_kind == SLOT_RECIP)),
     .test_enable (test_enable),
     .gated_clk   (latest_clk)
@@ -1103,6 +1150,14 @@ module coef_unit (
   function automatic logic [45:0] carry(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
     return {(a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]), 1'b0};
   endfunction
+
+  // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // Slot issue, the ring turns and the ring places change only while running
+  // or with a slot in flight, so sequence_load and slot_busy stand in for
+  // their enables.
+  assign unit_enable = ~rst_n | limit_load | sequence_load | clear_load | release_clear | pin_load | tag_load | slot_busy | target_load;
 
   // ==========================================================================
   // Assertions
@@ -1124,6 +1179,9 @@ module coef_unit (
 
   hold_written : assert property (@(posedge clk) disable iff (!rst_n)
     !(((result_kind == SLOT_SUM) && sum_pending) || ((result_kind == SLOT_DIFFERENCE) && diff_pending)));
+
+  idle_settled : assert property (@(posedge clk) disable iff (!rst_n)
+    !(phase == PHASE_IDLE && (gap != 4'd0 || recip_pending)));
 
   release_alone : assert property (@(posedge clk) disable iff (!rst_n)
     !(release_issue && (clearing || limit_valid2)));

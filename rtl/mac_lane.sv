@@ -26,6 +26,19 @@ module mac_lane (
   // the same cycle as the next row's load_bias copies the finished sum.
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_clk;
+  logic unit_enable;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Operand registers
   // ==========================================================================
   logic              operand_clk;
@@ -37,7 +50,7 @@ module mac_lane (
   logic              shift_q;
 
   clock_gate operand_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load_bias | accumulate),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -48,17 +61,21 @@ module mac_lane (
     activation_q <= activation;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_bias_q  <= 1'b0;
       accumulate_q <= 1'b0;
       unload_q     <= 1'b0;
       shift_q      <= 1'b0;
     end else begin
-      load_bias_q  <= load_bias;
-      accumulate_q <= accumulate;
-      unload_q     <= unload;
-      shift_q      <= shift;
+      if (load_bias | load_bias_q)
+        load_bias_q <= load_bias;
+      if (accumulate | accumulate_q)
+        accumulate_q <= accumulate;
+      if (unload | unload_q)
+        unload_q <= unload;
+      if (shift | shift_q)
+        shift_q <= shift;
     end
   end
 
@@ -74,7 +91,7 @@ module mac_lane (
   assign bias_term = {{9{weight_q[7]}}, weight_q, 7'd0};
 
   clock_gate accumulator_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load_bias_q | accumulate_q),
     .test_enable (test_enable),
     .gated_clk   (accumulator_clk)
@@ -94,7 +111,7 @@ module mac_lane (
   logic [23:0] result;
 
   clock_gate result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (unload_q | shift_q),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
@@ -108,6 +125,15 @@ module mac_lane (
   end
 
   assign result_out = result;
+
+  // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // The reset term lets the lane load while the core reset is applied, as it
+  // did on the free clock.
+  assign unit_enable = load_bias | accumulate | unload | shift
+                     | load_bias_q | accumulate_q | unload_q | shift_q
+                     | ~rst_n;
 
   // ==========================================================================
   // Assertions

@@ -130,6 +130,30 @@ module nn_engine #(
   } hop_state_t;
 
   // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic unit_enable;
+  logic unit_clk;
+  logic open_clk;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // The sequencer, the deadline counters and the hop parameters run on an
+  // always-open gate, so that they sit as deep below the clock taps as the
+  // registers behind the unit gate.
+  clock_gate open_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clk   (open_clk)
+  );
+
+  // ==========================================================================
   // Hop sequencer
   // ==========================================================================
   hop_state_t hop_state;
@@ -143,7 +167,7 @@ module nn_engine #(
   assign hop_sample    = hop_end & pass_done & (hop_state == HOP_IDLE);
   assign network_begin = (hop_state == HOP_ANALYSIS) & analysis_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_state      <= HOP_IDLE;
       engine_busy    <= 1'b0;
@@ -199,7 +223,7 @@ module nn_engine #(
 
   // The tap load must follow the pass of the sample after the hop's last
   // sample, whichever of that pass and the coefficient unit ends first.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n)
       next_pass_seen <= 1'b0;
     else if (hop_state == HOP_IDLE)
@@ -210,7 +234,7 @@ module nn_engine #(
 
   // hop parameters
   clock_gate parameter_gate (
-    .clk         (clk),
+    .clk         (open_clk),
     .enable      (hop_sample),
     .test_enable (test_enable),
     .gated_clk   (parameter_clk)
@@ -246,7 +270,7 @@ module nn_engine #(
 
   // hop_count runs from cycle 0 of every sample while the engine is idle,
   // and keeps running through the hop's work once that sample ends a hop.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_count <= '0;
       hop_count     <= '0;
@@ -266,7 +290,7 @@ module nn_engine #(
   // A hop whose next sample comes more than 3,700 cycles after its last one
   // (an audio reset or a paused stream) gives no ramp figure, because its tap
   // load has to wait for that sample.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n)
       stream_paused <= 1'b0;
     else if (hop_state == HOP_IDLE)
@@ -278,7 +302,7 @@ module nn_engine #(
   assign pass_figure = final_state_write;
   assign ramp_figure = (hop_state == HOP_TAP_LOAD) & tap_load_done & ~stream_paused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_valid     <= 1'b0;
       pass_cycles_valid <= 1'b0;
@@ -291,21 +315,21 @@ module nn_engine #(
   end
 
   clock_gate latency_gate (
-    .clk         (clk),
+    .clk         (open_clk),
     .enable      (result_valid),
     .test_enable (test_enable),
     .gated_clk   (latency_clk)
   );
 
   clock_gate pass_gate (
-    .clk         (clk),
+    .clk         (open_clk),
     .enable      (pass_figure),
     .test_enable (test_enable),
     .gated_clk   (pass_clk)
   );
 
   clock_gate ramp_gate (
-    .clk         (clk),
+    .clk         (open_clk),
     .enable      (ramp_figure),
     .test_enable (test_enable),
     .gated_clk   (ramp_clk)
@@ -335,7 +359,7 @@ module nn_engine #(
   logic [7:0] load_address;
   logic       stream_begin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_run   <= 1'b0;
       load_index <= '0;
@@ -408,7 +432,7 @@ module nn_engine #(
   end
 
   clock_gate stream_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stream_run | stream_begin),
     .test_enable (test_enable),
     .gated_clk   (stream_clk)
@@ -454,26 +478,35 @@ module nn_engine #(
   logic [2:0] lane_group;
   logic [6:0] lane_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         step_run[i] <= 1'b0;
       end
     end else begin
-      step_run[0] <= stream_run;
-      step_run[1] <= step_run[0];
-      step_run[2] <= step_run[1];
+      if (stream_run | step_run[0])
+        step_run[0] <= stream_run;
+      if (step_run[0] | step_run[1])
+        step_run[1] <= step_run[0];
+      if (step_run[1] | step_run[2])
+        step_run[2] <= step_run[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    step_kind[0]  <= stream_kind;
-    step_group[0] <= stream_group;
-    step_word[0]  <= stream_word;
+  // Each stage's word loads only behind a running stage, because it is read
+  // only while its own run flag is set.
+  always_ff @(posedge unit_clk) begin
+    if (stream_run) begin
+      step_kind[0]  <= stream_kind;
+      step_group[0] <= stream_group;
+      step_word[0]  <= stream_word;
+    end
     for (int i = 1; i < 3; i++) begin
-      step_kind[i]  <= step_kind[i-1];
-      step_group[i] <= step_group[i-1];
-      step_word[i]  <= step_word[i-1];
+      if (step_run[i-1]) begin
+        step_kind[i]  <= step_kind[i-1];
+        step_group[i] <= step_group[i-1];
+        step_word[i]  <= step_word[i-1];
+      end
     end
   end
 
@@ -591,7 +624,7 @@ module nn_engine #(
   assign pop        = lane_run & drain_active & (~drain_aligned | (lane_word == due_word));
   assign shift_next = pop & (drain_lane != 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_kind   <= KIND_GATE;
@@ -614,24 +647,31 @@ module nn_engine #(
   result_t    pop_result  [3];
   logic [5:0] pop_index   [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         pop_stage[i] <= 1'b0;
       end
     end else begin
-      pop_stage[0] <= pop;
-      pop_stage[1] <= pop_stage[0];
-      pop_stage[2] <= pop_stage[1];
+      if (pop | pop_stage[0])
+        pop_stage[0] <= pop;
+      if (pop_stage[0] | pop_stage[1])
+        pop_stage[1] <= pop_stage[0];
+      if (pop_stage[1] | pop_stage[2])
+        pop_stage[2] <= pop_stage[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    pop_result[0] <= drain_result;
-    pop_index[0]  <= drain_unit;
+  always_ff @(posedge unit_clk) begin
+    if (pop) begin
+      pop_result[0] <= drain_result;
+      pop_index[0]  <= drain_unit;
+    end
     for (int i = 1; i < 3; i++) begin
-      pop_result[i] <= pop_result[i-1];
-      pop_index[i]  <= pop_index[i-1];
+      if (pop_stage[i-1]) begin
+        pop_result[i] <= pop_result[i-1];
+        pop_index[i]  <= pop_index[i-1];
+      end
     end
   end
 
@@ -654,7 +694,7 @@ module nn_engine #(
   end
 
   clock_gate activation_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accumulate_next),
     .test_enable (test_enable),
     .gated_clk   (activation_clk)
@@ -664,17 +704,21 @@ module nn_engine #(
     lane_activation <= activation_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_load_bias  <= 1'b0;
       lane_accumulate <= 1'b0;
       lane_unload     <= 1'b0;
       lane_shift      <= 1'b0;
     end else begin
-      lane_load_bias  <= load_bias_next;
-      lane_accumulate <= accumulate_next;
-      lane_unload     <= unload_next;
-      lane_shift      <= shift_next;
+      if (load_bias_next | lane_load_bias)
+        lane_load_bias <= load_bias_next;
+      if (accumulate_next | lane_accumulate)
+        lane_accumulate <= accumulate_next;
+      if (unload_next | lane_unload)
+        lane_unload <= unload_next;
+      if (shift_next | lane_shift)
+        lane_shift <= shift_next;
     end
   end
 
@@ -688,7 +732,7 @@ module nn_engine #(
   logic        result_clk;
 
   clock_gate result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pop_stage[2]),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
@@ -722,7 +766,7 @@ module nn_engine #(
   assign table_index_next = table_saturated ? 7'd127 : table_low[6:0];
 
   clock_gate magnitude_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (result_valid_q),
     .test_enable (test_enable),
     .gated_clk   (magnitude_clk)
@@ -742,7 +786,7 @@ module nn_engine #(
   assign gain_next = result_valid_q & (result_kind_q == RESULT_GAIN);
 
   clock_gate gain_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (gain_next),
     .test_enable (test_enable),
     .gated_clk   (gain_clk)
@@ -827,7 +871,7 @@ module nn_engine #(
   assign sigmoid_sum = 9'd128 + 9'($signed(tanh_value));
 
   clock_gate value_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (magnitude_valid),
     .test_enable (test_enable),
     .gated_clk   (value_clk)
@@ -842,22 +886,26 @@ module nn_engine #(
     value_index <= magnitude_index;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid_q  <= 1'b0;
       magnitude_valid <= 1'b0;
       value_valid     <= 1'b0;
       gain_valid      <= 1'b0;
     end else begin
-      result_valid_q  <= pop_stage[2];
-      magnitude_valid <= result_valid_q & (result_kind_q != RESULT_GAIN);
-      value_valid     <= magnitude_valid;
-      gain_valid      <= gain_next;
+      if (pop_stage[2] | result_valid_q)
+        result_valid_q <= pop_stage[2];
+      if (result_valid_q | magnitude_valid)
+        magnitude_valid <= result_valid_q & (result_kind_q != RESULT_GAIN);
+      if (magnitude_valid | value_valid)
+        value_valid <= magnitude_valid;
+      if (gain_next | gain_valid)
+        gain_valid <= gain_next;
     end
   end
 
   // ==========================================================================
-  // Unit update
+  // Update stage
   // ==========================================================================
   // Tap stage: z_j, r_j and n_j meet h_j at the ring taps. Product stage:
   // rh_j goes to the state SRAM and h'_j back into the h ring.
@@ -865,47 +913,47 @@ module nn_engine #(
   logic [7:0]        h_candidate_tap;
   logic [6:0]        z_candidate_tap;
   logic              update_fill;
-  logic              unit_next;
-  logic              unit_valid;
-  result_t           unit_kind;
-  logic [5:0]        unit_index;
-  logic [6:0]        unit_factor;
-  logic signed [8:0] unit_operand;
-  logic signed [7:0] unit_candidate;
-  logic              unit_clk;
+  logic              update_next;
+  logic              update_valid;
+  result_t           update_kind;
+  logic [5:0]        update_index;
+  logic [6:0]        update_factor;
+  logic signed [8:0] update_operand;
+  logic signed [7:0] update_candidate;
+  logic              update_clk;
 
   assign update_fill = value_valid & (value_kind == RESULT_UPDATE);
-  assign unit_next   = value_valid & (value_kind != RESULT_UPDATE);
+  assign update_next = value_valid & (value_kind != RESULT_UPDATE);
 
-  clock_gate unit_gate (
-    .clk         (clk),
-    .enable      (unit_next),
+  clock_gate update_gate (
+    .clk         (unit_clk),
+    .enable      (update_next),
     .test_enable (test_enable),
-    .gated_clk   (unit_clk)
+    .gated_clk   (update_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge update_clk) begin
     if (value_kind == RESULT_RESET) begin
-      unit_factor  <= value_q[6:0];
-      unit_operand <= 9'($signed(h_reset_tap));
+      update_factor  <= value_q[6:0];
+      update_operand <= 9'($signed(h_reset_tap));
     end else begin
-      unit_factor  <= z_candidate_tap;
-      unit_operand <= 9'($signed(h_candidate_tap)) - 9'(value_q);
+      update_factor  <= z_candidate_tap;
+      update_operand <= 9'($signed(h_candidate_tap)) - 9'(value_q);
     end
-    unit_candidate <= value_q;
-    unit_kind      <= value_kind;
-    unit_index     <= value_index;
+    update_candidate <= value_q;
+    update_kind      <= value_kind;
+    update_index     <= value_index;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
-      unit_valid <= 1'b0;
-    else
-      unit_valid <= unit_next;
+      update_valid <= 1'b0;
+    else if (update_next | update_valid)
+      update_valid <= update_next;
   end
 
-  logic signed [16:0] unit_product;
-  logic signed [9:0]  unit_scaled;
+  logic signed [16:0] update_product;
+  logic signed [9:0]  update_scaled;
   logic signed [9:0]  candidate_sum;
   logic signed [7:0]  h_new;
   logic               reset_write;
@@ -913,9 +961,9 @@ module nn_engine #(
   logic               h_replace_moving;
   logic               h_replace_still;
 
-  assign unit_product  = $signed({1'b0, unit_factor}) * unit_operand;
-  assign unit_scaled   = 10'(unit_product >>> 7);
-  assign candidate_sum = 10'(unit_candidate) + unit_scaled;
+  assign update_product = $signed({1'b0, update_factor}) * update_operand;
+  assign update_scaled  = 10'(update_product >>> 7);
+  assign candidate_sum  = 10'(update_candidate) + update_scaled;
 
   always_comb begin
     if (candidate_sum > 10'sd127)
@@ -929,8 +977,8 @@ module nn_engine #(
   // Between the tap stage and this stage h_j has moved one place towards
   // the head if the ring turned, and it moves once more at the end of this
   // cycle if the ring turns again, so h'_j goes in where h_j lands.
-  assign reset_write      = unit_valid & (unit_kind == RESULT_RESET);
-  assign h_replace        = unit_valid & (unit_kind == RESULT_CANDIDATE);
+  assign reset_write      = update_valid & (update_kind == RESULT_RESET);
+  assign h_replace        = update_valid & (update_kind == RESULT_CANDIDATE);
   assign h_replace_moving = h_replace & h_rotate;
   assign h_replace_still  = h_replace & ~h_rotate;
 
@@ -942,22 +990,28 @@ module nn_engine #(
   logic       x_load;
   logic       h_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         load_stage[i] <= 1'b0;
       end
     end else begin
-      load_stage[0] <= load_read;
-      load_stage[1] <= load_stage[0];
-      load_stage[2] <= load_stage[1];
+      if (load_read | load_stage[0])
+        load_stage[0] <= load_read;
+      if (load_stage[0] | load_stage[1])
+        load_stage[1] <= load_stage[0];
+      if (load_stage[1] | load_stage[2])
+        load_stage[2] <= load_stage[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    load_is_h[0] <= load_index >= 7'd32;
-    load_is_h[1] <= load_is_h[0];
-    load_is_h[2] <= load_is_h[1];
+  always_ff @(posedge unit_clk) begin
+    if (load_read)
+      load_is_h[0] <= load_index >= 7'd32;
+    if (load_stage[0])
+      load_is_h[1] <= load_is_h[0];
+    if (load_stage[1])
+      load_is_h[2] <= load_is_h[1];
   end
 
   assign x_load = load_stage[2] & ~load_is_h[2];
@@ -968,7 +1022,7 @@ module nn_engine #(
   logic       x_clk;
 
   clock_gate x_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (x_load | x_rotate),
     .test_enable (test_enable),
     .gated_clk   (x_clk)
@@ -989,14 +1043,14 @@ module nn_engine #(
   logic       h_still_clk;
 
   clock_gate h_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (h_load | h_rotate),
     .test_enable (test_enable),
     .gated_clk   (h_clk)
   );
 
   clock_gate h_still_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (h_load | h_rotate | h_replace_still),
     .test_enable (test_enable),
     .gated_clk   (h_still_clk)
@@ -1035,7 +1089,7 @@ module nn_engine #(
   logic       z_clk;
 
   clock_gate z_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (update_fill | z_rotate),
     .test_enable (test_enable),
     .gated_clk   (z_clk)
@@ -1071,7 +1125,7 @@ module nn_engine #(
   logic        capture_clk;
 
   // clear after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active     <= 1'b1;
       clear_address    <= '0;
@@ -1105,8 +1159,8 @@ module nn_engine #(
       port_address = candidate_address;
     end else if (reset_write) begin
       port_write   = 1'b1;
-      port_address = {2'b11, unit_index};
-      port_data    = {{24{unit_scaled[7]}}, unit_scaled[7:0]};
+      port_address = {2'b11, update_index};
+      port_data    = {{24{update_scaled[7]}}, update_scaled[7:0]};
     end else if (state_writeback) begin
       port_write   = 1'b1;
       port_address = 8'(lane_word - 7'd1);
@@ -1117,7 +1171,7 @@ module nn_engine #(
   end
 
   // port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_enable      <= 1'b0;
       state_write       <= 1'b0;
@@ -1128,26 +1182,34 @@ module nn_engine #(
       readback_macro    <= 1'b0;
       state_read_ack    <= 1'b0;
     end else begin
-      state_enable      <= port_access;
-      state_write       <= port_write;
-      capture_pending   <= state_enable & ~state_write;
-      final_state_write <= final_writeback;
-      readback_pending  <= readback_issue | (readback_pending & ~state_read_ack);
-      readback_port     <= readback_issue;
-      readback_macro    <= readback_port;
-      state_read_ack    <= readback_macro;
+      if (port_access | state_enable)
+        state_enable <= port_access;
+      if (port_write | state_write)
+        state_write <= port_write;
+      if (state_enable | capture_pending)
+        capture_pending <= state_enable & ~state_write;
+      if (final_writeback | final_state_write)
+        final_state_write <= final_writeback;
+      if (readback_issue | readback_pending)
+        readback_pending <= readback_issue | (readback_pending & ~state_read_ack);
+      if (readback_issue | readback_port)
+        readback_port <= readback_issue;
+      if (readback_port | readback_macro)
+        readback_macro <= readback_port;
+      if (readback_macro | state_read_ack)
+        state_read_ack <= readback_macro;
     end
   end
 
   clock_gate address_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_access),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
   );
 
   clock_gate data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_write),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
@@ -1166,7 +1228,7 @@ module nn_engine #(
 
   // macro clock
   clock_gate state_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (state_enable),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
@@ -1174,7 +1236,7 @@ module nn_engine #(
 
   // read capture at the macro pins
   clock_gate capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_pending),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -1186,6 +1248,22 @@ module nn_engine #(
 
   assign band_read_data  = state_capture;
   assign state_read_data = state_capture;
+
+  // ==========================================================================
+  // Unit gate enable
+  // ==========================================================================
+  // The reset term keeps the gated registers clocked through a core reset,
+  // as the free clock did. A readback request opens the gate also while a
+  // running hop holds it off, which adds at most the idle cycles of the band
+  // analysis to that hop.
+  assign unit_enable = ~rst_n | clear_active | band_request | analysis_done | state_read_request |
+                       load_run | load_stage[0] | load_stage[1] | load_stage[2] |
+                       stream_run | step_run[0] | step_run[1] | step_run[2] |
+                       lane_load_bias | lane_accumulate | lane_unload | lane_shift |
+                       pop_stage[0] | pop_stage[1] | pop_stage[2] |
+                       result_valid_q | magnitude_valid | gain_valid | value_valid | update_valid |
+                       state_enable | state_write | capture_pending | final_state_write |
+                       readback_pending | readback_port | readback_macro | state_read_ack;
 
   // ==========================================================================
   // Assertions

@@ -26,6 +26,19 @@ module warp_fir (
   localparam int LAST_TAP = TAPS - 1;
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_enable;
+  logic unit_clk;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Taps and steps
   // ==========================================================================
   // Taps and steps form rings that turn by one for every section output
@@ -63,7 +76,7 @@ module warp_fir (
   assign step_next         = target_valid ? 17'(target_difference >>> 4) : step[0];
 
   clock_gate ring_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (section_valid | target_valid),
     .test_enable (test_enable),
     .gated_clk   (ring_clk)
@@ -95,7 +108,7 @@ module warp_fir (
   assign last_section = section_valid & (section_index == 6'(LAST_TAP));
   assign last_target  = target_valid & (target_index == 6'(LAST_TAP));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp_count    <= '0;
       tap_load_done <= 1'b0;
@@ -105,7 +118,8 @@ module warp_fir (
       else if (last_section && ramping)
         ramp_count <= ramp_count - 5'd1;
 
-      tap_load_done <= last_target;
+      if (target_valid || tap_load_done)
+        tap_load_done <= last_target;
     end
   end
 
@@ -124,7 +138,7 @@ module warp_fir (
   logic               sum_ready;
 
   clock_gate product_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (section_valid),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
@@ -134,7 +148,7 @@ module warp_fir (
     product <= tap[0] * $signed(section_value);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
@@ -142,11 +156,17 @@ module warp_fir (
       sum_ready     <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
-      product_valid <= section_valid;
-      product_first <= section_valid & (section_index == 6'd0);
-      product_last  <= last_section;
-      sum_ready     <= product_valid & product_last;
-      result_valid  <= sum_ready;
+      if (section_valid || product_valid) begin
+        product_valid <= section_valid;
+        product_first <= section_valid & (section_index == 6'd0);
+        product_last  <= last_section;
+      end
+
+      if (product_valid || sum_ready)
+        sum_ready <= product_valid & product_last;
+
+      if (sum_ready || result_valid)
+        result_valid <= sum_ready;
     end
   end
 
@@ -155,7 +175,7 @@ module warp_fir (
   assign accumulator_base = product_first ? 49'sd524288 : accumulator;
 
   clock_gate accumulate_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (product_valid),
     .test_enable (test_enable),
     .gated_clk   (accumulate_clk)
@@ -175,7 +195,7 @@ module warp_fir (
   assign overflow_low  = accumulator[48] && accumulator[47:35] != '1;
 
   clock_gate result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (sum_ready),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
@@ -191,6 +211,15 @@ module warp_fir (
   end
 
   // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // sum_ready and result_valid hold the gate open in cycles 35 and 36, after
+  // the last product, because the output holding register and result_valid
+  // load there.
+  assign unit_enable = ~rst_n | section_valid | target_valid | product_valid | sum_ready | result_valid |
+                       tap_load_done;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
   // tap loads only between passes
@@ -198,5 +227,9 @@ module warp_fir (
 
   // target index in range
   assert property (@(posedge clk) disable iff (!rst_n) !target_valid || target_index <= 6'(LAST_TAP));
+
+  // product flags rest between passes
+  product_stage_rest : assert property (@(posedge clk) disable iff (!rst_n)
+    section_valid || product_valid || {product_first, product_last} == '0);
 
 endmodule

@@ -32,6 +32,19 @@ module warp_line (
   localparam int LAST_STEP = SECTIONS + 1;
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_enable;
+  logic unit_clk;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Pass control
   // ==========================================================================
   logic       running;
@@ -39,17 +52,21 @@ module warp_line (
   logic       accept;
   logic       last_step;
   logic       section_turn;
+  logic       pass_enable;
 
   assign accept    = sample_valid & ~running;
   assign last_step = running & (step == 6'(LAST_STEP));
   assign section_turn = running & (step <= 6'(SECTIONS));
   assign pass_busy = running;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample strobe to pass_done
+  assign pass_enable = sample_valid | running | pass_done;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= '0;
-    end else begin
+    end else if (pass_enable) begin
       if (accept)
         running <= 1'b1;
       else if (last_step)
@@ -71,7 +88,7 @@ module warp_line (
   logic [3:0] sample_count;
 
   clock_gate accept_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept),
     .test_enable (test_enable),
     .gated_clk   (accept_clk)
@@ -98,7 +115,7 @@ module warp_line (
   end
 
   // events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_start     <= 1'b0;
       pass_done      <= 1'b0;
@@ -106,7 +123,7 @@ module warp_line (
       sample_dropped <= 1'b0;
       section_valid  <= 1'b0;
       section_index  <= '0;
-    end else begin
+    end else if (pass_enable) begin
       pass_start     <= accept;
       pass_done      <= last_step;
       hop_end        <= last_step & (sample_count == 4'hF);
@@ -128,7 +145,7 @@ module warp_line (
   logic signed [23:0] current;
 
   clock_gate ring_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (running & ~pass_start),
     .test_enable (test_enable),
     .gated_clk   (ring_clk)
@@ -145,9 +162,24 @@ module warp_line (
     end
   end
 
+  // tap reads
+  // The band analysis gives no read strobe, so the register loads while the
+  // index or its last value is nonzero, which covers every change of index.
+  // It also loads while the ring turns, in the cycle after, and while the
+  // reset clears the ring without a clock.
+  logic index_nonzero;
+  logic last_index_nonzero;
+  logic read_enable;
+
+  assign index_nonzero = tap_read_index[4:0] != 5'd0;
+  assign read_enable   = ~rst_n | running | pass_done | index_nonzero | last_index_nonzero;
+
   // Only t_0 to t_31 are read, so the top index bit is not decoded.
-  always_ff @(posedge clk) begin
-    tap_read_value <= tap_state[{1'b0, tap_read_index[4:0]}];
+  always_ff @(posedge unit_clk) begin
+    if (read_enable) begin
+      tap_read_value     <= tap_state[{1'b0, tap_read_index[4:0]}];
+      last_index_nonzero <= index_nonzero;
+    end
   end
 
   // ==========================================================================
@@ -193,7 +225,7 @@ module warp_line (
   assign feed_final_carry  = carry(feed_merged_sum, feed_merged_carry, feed_lower_carry);
 
   clock_gate feed_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (running),
     .test_enable (test_enable),
     .gated_clk   (feed_clk)
@@ -260,7 +292,7 @@ module warp_line (
 
   // current tap t_(k-1), held through step 0
   clock_gate current_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept | (running & ~pass_start)),
     .test_enable (test_enable),
     .gated_clk   (current_clk)
@@ -281,6 +313,13 @@ module warp_line (
   end
 
   assign section_value = current;
+
+  // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // The fine gates open only within pass_enable, and read_enable includes
+  // the reset.
+  assign unit_enable = pass_enable | read_enable;
 
   // ==========================================================================
   // Digit recoding and partial products
@@ -329,5 +368,14 @@ module warp_line (
   function automatic logic [32:0] carry(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
     return {(a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]), 1'b0};
   endfunction
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  pass_registers_rest : assert property (@(posedge clk) disable iff (!rst_n)
+    pass_enable || {pass_start, hop_end, sample_dropped, section_valid, step, section_index} == '0);
+
+  read_register_current : assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable || tap_read_value == tap_state[{1'b0, tap_read_index[4:0]}]);
 
 endmodule

@@ -45,6 +45,19 @@ module weight_path #(
   // N returns read_ack in cycle N+4.
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  logic unit_clk;
+  logic unit_enable;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Access selection
   // ==========================================================================
   logic       read_pending;
@@ -73,7 +86,8 @@ module weight_path #(
   // ==========================================================================
   // Macro ports and capture registers
   // ==========================================================================
-  logic [63:0] capture [MACROS];
+  logic [63:0]       capture [MACROS];
+  logic [MACROS-1:0] macro_busy;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic        access;
@@ -96,20 +110,29 @@ module weight_path #(
                   | (read_issue & (read_macro == 3'(m)));
 
     // port registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q        <= 1'b0;
         write_q         <= 1'b0;
         capture_pending <= 1'b0;
       end else begin
-        enable_q        <= access;
-        write_q         <= write_access;
-        capture_pending <= enable_q & ~write_q;
+        if (access | enable_q)
+          enable_q <= access;
+        if (write_access | write_q)
+          write_q <= write_access;
+        if ((enable_q & ~write_q) | capture_pending)
+          capture_pending <= enable_q & ~write_q;
       end
     end
 
+    // write_q is never set without enable_q
+    assign macro_busy[m] = enable_q | capture_pending;
+
+    write_with_enable : assert property (@(posedge clk) disable iff (!rst_n)
+      !(write_q && !enable_q));
+
     clock_gate address_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (access),
       .test_enable (test_enable),
       .gated_clk   (address_clk)
@@ -120,7 +143,7 @@ module weight_path #(
     end
 
     clock_gate data_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_access),
       .test_enable (test_enable),
       .gated_clk   (data_clk)
@@ -135,7 +158,7 @@ module weight_path #(
 
     // macro clock
     clock_gate macro_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (enable_q),
       .test_enable (test_enable),
       .gated_clk   (macro_clk[m])
@@ -150,7 +173,7 @@ module weight_path #(
     // Nothing may sit between the macro outputs and this register, because
     // the read data arrives about 6.5 ns after the macro clock.
     clock_gate capture_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (capture_pending),
       .test_enable (test_enable),
       .gated_clk   (capture_clk)
@@ -175,22 +198,28 @@ module weight_path #(
   logic [LANES*8-1:0]       bank_word [BANKS];
   logic                     select_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid_port    <= 1'b0;
       stream_valid_macro   <= 1'b0;
       stream_valid_capture <= 1'b0;
     end else begin
-      stream_valid_port    <= stream_valid;
-      stream_valid_macro   <= stream_valid_port;
-      stream_valid_capture <= stream_valid_macro;
+      if (stream_valid | stream_valid_port)
+        stream_valid_port <= stream_valid;
+      if (stream_valid_port | stream_valid_macro)
+        stream_valid_macro <= stream_valid_port;
+      if (stream_valid_macro | stream_valid_capture)
+        stream_valid_capture <= stream_valid_macro;
     end
   end
 
-  always_ff @(posedge clk) begin
-    bank_port    <= stream_bank;
-    bank_macro   <= bank_port;
-    bank_capture <= bank_macro;
+  always_ff @(posedge unit_clk) begin
+    if (stream_valid)
+      bank_port <= stream_bank;
+    if (stream_valid_port)
+      bank_macro <= bank_port;
+    if (stream_valid_macro)
+      bank_capture <= bank_macro;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -200,7 +229,7 @@ module weight_path #(
   end
 
   clock_gate select_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stream_valid_capture),
     .test_enable (test_enable),
     .gated_clk   (select_clk)
@@ -222,7 +251,7 @@ module weight_path #(
   logic       read_data_clk;
   logic [63:0] read_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending       <= 1'b0;
       read_valid_port    <= 1'b0;
@@ -230,24 +259,32 @@ module weight_path #(
       read_valid_capture <= 1'b0;
       read_ack           <= 1'b0;
     end else begin
-      read_pending       <= read_issue | (read_pending & ~read_ack);
-      read_valid_port    <= read_issue;
-      read_valid_macro   <= read_valid_port;
-      read_valid_capture <= read_valid_macro;
-      read_ack           <= read_valid_capture;
+      if (read_issue | read_pending)
+        read_pending <= read_issue | (read_pending & ~read_ack);
+      if (read_issue | read_valid_port)
+        read_valid_port <= read_issue;
+      if (read_valid_port | read_valid_macro)
+        read_valid_macro <= read_valid_port;
+      if (read_valid_macro | read_valid_capture)
+        read_valid_capture <= read_valid_macro;
+      if (read_valid_capture | read_ack)
+        read_ack <= read_valid_capture;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_select_port    <= {read_macro, read_address[0]};
-    read_select_macro   <= read_select_port;
-    read_select_capture <= read_select_macro;
+  always_ff @(posedge unit_clk) begin
+    if (read_issue)
+      read_select_port <= {read_macro, read_address[0]};
+    if (read_valid_port)
+      read_select_macro <= read_select_port;
+    if (read_valid_macro)
+      read_select_capture <= read_select_macro;
   end
 
   assign read_word = capture[read_select_capture[3:1]];
 
   clock_gate read_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_valid_capture),
     .test_enable (test_enable),
     .gated_clk   (read_data_clk)
@@ -261,6 +298,19 @@ module weight_path #(
   end
 
   // ==========================================================================
+  // Unit enable
+  // ==========================================================================
+  // The gate opens on read_request rather than read_issue. Both give the
+  // same cycles, because the other terms of read_issue are in the enable
+  // too, and the request keeps the AND out of the enable path. read_pending
+  // is high from the issue to read_ack and covers the readback stages. The
+  // reset term lets the unit load while the core reset is applied, as it did
+  // on the free clock.
+  assign unit_enable = stream_valid | stream_valid_port | stream_valid_macro
+                     | stream_valid_capture | load_valid | read_request
+                     | read_pending | (|macro_busy) | ~rst_n;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
   load_outside_stream : assert property (@(posedge clk) disable iff (!rst_n)
@@ -271,5 +321,8 @@ module weight_path #(
 
   load_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     !load_valid || load_macro < 3'(MACROS));
+
+  read_stages_pending : assert property (@(posedge clk) disable iff (!rst_n)
+    !((read_valid_port || read_valid_macro || read_valid_capture || read_ack) && !read_pending));
 
 endmodule
