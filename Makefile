@@ -12,6 +12,7 @@ all: place
 -include flow/flow.mk
 -include flow/handoff.mk
 include scripts/checks.mk
+include scripts/gating.mk
 
 # ============================================================================
 # Verification

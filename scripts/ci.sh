@@ -32,6 +32,16 @@ done
 
 # testbench, the same runs with the core strobes probed, and mutants
 step probe bash tb/probe.sh
+
+# unit clock gate checks and their faults, on 4 threads beside the flow
+mkdir -p build/gating
+gating=(trace-compare lockstep activity gating-faults)
+for check in "${gating[@]}"; do
+  start=$SECONDS
+  if make "$check" > "build/gating/$check.log" 2>&1; then result=pass; else result=FAIL; fi
+  echo "$result $((SECONDS - start))" > "build/gating/$check.result"
+done &
+gating_checks=$!
 step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "${CI_JOBS:-8}"
 
@@ -42,6 +52,11 @@ step rules make rules
 step rule-fault make rule-fault
 step floorplan make check-floorplan
 step floorplan-fault make -j 4 check-floorplan-fault
+
+wait "$gating_checks" || true
+for check in "${gating[@]}"; do
+  step "$check" bash -c "tail -n 4 build/gating/$check.log; cat build/gating/$check.result; grep -q '^pass ' build/gating/$check.result"
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
