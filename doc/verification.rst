@@ -246,39 +246,95 @@ planted fault also ties off the count.
 The records of these checks are in runs/own-checks.rst. Flat timing across a
 hierarchy does not apply, because the block is one level.
 
+4.1 Unit clock gates
+--------------------
+
+The unit clock gates of specification section 12 must leave every port as
+it was in release 1.1 and must open only when their unit works. Three
+checks cover them, each with planted faults that it must fail on.
+
+==============================  =========================================  =========================================
+Check                           What it compares                           Bad input (``make gating-faults``)
+==============================  =========================================  =========================================
+``make trace-compare``          every top-level port in every core cycle   each of the 20 ports changed in one
+                                of the eleven testbench runs and the       cycle of the workload trace; one term
+                                three probe runs, against the traces of    (``shift_q``) removed from the lanes'
+                                release 1.1 in tests/cases/release-1.1     unit enable
+``make lockstep``               every output of the 22 unit instances in   the same removed term
+                                every core cycle of the workload and both
+                                reset runs, against a copy with every
+                                ``unit_gate`` enable tied high
+``make activity``               each unit gate's open cycles in every      one lane's gate held open; the engine's
+                                full hop of the workload run, against      gate open through the band analysis
+                                specification 12.7 within 20%              (23% over); the two mutants below
+==============================  =========================================  =========================================
+
+The reference traces are written by ``make trace-reference`` from the RTL
+of commit 066fc11 and committed as generated files. A bound monitor writes
+every port at each falling core_clk edge, so the testbench files stay as
+they are. A change that starts and ends between two falling edges is not
+seen. The lockstep covers three runs only.
+
+At commit 5c6de64 all three checks pass. The open cycles per full hop of the
+workload run are given below, the same in both full hops except the
+coefficient unit's.
+
+===================  =============  ==============
+Unit gate            Measured       Specification
+===================  =============  ==============
+``warp_line``        1,088          1,090
+``warp_fir``         610            610
+``band_analysis``    526            530
+``nn_engine``        1,542          1,550
+``mac_lane`` (each)  1,312          1,350
+``weight_path``      1,297          1,300
+``coef_unit``        2,105, 2,106   2,100
+===================  =============  ==============
+
+Some enable terms can be removed without any of the three checks failing.
+In the engine, 25 of its 33 terms are high only in cycles that other terms
+also cover. The coefficient unit's ``release_clear`` term (finding P3) is
+needed only when a history readback arrives during the next hop's network
+pass, which no run of the testbench does. Removing it passes the trace
+comparison on all 14 runs and the lockstep on all eleven testbench runs,
+and only the coefficient unit's own bench fails. The reset term in the
+output filter changes nothing in that unit.
+
 5. What is not verified
 =======================
 
-Gate-level simulation and every check after placement have not been run
-on this design yet. Equivalence, structure and crossings passed on the
-placed database (``-D layout=8_place``). The delay line's 24-bit saturation cannot be
+Release 1.1 passed every check of the sign-off command (run release-1.1).
+The gated RTL of release 1.2 has not yet been through gate-level
+simulation, equivalence, structure, crossings or any check after
+placement. The delay line's 24-bit saturation cannot be
 reached from a cleared state while WARP is held (specification 2.1), but a
 WARP that alternates between -1 and 127/128 on every sample drives it into
 saturation within about ten samples, and the saturation run does so.
 
 Coverage and the mutants are judged by the sign-off command. The code that
 no input reaches is excluded in ``signoff/meersburg_se.toml`` with its
-reason, and every surviving mutant has a row in ``signoff/pending`` that
-explains why no test within the specification can catch it. The results of
-``--only lock,design,bench,coverage,mutants -j 4`` at 87c7d2e, with every
-run of the sign-off bench passing, are given below.
+reason, and every surviving mutant has a row in ``signoff/pending``. The
+results of ``--only lock,design,bench,coverage,mutants -j 6`` at 5c6de64,
+with every run of the sign-off bench passing, are given below.
 
 =====================================  ===========  ============
 Figure                                 Result       Bar
 =====================================  ===========  ============
-all runs together                      31.9 s       40 s
+all runs together                      38.2 s       40 s
+                                       (24 s alone)
 lines reached                          99.9%        90%
 branches reached                       99.6%        90%
-mutants caught, all                    26 of 30     26 of 30
+mutants caught, all                    28 of 30     26 of 30
 mutants caught, control logic          18 of 20     14 of 20
 =====================================  ===========  ============
 
-The same runs took 31.7 s one after another on one core of a shared
-machine, of which the crossings run took 4.2 s. The six survivors are the
-rows ``mutant_*`` of ``signoff/pending``. One of them, ``count_n`` bit 5 in
-the coefficient unit, was proved equivalent by the sign-off command before
-the last change of ``pcm_port`` and left undecided at 87c7d2e, so the count
-of all mutants sits exactly on its bar.
+The four survivors are the rows ``mutant_*`` of ``signoff/pending``. Two of
+them (the coefficient unit's sum saturation and bit 1 of ``pass_cycles``)
+were survivors in release 1.1 too, and no input within the specification
+reaches them. The other two only hold a unit gate open, which no port
+shows: ``pass_done`` inverted in the delay line's read enable, and the
+engine's ``state_enable`` held at 1. ``make activity-mutant-fault`` plants
+both and the activity check fails on each, at 57,604 open cycles in a hop.
 
 6. Known misses
 ===============

@@ -17,7 +17,8 @@ OVER_TERM  ?= hop_state == HOP_ANALYSIS
 
 .PHONY: trace-reference trace-compare lockstep activity gating-faults gating-term-rtl \
         trace-compare-fault trace-glitch-fault trace-term-fault lockstep-fault \
-        activity-fault activity-stuck-fault activity-over-fault
+        activity-fault activity-stuck-fault activity-over-fault activity-mutant-fault \
+        activity-mutant-read activity-mutant-state
 
 # ============================================================================
 # Trace comparison
@@ -71,7 +72,7 @@ lockstep-fault: gating-term-rtl
 	@grep "FAIL" $(GATING_FAULTS)/term_lockstep.txt
 	@grep -q "^[a-z_]*: FAIL, cycle [0-9]*: [^ ]*u_$(FAULT_UNIT)\.[a-z_]* (output)" $(GATING_FAULTS)/term_lockstep.txt
 
-activity-fault: activity-stuck-fault activity-over-fault
+activity-fault: activity-stuck-fault activity-over-fault activity-mutant-fault
 
 # An RTL copy with one unit gate held open must fail on that unit's count.
 activity-stuck-fault:
@@ -89,3 +90,26 @@ activity-over-fault:
 	  scripts/activity.sh > $(GATING_FAULTS)/over_activity.txt
 	@grep "^ACTIVITY" $(GATING_FAULTS)/over_activity.txt
 	@grep -q "^ACTIVITY FAIL: [^ ]*u_$(OVER_UNIT)\.unit_gate open [0-9]* cycles in a hop, +" $(GATING_FAULTS)/over_activity.txt
+
+# Two mutants that the sign-off command drew and the testbench cannot see,
+# because they only hold a unit gate open: pass_done inverted in the delay
+# line's read enable, and the engine's state_enable register held at 1.
+# They are simulated without assertions, as the sign-off mutants are, since
+# the delay line's read_register_current assertion stops the first.
+activity-mutant-fault: activity-mutant-read activity-mutant-state
+
+activity-mutant-read:   MUTANT_UNIT = warp_line
+activity-mutant-read:   MUTANT_EDIT = s/| running | pass_done | index_nonzero/| running | ~pass_done | index_nonzero/
+activity-mutant-state:  MUTANT_UNIT = nn_engine
+activity-mutant-state:  MUTANT_EDIT = s/state_enable <= port_access;/state_enable <= 1'b1;/
+
+activity-mutant-read activity-mutant-state: activity-mutant-%:
+	rm -rf $(GATING_FAULTS)/mutant_$*
+	mkdir -p $(GATING_FAULTS)/mutant_$*
+	cp -r $(GATING_SOURCE)/rtl $(GATING_SOURCE)/design.json $(GATING_FAULTS)/mutant_$*/
+	sed -i "$(MUTANT_EDIT)" $(GATING_FAULTS)/mutant_$*/rtl/$(MUTANT_UNIT).sv
+	! cmp -s $(GATING_SOURCE)/rtl/$(MUTANT_UNIT).sv $(GATING_FAULTS)/mutant_$*/rtl/$(MUTANT_UNIT).sv
+	! SOURCE_DIR=$(GATING_FAULTS)/mutant_$* BUILD_DIR=$(GATING_FAULTS)/mutant_$*_activity ACTIVITY_TABLE=$(ACTIVITY_TABLE) \
+	  TRACE_VERILATOR_FLAGS=--no-assert scripts/activity.sh > $(GATING_FAULTS)/mutant_$*.txt
+	@grep "^ACTIVITY" $(GATING_FAULTS)/mutant_$*.txt
+	@grep -q "^ACTIVITY FAIL: [^ ]*u_$(MUTANT_UNIT)\.unit_gate open [0-9]* cycles in a hop, +" $(GATING_FAULTS)/mutant_$*.txt

@@ -43,7 +43,7 @@ rtl=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name for 
 
 # Build
 # shellcheck disable=SC2086
-timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps +define+FUNCTIONAL \
+timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps +define+FUNCTIONAL ${TRACE_VERILATOR_FLAGS:-} \
   --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTITOP \
   --top-module "$top" -Mdir "$build/obj" \
