@@ -568,6 +568,7 @@ def search(net_id, tree, goal, window, penalty):
                     if not penalty:
                         continue
                     step += penalty
+                step += int(history[level][k, column])
             total = g + step
             if total < cost.get(after, 1 << 60):
                 cost[after] = total
@@ -587,6 +588,16 @@ def net_span(net):
 # near them.
 fixed_owner = {4: owner[4].copy(), 5: owner[5].copy()}
 stub_halo = {4: halo[4].copy(), 5: halo[5].copy()}
+
+# Two nets that can each reach their pins only through the other rip each
+# other up for ever. On the first tree with unit gates a leaf net of the
+# output filter and one of the audio clock, whose drivers stood 4 um apart,
+# did so 200 times in nine minutes. Every node that a net had to take
+# through another net therefore costs more from then on, so that later
+# routes of both nets look for another way.
+history = {4: numpy.zeros((track_count, column_count), numpy.int64),
+           5: numpy.zeros((track_count, column_count), numpy.int64)}
+history_step = 2 * via_cost
 
 
 def refresh_halo(nodes):
@@ -650,7 +661,10 @@ def route_net(net, penalty):
         edges.extend(zip(path, path[1:]))
         for level, column, k in path:
             around = owner[level][k - 1:k + 2, column - 1:column + 2]
-            crossed.update(int(value) for value in numpy.unique(around) if value not in (-1, net_id))
+            others = set(int(value) for value in numpy.unique(around)) - {-1, net_id}
+            if others:
+                history[level][k, column] += history_step
+            crossed.update(others)
         for node in path:
             take(net_id, *node)
 
