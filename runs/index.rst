@@ -42,6 +42,11 @@ trunk-r2           f2f9cde  sign-off      +0.454    0.00      +0.028     0      
 trunk-r3           55d069e  final         0.000     0.00      +0.017     0         n/a     51.6% / n/a
 trunk-r4           e38e37b  sign-off      +0.711    0.00      +0.015     0         0       51.6% / 61.5%
 release-1.1        066fc11  sign-off      +0.711    0.00      +0.015     0         0       51.6% / 61.5%
+gate-tree-1        -        resize        n/a       n/a       n/a        n/a       n/a     n/a / n/a
+gate-tree-4        -        resize        n/a       n/a       -0.002     n/a       n/a     n/a / n/a
+gate-tree-5        -        trunk route   n/a       n/a       n/a        n/a       n/a     n/a / n/a
+gate-tree-real     7713171  resize        +0.154    n/a       +0.015     n/a       n/a     52.0% / 61.4%
+gate-tree-real     7713171  global route  -0.020    n/a       +0.021     0         n/a     52.0% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -142,3 +147,9 @@ The release-1.1 row is ``make signoff`` and ``make handoff`` at 066fc11 from
 a clean checkout with an empty build folder (release-1.1.rst). It ended
 SIGNOFF PASS with every own check passing and all 14 hand-off views read
 back, and its final database is byte for byte that of run trunk-r4.
+
+The gate-tree rows are the trials of the clock tree with unit gates
+(unit-gates-tree.rst). Runs 1 to 5 used a provisional RTL copy and are not
+at a commit; run 5's first trunk stage was stopped after nine minutes of
+two nets ripping each other up. gate-tree-real is the committed RTL and
+flow.

@@ -24,26 +24,46 @@ step() {
   fi
 }
 
-# model and unit benches
-step model python3 model/test_model.py
+# A group of checks in the background, one after another, each leaving its
+# log and result in build/ci for the report at the end.
+background() {
+  local group=$1
+  shift
+  mkdir -p build/ci
+  for entry in "$@"; do
+    local name=${entry%%=*}
+    local start=$SECONDS
+    if bash -c "${entry#*=}" > "build/ci/$name.log" 2>&1; then result=pass; else result=FAIL; fi
+    echo "$result $((SECONDS - start))" > "build/ci/$name.result"
+  done &
+  eval "${group}_pid=$!"
+  eval "${group}_names=(${*%%=*})"
+}
+
+report() {
+  local group=$1
+  local pid names
+  eval "pid=\$${group}_pid"
+  eval "names=(\"\${${group}_names[@]}\")"
+  wait "$pid" || true
+  for name in "${names[@]}"; do
+    step "$name" bash -c "tail -n 4 build/ci/$name.log; cat build/ci/$name.result; grep -q '^pass ' build/ci/$name.result"
+  done
+}
+
+# model, unit benches and the probed testbench beside the sign-off runs
+units=()
 for bench in tb/unit/*.sh; do
-  step "unit $(basename "$bench" .sh)" bash "$bench"
+  units+=("unit-$(basename "$bench" .sh)=bash $bench")
 done
-
-# testbench, the same runs with the core strobes probed, and mutants
-step probe bash tb/probe.sh
-
-# unit clock gate checks and their faults, on 4 threads beside the flow
-mkdir -p build/gating
-gating=(trace-compare lockstep activity gating-faults)
-for check in "${gating[@]}"; do
-  start=$SECONDS
-  if make "$check" > "build/gating/$check.log" 2>&1; then result=pass; else result=FAIL; fi
-  echo "$result $((SECONDS - start))" > "build/gating/$check.result"
-done &
-gating_checks=$!
+background benches "model=python3 model/test_model.py" "${units[@]}" "probe=bash tb/probe.sh"
 step signoff-function signoff run signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "${CI_JOBS:-8}"
+report benches
+
+# unit clock gate checks and their faults, on 4 threads beside the flow
+background gating "trace-compare=make trace-compare" "lockstep=make lockstep" "activity=make activity" \
+  "gating-faults=make gating-faults"
 
 # flow through placement, then the early sign-off and the own checks
 step flow make place
@@ -52,11 +72,7 @@ step rules make rules
 step rule-fault make rule-fault
 step floorplan make check-floorplan
 step floorplan-fault make -j 4 check-floorplan-fault
-
-wait "$gating_checks" || true
-for check in "${gating[@]}"; do
-  step "$check" bash -c "tail -n 4 build/gating/$check.log; cat build/gating/$check.result; grep -q '^pass ' build/gating/$check.result"
-done
+report gating
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
