@@ -1144,7 +1144,7 @@ report, a review or a failing test, written in its commit message.
 
 
 The changes after the freeze are listed below, each with the finding that
-called for it (plan review table, section 3).
+called for it (plan review table, sections 3, 6 and 7).
 
 =======  ===========================================================  =========
 Commit   Change                                                       Finding
@@ -1158,6 +1158,11 @@ d38f05d  assertions on the weight-load BUSY check and the hop          S2, S6
 9dd8857  the audio end takes strobes only while it is ready, and the  S1
          core waits after its own reset until the audio end has seen
          it
+77b7cd7  the ports, the core reset synchronizer and the test clock    P4, C2
+         behind the top's open gate
+5c6de64  a unit gate in each gated unit with explicit load enables,   P1 to P3,
+         the engine's sequencer behind its own open gate, and its     P7, C3,
+         GRU update gate renamed ``update_gate``                      C6, C10
 =======  ===========================================================  =========
 
 The clock power table of section 12.1 reopened the freeze for the unit

@@ -30,6 +30,15 @@ runs/signoff.csv. The sign-off command's lock class did not apply in the
 release clone; run in the working checkout on the same locked copies, it
 passed (runs/release-1.1.rst, section 2).
 
+Release 1.2, which cuts the clock power with a clock gate for each unit
+(specification section 12, goal `power_mw` at most 5.0), is in progress.
+The specification section, its review (doc/design_review.rst, sections 6
+and 7), the gated RTL and the gating checks (doc/verification.rst, section
+4.1) have landed, and the clock tree stage builds the new tree
+(runs/unit-gates-tree.rst). No routed or signed-off database of release 1.2
+exists yet, so the figures below are release 1.1's, and `power_mw` stands
+in signoff/pending at release 1.1's 21.02 mW.
+
 Since release 1.0 (commit ed01ba1, not signed off: one SRAM output over its
 capacitance limit and 4,611 trunk shapes on Metal2 and Metal3 under rule 1)
 the flow draws every clock trunk net itself in a trunk stage, with a via
