@@ -43,9 +43,12 @@ proc trunk_wires_draw {block} {
         if {$open_net} {
           $encoder end
         }
-        set net [$block findNet [lindex $fields 0]]
+        # The name is taken as written, since a Tcl list would drop the
+        # backslashes of an escaped bus index (g_macro\[0\]).
+        set name [string range $line 4 end]
+        set net [$block findNet $name]
         if {$net eq "NULL"} {
-          error "trunk_wires_draw: no net [lindex $fields 0]"
+          error "trunk_wires_draw: no net $name"
         }
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
