@@ -2,11 +2,12 @@
 # eco.tcl : antenna repair on the routed database
 # ============================================================================
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage 12_route
+load_stage 12_hold
 source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 source $::env(FLOW_SCRIPTS)/trunk_keepout.tcl
+source $::env(FLOW_SCRIPTS)/trunk_wires.tcl
 set block [ord::get_db_block]
 
 # ============================================================================

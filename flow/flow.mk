@@ -52,8 +52,8 @@ $(2): $(3) $(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4)
 	$$(call stamped,$(1),$$(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl,$(FLOW_SCRIPTS)/$(1).tcl $(COMMON) $(4) $(3).stamp)
 endef
 
-.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute trunk route eco final gds \
-        timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
+.PHONY: synth floorplan scan pins grid global stitch repair place cts resize groute trunk route hold eco final gds \
+        hold timing picture rules rule-fault check-floorplan check-floorplan-fault early flow-clean \
         floorplan-fault-turn floorplan-fault-gap floorplan-fault-sliver floorplan-fault-keep-out \
         floorplan-fault-pin-edge floorplan-fault-pin-layer floorplan-fault-chain floorplan-fault-wire \
         floorplan-fault-portal floorplan-fault-edge floorplan-fault-die floorplan-fault-core \
@@ -104,6 +104,7 @@ cts:    $(FLOW_DIR)/9_cts.odb
 resize: $(FLOW_DIR)/10_resize.odb
 groute: $(FLOW_DIR)/11_groute.odb
 route:  $(FLOW_DIR)/12_route.odb
+hold:   $(FLOW_DIR)/12_hold.odb
 eco:    $(FLOW_DIR)/13_eco.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
@@ -130,10 +131,17 @@ export ROUTE_PASSES
 ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_DIR)/12_route.odb: $(FLOW_DIR)/11_trunk.odb $(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl
 	$(call stamped,route,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_SCRIPTS)/route.tcl $(COMMON) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_DIR)/11_trunk.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+# The hold stage repairs hold on the routed database's own extraction and
+# routes the nets of its new cells (flow/hold.tcl).
+# Its parasitics come from an extraction in a session of its own.
+$(FLOW_DIR)/12_route.spef: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/hold_extract.tcl $(COMMON)
+	$(call stamped,hold_extract,$(OPENROAD) $(FLOW_SCRIPTS)/hold_extract.tcl,$(FLOW_SCRIPTS)/hold_extract.tcl $(COMMON) $(FLOW_DIR)/12_route.odb.stamp)
+$(FLOW_DIR)/12_hold.odb: $(FLOW_DIR)/12_route.spef $(FLOW_SCRIPTS)/hold.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl
+	$(call stamped,hold,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/hold.tcl,$(FLOW_SCRIPTS)/hold.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_DIR)/12_route.spef.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 # The ECO stage repairs slew, capacitance and antennas on the routed
 # database and routes the touched nets again, on the router's thread count.
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_route.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl
-	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_DIR)/12_route.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/12_hold.odb $(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_SCRIPTS)/trunk_wires.tcl
+	$(call stamped,eco,$(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco.tcl $(COMMON) $(CLOCK_SCRIPTS) $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/trunk_keepout.tcl $(FLOW_SCRIPTS)/trunk_wires.tcl $(FLOW_DIR)/12_hold.odb.stamp,passes $(ROUTE_PASSES) threads $(ROUTE_THREADS))
 $(eval $(call stage,final,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/13_eco.odb,$(FLOW_SCRIPTS)/clock_nets.tcl))
 
 # KLayout streams the final DEF with the kit's layer map and cell layouts.

@@ -761,7 +761,7 @@ def keep(name, x1, y1, x2, y2):
 
 
 # Every wire is also written to a file, path by path, so that the eco
-# stage can draw it again after its antenna repair (flow/trunk_keepout.tcl).
+# stage can draw it again after its antenna repair (flow/trunk_wires.tcl).
 wire_lines = []
 
 
