@@ -121,8 +121,9 @@ The findings are listed in the table below.
      - Hold at the slow and fast corners in the first full pass, and the skew
        script. After the clock tree (run clock-tree) the SRAM clocks come
        0.48 to 0.50 ns early, skew is 0.505 ns slow and 0.225 ns fast, and hold
-       is +0.022 ns with 216 hold buffers on placement parasitics. Not yet
-       judged on extracted parasitics.
+       is +0.022 ns with 216 hold buffers on placement parasitics. On
+       extracted parasitics hold was +0.015 ns at fast in run release-1.1,
+       and +0.049 ns in run gate-r3 after its hold stage.
    * - R10
      - With 63.5 um2 for each scan flop, the first outline left 9.2 um2 for
        every other cell.
@@ -650,7 +651,8 @@ builder. Each row gives the failing case in that form, the fix now in section
        delay line and the output filter have a gate each.
      - The trace comparison against release 1.1 on every testbench and
        probe run, and the lockstep run against a copy with every unit gate
-       forced open. Not yet run on the new RTL.
+       forced open. Both pass at commit 5c6de64 and in ``make ci``
+       (verification 4.1).
    * - P2
      - The 32 ``gain_valid`` strobes reach the coefficient unit before
        ``coef_start``, and ``target_send`` after ``coef_done``, both while
@@ -664,7 +666,8 @@ builder. Each row gives the failing case in that form, the fix now in section
        load enables that it drives. The state SRAM port is behind the
        engine's own gate, whose enable includes ``band_request``.
      - The trace comparison on the workload, weights and parameters runs,
-       and the lockstep run. Not yet run on the new RTL.
+       and the lockstep run. Both pass at commit 5c6de64 (verification
+       4.1).
    * - P3
      - The coefficient unit's ``released`` flag is cleared on a clock edge
        with ``engine_busy`` low, which falls the cycle after
@@ -676,7 +679,10 @@ builder. Each row gives the failing case in that form, the fix now in section
      - As P1. The flag's load enable (``engine_busy`` low with the flag
        set) opens the gate.
      - The readback runs of the testbench in the trace comparison, and the
-       lockstep run. Not yet run on the new RTL.
+       lockstep run; both pass at commit 5c6de64. No testbench run reads
+       back during the next hop's network pass, so removing the flag's
+       term passes both, and only the coefficient unit's own bench catches
+       it (verification 4.1 and 5).
    * - P4
      - Release 1.1 reads 0.485 ns of skew at the slow corner, and its tree
        builder did not balance gated trees against a tap's ungated sinks.
@@ -691,7 +697,9 @@ builder. Each row gives the failing case in that form, the fix now in section
        is measured after the clock tree, before routing (section 12.5).
      - The skew script after the clock tree and on the routed database,
        hold at both corners in both modes in the sign-off run, and the
-       port budgets. Not yet run.
+       port budgets. Run gate-r3 (gate-route.rst): skew 0.374 ns at slow
+       and 0.206 ns at fast, hold +0.049 ns at fast after the hold stage,
+       port skew at most 0.156 ns against 0.5 (run gate-r2).
    * - P5
      - Release 1.1's worst clock pin, 144.12 ps, is on a gate with five
        registers over 75 um (32 to 35 fF). Five-register groups keep that
@@ -699,7 +707,8 @@ builder. Each row gives the failing case in that form, the fix now in section
      - minor
      - A gate's group is bounded by its load, at most 30 fF of pins and
        wire at typical (section 12.5).
-     - The sign-off clocks check, at most 140 ps at typical. Not yet run.
+     - The sign-off clocks check, at most 140 ps at typical: 118.75 ps in
+       run gate-r2, whose clock tree run gate-r3 keeps.
    * - P6
      - The delay line is also open for the band analysis's 512 tap reads
        (about 2.0% of a hop, not 1.1%), and the network datapath runs to
@@ -709,8 +718,9 @@ builder. Each row gives the failing case in that form, the fix now in section
      - minor
      - The activity check takes each unit's count from the schedule, with
        a stated tolerance (section 12.7).
-     - The activity check, seen to fail on an enable stuck open. Not yet
-       run on the new RTL.
+     - The activity check, seen to fail on an enable stuck open. Passes
+       at commit 5c6de64 and fails on its planted faults (verification
+       4.1).
    * - P7
      - The first form drove each unit's ``clk`` port from a gate in
        ``meersburg_se``. ``nn_engine`` has one clock port, and its hop
@@ -721,7 +731,8 @@ builder. Each row gives the failing case in that form, the fix now in section
        gate covers only its datapath, activation and result registers and
        the state SRAM port (section 12.2). No port list changes.
      - The unit testbenches and the testbench runs, which are those of
-       release 1.1. Not yet run on the new RTL.
+       release 1.1. All pass at commit 5c6de64 (``make ci``, and 15 of 15
+       bench items in run gate-r3).
 
 7. Review of the clock power section
 ====================================
@@ -759,7 +770,8 @@ are below, and the fixes are in section 12.
        count of cells below its tap, which must be equal (section 12.4).
      - The depth report after the clock tree, the skew script after the
        clock tree and on the routed database, and hold at both corners in
-       both modes. Not yet run.
+       both modes. Every core_clk sink at level 7 (run gate-tree-real);
+       skew and hold as P4.
    * - C2
      - The section did not place the test clock multiplexer. In mode shift
        the audio-domain flops run on core_clk through it, and a twin level
@@ -770,7 +782,8 @@ are below, and the fixes are in section 12.
      - The multiplexer takes the top open gate's clock and sits at the
        level of the fine gates (section 12.4).
      - Shift-mode hold at the fast corner and the shift-mode port skew in
-       the sign-off run. Not yet run.
+       the sign-off run: hold +0.049 ns in mode shift at fast in run
+       gate-r3, and the clocks check passed in run gate-r2.
    * - C3
      - The engine already has a fine gate named ``unit_gate`` (the GRU
        update stage, 9 twins in release 1.1), so a script that finds unit
@@ -792,7 +805,8 @@ are below, and the fixes are in section 12.
      - The rows read 1,550 and 610 (section 12.7). The over-open engine
        enable, 23% over its row, must fail.
      - The activity check on the workload run, with that over-open enable
-       planted as a fault. Not yet run.
+       planted as a fault: the fault fails it (``make gating-faults``,
+       verification 4.1).
    * - C5
      - The budget allowed about 30 fine gates on the open clock, but the
        configuration port has 94 gate twins and the engine's open part 20,
@@ -804,7 +818,8 @@ are below, and the fixes are in section 12.
        says where the gates' power goes and counts the load cells with the
        leaf trees.
      - The sign-off power check's ``power_mw`` on the workload run,
-       grouped by ``make power-groups``. Not yet run.
+       grouped by ``make power-groups``: 4.463 mW in run gate-r3, the gates
+       on the open clock 0.22 mW (specification 12.9).
    * - C6
      - Section 9 says every register bank with an enable is clock-gated,
        and the requirements ask for clock gating throughout, but the section
@@ -815,7 +830,7 @@ are below, and the fixes are in section 12.
        wide register, and the register stays behind its unit gate, so
        every register of a gated unit is clock-gated (sections 9 and 12.3).
      - The register-keeping synthesis and the utilization check (51.5% to
-       52.5%). Not yet run.
+       52.5%): 8,259 flops and a start of 52.03% in run gate-r3.
    * - C7
      - The enable budget took the twin's clock 0.8 ns ahead of the launch
        and left out clock-to-output. On release 1.1's worst path the
@@ -825,7 +840,9 @@ are below, and the fixes are in section 12.
      - weakness
      - The derivation uses 1.3 ns, 0.7 ns and 2.9 mm and still leaves about
        5 ns for the OR tree and wire (section 12.5).
-     - The clock gating checks at slow in the sign-off run. Not yet run.
+     - The clock gating checks at slow in the sign-off run. The twins'
+       enable pins are setup endpoints of the slack class, whose 39 items
+       all pass in run gate-r3 (+0.388 ns worst in func at slow).
    * - C8
      - The gate's typical table gives 140 ps at about 32.3 fF, 2.3 fF over
        the 30 fF bound, and release 1.1's worst leaf net extracted at 33.6
@@ -834,7 +851,8 @@ are below, and the fixes are in section 12.
      - The flow's estimate must not read below the extracted load, and its
        script gives the estimate and margin. The sign-off slew at typical
        must stay at or below 140 ps (section 12.5).
-     - The sign-off clock-pin slew at typical. Not yet run.
+     - The sign-off clock-pin slew at typical: 118.75 ps in run gate-r2,
+       whose clock tree run gate-r3 keeps.
    * - C9
      - The section said the first hop after a reset clears the SRAMs, but
        they are cleared in the 256 cycles after every core reset, before
@@ -851,4 +869,5 @@ are below, and the fixes are in section 12.
      - weakness
      - Every unit enable includes the unit's reset being applied (section
        12.3).
-     - The lockstep run on the core_reset run. Not yet run.
+     - The lockstep run on the core_reset run, which passes at commit
+       5c6de64 (verification 4.1).

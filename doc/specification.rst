@@ -1439,3 +1439,35 @@ Each is seen to fail on a bad input: an enable term removed, an enable
 stuck open. An enable held open is invisible at the ports, so a mutant
 that holds one open can survive the testbench, and the activity check is
 the test that catches it.
+
+12.9 Measured
+-------------
+
+The routed layout of run gate-r3 (flow at commit 514eae0) draws 4.46 mW in
+the workload run (``power_mw`` 4.463, limit 5.0), against 21.02 mW in
+release 1.1. The table below groups the sign-off power check's instance
+table of that run as section 12.1 does, with the budget of section 12.6
+beside it.
+
+==================================  =========  ==========  ==========  ==============================
+Group                               Cells      Power (mW)  Budget      Note
+==================================  =========  ==========  ==========  ==============================
+Hub, branches and taps              21         0.60        0.5         every core cycle
+Unit and open gates                 77         0.16        0.1         69 unit and 8 open twins
+Leaf trees, open clock              118        1.21        0.6         padding buffers of the open
+                                                                       twins included
+Fine gates, open clock              124        0.22        1.0         with the open registers
+Registers, open clock               108        0.53
+Leaf trees, gated clock             1,088      0.38        0.5         with the gated fine gates
+Fine gates, gated clock             2,075      0.21
+Registers, gated clock              8,102      0.83        0.8
+Audio clock tree and registers      70         0.01        0.35        with logic and macros
+Logic and other cells               114,622    0.26
+Macros                              8          0.06
+Total                               126,413    4.46        about 4.0   limit 5.0
+==================================  =========  ==========  ==========  ==============================
+
+The open-clock leaf trees draw twice their budget: every core_clk sink
+stands at level 7 below its tap (section 12.4), so an open twin with one
+or two leaves carries a chain of padding buffers that runs in every cycle.
+The gated part, 1.43 mW for 11,265 cells, is close to its budget.

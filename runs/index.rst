@@ -47,6 +47,12 @@ gate-tree-4        -        resize        n/a       n/a       -0.002     n/a    
 gate-tree-5        -        trunk route   n/a       n/a       n/a        n/a       n/a     n/a / n/a
 gate-tree-real     7713171  resize        +0.154    n/a       +0.015     n/a       n/a     52.0% / 61.4%
 gate-tree-real     7713171  global route  -0.020    n/a       +0.021     0         n/a     52.0% / n/a
+gate-r1            4f6af6a  route pass 1  n/a       n/a       n/a        0         6,457   52.0% / n/a
+gate-r2            4f6af6a  route         n/a       n/a       n/a        0         0       52.0% / n/a
+gate-r2            f5260d4  sign-off      +0.412    0.00      -0.032     0         2       52.0% / n/a
+hold trial 1       -        hold stage    n/a       n/a       n/a        n/a       n/a     52.0% / n/a
+hold trial 2       -        hold stage    +0.431    n/a       +0.041     n/a       0       52.0% / n/a
+gate-r3            514eae0  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -153,3 +159,16 @@ The gate-tree rows are the trials of the clock tree with unit gates
 at a commit; run 5's first trunk stage was stopped after nine minutes of
 two nets ripping each other up. gate-tree-real is the committed RTL and
 flow.
+
+The gate-r rows are the routed layouts with unit gates (gate-route.rst).
+Gate-r1 died with the session at 80% of the router's second pass. Gate-r2
+is 4f6af6a with the eco stage's name fix f5260d4; its sign-off failed on
+hold at 12 SRAM data inputs and on two Metal1 pads below the minimum area
+(the DRC column). The hold trials ran the hold stage on gate-r2's
+databases in a scratch folder: the first stopped on wires that extraction
+had rewritten (DRT-1010), and the second gives the stage's own extraction
+after it. Gate-r3 is the flow at 514eae0 from the route stage on; its
+figures are those of ``signoff run --record --only`` with nine classes
+(bench, size, placement, routing, power, slack, constrained, exceptions,
+sdc), whose record runs/signoff.csv holds, and the DRC column is the
+router's. Its power figure is 4.463 mW.
