@@ -699,7 +699,8 @@ builder. Each row gives the failing case in that form, the fix now in section
        hold at both corners in both modes in the sign-off run, and the
        port budgets. Run gate-r3 (gate-route.rst): skew 0.374 ns at slow
        and 0.206 ns at fast, hold +0.049 ns at fast after the hold stage,
-       port skew at most 0.156 ns against 0.5 (run gate-r2).
+       port skew at most 0.156 ns against 0.5 (run gate-r2). The same
+       figures in run release-1.2.
    * - P5
      - Release 1.1's worst clock pin, 144.12 ps, is on a gate with five
        registers over 75 um (32 to 35 fF). Five-register groups keep that
@@ -708,7 +709,8 @@ builder. Each row gives the failing case in that form, the fix now in section
      - A gate's group is bounded by its load, at most 30 fF of pins and
        wire at typical (section 12.5).
      - The sign-off clocks check, at most 140 ps at typical: 118.75 ps in
-       run gate-r2, whose clock tree run gate-r3 keeps.
+       run gate-r2, whose clock tree run gate-r3 keeps, and in run
+       release-1.2.
    * - P6
      - The delay line is also open for the band analysis's 512 tap reads
        (about 2.0% of a hop, not 1.1%), and the network datapath runs to
@@ -783,7 +785,8 @@ are below, and the fixes are in section 12.
        level of the fine gates (section 12.4).
      - Shift-mode hold at the fast corner and the shift-mode port skew in
        the sign-off run: hold +0.049 ns in mode shift at fast in run
-       gate-r3, and the clocks check passed in run gate-r2.
+       gate-r3, and the clocks check passed in runs gate-r2 and
+       release-1.2.
    * - C3
      - The engine already has a fine gate named ``unit_gate`` (the GRU
        update stage, 9 twins in release 1.1), so a script that finds unit
@@ -852,7 +855,7 @@ are below, and the fixes are in section 12.
        script gives the estimate and margin. The sign-off slew at typical
        must stay at or below 140 ps (section 12.5).
      - The sign-off clock-pin slew at typical: 118.75 ps in run gate-r2,
-       whose clock tree run gate-r3 keeps.
+       whose clock tree run gate-r3 keeps, and in run release-1.2.
    * - C9
      - The section said the first hop after a reset clears the SRAMs, but
        they are cleared in the 256 cycles after every core reset, before

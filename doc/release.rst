@@ -2,13 +2,124 @@
 Meersburg-SE release notes
 ==========================
 
-Release 1.1 is given first and release 1.0 after it. Release 1.1
-replaces release 1.0.
+Release 1.2 is given first, then release 1.1 and release 1.0. Release 1.2
+replaces release 1.1.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 of ``meersburg_se`` is commit 136a697 of this repository. It
+holds what release 1.1 holds, with these changes:
+
+* a clock gate inside each unit (specification section 12): in the delay
+  line, the output filter, the band analysis, each of the 16 lanes, the
+  weight path, the engine's datapath and state port, and the coefficient
+  unit, each enabled by the OR of its registers' load enables. The
+  configuration port with its queues, the core side of the sample port,
+  the core reset synchronizer and the engine's hop sequencer stay on the
+  open clock behind always-open gates of the same cell. No port list
+  changed, and every port gives release 1.1's values in every core cycle;
+* the unit clock gate checks (``make trace-compare``, ``make lockstep``,
+  ``make activity``, doc/verification.rst section 4.1) with their planted
+  faults in ``make ci``, and the release 1.1 traces they compare against,
+  generated from the RTL of commit 066fc11;
+* a clock tree stage that puts a twin of each unit gate at every tap that
+  feeds the unit, with the unit's leaf tree below it, the free registers
+  behind always-open twins at the same depth, and gate groups bounded at
+  30 fF, and a trunk stage that also draws the twins' outputs;
+* a hold stage between the route and eco stages, which repairs hold on the
+  routed database's own extraction and routes the new cells' nets
+  (flow/hold.tcl), and an eco stage that keeps a diode that a trunk via
+  stack lands in and reads trunk net names with an escaped bus index as
+  written;
+* the goal ``power_mw`` at most 5.0 in the sign-off configuration, and
+  ``make power-groups``, which groups the power check's instance table by
+  clock tree level as specification section 12.1 does.
+
+The testbench, the unit benches and the bench's stimuli and expected
+responses are release 1.1's, unchanged. The commits after 136a697 add only
+run records and documents.
+
+The release was built once from a clean checkout with an empty build
+folder beside the locked limits (run release-1.2, runs/release-1.2.rst):
+``make signoff`` and then ``make handoff``. The figures in the README come
+from that run.
+
+1.2 State
+---------
+
+The block is signed off. The sign-off command of run release-1.2 ended
+SIGNOFF PASS with 30 classes passed and none failed, the lock class
+among them; frozen, rebuilt, levels and faults do not apply. Its record
+check passed 18 of 18 items against runs/signoff.csv, which holds the
+figures of run gate-r3, and its goals check passed 5 of 5, ``power_mw``
+at 4.463 against 5.0. Every own check of ``make signoff`` passed: the rule
+report (rules 1, 2 and 3 at 0), the floorplan check, scan shift through
+all eight chains, the four-state reset on the RTL, the synthesized and the
+routed netlist, clock skew, utilization, the strict antenna deck, the SRAM
+output loads and the power groups. ``signoff/pending`` holds only the four
+surviving mutants, each with the reason why it survives.
+
+The block draws 4.46 mW in the sign-off workload, 21 percent of release
+1.1's 21.02 mW; the clock network draws 2.78 mW of it (specification 12.9
+gives the table by clock tree level). Setup slack at slow fell from +0.711
+to +0.388 ns, and hold at fast rose from +0.015 to +0.049 ns.
+
+The items that stay open are given below.
+
+=============================  =================================  ==============================================
+Item                           Figure                             Cause
+=============================  =================================  ==============================================
+Review weakness T16            none seen                          an antenna diode on a leaf clock net would make
+                                                                  that net a trunk net in the rule report; the
+                                                                  fix would rebuild the clock tree stage
+Hold stage move                one delay cell moved 177.7 um      the legalizer's largest move in the hold
+                                                                  stage (runs/gate-route.rst, section 3); not
+                                                                  looked into, and hold and routing pass
+=============================  =================================  ==============================================
+
+The clock pin slew margin of release 1.1 (144.12 ps against 150 ps) is
+closed: the worst clock pin slew is 118.75 ps at typical.
+
+1.3 Hand-off
+------------
+
+``make handoff`` builds the views listed in the integration notes (section
+1) from the final database into ``build/handoff``, and reads each of them
+back. In run release-1.2 all 14 views were built and read back (HANDOFF
+PASS). Section 12 of the integration notes gives their figures, and
+section 4 the block's power.
+
+1.4 Rebuilding
+--------------
+
+The table below gives the commands and their times in run release-1.2, on
+the project's machine with the stages on 8 threads and the router on 11.
+A run repeats exactly only at the same thread counts: run release-1.2
+repeated run gate-r3's router counts, cell counts and every sign-off
+figure, and an earlier build of the same commit, on the machine that ran
+gate-r3, gave a synthesized netlist and a final database byte for byte
+equal to gate-r3's (runs/release-1.2.rst).
+
+========================  ==========================================  ==========
+Command                   What it does                                Time
+========================  ==========================================  ==========
+``make signoff``          every stage from synthesis to the GDS, the  117 min flow,
+                          sign-off command and the own checks         80 min sign-off,
+                                                                      24 min own checks
+``make handoff``          the hand-off views and their read-back      6.5 min
+``make ci``               what CI runs (the test command)             22 min at fbe2e36 on 4 threads, machine shared
+========================  ==========================================  ==========
+
+The tools needed are listed in the README.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``meersburg_se`` is commit 066fc11 of this repository. It
@@ -38,7 +149,7 @@ The release was built once from a clean checkout with an empty build folder
 (run release-1.1, runs/release-1.1.rst): ``make signoff`` and then ``make
 handoff``. The figures in the README come from that run.
 
-1.2 State
+2.2 State
 ---------
 
 The block is signed off. The sign-off command of run release-1.1 ended
@@ -68,7 +179,7 @@ Review weakness T16            none seen                          an antenna dio
                                                                   fix would rebuild the clock tree stage
 =============================  =================================  ==============================================
 
-1.3 Hand-off
+2.3 Hand-off
 ------------
 
 ``make handoff`` builds the views listed in the integration notes (section
@@ -76,7 +187,7 @@ Review weakness T16            none seen                          an antenna dio
 back. In run release-1.1 all 14 views were built and read back (HANDOFF
 PASS). Section 12 of the integration notes gives their figures.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
 The table below gives the commands and their times in run release-1.1, on
@@ -97,10 +208,10 @@ Command                   What it does                                Time
 
 The tools needed are listed in the README.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``meersburg_se`` is commit ed01ba1 of this repository. It
@@ -115,7 +226,7 @@ The release was built once from a clean checkout with an empty build folder
 (run release-1.0, runs/release-1.0.rst): ``make signoff`` and then ``make
 handoff``. The figures in the README come from that run.
 
-2.2 State
+3.2 State
 ---------
 
 The block is not signed off. The sign-off command of run release-1.0 ended
@@ -150,7 +261,7 @@ and the electrical misses four (runs/signoff-r2.rst, runs/signoff-r3.rst and
 this run), each recorded with its figure. The slew misses of the earlier
 runs are closed in this one.
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 ``make handoff`` builds the views listed in the integration notes (section
@@ -161,7 +272,7 @@ account: the trunk shapes on Metal2 and Metal3 are wires of the block that
 a chip-level rule check will count, and the SRAM output over its
 capacitance limit drives a load outside the range of its timing model.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 The table below gives the commands and their times in run release-1.0, on

@@ -1443,11 +1443,12 @@ the test that catches it.
 12.9 Measured
 -------------
 
-The routed layout of run gate-r3 (flow at commit 514eae0) draws 4.46 mW in
-the workload run (``power_mw`` 4.463, limit 5.0), against 21.02 mW in
-release 1.1. The table below groups the sign-off power check's instance
-table of that run as section 12.1 does, with the budget of section 12.6
-beside it.
+The routed layout of release 1.2 (run release-1.2, commit 136a697, whose
+flow is that of run gate-r3 at commit 514eae0) draws 4.46 mW in the
+workload run (``power_mw`` 4.463, limit 5.0), against 21.02 mW in release
+1.1. Runs gate-r3 and release-1.2 give the same figures. The table below
+groups the sign-off power check's instance table of run release-1.2 as
+section 12.1 does, with the budget of section 12.6 beside it.
 
 ==================================  =========  ==========  ==========  ==============================
 Group                               Cells      Power (mW)  Budget      Note

@@ -303,10 +303,15 @@ output filter changes nothing in that unit.
 5. What is not verified
 =======================
 
-Release 1.1 passed every check of the sign-off command (run release-1.1).
-The gated RTL of release 1.2 has not yet been through gate-level
-simulation, equivalence, structure, crossings or any check after
-placement. The delay line's 24-bit saturation cannot be
+Release 1.2 passed every check of the sign-off command (run release-1.2,
+commit 136a697), with the gated RTL through gate-level simulation,
+equivalence, structure, crossings and every check after placement, as
+release 1.1 did in run release-1.1. The command's notes in that run say
+what those checks leave out: the equivalence and RTL comparisons hold
+scan_en and test_mode at 0 and do not compare the scan outputs, 527 of
+26,965 compare points of the RTL comparison rest on 20,000 random cycles
+and are not proved, and the crossings search does not search mode shift.
+The delay line's 24-bit saturation cannot be
 reached from a cleared state while WARP is held (specification 2.1), but a
 WARP that alternates between -1 and 127/128 on every sample drives it into
 saturation within about ten samples, and the saturation run does so.
@@ -317,16 +322,19 @@ reason, and every surviving mutant has a row in ``signoff/pending``. The
 results of ``--only lock,design,bench,coverage,mutants -j 6`` at 5c6de64,
 with every run of the sign-off bench passing, are given below.
 
-=====================================  ===========  ============
-Figure                                 Result       Bar
-=====================================  ===========  ============
-all runs together                      38.2 s       40 s
+=====================================  ============  ============
+Figure                                 Result        Bar
+=====================================  ============  ============
+all runs together                      38.2 s        40 s
                                        (24 s alone)
-lines reached                          99.9%        90%
-branches reached                       99.6%        90%
-mutants caught, all                    28 of 30     26 of 30
-mutants caught, control logic          18 of 20     14 of 20
-=====================================  ===========  ============
+lines reached                          99.9%         90%
+branches reached                       99.6%         90%
+mutants caught, all                    28 of 30      26 of 30
+mutants caught, control logic          18 of 20      14 of 20
+=====================================  ============  ============
+
+Run release-1.2 gave the same coverage (99.881% of lines, 99.642% of
+branches) and the same mutant counts with the same four survivors.
 
 The four survivors are the rows ``mutant_*`` of ``signoff/pending``. Two of
 them (the coefficient unit's sum saturation and bit 1 of ``pass_cycles``)

@@ -53,6 +53,7 @@ gate-r2            f5260d4  sign-off      +0.412    0.00      -0.032     0      
 hold trial 1       -        hold stage    n/a       n/a       n/a        n/a       n/a     52.0% / n/a
 hold trial 2       -        hold stage    +0.431    n/a       +0.041     n/a       0       52.0% / n/a
 gate-r3            514eae0  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
+release-1.2        136a697  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -172,3 +173,10 @@ figures are those of ``signoff run --record --only`` with nine classes
 (bench, size, placement, routing, power, slack, constrained, exceptions,
 sdc), whose record runs/signoff.csv holds, and the DRC column is the
 router's. Its power figure is 4.463 mW.
+
+The release-1.2 row is ``make signoff`` and ``make handoff`` at 136a697
+from a clean checkout beside the locked limits, with an empty build folder
+(release-1.2.rst). It ended SIGNOFF PASS with every own check passing and
+all 14 hand-off views read back, with gate-r3's router counts, cell
+counts and sign-off figures. Its power figure is 4.463 mW against 21.02 mW
+in release 1.1.
