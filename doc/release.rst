@@ -64,8 +64,8 @@ output loads and the power groups. ``signoff/pending`` holds only the four
 surviving mutants, each with the reason why it survives.
 
 The block draws 4.46 mW in the sign-off workload, 21 percent of release
-1.1's 21.02 mW; the clock network draws 2.78 mW of it (specification 12.9
-gives the table by clock tree level). Setup slack at slow fell from +0.711
+1.1's 21.02 mW; the power check counts 2.78 mW of it as clock power
+(specification 12.9 gives the table by clock tree level). Setup slack at slow fell from +0.711
 to +0.388 ns, and hold at fast rose from +0.015 to +0.049 ns.
 
 The items that stay open are given below.
@@ -111,7 +111,7 @@ Command                   What it does                                Time
                           sign-off command and the own checks         80 min sign-off,
                                                                       24 min own checks
 ``make handoff``          the hand-off views and their read-back      6.5 min
-``make ci``               what CI runs (the test command)             22 min at fbe2e36 on 4 threads, machine shared
+``make ci``               what CI runs (the test command)             14 min at aac3faa
 ========================  ==========================================  ==========
 
 The tools needed are listed in the README.

@@ -59,8 +59,9 @@ as runs gate-r2 and gate-r3::
 
 The hold stage read hold at -0.081 ns and setup at +0.431 ns on its own
 extraction, found 93 endpoints under its 0.05 ns margin and inserted 77
-delay cells (``sg13g2_dlygate4sd3_1``; the repair's own message counts 7
-hold buffers, the count of its last step). The legalizer moved one of them
+delay cells (``sg13g2_dlygate4sd3_1``, counted by name against the
+routed database; the repair's own message reads "Inserted 7 hold
+buffers", and why it counts fewer was not looked into). The legalizer moved one of them
 177.7 um, as in gate-r3. The router then reached no violation in four
 passes (639, 342, 323, 0). The eco stage repaired the antenna nets in two
 rounds (20 nets with 26 diodes, then 3 with 4), drew all 955 trunk wires

@@ -77,7 +77,7 @@ results, with the commit and run that each figure comes from.
 | SRAM output headroom | 15% below each limit | every output at least 41.5% below its limit, the highest weight0.macro/A_DOUT[1] at 37.46 fF on the slow SPEF (40.55 fF in release 1.1) | 136a697, run release-1.2, `make macro-output-load` | met |
 | DRC, LVS | clean, no waiver | DRC: 862 rules, no marker (density not checked by the command); LVS: clean, 126,413 instances | 136a697, run release-1.2 | met |
 | Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | 136a697, run release-1.2; `make ci` | met |
-| Unit clock gates | every port as in release 1.1; outputs equal with the gates forced open; open shares within 20% of specification 12.7 | trace comparison on 14 runs, lockstep on 3 runs and activity pass, and each fails on its planted faults | fbe2e36, `make ci` in a clean clone (22 passed) | met |
+| Unit clock gates | every port as in release 1.1; outputs equal with the gates forced open; open shares within 20% of specification 12.7 | trace comparison on 14 runs, lockstep on 3 runs and activity pass, and each fails on its planted faults | aac3faa, `make ci` in a clean clone (22 passed) | met |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 136a697, run release-1.2 | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 18 of 20 control mutants | 136a697, run release-1.2 | met; the survivors are explained in `signoff/pending` |
 | Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | 136a697, run release-1.2 | met |
@@ -106,11 +106,12 @@ signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 unit clock gate checks with their planted faults, the flow through
 placement, `signoff run --early` on the placed database, and the floorplan
 and rule checks with their planted faults. It closes with a line 'N passed,
-N failed'. In a clean clone with an empty HOME it took 21.7 minutes at
-fbe2e36 on 4 threads (CI_JOBS=4 FLOW_THREADS=4) while the stages of run
-release-1.2 shared the machine, with 22 passed and 0 failed. Earlier
-figures: 12.3 minutes at e92c1e6 with the default thread counts (22
-passed), 18 minutes at 56829f2 (18 passed, before the gating checks), and
+N failed'. In a clean clone with an empty HOME it took 14.1 minutes at
+aac3faa with the default thread counts on an idle machine, with 22 passed
+and 0 failed, and 21.7 minutes at fbe2e36 on 4 threads (CI_JOBS=4
+FLOW_THREADS=4) while the stages of run release-1.2 shared the machine,
+also with 22 passed. Earlier figures: 12.3 minutes at e92c1e6 with the
+default thread counts (22 passed), 18 minutes at 56829f2 (18 passed, before the gating checks), and
 23 to 24 minutes on 4 threads with a sign-off run sharing the machine
 (26fc612, 899cf3d). The 20-minute aim is met on 8 threads and missed on 4
 threads with the machine shared.
