@@ -1,6 +1,6 @@
-===================================
+====================================
 Rule 1: trunk nets drawn by the flow
-===================================
+====================================
 
 Rule 1 stood at 4,611 trunk wire shapes on Metal2 and Metal3 in run
 release-1.0 (ed01ba1). Four attempts had each steered the detailed router
@@ -24,15 +24,15 @@ buffers and routed globally, and its 9-pin clock net was drawn by script
 with a stack at each pin and a Metal5 spine (121 shapes). Nothing of that
 case is in the repository. The table below gives the results.
 
-=======================================  ======================================  ====================
-Case                                     Router                                  Drawn shapes kept
-=======================================  ======================================  ====================
-whole net drawn, ROUTED                  0 violations                            24 of 121
-whole net drawn, FIXED                   0 violations                            121 of 121
-stubs only, ROUTED                       stopped, DRT-0206 (connectivity)        n/a
-net made special, guides kept            stopped, DRT-0218 (guide not connected) n/a
-FIXED net with obstructions over it      0 violations, no short reported         121 of 121
-=======================================  ======================================  ====================
+=======================================  ========================================  ====================
+Case                                     Router                                    Drawn shapes kept
+=======================================  ========================================  ====================
+whole net drawn, ROUTED                  0 violations                              24 of 121
+whole net drawn, FIXED                   0 violations                              121 of 121
+stubs only, ROUTED                       stopped, DRT-0206 (connectivity)          n/a
+net made special, guides kept            stopped, DRT-0218 (guide not connected)   n/a
+FIXED net with obstructions over it      0 violations, no short reported           121 of 121
+=======================================  ========================================  ====================
 
 A FIXED wire is kept exactly, the router routes the other nets around it,
 and an obstruction that overlaps it is not counted as a short. The other
@@ -198,20 +198,20 @@ pins sets how much of Metal4 the stage holds. The global-routed database
 has 4,014 trunk pins on 708 nets, with the two clock ports besides. The
 table below gives them by cell pin.
 
-==========================  =====  ==============================================
-Cell pin                    Pins   Role
-==========================  =====  ==============================================
-``sg13g2_slgcp_1/CLK``      2,121  clock gates, one for each group of up to five registers
-``sg13g2_buf_8/A``          711    leaf and tap buffers
-``sg13g2_buf_8/X``          700    their outputs where they drive buffers or gates
-``sg13g2_inv_2/A``          294    dummy loads of the tree builder, output unconnected
-``sg13g2_buf_2/A``          131    leaf buffers that drive registers
-``sg13g2_inv_1/A``          29     dummy loads, output unconnected
-``sg13g2_sdfrbpq_1/CLK``    12     registers on a net that also drives buffers
-``sg13g2_buf_16/A``, ``/X`` 10     hub and branch buffers
-``sg13g2_inv_4/A``          3      dummy loads, output unconnected
-``sg13g2_mux2_2``           3      the clock multiplexer (A0, A1, X)
-==========================  =====  ==============================================
+===========================  =====  ==============================================
+Cell pin                     Pins   Role
+===========================  =====  ==============================================
+``sg13g2_slgcp_1/CLK``       2,121  clock gates, one for each group of up to five registers
+``sg13g2_buf_8/A``           711    leaf and tap buffers
+``sg13g2_buf_8/X``           700    their outputs where they drive buffers or gates
+``sg13g2_inv_2/A``           294    dummy loads of the tree builder, output unconnected
+``sg13g2_buf_2/A``           131    leaf buffers that drive registers
+``sg13g2_inv_1/A``           29     dummy loads, output unconnected
+``sg13g2_sdfrbpq_1/CLK``     12     registers on a net that also drives buffers
+``sg13g2_buf_16/A``, ``/X``  10     hub and branch buffers
+``sg13g2_inv_4/A``           3      dummy loads, output unconnected
+``sg13g2_mux2_2``            3      the clock multiplexer (A0, A1, X)
+===========================  =====  ==============================================
 
 The clock gates follow the grouping of specification 10.6 and stay. The
 326 inverters with no load are dummy loads that the tree builder adds to
