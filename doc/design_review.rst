@@ -874,3 +874,112 @@ are below, and the fixes are in section 12.
        12.3).
      - The lockstep run on the core_reset run, which passes at commit
        5c6de64 (verification 4.1).
+
+8. Release 1.3 plan review
+==========================
+
+The plan of release 1.3, unit impulse targets on a disabled hop made as a
+functional ECO on release 1.2's routed database (specification section
+13), was read once against the requirements and the released
+specification, interface, RTL, model, stimuli generator and sign-off
+configuration, by a reader with no part in it. The reader found the
+datapath change sound. The ramp ends exactly on the impulse, the disabled
+load ends about 70 cycles after the next sample, and BUSY, weight load
+acceptance, readback, the hop counter, the history slot and RAMP_MAX stay
+as they were when ``engine_busy`` gates the slot step and the ramp figure.
+The unit gate enables already include the target strobes. Every finding
+concerns how the change is verified and signed off. Each row gives the
+failing case in the plan's first form, the fix now in section 13 and the
+test or run that must cover it. None of these covers had run when the
+table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The sampling_point run sets shaped taps at hop 15 and clears ENABLE
+       33 to 38 core cycles around the sampling points of hops 31, 47, 63
+       and on, each followed by a racing weight load, and the run needs
+       both outcomes of the race. Its generator assumes that every hop
+       ran, because in release 1.2 a hop that does not run changes no
+       output. With hop 31 disabled, release 1.3 loads the impulse after
+       the pass of sample 32, ENABLE is set again at sample 33, and the
+       shaped targets come back only with the next hop that runs.
+       ``pcm_out_data`` differs from the expected file from sample 34 to
+       sample 64 at the earliest, and a correct design fails.
+     - serious
+     - The patched generator gives both outcomes of each race (the hop
+       ran, or it was disabled and loaded the impulse), and the bench
+       takes the one that the weight load's answer shows. BUSY means that
+       the hop ran (specification 13.8).
+     - The patched sampling_point run, with at least one race of each
+       outcome.
+   * - E2
+     - Hop 15 is enabled with shaped taps, hops 31 and 47 are disabled and
+       hop 63 is enabled. Release 1.3 ramps to the impulse over samples 33
+       to 48, hop 47 loads zero steps, and hop 63 ramps back to the shaped
+       targets by sample 80, while release 1.2 stays shaped, so
+       ``pcm_out_data`` differs from sample 34 to 80. An exemption read
+       per load leaves hop 63's ramp unexempted and fails a correct
+       design. Read as everything after the first disabled load, it
+       exempts all later enabled operation, although the releases agree
+       exactly again from sample 81, because a ramp from a multiple of 16
+       ends on 16 floor(h_k / 16) whatever its start.
+     - serious
+     - ``pcm_out_data`` is exempt from the first disabled hop's load whose
+       start taps are not the impulse to the end of the ramp of the next
+       enabled hop's load, found from the run's own events, and is
+       compared exactly everywhere else (specification 13.8).
+     - The release 1.3 trace comparison against release 1.2's RTL on
+       every run, seen to fail once on a planted fault.
+   * - E3
+     - With every band at the floor the gain curve is flat, the cosine
+       sums cancel, c_1 to c_32 and h_1 to h_32 are exactly 0, and the
+       disabled ramp moves only tap 0. A wrong patch that forces word 0 to
+       65,536 and streams the h ring for words 1 to 32 passes a y = x test
+       after such a curve.
+     - serious
+     - The disabled hop follows a shaped curve with taps 1 to 32 far from
+       zero (specification 13.8).
+     - The patched directed run with a shaped gain curve, and the patched
+       sampling_point run, whose targets are shaped too.
+   * - E4
+     - Release 1.2 has 8,259 scan flops in chains of 1,033 and 1,032. A
+       new flop on a chain of 1,033 gives a spread of 2, which fails the
+       floorplan check's chain line and the equal-length rule of
+       specification section 9. Behind the engine's unit gate, whose
+       enable has no sequencer term, the flop never loads on a disabled
+       hop and breaks the enable rule of section 12.3.
+     - minor
+     - No new flop is planned, because ``engine_busy`` is low only on the
+       disabled path and selects the impulse, the slot step and the ramp
+       figure. If one is needed, it is a scan flop on the sequencer's open
+       clock in a chain of 1,032 (specification 13.5).
+     - The [frozen] item ``clock_tree`` in the ECO's sign-off run, and on
+       the ECO database the floorplan check's chain line (``make
+       eco-final-floorplan``) and the scan shift check (``make
+       eco-scan-shift``).
+   * - E5
+     - The first form named the patched synthesis and bench but not the
+       patched RTL, so the rtl check compares the ECO netlist with release
+       1.2's RTL and fails on the target word registers. The impulse
+       select reaches all 20 target word bits, more than the fanout limit
+       of 8 that the electrical check applies, and the script had no
+       buffering. A bound on ``nets_rerouted`` of the synthesized
+       difference plus half leaves out the neighbouring nets that the
+       detailed router moves. The 77 cells of release 1.2's hold stage
+       gave 639 violations in the first routing pass.
+     - serious
+     - The ECO configuration's design file names the patched RTL, the
+       select is buffered in the patch, and ``cells_added`` and
+       ``nets_rerouted`` are bounded from a trial ECO on the rebuilt
+       database, derived in its run record before the final run
+       (specification 13.5 and 13.7).
+     - The sign-off command on ``signoff/meersburg_se_eco1.toml``, with
+       its rtl, equiv, electrical, frozen and goals checks.

@@ -125,8 +125,9 @@ responses.
 The BUSY check reads the written ENABLE bit and the engine's BUSY state. A
 load is therefore refused from the write of ENABLE on, and also while a hop
 that sampled ENABLE before it was cleared is still running. A load that has
-been accepted cannot meet a hop, because ENABLE can only be written by a
-later packet.
+been accepted cannot meet a hop that runs, because ENABLE can only be
+written by a later packet. It can meet the tap load of a disabled hop
+(section 5), which reads no weight and leaves BUSY low.
 
 A memory READBACK reads one word at a time, each in a cycle that the engine
 leaves free, and the word goes into an entry of the response queue that was
@@ -222,14 +223,30 @@ The reset value of WARP (0.711) is the Bark-scale warping coefficient at
 and a floor of -30 dB.
 
 A write of CONTROL sets ENABLE from bit 0 of the same word that carries
-CLEAR. The STATUS fields are listed below. The sticky bits and the three MAX
+CLEAR. ENABLE is sampled at every hop's sampling point, when the pass of the
+hop's last sample ends (specification, section 4.1). A hop that finds it set
+runs the network and loads new taps. A hop that finds it clear loads the
+unit impulse as the taps' targets, and the output equals the input exactly
+from the 18th sample after the hop's last sample. Such a hop leaves BUSY
+low, makes no SRAM access, leaves the recurrent state, the means and the
+gain history as they are, and measures no figure.
+
+Clearing ENABLE therefore bypasses the noise suppression after a linear
+ramp of one hop. Depending on where the write falls in the hop, the output
+equals the input from the 18th to the 34th sample after it. Setting ENABLE
+again brings the network's taps back with the same timing, from the state
+that the last enabled hop left. Release 1.2 did nothing on a
+disabled hop, and the taps kept the last enabled hop's gain curve until a
+core reset (specification, section 13).
+
+The STATUS fields are listed below. The sticky bits and the three MAX
 registers are cleared by a write of CLEAR and by a core reset.
 
 =====  ==============  =======  =====================================================
 Bit    Name            Kind     Set when
 =====  ==============  =======  =====================================================
 0      OVERRUN         sticky   any of bits 2 to 5 is set
-1      BUSY            live     the engine is working on a hop
+1      BUSY            live     the engine is working on an enabled hop (low on a disabled hop)
 2      DROPPED         sticky   an input sample arrived during a sample pass
 3      PASS_LATE       sticky   pass_cycles exceeded 3,600
 4      RAMP_LATE       sticky   ramp_cycles exceeded 7,200
@@ -255,11 +272,17 @@ READBACK of a register                                  answered at once with th
 PARAM_WRITE of WARP during a sample pass                takes effect at the next sample pass
 PARAM_WRITE of any other register during a hop          takes effect at the next hop's sampling point; the running hop and its coefficient unit keep their values
 Write in the cycle of a sampling point                  takes effect at the following sampling point
-Clearing ENABLE during hop work                         the hop's work and its tap load complete
+Clearing ENABLE during hop work                         the hop's work and its tap load complete, and the next sampling point loads the unit impulse
+WEIGHT_LOAD during a disabled hop's tap load or ramp    accepted while ENABLE is 0, because BUSY stays 0 and the load reads no weight
+READBACK during a disabled hop's tap load or ramp       answered without waiting, with the state and history of the last enabled hop
+Setting ENABLE during a disabled hop's load or ramp     the load and ramp complete, and the hop of the next sampling point runs and ramps from the impulse
+CLEAR during a disabled hop's tap load or ramp          status and MAX registers cleared, and the load measures no figure and sets no bit
 New tap set while the previous ramp runs                the ramp restarts from the current taps towards the new targets
 CLEAR in the cycle in which a figure is measured        the clear wins and that measurement is lost
 Core reset alone in mid-traffic                         core state cleared; output holds, pcm_out_valid low from the fifth audio edge; see 7.1
 Audio reset alone in mid-traffic                        samples stop; weights, parameters and taps are kept
+Core reset during a disabled hop's tap load or ramp     the load or ramp is cut and the taps are set to the unit impulse, where the ramp ends; see 7.1
+Audio reset during a disabled hop's tap load or ramp    a load not yet made waits for the next sample, a ramp goes on after the reset, BUSY stays 0; see 7.2
 First request word in the cycle after reset ends        not accepted: cfg_req_ready is low until the SRAMs are cleared
 First input strobe in the cycle after a reset ends      dropped without setting DROPPED, as is every strobe at the first eight audio edges
 ======================================================  =======================================================================================
@@ -276,6 +299,12 @@ parser, and then the state and history SRAMs. It keeps the weights. A packet in
 flight is lost without a response. The audio side sees the core reset two
 or three audio cycles after it is asserted (specification, section 7.2).
 
+A core reset during a disabled hop's tap load or ramp cuts it and sets the
+taps to the impulse at once, which is where the ramp would have ended.
+ENABLE reads 0 after the reset, so the next sampling point loads the
+impulse over the impulse with zero steps, and the output equals the input
+from the first sample that the core takes.
+
 7.2 Audio reset
 ---------------
 
@@ -285,3 +314,9 @@ three core cycles later and are held without flagging a change. A sample pass
 already running in the core completes, and its output is lost. No false or
 repeated sample appears after either reset, and no flop of the running domain
 changes between its clock edges (specification, section 7.3).
+
+A disabled hop's tap load that has not been made when an audio reset comes
+waits for the pass of the next sample that the core takes after the reset.
+A ramp that has started keeps its taps, steps and counter and goes on with
+the samples after the reset. BUSY stays 0 meanwhile, so a WEIGHT_LOAD is
+accepted while ENABLE is 0.

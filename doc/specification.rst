@@ -167,7 +167,8 @@ when both the coefficient unit has finished and the pass of the first sample
 after the hop's last sample has ended, and it takes 33 cycles. The first pass
 to use the new steps is therefore always that of the second sample after the
 hop's last sample. The ramp start time (ramp_cycles) is counted from cycle 0 of
-the hop's last sample to the last cycle of the load.
+the hop's last sample to the last cycle of the load. On a disabled hop the
+targets are the unit impulse (section 4.1).
 
 3.4 Cycle timing
 ----------------
@@ -228,8 +229,20 @@ every sample whose count is 15 modulo 16. When the pass of that sample ends,
 the hop parameters (engine enable, normalization shift, limiting and release)
 are sampled. If the engine is enabled, the hop's work starts: band analysis,
 network pass and coefficient computation, then the tap load of section 3.3.
-If it is disabled, nothing happens for that hop and the taps keep ramping to
-their last targets.
+
+If the engine is disabled, the hop makes a tap load alone, with the unit
+impulse as its targets (h_0 = 65,536 and h_1 to h_32 = 0). The load follows
+the rule of section 3.3 with the coefficient unit counted as finished at the
+sampling point. It therefore comes after the pass of the next sample and
+ends about 70 cycles after that sample's cycle 0. The taps are multiples of
+16 at every load (section 3.2), and so are the impulse's words, so the ramp
+ends exactly on the impulse one hop later and y = x from then on. The hop
+makes no band analysis, network pass, coefficient computation or SRAM
+access. ``engine_busy`` and with it STATUS bit BUSY stay low, the hop
+counter does not step, and the load is not measured (section 8). A load of
+the impulse over taps that already hold it gives zero steps, so a block
+that is never enabled passes its input unchanged. Section 13 gives the
+timing of the disabled hop by sample and the change from release 1.2.
 
 The work is sequential and its cycle counts are fixed, so the deadlines are met
 by construction. The schedule below counts from cycle 0 of the hop's last
@@ -250,13 +263,14 @@ testbench's workload run measured (pass_cycles 1,856, ramp_cycles 4,014).
 
 The network pass must be done within 3,600 cycles (pass_cycles, counted to the
 cycle in which the last recurrent state word is written) and the tap load
-within 7,200 cycles (ramp_cycles). The engine measures both on every hop and
-the sample latency on every sample (section 8).
+within 7,200 cycles (ramp_cycles). The engine measures both on every enabled
+hop and the sample latency on every sample (section 8).
 
 A hop counter counts the hops whose work ran, from zero after a core reset.
 Its value modulo 8 before it counts the current hop is the history slot of
 section 6.2, so the first hop after a reset writes slot 0. The counter steps
-when the hop's tap load ends.
+when an enabled hop's tap load ends. A disabled hop's load leaves it as it
+is.
 
 The hop parameters are taken in the cycle in which the delay line reports the
 end of the hop's last sample pass, and they stay unchanged until the next
@@ -729,7 +743,9 @@ strobe (ramp_cycles). The counters saturate at 255 and 65,535.
 A figure above its limit sets a sticky status bit and OVERRUN. A hop whose
 next sample comes more than 3,700 cycles after cycle 0 of its last sample (an
 audio reset or a paused stream) gives no ramp figure, because its tap load
-waits for that sample's pass by the rule of section 3.3. The deadline of
+waits for that sample's pass by the rule of section 3.3. The tap load of a
+disabled hop (section 4.1) gives no figure either, and leaves PASS_MAX,
+RAMP_MAX and the status bits as they are. The deadline of
 7,200 cycles assumes samples at 32 kHz. Assertions in
 the RTL check the same three limits on every sample and hop.
 
@@ -1170,6 +1186,9 @@ clock gates of section 12 and for no other change. The RTL of release 1.1
 (commit 066fc11) is the reference for that change, and every port must
 give its values cycle for cycle.
 
+Release 1.3 leaves the RTL in ``rtl/`` as release 1.2 froze it. Its one
+RTL change is a patch that make applies to a copy of the tree (section 13.5).
+
 12. Clock power
 ===============
 
@@ -1472,3 +1491,273 @@ The open-clock leaf trees draw twice their budget: every core_clk sink
 stands at level 7 below its tap (section 12.4), so an open twin with one
 or two leaves carries a chain of padding buffers that runs in every cycle.
 The gated part, 1.43 mW for 11,265 cells, is close to its budget.
+
+13. Release 1.3: unit impulse on a disabled hop
+===============================================
+
+13.1 Cause
+----------
+
+In release 1.2 a hop with the engine disabled did nothing, and the taps
+went on ramping to the last targets that an enabled hop had loaded. The
+output filter kept that hop's gain curve for as long as ENABLE stayed
+clear, with bands down to the LIMIT floor (-30 dB at reset), until the next
+core reset. A hearing aid turns noise suppression off in quiet scenes and
+for music programs, and it expects the unprocessed signal then. Release 1.3
+makes a disabled hop load the unit impulse as its targets (section 4.1), and
+the output returns to the input within one hop of the next sampling point.
+
+Release 1.2 is signed off and frozen. Its RTL, model, testbench, stimuli,
+scripts and sign-off configuration stay as they are, and make still
+rebuilds its routed database from them. Release 1.3 is a functional ECO on
+that database. Its changes to the RTL, the model, the testbench and the
+stimuli generator are patches in ``eco/``, which ``eco/eco.mk`` applies to
+a copy of the tree in the build folder. No port changes.
+
+13.2 Disabled hop
+-----------------
+
+A sampling point that finds ENABLE clear moves the hop sequencer from
+HOP_IDLE to HOP_WAIT_PASS with ``engine_busy`` low. From there the
+sequencer waits for the next pass, sends the targets and returns to
+HOP_IDLE on ``tap_load_done``, as on an enabled hop. While ``engine_busy``
+is low the coefficient unit sends the impulse words in place of its h ring.
+The ring still turns once and keeps the last enabled hop's targets. The
+events of a disabled hop are listed below by sample, where sample n is the
+hop's last sample.
+
+===============  ===============================================================
+Sample           Event
+===============  ===============================================================
+n                sampling point in cycle 34, ENABLE found clear
+n + 1            sample pass, then the tap load, which ends about cycle 70
+n + 2 to n + 17  each pass uses the taps and then steps them, so the output
+                 changes from sample n + 3 on
+n + 18 on        every tap holds the impulse and y = x exactly
+===============  ===============================================================
+
+At 32 kHz the load ends about 3,670 cycles after cycle 0 of sample n,
+against 4,014 for an enabled hop. The next hop ends with sample n + 16. If
+that hop runs, its load comes after the pass of sample n + 17, when the
+ramp to the impulse has just ended, and its own ramp starts from the
+impulse.
+
+13.3 What stays as in release 1.2
+---------------------------------
+
+The disabled hop's load changes the taps and nothing else. The table below
+gives what a disabled hop leaves as release 1.2 did.
+
+==================================  =============================================================
+Item                                On a disabled hop
+==================================  =============================================================
+Band analysis, network pass and     not made
+coefficient computation
+State, history and weight SRAMs     not accessed by the hop, so the recurrent state, the means and
+                                    the gain history keep the last enabled hop's values
+``engine_busy``, STATUS bit BUSY    low throughout
+WEIGHT_LOAD                         accepted while ENABLE is clear, during the load and the ramp
+READBACK                            answered without waiting for the hop
+Hop counter and history slot        not stepped
+Hop parameters                      sampled at the sampling point, as on every hop
+pass_cycles and ramp_cycles         not measured, PASS_MAX and RAMP_MAX unchanged
+latency_cycles                      measured on every sample, as before
+Sticky status bits                  none set by the load
+==================================  =============================================================
+
+A disabled hop that follows another disabled hop or a core reset loads the
+impulse over the impulse and gives zero steps. A block that is never
+enabled therefore gives the values of release 1.2 at every port in every
+core cycle.
+
+13.4 Resets during a disabled hop
+---------------------------------
+
+Each reset alone acts on a disabled hop as the table below gives. A core
+reset ends the hop at once and leaves the taps where the ramp would have
+ended. An audio reset only delays the load or the rest of the ramp.
+
+===========  ========================================  ========================================
+Reset alone  Between the sampling point and the end    During the ramp (samples n + 2 to
+             of the load                               n + 17)
+===========  ========================================  ========================================
+Core         the sequencer returns to HOP_IDLE and     the steps and the ramp counter are
+             the load is not made, the taps are set    cleared and the taps are set to the
+             to the impulse as on every core reset     impulse, where the ramp would have
+             (section 3.2) and ENABLE is cleared       ended
+Audio        the load waits for the pass of the next   taps, steps and ramp counter are kept,
+             sample that the core takes, with          and the ramp goes on with the samples
+             ``engine_busy`` low, and a pass already   taken after the reset
+             running completes and the load follows
+             it
+===========  ========================================  ========================================
+
+After a core reset y = x from the first sample that the core takes, and the
+next sampling point loads the impulse over the impulse. An access in the
+first cycle after either reset is answered as the interface specification,
+section 6, gives for that reset alone.
+
+13.5 Logic difference
+---------------------
+
+The change is the patch ``eco/rtl.patch`` to two modules, ``nn_engine`` and
+``coef_unit``. The table below lists the registers and signals that it
+changes.
+
+==============  ==================  ===============================  ===============================
+Module          Register or signal  Release 1.2                      Release 1.3
+==============  ==================  ===============================  ===============================
+``nn_engine``   ``hop_state``       leaves HOP_IDLE only on a        also goes from HOP_IDLE to
+                                    sampling point with              HOP_WAIT_PASS on a sampling
+                                    ``engine_enable`` high, to       point with ``engine_enable``
+                                    HOP_ANALYSIS                     low, with ``engine_busy`` left
+                                                                     low
+``nn_engine``   ``hop_slot``        steps on every                   steps on ``tap_load_done``
+                                    ``tap_load_done``                only while ``engine_busy`` is
+                                                                     high
+``nn_engine``   ``ramp_figure``     end of the tap load with the     the same, and ``engine_busy``
+                                    stream not paused                high
+``coef_unit``   ``target_value``    loads ``h_ring[0]``              loads ``target_word``
+``coef_unit``   ``target_word``     none                             ``h_ring[0]`` while
+                                                                     ``engine_busy`` is high, else
+                                                                     the impulse word (bit 16 is
+                                                                     ``target_send``, the other bits
+                                                                     0)
+``coef_unit``   ``impulse_select``  none                             three ``sg13g2_buf_2`` on
+                                                                     ``engine_busy``, driving 7, 7
+                                                                     and 6 of the 20 word selects
+==============  ==================  ===============================  ===============================
+
+``engine_busy`` is a register of the sequencer on the engine's open clock.
+During a tap load it is low only on a disabled hop, and it selects the
+impulse, the slot step and the ramp figure, so the patch adds no flop. The
+eight scan chains keep their 8,259 flops in chains of 1,032 and 1,033, and
+the clock tree keeps its sinks. If a flop proves necessary later, it must
+be a scan flop on the sequencer's open clock, stitched into a chain of
+1,032 so that the chains stay within one flop of each other. Behind the
+engine's unit gate, whose enable has no sequencer term, it would never load
+on a disabled hop.
+
+The select reaches all 20 bits of the target word, more than the fanout
+limit of 8 that the electrical check applies. The patch therefore buffers
+it in the RTL with three kit buffers, so that the synthesized difference
+counts them and no net passes the limit. ``target_value`` still loads only
+on the target strobes, and the disabled hop opens the coefficient unit's
+gate and the output filter's gate through the terms that release 1.2
+already has (``target_load``, ``target_valid`` and ``tap_load_done``). No
+unit gate enable changes, and the open shares of section 12.7, which are
+those of enabled hops, stay as they are.
+
+13.6 ECO on the routed database
+-------------------------------
+
+The script ``eco/eco1.tcl`` makes the same logic change on release 1.2's
+final database (``build/flow/final.odb``), and ``make eco`` writes the
+result to ``build/eco/final.odb``. It finds every register and net that it
+changes by name, moves the D pin of each changed register onto a new net
+and connects the new gates between the old net and the new one. The select
+is buffered in the ECO as well. Every new cell and net is named with the
+prefix ``eco1_``. The script stops when a query finds other than exactly
+one object, or when a net whose pins it changed drives more than eight
+pins. Each new cell starts at the middle of the cell or the loads that it
+serves, the fill around it is taken out, and the legalizer then moves only
+the new cells into free sites, because every release 1.2 cell is locked.
+
+Only the nets whose pins changed are routed again. Their wires are
+destroyed within an incremental global route, and the detailed router
+routes them with the trunk keep-outs of section 10.6 in place. Nets that
+the ECO does not touch keep their wires wherever the router allows. The
+trunk wires are then drawn again from the list that the trunk stage
+writes. Antenna repair follows as in the flow's eco stage, and every round
+of it ends with the trunk wires drawn again, because the repair can
+destroy a trunk wire that the router cannot draw again inside its own
+keep-outs. Fill is inserted last. ``make eco-gds`` streams the GDS.
+
+13.7 Frozen layout and goals
+----------------------------
+
+The ECO has its own sign-off configuration,
+``signoff/meersburg_se_eco1.toml``, with the same locked limits as release
+1.2. Its design file, ``eco/meersburg_se_eco1.json``, names the patched
+RTL, model and bench in the copy, so the rtl check compares the ECO
+netlist with the patched RTL. Its synthesis (``files.synth``) is the
+patched synthesis, against which the equiv check compares. The [frozen]
+table compares the ECO database with its start as listed below.
+
+=============  =========================================  ============================================
+Item           Held                                       Reason
+=============  =========================================  ============================================
+start          release 1.2's final database               the ECO is made on it
+ports          every port                                 no port changes
+pins           pin shapes                                 the abstract and the chip's wiring to the
+                                                          pins stay valid
+pin_order      edge and order of the pins                 as for pins
+outline        die and core                               the chip's floorplan holds the L and notch
+placement      no release 1.2 cell moved or removed       new cells go into free sites
+clock_tree     its cells, places and sinks                the patch adds no flop
+TopMetal1      wires, vias and fill on the layer          the supply straps that the chip connects to
+=============  =========================================  ============================================
+
+The goals of the ECO are listed below. They apply in addition to the limits
+of the locked file.
+
+=================  ====================================  ==============================================
+Figure             Goal                                  Reason
+=================  ====================================  ==============================================
+``power_mw``       at most 5.0                           as release 1.2 (section 12.6)
+``cells_removed``  0                                     no release 1.2 cell is removed
+``cells_moved``    0                                     no release 1.2 cell is moved
+``cells_added``    bound from a trial ECO                derived in the trial's run record
+``nets_rerouted``  bound from a trial ECO                derived in the trial's run record
+=================  ====================================  ==============================================
+
+The trial ECO runs on the rebuilt release 1.2 database, and its run record
+derives both bounds before the final run. A bound taken from the
+synthesized difference alone would leave out the neighbouring nets that
+the detailed router moves. The 77 delay cells of release 1.2's hold stage
+gave 639 violations in the first routing pass.
+
+13.8 Verification
+-----------------
+
+The model, the stimuli generator and the testbench are patched beside the
+RTL, and every check below runs on the patched copy.
+
+* A directed run with enabled hops on a shaped gain curve, so that taps 1
+  to 32 are far from zero, then ENABLE cleared and later set again. The
+  output must equal the input exactly from sample n + 18 of the disabled
+  hop, and the ramp must match the model. A flat curve at the floor is not
+  enough. Its cosine sums cancel, so c_1 to c_32 and h_1 to h_32 are 0, and
+  a patch that forced only word 0 to 65,536 would pass.
+* The sampling_point run, with shaped targets from hop 15 on. Release 1.2's
+  generator assumes that a hop that does not run changes no output, which
+  is no longer true. The patched generator gives both outcomes of each race
+  (the hop ran, or it was disabled and loaded the impulse), and the bench
+  takes the one that the weight load's answer shows. BUSY means that the
+  hop ran. Over the run each outcome must occur at least once.
+* A weight load and a readback during a disabled hop's load, each reset
+  alone during its ramp, and an access in the first cycle after each reset.
+* A trace comparison against release 1.2's RTL (commit 136a697) on every
+  run. Every port must be identical in every core cycle, except
+  ``pcm_out_data`` from the first disabled hop's load whose start taps are
+  not the impulse to the end of the ramp of the next enabled hop's load.
+  After an enabled hop's ramp every tap is 16 floor(h_k / 16) whatever it
+  started from, so the two releases agree exactly again from there, and the
+  comparison checks that too. The window is found from the run's own
+  events, never from a list of samples. The comparison must be seen to fail
+  once on a planted fault.
+* Lockstep with the unit gates forced open, activity, coverage of at least
+  90%, the mutant bars, the four-state reset, scan shift through the eight
+  chains and the gate-level runs, all on the patched design.
+* Every figure of release 1.2 on the ECO database: timing at every corner
+  in both modes, skew, clock-pin slew, static IR drop, rules 1, 2 and 3 at
+  0, DRC, LVS, antennas, the electrical limits, the SRAM output headroom,
+  power, and the pass, ramp and latency goals.
+
+13.9 Measured
+-------------
+
+The ECO is judged by the sign-off command on
+``signoff/meersburg_se_eco1.toml`` and by the project's own checks on the
+ECO database. The figures of that run are given below beside those of run
+release-1.2, with the goals of section 13.7.
