@@ -1,0 +1,75 @@
+Release 1.3 RTL change (specification 4.1 and 13): a disabled hop loads the unit impulse.
+Applied with patch -p1 to a copy of the tree by eco/eco.mk.
+
+--- a/rtl/coef_unit.sv
++++ b/rtl/coef_unit.sv
+@@ -749,9 +749,33 @@
+     end
+   end
+ 
++  // Release 1.3: while engine_busy is low the load is a disabled hop's, and
++  // the targets are the unit impulse, h_0 = 65,536 (sent with target_send)
++  // and h_1 to h_32 = 0, in place of the h ring, which still turns once.
++  // Three kit buffers share the select's 20 loads, so that no net passes
++  // the fanout limit of 8.
++  logic [2:0]  impulse_select;
++  logic [19:0] target_word;
++
++  for (genvar b = 0; b < 3; b++) begin : g_impulse_select
++    sg13g2_buf_2 select_buffer (
++      .A (engine_busy),
++      .X (impulse_select[b])
++    );
++  end
++
++  always_comb begin
++    for (int i = 0; i < 20; i++) begin
++      if (impulse_select[i / 7])
++        target_word[i] = h_ring[0][i];
++      else
++        target_word[i] = (i == 16) ? target_send : 1'b0;
++    end
++  end
++
+   always_ff @(posedge target_clk) begin
+     target_index <= target_next;
+-    target_value <= h_ring[0];
++    target_value <= target_word;
+   end
+ 
+   // ==========================================================================
+--- a/rtl/nn_engine.sv
++++ b/rtl/nn_engine.sv
+@@ -185,6 +185,11 @@
+             hop_state      <= HOP_ANALYSIS;
+             engine_busy    <= 1'b1;
+             analysis_start <= 1'b1;
++          end else if (hop_sample) begin
++            // Release 1.3: a hop whose sampling point finds ENABLE clear
++            // loads the unit impulse (specification 4.1). It waits for the
++            // next pass as an enabled hop does, with engine_busy low.
++            hop_state      <= HOP_WAIT_PASS;
+           end
+         end
+         HOP_ANALYSIS: begin
+@@ -211,7 +216,9 @@
+           if (tap_load_done) begin
+             hop_state   <= HOP_IDLE;
+             engine_busy <= 1'b0;
+-            hop_slot    <= hop_slot + 3'd1;
++            // a disabled hop's load steps no history slot
++            if (engine_busy)
++              hop_slot  <= hop_slot + 3'd1;
+           end
+         end
+         default: begin
+@@ -300,7 +307,8 @@
+   end
+ 
+   assign pass_figure = final_state_write;
+-  assign ramp_figure = (hop_state == HOP_TAP_LOAD) & tap_load_done & ~stream_paused;
++  // A disabled hop's load (engine_busy low) gives no ramp figure.
++  assign ramp_figure = (hop_state == HOP_TAP_LOAD) & tap_load_done & ~stream_paused & engine_busy;
+ 
+   always_ff @(posedge open_clk or negedge rst_n) begin
+     if (!rst_n) begin
