@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# ============================================================================
+# trace_window.py : release 1.3 port traces against release 1.2
+# ============================================================================
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from trace_compare import Trace, TraceError  # noqa: E402
+
+TAPS = 33
+RAMP_PASSES = 16
+IMPULSE = [65536] + [0] * (TAPS - 1)
+
+# A pass's output reaches pcm_out under 300 core cycles after its result
+# strobe, and the next sample comes 3,600 cycles later.
+OUTPUT_CYCLES = 400
+
+EXEMPT = "pcm_out_data"
+EVENTS = ("u_coef_unit.target_valid", "u_coef_unit.target_index", "u_coef_unit.target_value",
+          "u_nn_engine.engine_busy", "u_warp_fir.tap_load_done", "u_warp_fir.result_valid")
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat20(value):
+    return max(-(1 << 19), min((1 << 19) - 1, value))
+
+
+def states(path):
+    """Yields (cycle, changes, state) for every cycle with a change."""
+    trace = Trace(path)
+    state = {}
+    for cycle, changes in trace.cycles():
+        state.update(changes)
+        yield cycle, changes, state
+    yield trace.end, {}, state
+
+
+def loads(path):
+    """Tap loads of a run: first target cycle, engine_busy then, targets,
+    whether the taps were the unit impulse when it was made, and the cycles
+    of the passes that followed it."""
+    found = []
+    taps = list(IMPULSE)
+    steps = [0] * TAPS
+    counter = 0
+    current = None
+    for cycle, changes, state in states(path):
+        missing = [name for name in EVENTS if name not in state]
+        if changes and missing:
+            raise TraceError(f"{path}: no {missing[0]} in the trace")
+        if not changes:
+            break
+
+        if changes.get("core_rst_n") == "0":
+            taps, steps, counter, current = list(IMPULSE), [0] * TAPS, 0, None
+            found.append({"reset": cycle, "release": None})
+        if changes.get("core_rst_n") == "1" and found and "reset" in found[-1]:
+            found[-1]["release"] = cycle
+
+        # Targets arrive one a cycle, h_0 first
+        if state["u_coef_unit.target_valid"] == "1":
+            if current is None:
+                current = {"start": cycle, "busy": state["u_nn_engine.engine_busy"] == "1",
+                           "targets": [None] * TAPS, "passes": []}
+            index = int(state["u_coef_unit.target_index"], 16)
+            if index >= TAPS:
+                raise TraceError(f"{path}: target index {index} in cycle {cycle}")
+            current["targets"][index] = signed(int(state["u_coef_unit.target_value"], 16), 20)
+
+        if changes.get("u_warp_fir.result_valid") == "1":
+            if counter:
+                taps = [sat20(b + d) for b, d in zip(taps, steps)]
+                counter -= 1
+            if found and "passes" in found[-1]:
+                found[-1]["passes"].append(cycle)
+
+        if changes.get("u_warp_fir.tap_load_done") == "1":
+            if current is None or None in current["targets"]:
+                raise TraceError(f"{path}: load done in cycle {cycle} without 33 targets")
+            current["impulse_start"] = taps == IMPULSE
+            current["done"] = cycle
+            steps = [(h - b) >> 4 for b, h in zip(taps, current["targets"])]
+            counter = RAMP_PASSES
+            found.append(current)
+            current = None
+    return found
+
+
+def output_rises(path):
+    return [cycle for cycle, changes, _ in states(path) if changes.get("pcm_out_valid") == "1"]
+
+
+def windows(path):
+    """Cycle spans in which pcm_out_data may differ from release 1.2. A span
+    opens at the first disabled load whose start taps are not the unit
+    impulse, and closes with the output of the last ramp pass of the next
+    enabled load, or before the first output after a core reset."""
+    events = loads(path)
+    rises = output_rises(path)
+    found = []
+    start = None
+    for position, event in enumerate(events):
+        if "reset" in event:
+            if start is not None:
+                release = event["release"]
+                following = [cycle for cycle in rises if release is not None and cycle > release]
+                found.append((start, following[0] - 1 if following else None, "core reset"))
+                start = None
+            continue
+        if start is None:
+            if not event["busy"] and not event["impulse_start"]:
+                start = event["start"]
+            continue
+        if event["busy"]:
+            if len(event["passes"]) < RAMP_PASSES:
+                continue
+            last = event["passes"][RAMP_PASSES - 1]
+            following = [cycle for cycle in rises if last < cycle <= last + OUTPUT_CYCLES]
+            found.append((start, following[0] if following else last, "ramp"))
+            start = None
+    if start is not None:
+        found.append((start, None, "end of run"))
+
+    # A window that opens before the last one closes joins it
+    merged = []
+    for low, high, reason in found:
+        if merged and (merged[-1][1] is None or low <= merged[-1][1]):
+            last = merged[-1]
+            end = None if high is None or last[1] is None else max(high, last[1])
+            merged[-1] = (last[0], end, f"{last[2]}, {reason}")
+        else:
+            merged.append((low, high, reason))
+    return merged, events
+
+
+def compare(reference_path, current_path, spans):
+    """None when the top-level ports agree outside the spans, else the text
+    of the first difference, and the count of exempt differing cycles."""
+    reference = Trace(reference_path)
+    current = Trace(current_path)
+    state = ({}, {})
+    streams = (reference.cycles(), current.cycles())
+    heads = [next(stream, None) for stream in streams]
+    exempt = 0
+
+    while heads[0] is not None or heads[1] is not None:
+        cycle = min(head[0] for head in heads if head is not None)
+        changed = set()
+        for side in (0, 1):
+            if heads[side] is not None and heads[side][0] == cycle:
+                state[side].update(heads[side][1])
+                changed.update(heads[side][1])
+                heads[side] = next(streams[side], None)
+        ports = [name for name in sorted(changed) if "." not in name]
+        inside = any(low <= cycle and (high is None or cycle <= high) for low, high in spans)
+        differences = []
+        for name in ports:
+            if state[0].get(name) == state[1].get(name):
+                continue
+            if name == EXEMPT and inside:
+                exempt += 1
+                continue
+            differences.append(name)
+        if differences:
+            text = [f"{name} release-1.2 {state[0].get(name, 'none')} release-1.3 {state[1].get(name, 'none')}"
+                    for name in differences[:4]]
+            return f"cycle {cycle}: " + ", ".join(text), exempt
+
+    if set(reference.signals) != set(current.signals):
+        return "the two traces hold different signals", exempt
+    for name in (EXEMPT, "pcm_out_valid", "core_rst_n", "cfg_rsp_data"):
+        if name not in current.signals:
+            return f"no port {name} in the traces", exempt
+    if reference.end != current.end:
+        return f"release-1.2 ends at cycle {reference.end}, release-1.3 at cycle {current.end}", exempt
+    return None, exempt
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference", help="folder of the release 1.2 traces")
+    parser.add_argument("current", help="folder of the release 1.3 traces")
+    parser.add_argument("runs", nargs="+", help="run names, each a file NAME.trace")
+    arguments = parser.parse_args()
+
+    failed = 0
+    for run in arguments.runs:
+        paths = [os.path.join(folder, run + ".trace") for folder in (arguments.reference, arguments.current)]
+        events = []
+        try:
+            for path in paths:
+                if not os.path.isfile(path):
+                    raise TraceError(f"no trace {path}")
+            reference_loads = loads(paths[0])
+            if any("busy" in event and not event["busy"] for event in reference_loads):
+                raise TraceError("release 1.2 made a tap load with engine_busy low")
+            spans, events = windows(paths[1])
+            difference, exempt = compare(paths[0], paths[1], [(low, high) for low, high, _ in spans])
+        except (TraceError, OSError, ValueError, EOFError) as error:
+            difference, spans, exempt = str(error), [], 0
+        for low, high, reason in spans:
+            print(f"{run}: window {low} to {'end' if high is None else high} ({reason})")
+        disabled = sum(1 for event in events if "busy" in event and not event["busy"])
+        if difference:
+            failed += 1
+            print(f"{run}: FAIL, {difference}")
+        else:
+            print(f"{run}: PASS, {len(spans)} windows, {disabled} disabled loads, "
+                  f"pcm_out_data exempt in {exempt} cycles")
+
+    if failed:
+        print(f"TRACE WINDOW FAIL: {failed} of {len(arguments.runs)} runs differ")
+        sys.exit(1)
+    print(f"TRACE WINDOW PASS: {len(arguments.runs)} runs equal outside their windows")
+
+
+if __name__ == "__main__":
+    main()
