@@ -10,6 +10,9 @@ PYTHON         ?= python3
 all: place
 
 -include flow/flow.mk
+-include eco/eco.mk
+-include eco/checks.mk
+-include eco/verify.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/gating.mk
@@ -31,8 +34,16 @@ bench:
 # Continuous integration
 # ============================================================================
 
+# Release 1.3's checks run beside release 1.2's, and each prints its own
+# count.
 ci:
-	scripts/ci.sh
+	@mkdir -p build/ci
+	@eco/ci.sh > build/ci/eco.log 2>&1 & eco=$$!; \
+	scripts/ci.sh; release=$$?; \
+	wait $$eco; eco_status=$$?; \
+	echo "=== release 1.3 checks (build/ci/eco.log)"; \
+	grep -E "^=== .*: (pass|FAIL)|^failed:|passed, " build/ci/eco.log; \
+	test $$release -eq 0 && test $$eco_status -eq 0
 
 clean:
 	rm -rf build/flow build/signoff
