@@ -11,19 +11,26 @@ compared with it. The top-level testbench was written from the specification
 by an engineer who did not write the RTL. Each unit also has a unit bench
 that compares it with the model's function for that unit. The installed
 sign-off command judges the testbench, its coverage and the mutants, and the
-project's own scripts cover what the command does not measure.
+project's own scripts cover what the command does not measure. Release 1.3
+is verified on a patched copy of the tree, and section 7 describes it.
 
 2. Top-level testbench
 ======================
 
 The testbench ``tb/meersburg_se_tb.sv`` runs the event scripts that
-``tests/gen_cases.py`` writes from the model into ``tests/cases/``. Every run
-compares every output sample and response word, checks the port window of 5
-to 6 audio cycles on every sample, and fails on any extra or repeated
-``pcm_out_valid``. ``pcm_out_valid`` and ``pcm_out_data`` may change only in
-the time step of a rising ``audio_clk`` edge or while ``audio_rst_n`` is low,
-and the configuration outputs only at a rising ``core_clk`` edge or while
-``core_rst_n`` is low. The runs are listed below.
+``tests/gen_cases.py`` writes from the model. In release 1.3 the testbench,
+the generator and the model are the patched copies in ``build/eco/tree``,
+and the scripts and expected files are those in ``tests/cases/eco1``
+(section 7). Release 1.2's cases in ``tests/cases/`` stay locked, and
+release 1.2's bench (``make bench``) still runs them on release 1.2's RTL.
+Every run compares every output sample and response word, checks the port
+window of 5 to 6 audio cycles on every sample, and fails on any extra or
+repeated ``pcm_out_valid``. ``pcm_out_valid`` and ``pcm_out_data`` may
+change only in the time step of a rising ``audio_clk`` edge or while
+``audio_rst_n`` is low, and the configuration outputs only at a rising
+``core_clk`` edge or while ``core_rst_n`` is low. The runs of release 1.3
+are listed below. Release 1.2 has the first eleven, in which a hop with
+ENABLE clear leaves the taps as they are.
 
 ==============  =============================================================  ===============
 Run             Checks                                                         Review findings
@@ -50,10 +57,11 @@ weights         WEIGHT_LOAD refused with BUSY while enabled or busy, weights   R
                 and a load refused after ENABLE is cleared at about cycle
                 1,000 of a hop and after ENABLE is set with no hop running
 parameters      WARP written inside a pass, hop parameters during a hop,
-                ENABLE cleared and set again, a knee below the floor, and
-                NORM, LIMIT and RELEASE written at about cycle 1,000 of a
-                hop and again at about cycle 3,650, while its coefficient
-                unit runs
+                ENABLE cleared and set again, so that the hop at sample 47
+                ramps to the unit impulse and sample 65 passes unchanged,
+                a knee below the floor, and NORM, LIMIT and RELEASE written
+                at about cycle 1,000 of a hop and again at about cycle
+                3,650, while its coefficient unit runs
 saturation      full-scale square waves at WARP 127 and -128, a target of      R12
                 -2^19, features at -128, c_32 beyond 16 bits, WARP changed
                 on every sample until the delay line saturates
@@ -70,9 +78,14 @@ crossings       audio resets 4.3 to 6.6 core cycles after a reference edge,
                 2.05 audio cycles with one strobe at edge 1 to 9 after
                 each and STATUS read after it, and audio resets 0.4 to
                 7.6 core cycles after a strobe on silence
-sampling_point  ENABLE cleared at six successive core cycles around the
-                sampling points of six hops, each followed at once by a
-                weight load and a STATUS read
+sampling_point  ENABLE cleared at six successive core cycles around the        E1, E3
+                sampling points of six hops with shaped targets, each
+                followed at once by a weight load and a STATUS read, and
+                each output checked against the outcome that the loads show
+disabled_hop    shaped taps, then hops with ENABLE clear that ramp to the      E3
+                unit impulse, a weight load and a readback during the first
+                impulse load, each reset alone in a ramp, ENABLE set again
+                for one hop, and the history read back after it
 ==============  =============================================================  ===============
 
 The drop windows are those of specification section 7.3. After the release
@@ -94,16 +107,22 @@ cycles may or may not be taken, so the crossings run sweeps that range only
 on silence with the engine off, where either outcome leaves the same state,
 and judges only that no false or repeated sample appears.
 
-The sampling_point run cannot time a write to a named core cycle. It
-loads weights whose recurrent rows are zero, so that every hop has the same
-targets and a hop that does not run changes no output, and sends the
-weight load with the words already held. Each load must be refused exactly
-when the STATUS read after it shows BUSY, and over the run both outcomes
-must occur, which shows that the sweep crossed a sampling point. The
-CONTROL header is sent 33 to 38 core cycles after the first falling core
-edge that follows the reference edge of the hop's last sample. On the RTL
-at 727f7d6 the loads sent at 33 to 35 are accepted and those at 36 to 38
-refused.
+The sampling_point run cannot time a write to a named core cycle. The
+CONTROL header that clears ENABLE is sent 33 to 38 core cycles after the
+first falling core edge that follows the reference edge of the hop's last
+sample, and a weight load of the words already held follows it at once.
+Each load must be refused exactly when the STATUS read after it shows
+BUSY, and over the run both outcomes must occur, which shows that the
+sweep crossed a sampling point. The run loads weights whose recurrent rows
+are zero and whose output biases give shaped targets. Every hop that runs
+therefore has the same targets, and a hop that finds ENABLE clear loads
+the unit impulse. The expected output of a sample then depends on the
+outcome of the last two races, and the bench takes it from the answers of
+their weight loads (section 7.3). In release 1.3 the loads sent at 33 to
+35 are accepted and those at 36 to 38 refused with BUSY (``make
+eco-bench``). Release 1.2's run in ``tests/cases/`` assumes that a hop
+that does not run changes no output, and on the RTL at 727f7d6 its loads
+sent at 33 to 35 were accepted and those at 36 to 38 refused.
 
 The runs crossings, core_reset and audio_reset are repeated by
 ``tb/probe.sh`` around the unchanged testbench, because the sign-off bench
@@ -114,7 +133,10 @@ change only at a rising ``core_clk`` edge while ``core_rst_n`` is high, and
 every ``pass_start`` to follow a strobe that started no other pass by 4 to 6
 core cycles. A strobe that the script marks as dropped must start no pass,
 and every pass must give an output within 7 audio edges unless a reset
-follows its strobe. CI runs it beside the sign-off bench.
+follows its strobe. CI runs it beside the sign-off bench. In release 1.3
+the patched probe reads the dropped mark from its new bit (section 7.2),
+and its three runs go through the trace comparison of section 7.5, which
+fails when one of them fails.
 
 The new checks were each seen to fail once. The off-edge checks of the
 testbench and of the unit bench failed on the crossings before 5a79ada
@@ -193,6 +215,10 @@ cfg_port        736 packets with every error, long packets that set
                 LONG without a response, resets in mid-packet
 ==============  ==============================================================
 
+Release 1.3 runs the same benches from the patched copy, in which the
+coef_unit and nn_engine benches expect a disabled hop's impulse load
+(section 7.4).
+
 4. Project checks
 =================
 
@@ -246,12 +272,27 @@ planted fault also ties off the count.
 The records of these checks are in runs/own-checks.rst. Flat timing across a
 hierarchy does not apply, because the block is one level.
 
+For release 1.3, ``eco/checks.mk`` runs the same checks on the ECO
+database ``build/eco/final.odb`` (``make eco-own-checks``, part of ``make
+signoff``). They use release 1.2's scan chain list and start area, because
+the ECO adds no flop and moves no macro. The SRAM output load and power
+group checks read the ECO's sign-off outputs only after ``make
+eco-signoff-match`` has found the database among the inputs of that run,
+and ``make eco-own-faults`` plants a changed hash in a copy of the run's
+report, which the match must refuse. The planted faults of the table above
+are not repeated on the ECO database, and no result of these checks is
+recorded here yet.
+
 4.1 Unit clock gates
 --------------------
 
 The unit clock gates of specification section 12 must leave every port as
 it was in release 1.1 and must open only when their unit works. Three
-checks cover them, each with planted faults that it must fail on.
+checks cover them, each with planted faults that it must fail on. They
+compare release 1.2's RTL with release 1.1's and stay as they are. Release
+1.3 is compared with release 1.2 by a trace comparison of its own, and the
+lockstep and activity checks are repeated on the patched RTL (sections 7.5
+and 7.6).
 
 ==============================  =========================================  =========================================
 Check                           What it compares                           Bad input (``make gating-faults``)
@@ -344,6 +385,8 @@ shows: ``pass_done`` inverted in the delay line's read enable, and the
 engine's ``state_enable`` held at 1. ``make activity-mutant-fault`` plants
 both and the activity check fails on each, at 57,604 open cycles in a hop.
 
+What release 1.3 leaves unchecked is given in section 7.10.
+
 6. Known misses
 ===============
 
@@ -363,3 +406,349 @@ pcm_port unit bench         ``650 sent, 645 received, 618 delivered, 32 lost to 
                             in the crossings run
 sign-off bench              all eleven runs ``BENCH PASS``
 ==========================  ==============================================================
+
+7. Release 1.3
+==============
+
+Release 1.3 makes a hop whose sampling point finds ENABLE clear load the
+unit impulse as its targets (specification sections 4.1 and 13). It is a
+functional ECO on release 1.2, whose RTL, model, testbench, generator and
+cases stay locked. The changes are the patches ``eco/rtl.patch``,
+``eco/model.patch``, ``eco/bench.patch`` and ``eco/generator.patch``,
+which ``eco/eco.mk`` applies in that order to a copy of the tree in
+``build/eco/tree`` (``make eco-tree``). The checks of this section run on
+that copy, and ``make eco-verify`` (``eco/verify.mk``) runs the targets
+listed below.
+
+===========================  ============================================================
+Target                       Check
+===========================  ============================================================
+``eco-model-test``           self-test of the patched model
+``eco-cases``                output of the patched generator against
+                             ``tests/cases/eco1``
+``eco-units``                the nine unit benches of the copy on the patched RTL
+``eco-bench``                ``signoff run signoff/meersburg_se_eco1.toml --only
+                             lock,design,bench``
+``eco-trace-compare``        the top-level ports against release 1.2's RTL
+``eco-trace-compare-fault``  planted faults of the trace comparison
+``eco-lockstep``             unit outputs against a copy with the unit gates held open
+``eco-activity``             open cycles of each unit gate in the workload run
+===========================  ============================================================
+
+7.1 Model
+---------
+
+The patched model sets the unit impulse as the pending targets when a
+hop's last sample finds ENABLE clear. The impulse is loaded where an
+enabled hop's targets would be, after the pass of the next sample, and the
+taps then ramp to it over 16 passes. BUSY is set only while the pending
+targets belong to a hop that ran, so a disabled hop leaves it low. The hop
+counter, the history and the recurrent state stay as they were.
+
+The self-test replaces release 1.2's check that a disabled engine keeps
+its taps with the four tests listed below. They start from bias-only
+weights whose gain curve puts each of h_1 to h_32 at least 1,024 from
+zero, because a flat curve gives h_1 to h_32 = 0, which the impulse shares
+(review finding E3).
+
+===============================  ============================================================
+Test                             Checks
+===============================  ============================================================
+``disabled_hop_loads_impulse``   a disabled hop after an enabled one holds the impulse as
+                                 pending targets with BUSY low, loads it after the next
+                                 sample with steps from the shaped taps, reaches it 16
+                                 samples later, then passes its input unchanged, and
+                                 leaves the hop count and the history as they were
+``never_enabled_keeps_impulse``  80 random samples with ENABLE clear pass unchanged, with
+                                 zero steps and BUSY low
+``enabled_after_impulse``        a hop enabled after a ramp to the impulse writes history
+                                 slot 1 and ramps back to the taps of the first hop
+``weight_load_in_disabled_hop``  a weight load while a disabled hop's load is pending is
+                                 answered OK and takes effect
+===============================  ============================================================
+
+7.2 Stimuli generator
+---------------------
+
+The patched generator writes the files of every run into
+``tests/cases/eco1`` from the patched model. ``make eco-cases`` writes
+them again into the build folder and fails unless they equal the committed
+files, and ``make eco-cases-write`` replaces the committed files. A line
+of a ``.pcm.hex`` file now holds four expected outputs, the race that
+selects among them and two marks. Its fields are listed below.
+
+=======  ====================================================================
+Bits     Content
+=======  ====================================================================
+89       the taps are the unit impulse when the sample is taken, in every
+         outcome, so the output must equal the input
+88       the strobe must be dropped
+87:80    race r, whose outcome together with that of race r - 1 selects the
+         expected output (FF for none)
+79:64    expected output with the hops of races r and r - 1 both disabled
+63:48    expected output with the hop of race r - 1 disabled
+47:32    expected output with the hop of race r disabled
+31:16    expected output with both hops run, and the one used for FF
+15:0     input sample
+=======  ====================================================================
+
+A race is a write that clears ENABLE near a sampling point. The
+sampling_point run is built once for each of the 64 outcomes of its six
+races. In each of them the model takes each race's write either before the
+sampling point, so that the hop is disabled, or after it, so that the hop
+runs. The generator fails unless the commands and the masked responses are
+the same in all 64 scripts, and unless each output depends on no race other
+than the last one that changes it and the race before that. The expected
+answer of a racing weight load masks its code, because either code can be
+correct. The run's targets are shaped (``shaped_gains`` under
+``SHAPED_LIMIT``), and ``check_shaped`` requires each of h_1 to h_32 to lie
+1,024 or more from zero and h_0 to differ from 65,536, so a hop that runs
+and one that loads the impulse give different outputs.
+
+The new disabled_hop run (92 sample slots, 4 of them dropped) follows the
+hop sequence below.
+
+================  ==========================================================
+Slot              Event
+================  ==========================================================
+15 and 16         an enabled hop loads the shaped targets
+17                one CONTROL write clears ENABLE and the figures
+31 and 32         the first disabled hop, whose impulse load runs in cycles
+                  35 to 68 of slot 32, with a weight load of four words, a
+                  readback of them and STATUS sent about 46 cycles after
+                  the reference edge of slot 32, BUSY compared and zero
+                  figures expected
+37 and 38         an audio reset alone in the ramp, after which the ramp
+                  goes on and ends on the impulse at slot 50
+49 and 50         a second disabled hop loads the impulse over the impulse
+                  with zero steps
+51 to 67          STATUS read, ENABLE set so that the hop at slot 65 runs
+                  and ramps back to the shaped targets, then ENABLE cleared
+                  at slot 67 with a readback of the 96 history words, which
+                  shows the slot that the hop wrote
+81 to 87          a third disabled hop, with a core reset alone in its ramp
+                  and a readback of the loaded weight words and CONTROL in
+                  the first cycle after the release
+================  ==========================================================
+
+The identity mark is set on slots 0 to 17, 51 to 67 and 88 to 91, where
+the output must equal the input.
+
+7.3 Testbench
+-------------
+
+The patched testbench reads its files from ``tests/cases/eco1`` and adds the
+disabled_hop run, which the ECO's design file ``eco/meersburg_se_eco1.json``
+lists as the twelfth run. Each LOAD_RACE command records the outcome of its
+race from the weight load's answer. A refusal with BUSY means that the hop
+ran, and any other answer that it was disabled. A sample whose bits 87:80
+name race r takes the expected output that races r and r - 1 select, and the
+bench fails if race r has not been answered when that output arrives. As in
+release 1.2, a load must be answered OK with BUSY clear in the STATUS read
+after it, or BUSY with BUSY set, and a run with race loads fails unless both
+outcomes occur. A sample with the identity mark must also give its input
+unchanged.
+
+The limit of 8 errors, after which a run stops, can be set by
+``+error_limit``. A limit of 0 lets a run go on to its end whatever fails,
+which the trace comparison needs for release 1.2's runs.
+
+7.4 Unit benches
+----------------
+
+``make eco-units`` runs the nine unit benches from the copy, so each
+builds the patched RTL. Two of them are patched to expect a disabled hop's
+impulse load. ``coef_unit_tb`` expects the impulse words (0x10000 for h_0
+and zero for h_1 to h_32) from a load sent with ``engine_busy`` low, and
+the h ring's targets otherwise. In ``nn_engine_tb`` a disabled hop must
+keep ``engine_busy`` low, send its targets after the pass that follows it,
+give no pass or ramp figure and leave the history slot as it was. The
+files in ``tb/unit/`` stay as release 1.2's, and release 1.2's ``make ci``
+still runs them on release 1.2's RTL.
+
+7.5 Trace comparison against release 1.2
+----------------------------------------
+
+``make eco-trace-compare`` (``eco/trace_compare.sh`` and
+``eco/trace_window.py``) runs the twelve bench runs and the three probe runs
+(crossings, core_reset and audio_reset) on release 1.2's RTL in ``rtl/`` and
+on the patched RTL. Both releases run the release 1.3 testbench and cases
+with ``+error_limit=0``, so release 1.2's failing runs still trace to their
+end. The monitors of section 4.1 write the top-level ports, and the tap load
+signals of ``coef_unit``, ``nn_engine`` and ``warp_fir``, at each falling
+core_clk edge. Each port other than ``pcm_out_data`` must be equal in all
+cycles of all 15 runs, and ``pcm_out_data`` must be equal outside the
+windows described below. The two traces of a run must also hold the same
+signals and end in the same cycle, and release 1.2's traces must hold no
+load made with ``engine_busy`` low.
+
+The windows are found from the run's own load events in the release 1.3
+trace. The script follows the taps through each load (the 33 target words
+and ``tap_load_done``) and each ramp pass (``result_valid``). A window
+opens at the first target word of the first disabled load (``engine_busy``
+low) whose start taps are not the unit impulse. It closes at the first
+rise of ``pcm_out_valid`` within 400 cycles after the 16th ramp pass of
+the next enabled load. An enabled ramp ends on 16 floor(h_k / 16) whatever
+taps it started from, so the two releases agree again from there. A core
+reset closes an open window in the cycle before the first output after its
+release. A window still open at the end of a run lasts to the end, and
+windows that overlap are joined. A disabled load over the impulse changes
+no tap and opens no window.
+
+``make eco-trace-compare-fault`` (``eco/trace_window_fault.sh``) plants
+faults on the traces of ``make eco-trace-compare``. An RTL copy in which a
+disabled hop steps the history slot must fail the disabled_hop run on a
+port. ``pcm_out_data`` flipped in one cycle of the release 1.3 trace of
+parameters and of disabled_hop must fail in the cycle before the window
+opens and in the cycle after it closes, and must pass in its first cycle
+and in the cycle before its last.
+
+7.6 Lockstep and activity
+-------------------------
+
+``make eco-lockstep`` compares the 92 outputs of the 22 unit instances, in
+every core cycle of the workload, core_reset, audio_reset and disabled_hop
+runs, with a copy of the patched RTL whose unit gate enables are tied
+high. ``make eco-activity`` measures the open cycles of each unit gate in
+the two full hops of the workload run against specification section 12.7
+within 20%, as in section 4.1. Release 1.3 changes no gate enable
+(specification section 13.5).
+
+7.7 Continuous integration
+--------------------------
+
+``make ci`` starts ``eco/ci.sh`` in the background beside release 1.2's
+``scripts/ci.sh``. The release 1.3 log is ``build/ci/eco.log``, its step
+lines are printed after release 1.2's count, and ``make ci`` fails if
+either script fails. ``.ci/run`` installs ``patch`` when it is missing.
+The release 1.3 steps are listed below, and the script closes with its own
+line 'N passed, N failed'.
+
+===========================  ==============================================================
+Step                         Command
+===========================  ==============================================================
+eco-tree                     ``make eco-tree``
+eco-model                    ``make eco-model-test``
+eco-cases                    ``make eco-cases``
+eco-units                    ``make eco-units``
+eco-function                 ``signoff run signoff/meersburg_se_eco1.toml --only
+                             lock,design,bench,coverage,mutants``, on ``ECO_CI_JOBS``
+                             jobs (4)
+eco-trace-compare            ``make eco-trace-compare``
+eco-trace-compare-fault      ``make eco-trace-compare-fault``
+eco-lockstep                 ``make eco-lockstep``
+eco-activity                 ``make eco-activity``
+eco-synth                    ``make eco-synth``, the synthesis of the patched RTL
+===========================  ==============================================================
+
+No run of ``make ci`` with the release 1.3 steps is recorded here.
+
+7.8 Results
+-----------
+
+The results below were measured by ``make eco-verify`` at 4 jobs on
+2026-12-22, which took 5 min 26 s.
+
+===========================  ==============================================================
+Target                       Result
+===========================  ==============================================================
+``eco-model-test``           ``35 passed, 0 failed``
+``eco-cases``                the 36 files equal those of ``tests/cases/eco1``
+``eco-units``                9 of 9 benches pass
+``eco-bench``                lock, design and bench pass, bench 16 of 16 items, the 12
+                             runs ``BENCH PASS``
+``eco-trace-compare``        ``TRACE WINDOW PASS: 15 runs equal outside their windows``
+``eco-trace-compare-fault``  ``TRACE WINDOW FAULT PASS``
+``eco-lockstep``             ``LOCKSTEP PASS: 4 runs equal in every cycle``
+``eco-activity``             ``ACTIVITY PASS: 22 unit gates of 7 units within their
+                             tolerance in 2 full hops``
+===========================  ==============================================================
+
+The bench's figures equal those of release 1.2 (bench_pass_cycles 1,856,
+bench_ramp_cycles 4,014 and bench_latency_cycles 36). In the sampling_point run the bench reports
+``3 weight loads at a sampling point refused, 3 accepted``. The loads sent
+33 to 35 cycles after the falling edge were accepted, so those hops were
+disabled, and the loads sent at 36 to 38 were refused with BUSY, so those
+hops ran. The open cycles per full hop are those of the table in section
+4.1.
+
+In the trace comparison the 12 bench runs and the 3 probe runs are equal
+outside their windows. Only three runs have a window, as listed below,
+and the other twelve are equal at every port in every cycle. The last
+column counts the cycles in which ``pcm_out_data`` differed inside the
+window.
+
+===============  ===========================  ==============  ==============
+Run              Window (core cycles)         Disabled loads  Exempt cycles
+===============  ===========================  ==============  ==============
+parameters       179,998 to 295,445           1               31
+sampling_point   122,395 to 353,049           3               63
+disabled_hop     122,395 to 324,246           3               49
+===============  ===========================  ==============  ==============
+
+7.9 Checks seen to fail
+-----------------------
+
+Each check was seen to fail on a bad input, as listed below. Release 1.2's
+RTL runs the release 1.3 bench in every ``make eco-trace-compare``, and its
+log ``build/eco-verify/trace/release-1.2.txt`` records the three failing
+runs, although the comparison does not require them to fail. The trace
+comparison's planted faults are scripted in ``make
+eco-trace-compare-fault``. The other bad inputs were made once on copies in
+the build folder, and no target repeats them.
+
+==============================  =========================================  ==============================================
+Check                           Bad input                                  Failure
+==============================  =========================================  ==============================================
+model self-test                 release 1.2's model (commit 136a697)       ``32 passed, 3 failed``:
+                                                                           disabled_hop_loads_impulse,
+                                                                           enabled_after_impulse and
+                                                                           weight_load_in_disabled_hop
+release 1.3 bench               release 1.2's RTL                          parameters ``BENCH FAIL 32 errors``,
+                                                                           sampling_point 63 and disabled_hop 66,
+                                                                           the first in disabled_hop ``sample 34:
+                                                                           output expected e00b got deb4``
+release 1.3 bench               an RTL copy that sends the impulse only    disabled_hop ``BENCH FAIL 66 errors``,
+                                as word 0 and the h ring as words 1 to     sampling_point 63, the first in disabled_hop
+                                32 (review finding E3)                     ``sample 34: output expected e00b got df02``
+release 1.3 bench               sampling_point.pcm.hex with the outputs    ``sample 34: output expected 0a6d got
+                                of the two outcomes of each race swapped   0999``, stopped at 8 errors
+unit benches                    release 1.2's RTL                          coef_unit and nn_engine fail, the engine
+                                                                           with ``no target load after the pass that
+                                                                           follows a disabled hop``
+trace comparison                an RTL copy whose disabled hop steps the   ``disabled_hop: FAIL, cycle 248985:
+                                history slot                               cfg_rsp_data release-1.2 00000019
+                                                                           release-1.3 00000000``
+trace comparison                ``pcm_out_data`` flipped in cycles         caught outside each window, exempt inside
+                                179,997, 179,998, 295,444 and 295,446 of
+                                parameters and 122,394, 122,395, 324,245
+                                and 324,247 of disabled_hop
+``make eco-cases``              one case file changed                      ``diff -r -q`` reports the file
+==============================  =========================================  ==============================================
+
+7.10 Known limits
+-----------------
+
+The windows are found from release 1.3's own signals. A wrong impulse word
+or a ramp that ends off the impulse changes ``pcm_out_data`` only inside a
+window that those signals open, so the trace comparison cannot see either. The bench catches both, through the expected
+outputs and the identity mark, as the word 0 copy above shows.
+
+Coverage, the mutants and gate-level simulation of release 1.3 come from
+the sign-off command on ``signoff/meersburg_se_eco1.toml`` and are not yet
+recorded here.
+
+The activity check measures only the workload run, which has no disabled
+hop, so the open cycles of the gates in a disabled hop are not measured.
+The lockstep covers four runs, and the disabled hops of the parameters and
+sampling_point runs are not in it. The design check allows at most 12
+bench runs (``bench/runs: 12 runs (at most 12)``), and release 1.3 has 12,
+so a further run must be merged into one of them.
+
+Two hazards were found in release 1.2's bench and trace scripts, and both
+stay in the locked files. A packet sent right after an AT_EDGE command
+starts between clock edges and loses its words without an error. The
+disabled_hop run therefore waits one core cycle after its AT_EDGE command
+before the packet. The glitch of ``scripts/trace_fault.py`` assumes one
+trace line per cycle, but a trace with unit monitors holds several, so
+``eco/trace_window_fault.sh`` joins the lines of each cycle first.

@@ -54,6 +54,8 @@ hold trial 1       -        hold stage    n/a       n/a       n/a        n/a    
 hold trial 2       -        hold stage    +0.431    n/a       +0.041     n/a       0       52.0% / n/a
 gate-r3            514eae0  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
 release-1.2        136a697  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
+eco-trial1         -        ECO           n/a       n/a       n/a        n/a       0       52.0% / n/a
+eco-trial2         b05cbe4  ECO           0.000     0.00      +0.037     n/a       0       52.0% / n/a
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -180,3 +182,10 @@ from a clean checkout beside the locked limits, with an empty build folder
 all 14 hand-off views read back, with gate-r3's router counts, cell
 counts and sign-off figures. Its power figure is 4.463 mW against 21.02 mW
 in release 1.1.
+
+The eco-trial rows are the release 1.3 ECO stage on release 1.2's final
+database as run release-1.2 rebuilt it (eco-trial.rst). Eco-trial1, a
+draft of the stage, wrote a netlist that could not be read and gave no
+timing. Eco-trial2's timing is the stage's own extraction (no setup miss,
+the WNS column's 0.000, and the final stage's hold of release 1.2), and
+its frozen figures are 32 cells added and 86 nets rerouted.

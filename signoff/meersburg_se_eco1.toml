@@ -115,7 +115,20 @@ driver = "sg13g2_buf_2"
 figure = "power_mw"
 max    = 5.0
 
-# ECO size (specification 13)
+# ECO size (specification 13.7)
+# Trial eco-trial2 on the rebuilt database added the 32 cells of the logic
+# change and rerouted 86 nets: the 68 whose pins change and 18 neighbours
+# that the router moved. The bounds allow two antenna diodes (trial
+# eco-trial1 needed one) and twice as many moved neighbours
+# (runs/eco-trial.rst).
+[[goal]]
+figure = "cells_added"
+max    = 34
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 104
+
 [[goal]]
 figure = "cells_removed"
 max    = 0

@@ -1,0 +1,104 @@
+======================================================
+Release 1.3 ECO trials, runs eco-trial1 and eco-trial2
+======================================================
+
+The release 1.3 logic change (specification section 13) was made by the
+ECO stage (eco/eco1.tcl, ``make eco``) on release 1.2's final database as
+run release-1.2 rebuilt it (sha256 332d4341, the same file as that run's).
+Each trial ran the stage on 8 threads. The bounds of the ECO configuration's
+goals on cells_added and nets_rerouted are derived here, ahead of the
+release run.
+
+1. Logic difference
+===================
+
+The patched RTL (eco/rtl.patch) was synthesized by the flow's own script
+(``make eco-synth``). The sign-off command's equivalence check then compared
+release 1.2's final database with that netlist (``signoff run --only
+equiv`` on a scratch configuration, 120 s). Every register but 41 was
+proved equal, and the 41 are exactly the registers that the patch changes:
+
+=======================================  =========  ==========================================
+Register                                 Count      Change
+=======================================  =========  ==========================================
+u_nn_engine.hop_state_2\_                1          HOP_IDLE to HOP_WAIT_PASS on a disabled hop
+hop_slot_0\_ to hop_slot_2\_             3          step only with engine_busy
+ramp_cycles_valid, ramp_cycles_0\_ to    17         ramp figure only with engine_busy
+ramp_cycles_15\_
+target_value_0\_ to target_value_19\_    20         impulse words while engine_busy is low
+=======================================  =========  ==========================================
+
+The patched synthesis has 49,743 cells and 814,210 um2, against 49,343
+cells and 809,847 um2 for release 1.2 (+400 cells, +0.5% of the area). Three
+of the new cells are the select buffers of the patch. The rest is ABC's
+mapping, which changes across the flattened design when its input changes,
+although every other register's next state is proved equal.
+
+2. Trial eco-trial1
+===================
+
+The first draft of the stage took out the fill within 8 um left and right
+and 4 um above and below each new cell's anchor. Two cells beside
+hop_state found no room there and the legalizer put them 180 and 184 um
+away, at the hole cleared for the ramp figure's gate. One net then broke
+the antenna rule and took one diode and a second routing round. The
+written netlist could not be read: nine new cells had the name of a new
+net, and Verilog keeps cells and nets in one name space::
+
+  ERROR: Cannot add cell `\eco1_busy_0' because a signal with the same name was already created
+
+The script was also edited while the run read it, which stopped the
+stage after the database had been written. The fixes: new nets end in
+``_net``, the cleared window is 40 by 16 um, and the stage runs a copy of
+its script (eco/eco.mk).
+
+3. Trial eco-trial2
+===================
+
+The stage at commit b05cbe4 took 1,484 s. It took out 322 fill cells,
+placed the 32 new cells at most 21.1 um from their anchors
+(eco_cells.txt), destroyed the wires of the 36 existing nets whose pins
+changed, and the router reached no violation after its fourth pass::
+
+  [INFO DRT-0199]   Number of violations = 242.
+  [INFO DRT-0199]   Number of violations = 89.
+  [INFO DRT-0199]   Number of violations = 82.
+  [INFO DRT-0199]   Number of violations = 0.
+  trunk wires drawn again: 955, of them lost: 0, diodes taken off: 0, diodes kept: 2
+  [INFO ANT-0002] Found 0 net violations.
+
+No antenna repair was needed. The stage's own extraction gives no setup
+miss and a worst hold slack of 0.037 ns, as release 1.2's final stage does.
+The sign-off command's logic classes on this database (``signoff run
+--only frozen,equiv,rtl,structure``) all passed:
+
+===========  ==========  =====  ============================================================
+Check        Items       Time   Note
+===========  ==========  =====  ============================================================
+frozen       7 of 7      119 s  cells_added 32, cells_removed 0, cells_resized 0, cells_moved 0,
+                                nets_rerouted 86
+equiv        6 of 6      150 s  against the patched synthesis
+rtl          7 of 7      413 s  against the patched RTL; 527 of 26,965 compare points rest on
+                                20,000 random cycles, as in release 1.2
+structure    6 of 6      27 s
+===========  ==========  =====  ============================================================
+
+4. Bounds
+=========
+
+The logic change needs 32 cells: 21 target word gates, 4 select buffers,
+3 hop slot multiplexers, 3 gates for the sequencer step and 1 for the ramp
+figure. Of the 86 rerouted nets, 68 have changed pins (36 existing and 32
+new) and 18 are neighbours that the router moved. The ECO configuration
+bounds cells_added at 34, for two antenna diodes (eco-trial1 needed one),
+and nets_rerouted at 104, the 68 nets plus twice the 18 neighbours.
+cells_removed and cells_moved stay at 0. The release run rebuilds the same
+database with the same script and thread count, so it is expected to give
+eco-trial2's figures exactly.
+
+5. Not checked here
+===================
+
+Timing, power, DRC, LVS and the other layout classes of the ECO database
+were not judged by these trials. They are judged by the full sign-off run
+on eco-trial2's database and by the release run.
