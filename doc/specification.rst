@@ -1655,13 +1655,36 @@ The script ``eco/eco1.tcl`` makes the same logic change on release 1.2's
 final database (``build/flow/final.odb``), and ``make eco`` writes the
 result to ``build/eco/final.odb``. It finds every register and net that it
 changes by name, moves the D pin of each changed register onto a new net
-and connects the new gates between the old net and the new one. The select
-is buffered in the ECO as well. Every new cell and net is named with the
-prefix ``eco1_``. The script stops when a query finds other than exactly
+and connects the new gates between the old net and the new one. Every new
+cell and net is named with the prefix ``eco1_``, and the nets end in
+``_net``, because cells and nets share one name space in the netlist. The
+ECO needs 32 cells, listed below by purpose.
+
+======================  =====  ================================================
+Purpose                 Cells  Kind
+======================  =====  ================================================
+target word             21     19 ``sg13g2_and2_1`` for the bits other than 16,
+                               an ``sg13g2_nor2_1`` and an ``sg13g2_a21o_1``
+                               for bit 16
+select buffers          4      ``sg13g2_buf_2``
+hop slot                3      ``sg13g2_mux2_1``, holding the slot while
+                               ``engine_busy`` is low
+sequencer step          3      ``sg13g2_nor4_1``, ``sg13g2_and3_1`` and
+                               ``sg13g2_or2_1`` on bit 2 of ``hop_state``
+ramp figure             1      ``sg13g2_and2_1`` between ``ramp_figure`` and
+                               its five loads
+======================  =====  ================================================
+
+The select is buffered in two levels in the ECO, one buffer more than in
+the patch, because ``engine_busy`` already drives six pins in release 1.2.
+Bit 16 takes ``target_send`` through the output of its existing inverter,
+because ``target_send`` already drives eight pins. The script stops when a query finds other than exactly
 one object, or when a net whose pins it changed drives more than eight
 pins. Each new cell starts at the middle of the cell or the loads that it
-serves, the fill around it is taken out, and the legalizer then moves only
-the new cells into free sites, because every release 1.2 cell is locked.
+serves, the fill within 20 um left and right and 8 um above and below is
+taken out, and the legalizer then moves only the new cells into free
+sites, because every release 1.2 cell is locked. With half that window
+two cells found room only 180 um from their loads (runs/eco-trial.rst).
 
 Only the nets whose pins changed are routed again. Their wires are
 destroyed within an incremental global route, and the detailed router
@@ -1707,12 +1730,14 @@ Figure             Goal                                  Reason
 ``power_mw``       at most 5.0                           as release 1.2 (section 12.6)
 ``cells_removed``  0                                     no release 1.2 cell is removed
 ``cells_moved``    0                                     no release 1.2 cell is moved
-``cells_added``    bound from a trial ECO                derived in the trial's run record
-``nets_rerouted``  bound from a trial ECO                derived in the trial's run record
+``cells_added``    at most 34                            32 cells of the change and two antenna diodes
+``nets_rerouted``  at most 104                           68 nets with changed pins and twice the 18
+                                                         neighbours that the router moved in the trial
 =================  ====================================  ==============================================
 
-The trial ECO runs on the rebuilt release 1.2 database, and its run record
-derives both bounds before the final run. A bound taken from the
+The trial ECO ran on the rebuilt release 1.2 database (run eco-trial2),
+and its run record, runs/eco-trial.rst, derives both bounds ahead of the
+release run. A bound taken from the
 synthesized difference alone would leave out the neighbouring nets that
 the detailed router moves. The 77 delay cells of release 1.2's hold stage
 gave 639 violations in the first routing pass.

@@ -37,6 +37,17 @@ the values of release 1.1's RTL (`make trace-compare`, doc/verification.rst
 section 4.1). Release 1.1 (commit 066fc11, run release-1.1) stays buildable
 from its commit.
 
+Release 1.3 is in progress and not signed off. From release 1.3 a hop
+whose sampling point finds ENABLE clear loads the unit impulse as the
+output filter's targets, so that the output returns to the input within one
+hop (specification sections 4.1 and 13). It is made as a functional ECO on
+release 1.2's routed database: the RTL, model, testbench and stimuli
+generator changes are patches in `eco/` that make applies to a copy of the
+tree, and the ECO stage adds 32 cells and reroutes 86 nets (run
+eco-trial2, runs/eco-trial.rst). Its sign-off configuration is
+`signoff/meersburg_se_eco1.toml`. Release 1.2 stays the released design
+until release 1.3 is signed off by its release run.
+
 | Open item | Figure | Cause |
 |---|---|---|
 | Review weakness T16 (doc/design_review.rst) | none seen in run release-1.2: the rule report counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
@@ -98,8 +109,13 @@ The tools below are needed. They are installed on the project's machines.
 | Verilator 5 | testbench and unit benches |
 | Python 3 | reference model and vector generators |
 
-The test command, which `.ci/run` calls, is `make ci` (scripts/ci.sh). It
-runs the model's self-test, the unit benches, three testbench runs with the
+The test command, which `.ci/run` calls, is `make ci`. It runs release
+1.2's checks (scripts/ci.sh) and, beside them, release 1.3's (eco/ci.sh:
+the patched tree, model, cases and unit benches, `signoff run
+signoff/meersburg_se_eco1.toml --only lock,design,bench,coverage,mutants`,
+the trace comparison against release 1.2 with its faults, lockstep,
+activity and the patched synthesis), and prints each one's count. Release
+1.2's part runs the model's self-test, the unit benches, three testbench runs with the
 core's sample strobes probed (tb/probe.sh, which the sign-off bench cannot
 do, because it keeps the bench outside the design), `signoff run
 signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
@@ -125,12 +141,18 @@ threads with the machine shared.
 | `make route hold eco final gds` | detailed route on `ROUTE_THREADS` threads (11), hold repair on the routed database's own extraction with the new cells routed (flow/hold.tcl), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
-| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; doc/integration.rst describes them. In run release-1.2 all 14 views read back (runs/release-1.2.rst); `make handoff-summary` prints the timing models' tables of the integration notes (section 12) |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; from release 1.3 they are the ECO database's and its sign-off run's (`HANDOFF_DB=build/flow/final.odb HANDOFF_GDS=build/flow/final.gds HANDOFF_SIGNOFF=build/signoff/meersburg_se` gives release 1.2's); doc/integration.rst describes them. In run release-1.2 all 14 views read back (runs/release-1.2.rst); `make handoff-summary` prints the timing models' tables of the integration notes (section 12) |
 | `make trunk-first`, `make trunk-lift` | the trials of rule 1 on the global-routed database (runs/rule1-trunk-first.rst); nothing in the flow reads them |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make reset-four-state-netlist`, `make reset-four-state-routed`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make macro-output-load`, `make final-rules`, `make final-floorplan`, `make power-groups` | the project's own checks; `make own-faults` runs their planted faults |
 | `make trace-compare`, `make lockstep`, `make activity` | the unit clock gate checks (doc/verification.rst, section 4.1); `make gating-faults` runs their planted faults, and `make trace-reference` writes the release 1.1 traces in tests/cases/release-1.1 from the RTL of commit 066fc11 |
 | `make cell-counts` | cells of the final database by kind, fill left out |
+| `make eco-tree`, `make eco-synth` | release 1.3's patched copy of the tree in build/eco/tree (eco/rtl.patch, model.patch, bench.patch, generator.patch) and its synthesis, build/eco/synth.v |
+| `make eco eco-gds` | the ECO stage (eco/eco1.tcl) on release 1.2's final database, on `ECO_THREADS` threads (8): build/eco/final.odb, its extraction and timing report, and build/eco/final.gds |
+| `make eco-signoff` | `signoff run signoff/meersburg_se_eco1.toml`; `make signoff` also builds the ECO database and runs this beside release 1.2's sign-off run, then both releases' own checks |
+| `make eco-verify` | release 1.3's model self-test, cases, unit benches, bench, trace comparison against release 1.2 with its faults, lockstep and activity (eco/verify.mk, doc/verification.rst section 7) |
+| `make eco-own-checks` | the project's own checks on the ECO database and its sign-off outputs (eco/checks.mk); `make eco-own-faults` plants the fault of its one new check |
+| `make eco-picture`, `make eco-route-picture` | the ECO cells highlighted on the placement, and the routed ECO layout |
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
