@@ -69,12 +69,14 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_SCRIPTS)/stream.py
 # ============================================================================
 # Sign-off
 # ============================================================================
-# `make signoff` builds both databases first, starts the ECO's sign-off run
-# in the background, runs release 1.2's in the foreground, and waits for
-# the ECO's among the own checks, so that the two runs share the machine.
+# `make signoff` starts the ECO stage and then the ECO's sign-off run in the
+# background once release 1.2's GDS is built, runs release 1.2's sign-off
+# run in the foreground, and waits for the ECO's among the own checks, so
+# that the two sign-off runs share the machine.
 ECO_SIGNOFF      ?= build/signoff/meersburg_se_eco1
 ECO_SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_HOURS ?= 4
+ECO_SIGNOFF_ARGS  ?=
 
 signoff: eco-signoff-start
 OWN_CHECKS += eco-signoff-wait eco-own-checks
@@ -82,11 +84,13 @@ OWN_CHECKS += eco-signoff-wait eco-own-checks
 eco-signoff:
 	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS)
 
-eco-signoff-start: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds
+eco-signoff-start: $(FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)
 	@rm -f $(ECO_DIR)/signoff.status $(ECO_DIR)/signoff.pid
-	@{ signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) > $(ECO_DIR)/signoff.log 2>&1; \
-	   echo $$? > $(ECO_DIR)/signoff.status; } & echo $$! > $(ECO_DIR)/signoff.pid
-	@echo "== ECO sign-off started (pid $$(cat $(ECO_DIR)/signoff.pid), log $(ECO_DIR)/signoff.log)"
+	@{ { $(MAKE) --no-print-directory eco-gds && signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS); } \
+	     > $(ECO_DIR)/signoff.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status; } & \
+	 echo $$! > $(ECO_DIR)/signoff.pid
+	@echo "== ECO stage and sign-off started (pid $$(cat $(ECO_DIR)/signoff.pid), log $(ECO_DIR)/signoff.log)"
 
 # A run that ends without a status, or outlasts the time-out, fails.
 eco-signoff-wait:
@@ -99,7 +103,7 @@ eco-signoff-wait:
 	  if [ $$(date +%s) -gt $$limit ]; then echo "eco-signoff-wait: time-out"; exit 1; fi; \
 	  sleep 30; \
 	done
-	@tail -n 3 $(ECO_DIR)/signoff.log
+	@grep -E "^== |^eco|^stream|^SIGNOFF" $(ECO_DIR)/signoff.log
 	@test "$$(cat $(ECO_DIR)/signoff.status)" = 0
 
 # ============================================================================
