@@ -42,7 +42,7 @@ ci:
 	scripts/ci.sh; release=$$?; \
 	wait $$eco; eco_status=$$?; \
 	echo "=== release 1.3 checks (build/ci/eco.log)"; \
-	grep -E "^=== .*: (pass|FAIL)|^failed:|passed, " build/ci/eco.log; \
+	grep -E "^=== .*: (pass|FAIL)|^failed:" build/ci/eco.log; tail -n 1 build/ci/eco.log; \
 	test $$release -eq 0 && test $$eco_status -eq 0
 
 clean:

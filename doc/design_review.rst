@@ -878,20 +878,18 @@ are below, and the fixes are in section 12.
 8. Release 1.3 plan review
 ==========================
 
-The plan of release 1.3, unit impulse targets on a disabled hop made as a
-functional ECO on release 1.2's routed database (specification section
-13), was read once against the requirements and the released
+The plan review of release 1.3, unit impulse targets on a disabled hop
+made as a functional ECO on release 1.2's routed database (specification
+section 13), read the plan against the requirements and the released
 specification, interface, RTL, model, stimuli generator and sign-off
-configuration, by a reader with no part in it. The reader found the
-datapath change sound. The ramp ends exactly on the impulse, the disabled
+configuration. It found the datapath change sound. The ramp ends exactly on the impulse, the disabled
 load ends about 70 cycles after the next sample, and BUSY, weight load
 acceptance, readback, the hop counter, the history slot and RAMP_MAX stay
 as they were when ``engine_busy`` gates the slot step and the ramp figure.
 The unit gate enables already include the target strobes. Every finding
 concerns how the change is verified and signed off. Each row gives the
 failing case in the plan's first form, the fix now in section 13 and the
-test or run that must cover it. None of these covers had run when the
-table was written.
+test or run that must cover it. Section 8.1 gives what each cover gave.
 
 .. list-table::
    :header-rows: 1

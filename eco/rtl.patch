@@ -1,17 +1,16 @@
-Release 1.3 RTL change (specification 4.1 and 13): a disabled hop loads the unit impulse.
+Release 1.3 RTL change (specification sections 4.1 and 13): a disabled hop loads the unit impulse.
 Applied with patch -p1 to a copy of the tree by eco/eco.mk.
 
 --- a/rtl/coef_unit.sv
 +++ b/rtl/coef_unit.sv
-@@ -749,9 +749,33 @@
+@@ -749,9 +749,32 @@
      end
    end
  
-+  // Release 1.3: while engine_busy is low the load is a disabled hop's, and
-+  // the targets are the unit impulse, h_0 = 65,536 (sent with target_send)
-+  // and h_1 to h_32 = 0, in place of the h ring, which still turns once.
-+  // Three kit buffers share the select's 20 loads, so that no net passes
-+  // the fanout limit of 8.
++  // With engine_busy low the load is a disabled hop's, and the targets are
++  // the unit impulse (65,536 with target_send, then 0) in place of the h
++  // ring, which still turns once. Kit buffers share the select's 20 loads
++  // to keep every net within the fanout limit of 8.
 +  logic [2:0]  impulse_select;
 +  logic [19:0] target_word;
 +
@@ -40,19 +39,17 @@ Applied with patch -p1 to a copy of the tree by eco/eco.mk.
    // ==========================================================================
 --- a/rtl/nn_engine.sv
 +++ b/rtl/nn_engine.sv
-@@ -185,6 +185,11 @@
+@@ -185,6 +185,9 @@
              hop_state      <= HOP_ANALYSIS;
              engine_busy    <= 1'b1;
              analysis_start <= 1'b1;
 +          end else if (hop_sample) begin
-+            // Release 1.3: a hop whose sampling point finds ENABLE clear
-+            // loads the unit impulse (specification 4.1). It waits for the
-+            // next pass as an enabled hop does, with engine_busy low.
++            // disabled hop: impulse load, engine_busy stays low
 +            hop_state      <= HOP_WAIT_PASS;
            end
          end
          HOP_ANALYSIS: begin
-@@ -211,7 +216,9 @@
+@@ -211,7 +214,9 @@
            if (tap_load_done) begin
              hop_state   <= HOP_IDLE;
              engine_busy <= 1'b0;
@@ -63,7 +60,7 @@ Applied with patch -p1 to a copy of the tree by eco/eco.mk.
            end
          end
          default: begin
-@@ -300,7 +307,8 @@
+@@ -300,7 +305,8 @@
    end
  
    assign pass_figure = final_state_write;
