@@ -1784,5 +1784,28 @@ RTL, and every check below runs on the patched copy.
 
 The ECO is judged by the sign-off command on
 ``signoff/meersburg_se_eco1.toml`` and by the project's own checks on the
-ECO database. The figures of that run are given below beside those of run
-release-1.2, with the goals of section 13.7.
+ECO database. On the database of trial eco-trial2 (runs/eco-trial.rst) the
+sign-off command ended SIGNOFF PASS with 30 classes passed, and every own
+check passed. Its figures are given below beside those of run
+release-1.2, with the goals of section 13.7. The release run of release
+1.3 has not been made yet.
+
+=============================  ====================  ====================  ==================
+Figure                         release-1.2           eco-trial2            Goal or limit
+=============================  ====================  ====================  ==================
+cells_added                    n/a                   32                    at most 34
+cells_removed, cells_moved     n/a                   0, 0                  0
+cells_resized                  n/a                   0                     none
+nets_rerouted                  n/a                   86                    at most 104
+setup slack (func, slow)       +0.388 ns             +0.387 ns             at least 0
+hold slack (fast)              +0.049 ns             +0.048 ns             at least 0
+clock pin slew (typical)       118.75 ps             120.63 ps             at most 140 ps
+skew (slow, fast)              0.374, 0.206 ns       0.374, 0.206 ns       at most 0.6 ns
+static IR drop (VSS)           0.043%                0.043%                at most 2%
+power_mw                       4.463                 4.463                 at most 5.0
+worst SRAM output load         37.46 fF              37.46 fF              at most 54.4 fF
+rules 1, 2 and 3               0, 0, 0               0, 0, 0               0
+DRC, LVS, antenna              clean                 clean                 clean
+pass, ramp, latency (cycles)   1,856, 4,014, 36      1,856, 4,014, 36      3,600, 7,200, 44
+=============================  ====================  ====================  ==================
+

@@ -641,7 +641,11 @@ eco-activity                 ``make eco-activity``
 eco-synth                    ``make eco-synth``, the synthesis of the patched RTL
 ===========================  ==============================================================
 
-No run of ``make ci`` with the release 1.3 steps is recorded here.
+In a clean clone with an empty HOME, ``make ci`` at commit 8d19b4f with
+the default thread counts passed release 1.2's 22 steps and release 1.3's
+10 steps in 18.5 minutes, while the DRC of a sign-off run took two cores.
+At e0611e3 on 4 threads beside a whole sign-off run it passed the same
+steps in 20.1 minutes.
 
 7.8 Results
 -----------

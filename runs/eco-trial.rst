@@ -96,9 +96,48 @@ cells_removed and cells_moved stay at 0. The release run rebuilds the same
 database with the same script and thread count, so it is expected to give
 eco-trial2's figures exactly.
 
-5. Not checked here
-===================
+5. Sign-off on eco-trial2's database
+====================================
 
-Timing, power, DRC, LVS and the other layout classes of the ECO database
-were not judged by these trials. They are judged by the full sign-off run
-on eco-trial2's database and by the release run.
+``signoff run signoff/meersburg_se_eco1.toml --record -j 7`` on
+eco-trial2's database, with the patched tree, synthesis and bench of
+commit b05cbe4, ended SIGNOFF PASS with 30 classes passed in 88 minutes
+(DRC 5,245 s). It wrote the 16 figures of the ECO configuration to
+runs/signoff.csv, which the release run compares with. Its figures
+against run release-1.2 are listed below.
+
+===============================  ====================  ====================
+Figure                           release-1.2           eco-trial2
+===============================  ====================  ====================
+setup slack (func, slow)         +0.388 ns             +0.387 ns
+hold slack (fast)                +0.049 ns             +0.048 ns
+clock pin slew (typical)         118.75 ps             120.63 ps
+static IR drop (VSS, VDD)        0.043%, 0.041%        0.043%, 0.041%
+power_mw                         4.463                 4.463
+worst SRAM output load (slow)    37.46 fF              37.46 fF
+placed cells (sign-off)          55,986                56,018
+LVS instances                    126,413               126,435
+coverage, lines and branches     99.881%, 99.642%      99.881%, 99.645%
+mutants, all and control         28 of 30, 18 of 20    28 of 30, 18 of 20
+gate-level items                 22                    24
+===============================  ====================  ====================
+
+The worst clock pin is ``u_coef_unit.h_ring[23]_12`` in both, and its slew
+rose by 1.9 ps, although no clock net was routed again. The mutant
+survivors are release 1.2's four (signoff/pending). The project's own
+checks on the ECO database all passed (``make eco-own-checks``, the
+antenna deck in 18 minutes): rules 1, 2 and 3 at 0 with 955 trunk nets,
+the floorplan with 8 chains of 1,032 and 1,033 flops, scan shift through
+all 8,259 flops, the four-state reset on the patched RTL, the patched
+synthesis and the routed ECO netlist, skew 0.374 and 0.206 ns, start
+utilization 52.03%, no antenna marker at 200 or above, the worst SRAM
+output 41.5% under its limit, and power groups summing to 4.463 mW. The
+cell counts give 56,026 cells without fill, 32 logic cells more than
+release 1.2.
+
+The new cells are shown on the placement below, in the coefficient unit's
+region beside the target word registers, with the sequencer's and the ramp
+figure's cells to the right.
+
+.. image:: eco-trial2-cells.png
+   :width: 100%

@@ -56,6 +56,7 @@ gate-r3            514eae0  sign-off      +0.388    0.00      +0.049     0      
 release-1.2        136a697  sign-off      +0.388    0.00      +0.049     0         0       52.0% / 62.5%
 eco-trial1         -        ECO           n/a       n/a       n/a        n/a       0       52.0% / n/a
 eco-trial2         b05cbe4  ECO           0.000     0.00      +0.037     n/a       0       52.0% / n/a
+eco-signoff        b05cbe4  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -189,3 +190,7 @@ draft of the stage, wrote a netlist that could not be read and gave no
 timing. Eco-trial2's timing is the stage's own extraction (no setup miss,
 the WNS column's 0.000, and the final stage's hold of release 1.2), and
 its frozen figures are 32 cells added and 86 nets rerouted.
+The eco-signoff row is ``signoff run --record`` on that database
+with signoff/meersburg_se_eco1.toml: SIGNOFF PASS with 30 classes, power
+4.463 mW, and every own check on the ECO database passing. Its figures are
+the ECO configuration's rows of runs/signoff.csv.

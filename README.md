@@ -45,8 +45,12 @@ release 1.2's routed database: the RTL, model, testbench and stimuli
 generator changes are patches in `eco/` that make applies to a copy of the
 tree, and the ECO stage adds 32 cells and reroutes 86 nets (run
 eco-trial2, runs/eco-trial.rst). Its sign-off configuration is
-`signoff/meersburg_se_eco1.toml`. Release 1.2 stays the released design
-until release 1.3 is signed off by its release run.
+`signoff/meersburg_se_eco1.toml`. On trial eco-trial2's database at
+commit b05cbe4 the sign-off command ended SIGNOFF PASS with 30 classes
+(setup +0.387 ns, hold +0.048 ns, clock pin slew 120.63 ps, power 4.463
+mW), and every own check on the ECO database passed. That is a trial, not
+the release: release 1.2 stays the released design until release 1.3's
+release run, `make signoff` from a clean checkout, is signed off.
 
 | Open item | Figure | Cause |
 |---|---|---|
@@ -122,7 +126,12 @@ signoff/meersburg_se.toml --only lock,design,bench,coverage,mutants`, the
 unit clock gate checks with their planted faults, the flow through
 placement, `signoff run --early` on the placed database, and the floorplan
 and rule checks with their planted faults. It closes with a line 'N passed,
-N failed'. In a clean clone with an empty HOME it took 14.1 minutes at
+N failed'. With both releases' checks, in a clean clone with an empty
+HOME and the default thread counts, it took 18.5 minutes at 8d19b4f with
+22 and 10 passed and none failed, while the DRC of a sign-off run took
+two cores, and 20.1 minutes at e0611e3 on 4 threads (CI_JOBS=4
+FLOW_THREADS=4 ECO_CI_JOBS=4) beside a whole sign-off run on 7 jobs, with
+the same counts. Release 1.2's checks alone took 14.1 minutes at
 aac3faa with the default thread counts on an idle machine, with 22 passed
 and 0 failed, and 21.7 minutes at fbe2e36 on 4 threads (CI_JOBS=4
 FLOW_THREADS=4) while the stages of run release-1.2 shared the machine,
