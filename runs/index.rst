@@ -190,6 +190,7 @@ draft of the stage, wrote a netlist that could not be read and gave no
 timing. Eco-trial2's timing is the stage's own extraction (no setup miss,
 the WNS column's 0.000, and the final stage's hold of release 1.2), and
 its frozen figures are 32 cells added and 86 nets rerouted.
+
 The eco-signoff row is ``signoff run --record`` on that database
 with signoff/meersburg_se_eco1.toml: SIGNOFF PASS with 30 classes, power
 4.463 mW, and every own check on the ECO database passing. Its figures are
