@@ -135,6 +135,11 @@ output 41.5% under its limit, and power groups summing to 4.463 mW. The
 cell counts give 56,026 cells without fill, 32 logic cells more than
 release 1.2.
 
+``make handoff HANDOFF_DIR=build/handoff-eco1`` then wrote the 14
+hand-off views of the ECO database and read them back (HANDOFF PASS, with
+126,435 instances in the netlists and a worst hold of 0.019 ns in the func
+SDC's own check, against 0.020 ns in run release-1.2).
+
 The new cells are shown on the placement below, in the coefficient unit's
 region beside the target word registers, with the sequencer's and the ramp
 figure's cells to the right.
