@@ -54,6 +54,8 @@ release run, `make signoff` from a clean checkout, is signed off.
 
 | Open item | Figure | Cause |
 |---|---|---|
+| Release 1.3 release run | not made; trial eco-trial2's database passes the sign-off command on signoff/meersburg_se_eco1.toml and every own check (runs/eco-trial.rst) | the release run, `make signoff` then `make handoff` from a clean checkout with an empty build folder, takes about 4.5 hours and comes next |
+| Release 1.3 verification limits (doc/verification.rst section 7.10) | the trace comparison's windows come from release 1.3's own load events; some bad-input trials were made once by hand and are not scripted | listed in the verification plan |
 | Review weakness T16 (doc/design_review.rst) | none seen in run release-1.2: the rule report counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
 | Hold stage move | one delay cell moved 177.7 um by the legalizer (runs/gate-route.rst, section 3) | not looked into; hold and routing pass with it |
 | Four mutant survivors | 28 of 30 caught (bar 26), 18 of 20 control (bar 14) | two reach no port within the specification, two only hold a unit gate open and are caught by `make activity`; each is a row of `signoff/pending` |
