@@ -429,7 +429,7 @@ Target                       Check
 ``eco-units``                the nine unit benches of the copy on the patched RTL
 ``eco-bench``                ``signoff run signoff/meersburg_se_eco1.toml --only
                              lock,design,bench``
-``eco-trace-compare``        the top-level ports against release 1.2's RTL
+``eco-trace-compare``        the top-level ports and SRAM pins against release 1.2's RTL
 ``eco-trace-compare-fault``  planted faults of the trace comparison
 ``eco-lockstep``             unit outputs against a copy with the unit gates held open
 ``eco-activity``             open cycles of each unit gate in the workload run
@@ -582,6 +582,17 @@ windows described below. The two traces of a run must also hold the same
 signals and end in the same cycle, and release 1.2's traces must hold no
 load made with ``engine_busy`` low.
 
+The input pins of the eight SRAM macros (``weight0`` to ``weight5``,
+``state`` and ``history``) and the engine's ``hop_slot``, which selects the
+history slot, are traced in both releases too and must be equal in every
+cycle of all 15 runs, with no window. ``eco/trace_sram.py`` finds the
+macros in each release's RTL and samples every macro input except the
+clocks and the tied BIST pins (``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR``, ``A_DIN``, ``A_DLY`` and ``A_BM``, 56 pins in all) at the
+falling core_clk edge, because the macro clocks are gated. A disabled hop
+of release 1.3 therefore makes no SRAM access and no slot step that
+release 1.2 does not also make.
+
 The windows are found from the run's own load events in the release 1.3
 trace. The script follows the taps through each load (the 33 target words
 and ``tap_load_done``) and each ramp pass (``result_valid``). A window
@@ -597,8 +608,10 @@ no tap and opens no window.
 
 ``make eco-trace-compare-fault`` (``eco/trace_window_fault.sh``) plants
 faults on the traces of ``make eco-trace-compare``. An RTL copy in which a
-disabled hop steps the history slot must fail the disabled_hop run on a
-port. ``pcm_out_data`` flipped in one cycle of the release 1.3 trace of
+disabled hop steps the history slot must fail the disabled_hop run on
+``hop_slot``. A copy in which a disabled hop's load enables the state SRAM
+for one cycle must fail on a pin of ``state`` inside that load.
+``pcm_out_data`` flipped in one cycle of the release 1.3 trace of
 parameters and of disabled_hop must fail in the cycle before the window
 opens and in the cycle after it closes, and must pass in its first cycle
 and in the cycle before its last.
@@ -651,7 +664,8 @@ steps in 20.1 minutes.
 -----------
 
 The results below were measured by ``make eco-verify`` at 4 jobs on
-2026-12-22, which took 5 min 26 s.
+2026-12-22, on the tree of the commit that adds the SRAM pins to the trace
+comparison.
 
 ===========================  ==============================================================
 Target                       Result
@@ -661,8 +675,10 @@ Target                       Result
 ``eco-units``                9 of 9 benches pass
 ``eco-bench``                lock, design and bench pass, bench 16 of 16 items, the 12
                              runs ``BENCH PASS``
-``eco-trace-compare``        ``TRACE WINDOW PASS: 15 runs equal outside their windows``
-``eco-trace-compare-fault``  ``TRACE WINDOW FAULT PASS``
+``eco-trace-compare``        ``TRACE WINDOW PASS: 15 runs equal outside their windows, 56
+                             SRAM pins and the hop slot in every cycle``
+``eco-trace-compare-fault``  ``TRACE WINDOW FAULT PASS: every bad input failed and every
+                             exempt change passed``
 ``eco-lockstep``             ``LOCKSTEP PASS: 4 runs equal in every cycle``
 ``eco-activity``             ``ACTIVITY PASS: 22 unit gates of 7 units within their
                              tolerance in 2 full hops``
@@ -720,9 +736,14 @@ release 1.3 bench               sampling_point.pcm.hex with the outputs    ``sam
 unit benches                    release 1.2's RTL                          coef_unit and nn_engine fail, the engine
                                                                            with ``no target load after the pass that
                                                                            follows a disabled hop``
-trace comparison                an RTL copy whose disabled hop steps the   ``disabled_hop: FAIL, cycle 248985:
-                                history slot                               cfg_rsp_data release-1.2 00000019
-                                                                           release-1.3 00000000``
+trace comparison                an RTL copy whose disabled hop steps the   ``disabled_hop: FAIL, cycle 122429:
+                                history slot                               u_nn_engine.hop_slot release-1.2 1
+                                                                           release-1.3 2``
+trace comparison                an RTL copy whose disabled hop's load      ``disabled_hop: FAIL, cycle 122395:
+                                enables the state SRAM for one cycle,      state.macro.A_ADDR release-1.2 3f
+                                with the engine's unit gate opened for it  release-1.3 01, state.macro.A_MEN
+                                                                           release-1.2 0 release-1.3 1``, inside the
+                                                                           disabled load of cycles 122,395 to 122,428
 trace comparison                ``pcm_out_data`` flipped in cycles         caught outside each window, exempt inside
                                 179,997, 179,998, 295,444 and 295,446 of
                                 parameters and 122,394, 122,395, 324,245
@@ -742,9 +763,15 @@ Coverage, the mutants and gate-level simulation of release 1.3 come from
 the sign-off command on ``signoff/meersburg_se_eco1.toml`` and are not yet
 recorded here.
 
-The activity check measures only the workload run, which has no disabled
-hop, so the open cycles of the gates in a disabled hop are not measured.
-The lockstep covers four runs, and the disabled hops of the parameters and
+The SRAM pins and ``hop_slot`` are compared with release 1.2 through the
+seven disabled loads of the parameters, sampling_point and disabled_hop
+runs, which shows that a disabled hop makes no SRAM access of its own. This
+is shown on the RTL only, and the macro clock pins are not compared, so a
+macro clock that pulses in a disabled hop with its enable low would not be
+seen. It would make no access but would cost power. The activity check
+measures only the workload run, which has no disabled hop, so the open
+cycles of the unit gates in a disabled hop are still not measured. The
+lockstep covers four runs, and the disabled hops of the parameters and
 sampling_point runs are not in it. The design check allows at most 12
 bench runs (``bench/runs: 12 runs (at most 12)``), and release 1.3 has 12,
 so a further run must be merged into one of them.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# trace_compare.sh : release 1.3 ports against release 1.2 in every cycle
+# trace_compare.sh : release 1.3 ports and SRAM pins against release 1.2
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,20 +24,32 @@ bench_runs=${RUNS:-$(python3 -c "import json; print(' '.join(entry.split()[0][6:
 mkdir -p "$build"
 build=$(realpath "$build")
 
+# SRAM pin monitors
+rm -rf "$build/release-1.2/sram" "$build/release-1.3/sram"
+mkdir -p "$build/release-1.2/sram" "$build/release-1.3/sram"
+python3 eco/trace_sram.py "$release" "$build/release-1.2/sram/monitor.sv" --work "$build/release-1.2/sram/tree" \
+  || fail "no SRAM monitor for release 1.2"
+python3 eco/trace_sram.py "$current" "$build/release-1.3/sram/monitor.sv" --work "$build/release-1.3/sram/tree" \
+  || fail "no SRAM monitor for release 1.3"
+
 # Both releases run the release 1.3 testbench and cases. Release 1.2 fails
 # where its outputs differ, and its runs go on to the end (+error_limit=0).
 # shellcheck disable=SC2086
-"$root/scripts/trace_run.sh" "$(realpath "$release")" "$build/release-1.2/bench" meersburg_se_tb "$monitors" $bench_runs \
+TRACE_EXTRA=$build/release-1.2/sram/monitor.sv \
+  "$root/scripts/trace_run.sh" "$(realpath "$release")" "$build/release-1.2/bench" meersburg_se_tb "$monitors" $bench_runs \
   > "$build/release-1.2.txt"
 # shellcheck disable=SC2086
-"$root/scripts/trace_run.sh" "$(realpath "$current")" "$build/release-1.3/bench" meersburg_se_tb "$monitors" $bench_runs
+TRACE_EXTRA=$build/release-1.3/sram/monitor.sv \
+  "$root/scripts/trace_run.sh" "$(realpath "$current")" "$build/release-1.3/bench" meersburg_se_tb "$monitors" $bench_runs
 current_status=$?
 if [ -n "$probe_runs" ]; then
   # shellcheck disable=SC2086
-  "$root/scripts/trace_run.sh" "$(realpath "$release")" "$build/release-1.2/probe" meersburg_se_probe_tb "$monitors" \
+  TRACE_EXTRA=$build/release-1.2/sram/monitor.sv \
+    "$root/scripts/trace_run.sh" "$(realpath "$release")" "$build/release-1.2/probe" meersburg_se_probe_tb "$monitors" \
     $probe_runs >> "$build/release-1.2.txt"
   # shellcheck disable=SC2086
-  "$root/scripts/trace_run.sh" "$(realpath "$current")" "$build/release-1.3/probe" meersburg_se_probe_tb "$monitors" \
+  TRACE_EXTRA=$build/release-1.3/sram/monitor.sv \
+    "$root/scripts/trace_run.sh" "$(realpath "$current")" "$build/release-1.3/probe" meersburg_se_probe_tb "$monitors" \
     $probe_runs || current_status=1
 fi
 

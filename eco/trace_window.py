@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# trace_window.py : release 1.3 port traces against release 1.2
+# trace_window.py : release 1.3 port and SRAM traces against release 1.2
 # ============================================================================
 import argparse
 import os
@@ -20,6 +20,12 @@ OUTPUT_CYCLES = 400
 EXEMPT = "pcm_out_data"
 EVENTS = ("u_coef_unit.target_valid", "u_coef_unit.target_index", "u_coef_unit.target_value",
           "u_nn_engine.engine_busy", "u_warp_fir.tap_load_done", "u_warp_fir.result_valid")
+
+# Compared in every cycle with no window, as the ports are
+SRAM_MACROS = ("weight0", "weight1", "weight2", "weight3", "weight4", "weight5", "state", "history")
+SRAM_PINS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM")
+SRAM_PREFIXES = tuple(f"{macro}.macro." for macro in SRAM_MACROS)
+HOP_SLOT = "u_nn_engine.hop_slot"
 
 
 def signed(value, bits):
@@ -139,15 +145,22 @@ def windows(path):
     return merged, events
 
 
+def checked(name):
+    return "." not in name or name == HOP_SLOT or name.startswith(SRAM_PREFIXES)
+
+
 def compare(reference_path, current_path, spans):
-    """None when the top-level ports agree outside the spans, else the text
-    of the first difference, and the count of exempt differing cycles."""
+    """None when the top-level ports agree outside the spans and the SRAM
+    pins and hop slot agree in every cycle, else the text of the first
+    difference, the count of exempt differing cycles and the count of SRAM
+    pins compared."""
     reference = Trace(reference_path)
     current = Trace(current_path)
     state = ({}, {})
     streams = (reference.cycles(), current.cycles())
     heads = [next(stream, None) for stream in streams]
     exempt = 0
+    kinds = {}
 
     while heads[0] is not None or heads[1] is not None:
         cycle = min(head[0] for head in heads if head is not None)
@@ -157,10 +170,13 @@ def compare(reference_path, current_path, spans):
                 state[side].update(heads[side][1])
                 changed.update(heads[side][1])
                 heads[side] = next(streams[side], None)
-        ports = [name for name in sorted(changed) if "." not in name]
+        for name in changed:
+            if name not in kinds:
+                kinds[name] = checked(name)
+        names = [name for name in sorted(changed) if kinds[name]]
         inside = any(low <= cycle and (high is None or cycle <= high) for low, high in spans)
         differences = []
-        for name in ports:
+        for name in names:
             if state[0].get(name) == state[1].get(name):
                 continue
             if name == EXEMPT and inside:
@@ -170,16 +186,19 @@ def compare(reference_path, current_path, spans):
         if differences:
             text = [f"{name} release-1.2 {state[0].get(name, 'none')} release-1.3 {state[1].get(name, 'none')}"
                     for name in differences[:4]]
-            return f"cycle {cycle}: " + ", ".join(text), exempt
+            return f"cycle {cycle}: " + ", ".join(text), exempt, 0
 
     if set(reference.signals) != set(current.signals):
-        return "the two traces hold different signals", exempt
+        return "the two traces hold different signals", exempt, 0
     for name in (EXEMPT, "pcm_out_valid", "core_rst_n", "cfg_rsp_data"):
         if name not in current.signals:
-            return f"no port {name} in the traces", exempt
+            return f"no port {name} in the traces", exempt, 0
+    for name in [HOP_SLOT] + [prefix + pin for prefix in SRAM_PREFIXES for pin in SRAM_PINS]:
+        if name not in current.signals:
+            return f"no signal {name} in the traces", exempt, 0
     if reference.end != current.end:
-        return f"release-1.2 ends at cycle {reference.end}, release-1.3 at cycle {current.end}", exempt
-    return None, exempt
+        return f"release-1.2 ends at cycle {reference.end}, release-1.3 at cycle {current.end}", exempt, 0
+    return None, exempt, sum(1 for name in current.signals if name.startswith(SRAM_PREFIXES))
 
 
 def main():
@@ -190,6 +209,7 @@ def main():
     arguments = parser.parse_args()
 
     failed = 0
+    sram_pins = 0
     for run in arguments.runs:
         paths = [os.path.join(folder, run + ".trace") for folder in (arguments.reference, arguments.current)]
         events = []
@@ -201,23 +221,27 @@ def main():
             if any("busy" in event and not event["busy"] for event in reference_loads):
                 raise TraceError("release 1.2 made a tap load with engine_busy low")
             spans, events = windows(paths[1])
-            difference, exempt = compare(paths[0], paths[1], [(low, high) for low, high, _ in spans])
+            difference, exempt, pins = compare(paths[0], paths[1], [(low, high) for low, high, _ in spans])
         except (TraceError, OSError, ValueError, EOFError) as error:
-            difference, spans, exempt = str(error), [], 0
+            difference, spans, exempt, pins = str(error), [], 0, 0
         for low, high, reason in spans:
             print(f"{run}: window {low} to {'end' if high is None else high} ({reason})")
-        disabled = sum(1 for event in events if "busy" in event and not event["busy"])
+        disabled = [event for event in events if "busy" in event and not event["busy"]]
+        for event in disabled:
+            print(f"{run}: disabled load {event['start']} to {event['done']}")
         if difference:
             failed += 1
             print(f"{run}: FAIL, {difference}")
         else:
-            print(f"{run}: PASS, {len(spans)} windows, {disabled} disabled loads, "
-                  f"pcm_out_data exempt in {exempt} cycles")
+            print(f"{run}: PASS, {len(spans)} windows, {len(disabled)} disabled loads, "
+                  f"pcm_out_data exempt in {exempt} cycles, {pins} SRAM pins and the hop slot equal in every cycle")
+            sram_pins = max(sram_pins, pins)
 
     if failed:
         print(f"TRACE WINDOW FAIL: {failed} of {len(arguments.runs)} runs differ")
         sys.exit(1)
-    print(f"TRACE WINDOW PASS: {len(arguments.runs)} runs equal outside their windows")
+    print(f"TRACE WINDOW PASS: {len(arguments.runs)} runs equal outside their windows, "
+          f"{sram_pins} SRAM pins and the hop slot in every cycle")
 
 
 if __name__ == "__main__":

@@ -29,13 +29,44 @@ cp -r "$current/rtl" "$current/design.json" "$build/slot_rtl/"
 perl -0 -pi -e 's/if \(engine_busy\)\s*\n\s*hop_slot\s*<= hop_slot \+ 3.d1;/hop_slot <= hop_slot + 3'"'"'d1;/' \
   "$build/slot_rtl/rtl/nn_engine.sv"
 cmp -s "$current/rtl/nn_engine.sv" "$build/slot_rtl/rtl/nn_engine.sv" && fail "the slot step guard was not found"
-"$root/scripts/trace_run.sh" "$build/slot_rtl" "$build/slot" meersburg_se_tb "$monitors" disabled_hop > /dev/null
+python3 eco/trace_sram.py "$build/slot_rtl" "$build/slot_rtl/sram.sv" --work "$build/slot_rtl/sram" > /dev/null \
+  || fail "no SRAM monitor for the slot step copy"
+TRACE_EXTRA=$build/slot_rtl/sram.sv \
+  "$root/scripts/trace_run.sh" "$build/slot_rtl" "$build/slot" meersburg_se_tb "$monitors" disabled_hop > /dev/null
 python3 eco/trace_window.py "$reference/release-1.2/traces" "$build/slot" disabled_hop > "$build/slot.txt"
 result=$?
-if [ "$result" -ne 0 ] && grep -q "^disabled_hop: FAIL, cycle [0-9]*: cfg_rsp_data " "$build/slot.txt"; then
+if [ "$result" -ne 0 ] && grep -q "^disabled_hop: FAIL, cycle [0-9]*: u_nn_engine.hop_slot " "$build/slot.txt"; then
   echo "slot step: caught, $(grep "^disabled_hop: FAIL" "$build/slot.txt")"
 else
   echo "slot step: missed, exit $result"
+  status=1
+fi
+
+# A disabled hop whose load reads the state SRAM for one cycle. It must
+# fail on a state pin inside a disabled load of release 1.3's trace. The
+# engine's unit gate is closed then, so the same term also opens it.
+mkdir -p "$build/access_rtl"
+cp -r "$current/rtl" "$current/design.json" "$build/access_rtl/"
+perl -pi -e 's/^(\s*port_access = readback_issue);/$1 | (target_send & ~engine_busy);/;
+             s/^(\s*assign unit_enable = )~rst_n/$1(target_send & ~engine_busy) | ~rst_n/' \
+  "$build/access_rtl/rtl/nn_engine.sv"
+[ "$(diff "$current/rtl/nn_engine.sv" "$build/access_rtl/rtl/nn_engine.sv" | grep -c "^>")" -eq 2 ] \
+  || fail "the idle state port access or the unit enable was not found"
+python3 eco/trace_sram.py "$build/access_rtl" "$build/access_rtl/sram.sv" --work "$build/access_rtl/sram" > /dev/null \
+  || fail "no SRAM monitor for the state access copy"
+TRACE_EXTRA=$build/access_rtl/sram.sv \
+  "$root/scripts/trace_run.sh" "$build/access_rtl" "$build/access" meersburg_se_tb "$monitors" disabled_hop > /dev/null
+python3 eco/trace_window.py "$reference/release-1.2/traces" "$build/access" disabled_hop > "$build/access.txt"
+result=$?
+cycle=$(sed -n "s/^disabled_hop: FAIL, cycle \([0-9]*\): state\.macro\.A_[A-Z]* .*/\1/p" "$build/access.txt")
+inside=""
+while read -r low high; do
+  [ -n "$cycle" ] && [ "$cycle" -ge "$low" ] && [ "$cycle" -le "$high" ] && inside="$low to $high"
+done < <(sed -n "s/^disabled_hop: disabled load \([0-9]*\) to \([0-9]*\)$/\1 \2/p" "$reference/compare.txt")
+if [ "$result" -ne 0 ] && [ -n "$inside" ]; then
+  echo "state access: caught in disabled load $inside, $(grep "^disabled_hop: FAIL" "$build/access.txt")"
+else
+  echo "state access: missed, exit $result: $(grep "^disabled_hop:" "$build/access.txt" | tail -1)"
   status=1
 fi
 

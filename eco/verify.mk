@@ -70,9 +70,9 @@ $(ECO_ROOT)/design.json: $(ECO_TREE)/.stamp $(ECO_DESIGN)
 eco-trace-compare: eco-tree eco-bench-root
 	BENCH_ROOT=$(ECO_ROOT) BUILD_DIR=$(ECO_VERIFY)/trace SOURCE_DIR=$(ECO_TREE) eco/trace_compare.sh
 
-# A disabled hop that steps the history slot must fail at the ports, and
-# pcm_out_data changed in one cycle must fail outside a window and pass
-# inside it.
+# A disabled hop that steps the history slot must fail on the hop slot, one
+# that reads the state SRAM must fail on a state pin, and pcm_out_data
+# changed in one cycle must fail outside a window and pass inside it.
 eco-trace-compare-fault: eco-tree eco-bench-root
 	BENCH_ROOT=$(ECO_ROOT) BUILD_DIR=$(ECO_VERIFY)/faults SOURCE_DIR=$(ECO_TREE) \
 	  REFERENCE=$(ECO_VERIFY)/trace eco/trace_window_fault.sh
