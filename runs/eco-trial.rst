@@ -146,3 +146,16 @@ figure's cells to the right.
 
 .. image:: eco-trial2-cells.png
    :width: 100%
+
+6. Repeat from a clean ECO folder
+=================================
+
+A scratch clone at commit 47ef186, with release 1.2's flow folder of run
+release-1.2 and no ECO folder, ran ``make eco-signoff-start`` with a short
+sign-off (``--only lock,design,bench,frozen``), as ``make signoff`` starts
+it. It built the patched tree, the patched synthesis and the ECO stage
+(1,367 s) in the background and passed the four classes. The patched
+synthesis is byte-equal to eco-trial2's, although the RTL patch's comments
+had been trimmed since, and the ECO database is byte-equal to eco-trial2's
+(sha256 ad459cb0), with 32 cells added and 86 nets rerouted. The stage
+therefore repeats exactly at 8 threads.
