@@ -654,9 +654,11 @@ eco-activity                 ``make eco-activity``
 eco-synth                    ``make eco-synth``, the synthesis of the patched RTL
 ===========================  ==============================================================
 
-In a clean clone with an empty HOME, ``make ci`` at commit 8d19b4f with
+In a clean clone with an empty HOME, ``make ci`` at commit b36e8e6 with
 the default thread counts passed release 1.2's 22 steps and release 1.3's
-10 steps in 18.5 minutes, while the DRC of a sign-off run took two cores.
+10 steps in 16.5 minutes on an idle machine, and at 8d19b4f, before the
+SRAM pins were traced, in 18.5 minutes while the DRC of a sign-off run
+took two cores.
 At e0611e3 on 4 threads beside a whole sign-off run it passed the same
 steps in 20.1 minutes.
 

@@ -129,9 +129,9 @@ unit clock gate checks with their planted faults, the flow through
 placement, `signoff run --early` on the placed database, and the floorplan
 and rule checks with their planted faults. It closes with a line 'N passed,
 N failed'. With both releases' checks, in a clean clone with an empty
-HOME and the default thread counts, it took 18.5 minutes at 8d19b4f with
-22 and 10 passed and none failed, while the DRC of a sign-off run took
-two cores, and 20.1 minutes at e0611e3 on 4 threads (CI_JOBS=4
+HOME and the default thread counts, it took 16.5 minutes at b36e8e6 on an
+idle machine with 22 and 10 passed and none failed, 18.5 minutes at
+8d19b4f while the DRC of a sign-off run took two cores, and 20.1 minutes at e0611e3 on 4 threads (CI_JOBS=4
 FLOW_THREADS=4 ECO_CI_JOBS=4) beside a whole sign-off run on 7 jobs, with
 the same counts. Release 1.2's checks alone took 14.1 minutes at
 aac3faa with the default thread counts on an idle machine, with 22 passed
