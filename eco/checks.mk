@@ -21,10 +21,10 @@ ECO_OWN_CHECKS   = eco-antenna-strict eco-scan-shift eco-reset-four-state eco-re
 .PHONY: eco-own-checks eco-own-faults $(ECO_OWN_CHECKS) eco-routed-netlist \
         eco-signoff-match eco-signoff-match-fault
 
-# Every check runs on two threads and runs even when another fails. Any
-# failure fails the target.
+# Every check runs on two threads, three at a time, and runs even when
+# another fails. Any failure fails the target.
 eco-own-checks:
-	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
+	$(MAKE) --no-print-directory -k -j 3 $(ECO_OWN_CHECKS)
 
 eco-own-faults: eco-signoff-match-fault
 
