@@ -716,8 +716,11 @@ RTL runs the release 1.3 bench in every ``make eco-trace-compare``, and its
 log ``build/eco-verify/trace/release-1.2.txt`` records the three failing
 runs, although the comparison does not require them to fail. The trace
 comparison's planted faults are scripted in ``make
-eco-trace-compare-fault``. The other bad inputs were made once on copies in
-the build folder, and no target repeats them.
+eco-trace-compare-fault``, and the other five bad inputs in ``make
+eco-verify-faults`` (eco/verify_faults.sh), which makes each of them on a
+copy in the build folder and passes only when each fails as listed. Both
+targets run in ``make ci``. The changed case file of ``make eco-cases`` was
+made once by hand.
 
 ==============================  =========================================  ==============================================
 Check                           Bad input                                  Failure
@@ -734,10 +737,12 @@ release 1.3 bench               an RTL copy that sends the impulse only    disab
                                 as word 0 and the h ring as words 1 to     sampling_point 63, the first in disabled_hop
                                 32 (review finding E3)                     ``sample 34: output expected e00b got df02``
 release 1.3 bench               sampling_point.pcm.hex with the outputs    ``sample 34: output expected 0a6d got
-                                of the two outcomes of each race swapped   0999``, stopped at 8 errors
-unit benches                    release 1.2's RTL                          coef_unit and nn_engine fail, the engine
-                                                                           with ``no target load after the pass that
-                                                                           follows a disabled hop``
+                                of the two outcomes of each race swapped   0999``, ``BENCH FAIL 80 errors``
+                                (80 lines)
+unit benches                    release 1.2's RTL                          coef_unit with ``hop 3: h_0 is 01172,
+                                                                           expected 10000``, nn_engine with ``no
+                                                                           target load after the pass that follows a
+                                                                           disabled hop``
 trace comparison                an RTL copy whose disabled hop steps the   ``disabled_hop: FAIL, cycle 122429:
                                 history slot                               u_nn_engine.hop_slot release-1.2 1
                                                                            release-1.3 2``

@@ -37,6 +37,7 @@ step eco-function signoff run signoff/meersburg_se_eco1.toml --only lock,design,
 # against release 1.2, and the unit clock gates
 step eco-trace-compare make eco-trace-compare
 step eco-trace-compare-fault make eco-trace-compare-fault
+step eco-verify-faults make eco-verify-faults
 step eco-lockstep make eco-lockstep
 step eco-activity make eco-activity
 

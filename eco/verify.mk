@@ -7,10 +7,10 @@ ECO_CASES  := tests/cases/eco1
 ECO_UNITS   = $(sort $(wildcard tb/unit/*.sh))
 
 .PHONY: eco-verify eco-model-test eco-cases eco-cases-write eco-units eco-bench eco-bench-root \
-        eco-trace-compare eco-trace-compare-fault eco-lockstep eco-activity
+        eco-trace-compare eco-trace-compare-fault eco-lockstep eco-activity eco-verify-faults
 
 eco-verify: eco-model-test eco-cases eco-units eco-bench eco-trace-compare eco-trace-compare-fault \
-            eco-lockstep eco-activity
+            eco-verify-faults eco-lockstep eco-activity
 
 # ============================================================================
 # Model and cases
@@ -76,6 +76,13 @@ eco-trace-compare: eco-tree eco-bench-root
 eco-trace-compare-fault: eco-tree eco-bench-root
 	BENCH_ROOT=$(ECO_ROOT) BUILD_DIR=$(ECO_VERIFY)/faults SOURCE_DIR=$(ECO_TREE) \
 	  REFERENCE=$(ECO_VERIFY)/trace eco/trace_window_fault.sh
+
+# Release 1.2's model, release 1.2's RTL, an impulse sent only as word 0 and
+# swapped race outputs must each fail the self-test, the bench or a unit
+# bench of the patched tree.
+eco-verify-faults: eco-tree eco-bench-root
+	PYTHON=$(PYTHON) BENCH_ROOT=$(ECO_ROOT) BUILD_DIR=build/eco-verify-faults SOURCE_DIR=$(ECO_TREE) \
+	  eco/verify_faults.sh
 
 eco-lockstep: eco-tree eco-bench-root
 	SOURCE_DIR=$(abspath $(ECO_TREE)) BUILD_DIR=$(abspath $(ECO_VERIFY))/lockstep GATED_UNITS=$(GATED_UNITS) \

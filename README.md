@@ -55,7 +55,7 @@ release run, `make signoff` from a clean checkout, is signed off.
 | Open item | Figure | Cause |
 |---|---|---|
 | Release 1.3 release run | not made; trial eco-trial2's database passes the sign-off command on signoff/meersburg_se_eco1.toml and every own check (runs/eco-trial.rst) | the release run, `make signoff` then `make handoff` from a clean checkout with an empty build folder, takes about 4.5 hours and comes next |
-| Release 1.3 verification limits (doc/verification.rst section 7.10) | the trace comparison's windows come from release 1.3's own load events; some bad-input trials were made once by hand and are not scripted | listed in the verification plan |
+| Release 1.3 verification limits (doc/verification.rst section 7.10) | the trace comparison's windows come from release 1.3's own load events; the activity check does not measure a disabled hop, and lockstep leaves out the disabled hops of the parameters and sampling_point runs | listed in the verification plan |
 | Review weakness T16 (doc/design_review.rst) | none seen in run release-1.2: the rule report counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
 | Hold stage move | one delay cell moved 177.7 um by the legalizer (runs/gate-route.rst, section 3) | not looked into; hold and routing pass with it |
 | Four mutant survivors | 28 of 30 caught (bar 26), 18 of 20 control (bar 14) | two reach no port within the specification, two only hold a unit gate open and are caught by `make activity`; each is a row of `signoff/pending` |
@@ -119,7 +119,8 @@ The test command, which `.ci/run` calls, is `make ci`. It runs release
 1.2's checks (scripts/ci.sh) and, beside them, release 1.3's (eco/ci.sh:
 the patched tree, model, cases and unit benches, `signoff run
 signoff/meersburg_se_eco1.toml --only lock,design,bench,coverage,mutants`,
-the trace comparison against release 1.2 with its faults, lockstep,
+the trace comparison against release 1.2 with its faults, the bad inputs of
+`make eco-verify-faults`, lockstep,
 activity and the patched synthesis), and prints each one's count. Release
 1.2's part runs the model's self-test, the unit benches, three testbench runs with the
 core's sample strobes probed (tb/probe.sh, which the sign-off bench cannot
@@ -162,6 +163,7 @@ threads with the machine shared.
 | `make eco eco-gds` | the ECO stage (eco/eco1.tcl) on release 1.2's final database, on `ECO_THREADS` threads (8): build/eco/final.odb, its extraction and timing report, and build/eco/final.gds |
 | `make eco-signoff` | `signoff run signoff/meersburg_se_eco1.toml`; `make signoff` also builds the ECO database and runs this beside release 1.2's sign-off run, then both releases' own checks |
 | `make eco-verify` | release 1.3's model self-test, cases, unit benches, bench, trace comparison against release 1.2 with its faults, lockstep and activity (eco/verify.mk, doc/verification.rst section 7) |
+| `make eco-verify-faults` | the five bad inputs of doc/verification.rst section 7.9 (release 1.2's model and RTL against release 1.3's self-test and benches, the impulse as word 0 only, swapped race outputs), each of which must fail |
 | `make eco-own-checks` | the project's own checks on the ECO database and its sign-off outputs (eco/checks.mk); `make eco-own-faults` plants the fault of its one new check |
 | `make eco-picture`, `make eco-route-picture` | the ECO cells highlighted on the placement, and the routed ECO layout |
 | `make ci` | everything that CI runs |
