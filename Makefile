@@ -17,6 +17,10 @@ all: place
 include scripts/checks.mk
 include scripts/gating.mk
 
+# Release 1.2's own checks run while the ECO's sign-off run goes on, and
+# the ECO's own checks after it.
+OWN_CHECKS += eco-signoff-wait eco-own-checks
+
 # ============================================================================
 # Verification
 # ============================================================================

@@ -79,15 +79,18 @@ ECO_SIGNOFF_HOURS ?= 4
 ECO_SIGNOFF_ARGS  ?=
 
 signoff: eco-signoff-start
-OWN_CHECKS += eco-signoff-wait eco-own-checks
 
 eco-signoff: $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds
 	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS)
 
+# The sub-make is named through ECO_MAKE, so that make -n prints this line
+# and does not start the sign-off run behind it.
+ECO_MAKE = $(MAKE)
+
 eco-signoff-start: $(FLOW_DIR)/final.gds
 	@mkdir -p $(ECO_DIR)
 	@rm -f $(ECO_DIR)/signoff.status $(ECO_DIR)/signoff.pid
-	@{ { $(MAKE) --no-print-directory eco-synth eco-gds && signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS); } \
+	@{ { $(ECO_MAKE) --no-print-directory eco-synth eco-gds && signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS); } \
 	     > $(ECO_DIR)/signoff.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status; } & \
 	 echo $$! > $(ECO_DIR)/signoff.pid
 	@echo "== ECO stage and sign-off started (pid $$(cat $(ECO_DIR)/signoff.pid), log $(ECO_DIR)/signoff.log)"
