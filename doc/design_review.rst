@@ -985,24 +985,24 @@ test or run that must cover it. Section 8.1 gives what each cover gave.
 8.1 Covers
 ----------
 
-The covers below ran on the patched tree (``make eco-verify`` and ``make
-ci`` at 8d19b4f) and on the database of trial eco-trial2 with its sign-off
-run (runs/eco-trial.rst). The release run of release 1.3 has not been made
-yet.
+The covers below ran on the patched tree (``make eco-verify``, and ``make
+ci`` at 8d19b4f and 6e69511) and on the ECO database of run release-1.3
+(commit 9b0b5f8, runs/release-1.3.rst) with its sign-off run. That
+database is byte for byte the one of trial eco-trial2 (runs/eco-trial.rst).
 
 ====  ==========================================================================
 Id    Result
 ====  ==========================================================================
 E1    The patched sampling_point run passes with 3 races that the disabled hop
       won (weight load accepted) and 3 that the hop won (BUSY). Cases with the
-      outcomes swapped fail it.
+      outcomes swapped fail it (``make eco-verify-faults``).
 E2    The trace comparison passes on 15 runs, with windows only in parameters,
       sampling_point and disabled_hop. A disabled hop that steps the history
       slot fails it, and so does ``pcm_out_data`` changed one cycle outside a
       window.
 E3    disabled_hop and sampling_point pass with every h_1 to h_32 at least
       1,024 from zero. An RTL copy that sends only word 0 of the impulse
-      fails both.
+      fails both (``make eco-verify-faults``).
 E4    No flop was added. The frozen check's ``clock_tree`` item passes, and
       the floorplan check and scan shift find 8 chains of 1,032 and 1,033
       flops on the ECO database.

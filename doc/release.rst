@@ -2,13 +2,145 @@
 Meersburg-SE release notes
 ==========================
 
-Release 1.2 is given first, then release 1.1 and release 1.0. Release 1.2
-replaces release 1.1.
+Release 1.3 is given first, then releases 1.2, 1.1 and 1.0. Release 1.3
+replaces release 1.2.
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 of ``meersburg_se`` is commit 9b0b5f8 of this repository. It
+is release 1.2 with one functional change, made as an ECO on release 1.2's
+routed database (specification section 13):
+
+* a hop whose sampling point finds ENABLE clear loads the unit impulse
+  (h_0 = 65,536, h_1 to h_32 = 0) as the output filter's targets, so that
+  the output returns to the input within one hop and stays there. In
+  release 1.2 such a hop did nothing, and the output kept the last enabled
+  hop's gain curve until a core reset. BUSY, weight load acceptance, the
+  hop counter and history slot, and every figure and status bit stay as
+  in release 1.2 (interface specification sections 5 to 7);
+* the change as patches against release 1.2 in ``eco/`` (RTL, model,
+  testbench and stimuli generator), which make applies to a copy of the
+  tree in the build folder, and new cases in ``tests/cases/eco1``;
+* the ECO stage (``eco/eco1.tcl``), which reads release 1.2's final
+  database as make rebuilds it, adds 32 cells with the prefix ``eco1_``
+  beside their loads with every release 1.2 cell locked, and routes again
+  only the nets whose pins changed and their neighbours;
+* the ECO's sign-off configuration, ``signoff/meersburg_se_eco1.toml``,
+  with the locked limits, the patched RTL and synthesis, a ``[frozen]``
+  table on release 1.2's final database and goals on the ECO's size and
+  power;
+* the verification of the change (doc/verification.rst section 7): a
+  trace comparison against release 1.2's RTL in every core cycle, with
+  windows found from each run's own load events, and the own checks on
+  the ECO database (``make eco-own-checks``).
+
+No port, pin, outline, supply, constraint or port budget changed. Release
+1.2's RTL, testbench, stimuli, scripts and sign-off configuration are
+unchanged, and ``make signoff`` rebuilds release 1.2's routed database
+byte for byte before the ECO runs on it. The commits after 9b0b5f8 add
+run records, documents and ``make eco-verify-faults``, which repeats the
+hand-made bad inputs of doc/verification.rst section 7.9 and changes no
+drawn shape.
+
+The release was built once from a clean checkout with an empty build
+folder beside the locked limits (run release-1.3, runs/release-1.3.rst):
+``make signoff``, which builds and signs off both databases, and then
+``make handoff`` of the ECO database. The figures in the README come from
+that run.
+
+1.2 State
+---------
+
+The block is signed off. In run release-1.3 the sign-off command ended
+SIGNOFF PASS on both configurations, and every own check of ``make
+signoff`` on both databases passed:
+
+==================================  ==========================================  ====================
+Configuration                       Database                                    Result
+==================================  ==========================================  ====================
+``signoff/meersburg_se.toml``       release 1.2's final database, rebuilt       30 passed, none
+                                    byte for byte                               failed
+``signoff/meersburg_se_eco1.toml``  the ECO database, byte for byte trial       31 passed, none
+                                    eco-trial2's                                failed
+==================================  ==========================================  ====================
+
+On the ECO configuration, the frozen class found no change to the ports,
+pins, pin order, outline, placement, clock tree and TopMetal1 of release
+1.2's database, the goals class passed 9 of 9 (``cells_added`` 32 of at
+most 34, ``nets_rerouted`` 86 of at most 104, ``cells_removed`` and
+``cells_moved`` 0, ``power_mw`` 4.463 against 5.0), and the record check
+passed 18 of 18 items against the ECO configuration's rows of
+runs/signoff.csv. The lock class passed on both. The own checks on the
+ECO database gave rules 1, 2 and 3 at 0 with 955 trunk nets, the
+floorplan with 8 chains of 1,032 and 1,033 flops, scan shift through all
+8,259 flops, the four-state reset on the patched RTL, the patched
+synthesis and the routed ECO netlist, skew 0.374 and 0.206 ns, no
+strict antenna marker at 200 or above, the worst SRAM output 41.5% under
+its limit and the power groups. ``signoff/pending`` holds only release
+1.2's four surviving mutants, which are the survivors on the patched RTL
+too.
+
+Every figure that release 1.2 met is held. Setup slack at slow is +0.387
+ns (+0.388 in release 1.2), hold at fast +0.048 ns (+0.049), the worst
+clock pin slew 120.63 ps (118.75), and power 4.463 mW as before.
+
+The items that stay open are given below.
+
+=============================  =================================  ==============================================
+Item                           Figure                             Cause
+=============================  =================================  ==============================================
+Release 1.3 verification       listed in doc/verification.rst     the trace comparison's windows come from
+limits                         section 7.10                       release 1.3's own load events; a disabled
+                                                                  hop's open gate cycles are not measured
+Review weakness T16            none seen                          an antenna diode on a leaf clock net would make
+                                                                  that net a trunk net in the rule report; the
+                                                                  fix would rebuild the clock tree stage
+Hold stage move                one delay cell moved 177.7 um      release 1.2's, kept by the ECO; not looked into
+=============================  =================================  ==============================================
+
+1.3 Hand-off
+------------
+
+``make handoff`` builds the views listed in the integration notes (section
+1) from the ECO's final database into ``build/handoff``, and reads each of
+them back. In run release-1.3 all 14 views were built and read back
+(HANDOFF PASS). Section 12 of the integration notes gives their figures,
+and section 13 what the chip sees of the change. Release 1.2's views are
+built with ``make handoff HANDOFF_DB=build/flow/final.odb
+HANDOFF_GDS=build/flow/final.gds
+HANDOFF_SIGNOFF=build/signoff/meersburg_se``.
+
+1.4 Rebuilding
+--------------
+
+The table below gives the commands and their times in run release-1.3, on
+the project's machine with the stages on 8 threads, the router on 11 and
+the ECO stage on 8. A run repeats exactly only at the same thread counts:
+run release-1.3 rebuilt release 1.2's synthesized netlist and final
+database byte for byte, and its ECO database is byte for byte that of
+trial eco-trial2.
+
+========================  ==========================================  ==========
+Command                   What it does                                Time
+========================  ==========================================  ==========
+``make signoff``          release 1.2's stages to the GDS, the ECO    111 min stages,
+                          stage, both sign-off runs and both          28 min ECO,
+                          releases' own checks                        4 h 29 min in all
+``make handoff``          the ECO database's hand-off views and       4.8 min
+                          their read-back
+``make ci``               what CI runs (the test command)             16.5 min at b36e8e6
+========================  ==========================================  ==========
+
+The tools needed are listed in the README.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 of ``meersburg_se`` is commit 136a697 of this repository. It
@@ -40,15 +172,16 @@ holds what release 1.1 holds, with these changes:
   clock tree level as specification section 12.1 does.
 
 The testbench, the unit benches and the bench's stimuli and expected
-responses are release 1.1's, unchanged. The commits after 136a697 add only
-run records and documents.
+responses are release 1.1's, unchanged. The commits after 136a697 add run
+records, documents and release 1.3's sources, and leave release 1.2's
+build as it was: run release-1.3 rebuilt its final database byte for byte.
 
 The release was built once from a clean checkout with an empty build
 folder beside the locked limits (run release-1.2, runs/release-1.2.rst):
 ``make signoff`` and then ``make handoff``. The figures in the README come
 from that run.
 
-1.2 State
+2.2 State
 ---------
 
 The block is signed off. The sign-off command of run release-1.2 ended
@@ -84,7 +217,7 @@ Hold stage move                one delay cell moved 177.7 um      the legalizer'
 The clock pin slew margin of release 1.1 (144.12 ps against 150 ps) is
 closed: the worst clock pin slew is 118.75 ps at typical.
 
-1.3 Hand-off
+2.3 Hand-off
 ------------
 
 ``make handoff`` builds the views listed in the integration notes (section
@@ -93,7 +226,7 @@ back. In run release-1.2 all 14 views were built and read back (HANDOFF
 PASS). Section 12 of the integration notes gives their figures, and
 section 4 the block's power.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
 The table below gives the commands and their times in run release-1.2, on
@@ -116,10 +249,10 @@ Command                   What it does                                Time
 
 The tools needed are listed in the README.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``meersburg_se`` is commit 066fc11 of this repository. It
@@ -149,7 +282,7 @@ The release was built once from a clean checkout with an empty build folder
 (run release-1.1, runs/release-1.1.rst): ``make signoff`` and then ``make
 handoff``. The figures in the README come from that run.
 
-2.2 State
+3.2 State
 ---------
 
 The block is signed off. The sign-off command of run release-1.1 ended
@@ -179,7 +312,7 @@ Review weakness T16            none seen                          an antenna dio
                                                                   fix would rebuild the clock tree stage
 =============================  =================================  ==============================================
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 ``make handoff`` builds the views listed in the integration notes (section
@@ -187,7 +320,7 @@ Review weakness T16            none seen                          an antenna dio
 back. In run release-1.1 all 14 views were built and read back (HANDOFF
 PASS). Section 12 of the integration notes gives their figures.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 The table below gives the commands and their times in run release-1.1, on
@@ -208,10 +341,10 @@ Command                   What it does                                Time
 
 The tools needed are listed in the README.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``meersburg_se`` is commit ed01ba1 of this repository. It
@@ -226,7 +359,7 @@ The release was built once from a clean checkout with an empty build folder
 (run release-1.0, runs/release-1.0.rst): ``make signoff`` and then ``make
 handoff``. The figures in the README come from that run.
 
-3.2 State
+4.2 State
 ---------
 
 The block is not signed off. The sign-off command of run release-1.0 ended
@@ -261,7 +394,7 @@ and the electrical misses four (runs/signoff-r2.rst, runs/signoff-r3.rst and
 this run), each recorded with its figure. The slew misses of the earlier
 runs are closed in this one.
 
-3.3 Hand-off
+4.3 Hand-off
 ------------
 
 ``make handoff`` builds the views listed in the integration notes (section
@@ -272,7 +405,7 @@ account: the trunk shapes on Metal2 and Metal3 are wires of the block that
 a chip-level rule check will count, and the SRAM output over its
 capacitance limit drives a load outside the range of its timing model.
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 The table below gives the commands and their times in run release-1.0, on

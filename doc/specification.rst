@@ -1784,14 +1784,14 @@ RTL, and every check below runs on the patched copy.
 
 The ECO is judged by the sign-off command on
 ``signoff/meersburg_se_eco1.toml`` and by the project's own checks on the
-ECO database. On the database of trial eco-trial2 (runs/eco-trial.rst) the
-sign-off command ended SIGNOFF PASS with 30 classes passed, and every own
-check passed. Its figures are given below beside those of run
-release-1.2, with the goals of section 13.7. The release run of release
-1.3 has not been made yet.
+ECO database. In run release-1.3 (commit 9b0b5f8, runs/release-1.3.rst)
+the ECO database came out byte for byte as in trial eco-trial2
+(runs/eco-trial.rst), the sign-off command ended SIGNOFF PASS with
+31 classes passed, and every own check passed. Its figures are given below
+beside those of run release-1.2, with the goals of section 13.7.
 
 =============================  ====================  ====================  ==================
-Figure                         release-1.2           eco-trial2            Goal or limit
+Figure                         release-1.2           release-1.3           Goal or limit
 =============================  ====================  ====================  ==================
 cells_added                    n/a                   32                    at most 34
 cells_removed, cells_moved     n/a                   0, 0                  0

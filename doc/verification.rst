@@ -767,8 +767,12 @@ window that those signals open, so the trace comparison cannot see either. The b
 outputs and the identity mark, as the word 0 copy above shows.
 
 Coverage, the mutants and gate-level simulation of release 1.3 come from
-the sign-off command on ``signoff/meersburg_se_eco1.toml`` and are not yet
-recorded here.
+the sign-off command on ``signoff/meersburg_se_eco1.toml``. In run
+release-1.3 coverage reached 99.881% of lines and 99.645% of branches,
+the mutants check caught 28 of 30 (18 of 20 control mutants) with release
+1.2's four survivors, and gate-level simulation passed 24 of 24 items,
+the 12 runs on the patched synthesis and on the ECO database
+(runs/release-1.3.rst section 3).
 
 The SRAM pins and ``hop_slot`` are compared with release 1.2 through the
 seven disabled loads of the parameters, sampling_point and disabled_hop

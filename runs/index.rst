@@ -57,6 +57,7 @@ release-1.2        136a697  sign-off      +0.388    0.00      +0.049     0      
 eco-trial1         -        ECO           n/a       n/a       n/a        n/a       0       52.0% / n/a
 eco-trial2         b05cbe4  ECO           0.000     0.00      +0.037     n/a       0       52.0% / n/a
 eco-signoff        b05cbe4  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
+release-1.3        9b0b5f8  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -195,3 +196,13 @@ The eco-signoff row is ``signoff run --record`` on that database
 with signoff/meersburg_se_eco1.toml: SIGNOFF PASS with 30 classes, power
 4.463 mW, and every own check on the ECO database passing. Its figures are
 the ECO configuration's rows of runs/signoff.csv.
+
+The release-1.3 row is ``make signoff`` and ``make handoff`` at 9b0b5f8
+from a clean checkout beside the locked limits, with an empty build folder
+(release-1.3.rst). It rebuilt release 1.2's final database byte for byte
+(SIGNOFF PASS with 30 classes on signoff/meersburg_se.toml) and made an
+ECO database byte for byte eco-trial2's, which ended SIGNOFF PASS with 31
+classes on signoff/meersburg_se_eco1.toml, with 32 cells added, 86 nets
+rerouted and every own check on both databases passing. All 14 hand-off
+views of the ECO database read back. The row gives the ECO database's
+figures.

@@ -9,97 +9,94 @@ log-gains become minimum-phase taps by a cepstral recursion. The block is one
 flat level, `meersburg_se`, in IHP SG13G2 at 115.2 MHz, with eight SRAM macros
 on an L-shaped outline.
 
-![routed layout of release 1.2](runs/release-1.2.png)
+![routed layout of release 1.3](runs/release-1.3.png)
 
-The picture shows the routed database of run release-1.2 (commit 136a697),
-drawn by flow/picture.tcl as `make route-picture` does: the Metal5 straps
-over every rail and the TopMetal1 straps of the power grid cover the cells,
-and the eight SRAM macros stand on the edges of the L with their pins
-facing the band of logic between them. The placement with the flops
-coloured by unit is runs/floorplan-r2-units.png.
+The picture shows the routed database of run release-1.3 (commit 9b0b5f8),
+drawn by flow/picture.tcl as `make eco-route-picture` does: the Metal5
+straps over every rail and the TopMetal1 straps of the power grid cover the
+cells, and the eight SRAM macros stand on the edges of the L with their
+pins facing the band of logic between them. The 32 cells of release 1.3's
+ECO are shown on the placement in runs/release-1.3-eco-cells.png, and the
+placement with the flops coloured by unit is runs/floorplan-r2-units.png.
 
 ## Status
 
-Release 1.2 is commit 136a697 (doc/release.rst, runs/release-1.2.rst). It
-is **signed off**: run release-1.2, `make signoff` and `make handoff` from a
+Release 1.3 is commit 9b0b5f8 (doc/release.rst, runs/release-1.3.rst). It
+is **signed off**: run release-1.3, `make signoff` and `make handoff` from a
 clean checkout with an empty build folder beside the locked limits, ended
-**SIGNOFF PASS** with 30 classes passed (the lock class and the
-record check of 18 items among them), every own check passing (rules 1, 2
-and 3 at 0) and all 14 hand-off views read back. It repeats run gate-r3 (runs/gate-route.rst),
-whose figures runs/signoff.csv records, in its router counts, its cell
-counts and every sign-off figure.
+**SIGNOFF PASS** on both sign-off configurations, every own check on both
+databases passed (rules 1, 2 and 3 at 0), and all 14 hand-off views of the
+ECO database read back.
 
-Release 1.2 adds a clock gate to each unit (specification section 12): the
-block draws **4.46 mW** in the sign-off workload (goal `power_mw` at most
-5.0), against 21.02 mW in release 1.1, and every figure that release 1.1
-met is met again. The gated RTL gives at every port in every core cycle
-the values of release 1.1's RTL (`make trace-compare`, doc/verification.rst
-section 4.1). Release 1.1 (commit 066fc11, run release-1.1) stays buildable
-from its commit.
-
-Release 1.3 is in progress and not signed off. From release 1.3 a hop
-whose sampling point finds ENABLE clear loads the unit impulse as the
-output filter's targets, so that the output returns to the input within one
-hop (specification sections 4.1 and 13). It is made as a functional ECO on
-release 1.2's routed database: the RTL, model, testbench and stimuli
+From release 1.3 a hop whose sampling point finds ENABLE clear loads the
+unit impulse as the output filter's targets, so that the output returns to
+the input within one hop and stays there while the engine is disabled
+(specification sections 4.1 and 13). The change is a functional ECO on
+release 1.2's routed database. The RTL, model, testbench and stimuli
 generator changes are patches in `eco/` that make applies to a copy of the
-tree, and the ECO stage adds 32 cells and reroutes 86 nets (run
-eco-trial2, runs/eco-trial.rst). Its sign-off configuration is
-`signoff/meersburg_se_eco1.toml`. On trial eco-trial2's database at
-commit b05cbe4 the sign-off command ended SIGNOFF PASS with 30 classes
-(setup +0.387 ns, hold +0.048 ns, clock pin slew 120.63 ps, power 4.463
-mW), and every own check on the ECO database passed. That is a trial, not
-the release: release 1.2 stays the released design until release 1.3's
-release run, `make signoff` from a clean checkout, is signed off.
+tree, and the ECO stage adds 32 cells and routes 86 nets again, with no
+release 1.2 cell removed, moved or resized and no port, pin or clock tree
+change. Every figure that release 1.2 met is held on the ECO database.
+
+| Configuration | Database | Result in run release-1.3 |
+|---|---|---|
+| `signoff/meersburg_se.toml` | release 1.2's final database, rebuilt byte for byte (sha256 332d4341) | SIGNOFF PASS, 30 classes, record 18 of 18, goals 5 of 5 |
+| `signoff/meersburg_se_eco1.toml` | the ECO database (sha256 ad459cb0, that of trial eco-trial2) | SIGNOFF PASS, 31 classes (frozen among them), record 18 of 18, goals 9 of 9 |
+
+Release 1.2 (commit 136a697, run release-1.2) and release 1.1 (commit
+066fc11, run release-1.1) stay buildable from their commits, and `make
+signoff` at release 1.3 still builds and signs off release 1.2's database
+before the ECO runs on it.
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Release 1.3 release run | not made; trial eco-trial2's database passes the sign-off command on signoff/meersburg_se_eco1.toml and every own check (runs/eco-trial.rst) | the release run, `make signoff` then `make handoff` from a clean checkout with an empty build folder, takes about 4.5 hours and comes next |
 | Release 1.3 verification limits (doc/verification.rst section 7.10) | the trace comparison's windows come from release 1.3's own load events; the activity check does not measure a disabled hop, and lockstep leaves out the disabled hops of the parameters and sampling_point runs | listed in the verification plan |
-| Review weakness T16 (doc/design_review.rst) | none seen in run release-1.2: the rule report counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
-| Hold stage move | one delay cell moved 177.7 um by the legalizer (runs/gate-route.rst, section 3) | not looked into; hold and routing pass with it |
-| Four mutant survivors | 28 of 30 caught (bar 26), 18 of 20 control (bar 14) | two reach no port within the specification, two only hold a unit gate open and are caught by `make activity`; each is a row of `signoff/pending` |
+| Review weakness T16 (doc/design_review.rst) | none seen in run release-1.3: the rule report on the ECO database counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
+| Hold stage move | one delay cell moved 177.7 um by the legalizer in release 1.2's hold stage (runs/gate-route.rst, section 3) | not looked into; hold and routing pass with it, and the ECO moves no cell |
+| Four mutant survivors | 28 of 30 caught (bar 26), 18 of 20 control (bar 14), on release 1.2 and on the patched RTL | two reach no port within the specification, two only hold a unit gate open and are caught by `make activity`; each is a row of `signoff/pending` |
 
-The clock pin slew item of release 1.1 (144.12 ps against 150 ps) is
-closed: the worst clock pin slew is 118.75 ps at typical in run
-release-1.2. What the sign-off command's own notes say it leaves out (mode
-shift in the crossings search, scan outputs and 527 unproved compare
-points in the RTL comparison, glitch power, density in DRC) is listed in
-runs/release-1.2.rst, section 2.
+What the sign-off command's own notes say it leaves out (mode shift in the
+crossings search, scan outputs and 527 unproved compare points in the RTL
+comparison, glitch power, density in DRC) is listed in runs/release-1.3.rst,
+section 3.
 
-The table below gives the targets of the specification against the measured
-results, with the commit and run that each figure comes from.
+The table below gives the targets of the specification against the
+measured results of release 1.3, with the commit and run that each figure
+comes from. Every figure is that of the ECO database and its sign-off run
+on `signoff/meersburg_se_eco1.toml` unless the row says otherwise.
 
 | Target | Specification | Measured | Source (commit, run) | State |
 |---|---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.388 ns in func at slow (`u_band_analysis.cos_odd_3` to `product_odd_34`); all 39 slack items pass | 136a697, run release-1.2 | met |
-| Hold | met at every corner in both modes | +0.049 ns worst (fast corner, func and shift, `u_weight_path.g_macro[3].data_q_24` to `weight3.macro/A_DIN[56]`); +0.121 ns at slow, +0.075 ns at typical | 136a697, run release-1.2 | met |
-| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | 136a697, run release-1.2 | met |
-| Power | at most 5.0 mW in the workload run (goal `power_mw`) | 4.463 mW: clock 2.776, internal 2.965, switching 1.483, leakage 0.015 (21.02 mW in release 1.1) | 136a697, run release-1.2 | met |
-| Network pass | at most 3,600 cycles | 1,856 cycles | 136a697, run release-1.2 (bench run workload) | met |
-| Ramp start | at most 7,200 cycles | 4,014 cycles | 136a697, run release-1.2 (bench run workload) | met |
-| Sample latency | at most 44 core cycles | 36 cycles | 136a697, run release-1.2 (bench run workload) | met |
-| Start utilization | 52% over the L (band 51.5% to 52.5%) | 52.03% on the scan netlist (850,832 um2 of 1,635,239 um2); 55.23% on the placed database | 136a697, run release-1.2, `make utilization` | met |
-| Region density | no region more than 5 points above the band | +2.3 points at most (left region 67.7% against 65.4% over the band) on the resized database | 136a697, run release-1.2, `make unit-area` | met |
-| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 55,994 cells without fill on the final database: 41,980 logic, 8,259 flops, 2,284 clock gates, 1,239 clock buffers, 633 delay cells, 1,591 antenna diodes, 8 macros | 136a697, run release-1.2, `make cell-counts` | as planned |
-| Routing | no violation | router: 0 after 9 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations | 136a697, run release-1.2 | met |
-| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 955 trunk nets, 37,438 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um | 136a697, run release-1.2, `make final-rules` | met |
-| Rule 2, one-site padding | 0 violations | 0 | 136a697, run release-1.2, `make final-rules` | met |
-| Rule 3, reserved Metal5 tracks | 0 violations | 0 | 136a697, run release-1.2, `make final-rules` | met |
-| Skew | at most 0.6 ns | 0.374 ns slow, 0.206 ns fast over every core_clk register and macro clock pin on the extracted routed database | 136a697, run release-1.2, `make clock-skew` | met |
-| Clock pin slew | at most 150 ps at typical, 10 ps to spare | 118.75 ps worst (clocks check, `u_coef_unit.h_ring[23]_12`) | 136a697, run release-1.2 | met, 31 ps margin |
-| Static IR drop | 2% per rail | 0.043% on VSS (0.518 mV), 0.041% on VDD | 136a697, run release-1.2 | met |
-| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker at 200 or above | 136a697, run release-1.2 | met |
-| Electrical | slew, capacitance and fanout within the limits | 19 of 19 items, no pin over a limit | 136a697, run release-1.2 | met |
-| SRAM output headroom | 15% below each limit | every output at least 41.5% below its limit, the highest weight0.macro/A_DOUT[1] at 37.46 fF on the slow SPEF (40.55 fF in release 1.1) | 136a697, run release-1.2, `make macro-output-load` | met |
-| DRC, LVS | clean, no waiver | DRC: 862 rules, no marker (density not checked by the command); LVS: clean, 126,413 instances | 136a697, run release-1.2 | met |
-| Testbench | every run passes | 15 of 15 bench items; the probe of the core's sample strobes passes its 3 runs in `make ci` | 136a697, run release-1.2; `make ci` | met |
-| Unit clock gates | every port as in release 1.1; outputs equal with the gates forced open; open shares within 20% of specification 12.7 | trace comparison on 14 runs, lockstep on 3 runs and activity pass, and each fails on its planted faults | aac3faa, `make ci` in a clean clone (22 passed) | met |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 136a697, run release-1.2 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 18 of 20 control mutants | 136a697, run release-1.2 | met; the survivors are explained in `signoff/pending` |
-| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 22 of 22 gatesim items; equiv, crossings and the RTL comparison pass on the routed layout | 136a697, run release-1.2 | met |
-| Scan and four-state reset | chains flush, no unknown control output | 8 chains, 8,259 flops flush on the routed database; no X after power-up, core or audio reset, on the RTL, the synthesized netlist and the routed netlist | 136a697, run release-1.2, `make scan-shift reset-four-state reset-four-state-netlist reset-four-state-routed` | met |
-| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the routed database | 136a697, run release-1.2, `make final-floorplan` | met |
+| Disabled hop | a hop whose sampling point finds ENABLE clear loads the unit impulse; y = x after the ramp | bench runs disabled_hop and sampling_point pass on RTL, on the patched synthesis and on the ECO database; 3 races of each outcome in sampling_point | 9b0b5f8, run release-1.3 (bench and gatesim) | met |
+| ECO size | cells_added at most 34, nets_rerouted at most 104, cells_removed and cells_moved 0 | 32 added, 86 rerouted, 0 removed, 0 moved, 0 resized; ports, pins, pin order, outline, placement, clock tree and TopMetal1 unchanged (frozen 7 of 7) | 9b0b5f8, run release-1.3 | met |
+| Core clock | 115.2 MHz (8.68 ns), slow corner, 5% OCV, 0.26 ns uncertainty | +0.387 ns in func at slow (`u_band_analysis.cos_odd_3` to `product_odd_34`); all 39 slack items pass; +3.878 ns at the tightest register that an ECO cell drives | 9b0b5f8, run release-1.3 | met |
+| Hold | met at every corner in both modes | +0.048 ns worst (fast corner, func and shift, `u_weight_path.g_macro[3].data_q_24` to `weight3.macro/A_DIN[56]`); +0.120 ns at slow, +0.075 ns at typical | 9b0b5f8, run release-1.3 | met |
+| Port budgets | configuration 4.3 / 3.9 ns, samples 195 / 170 ns, scan 10 ns | met (slack items of both modes) | 9b0b5f8, run release-1.3 | met |
+| Power | at most 5.0 mW in the workload run (goal `power_mw`) | 4.463 mW: clock 2.777, internal 2.965, switching 1.483, leakage 0.015 | 9b0b5f8, run release-1.3 | met |
+| Network pass | at most 3,600 cycles | 1,856 cycles | 9b0b5f8, run release-1.3 (bench run workload) | met |
+| Ramp start | at most 7,200 cycles | 4,014 cycles | 9b0b5f8, run release-1.3 (bench run workload) | met |
+| Sample latency | at most 44 core cycles | 36 cycles | 9b0b5f8, run release-1.3 (bench run workload) | met |
+| Start utilization | 52% over the L (band 51.5% to 52.5%) | 52.03% on the scan netlist (850,832 um2 of 1,635,239 um2); 55.23% on the placed database, 62.55% on the ECO database | 9b0b5f8, run release-1.3, `make utilization eco-utilization` | met |
+| Region density | no region more than 5 points above the band | +2.3 points at most (left region 67.7% against 65.4% over the band) on release 1.2's resized database, which the ECO leaves as it is | 136a697, run release-1.2, `make unit-area` | met |
+| Size | about 44,000 logic cells at 16 lanes, before about 1,900 delay cells | 56,026 cells without fill on the ECO database: 42,012 logic, 8,259 flops, 2,284 clock gates, 1,239 clock buffers, 633 delay cells, 1,591 antenna diodes, 8 macros | 9b0b5f8, run release-1.3, `make eco-cell-counts` | as planned |
+| Routing | no violation | ECO router: 0 after 4 passes; sign-off routing check: 6 of 6 items, 0 opens, 0 shorts, 0 violations on 54,685 nets | 9b0b5f8, run release-1.3 | met |
+| Rule 1, clock trunks on Metal4 and Metal5 | 0 violations | 0: 955 trunk nets, 37,438 trunk shapes, none off Metal4 and Metal5, no pair below 0.42 um | 9b0b5f8, run release-1.3, `make eco-final-rules` | met |
+| Rule 2, one-site padding | 0 violations | 0 | 9b0b5f8, run release-1.3, `make eco-final-rules` | met |
+| Rule 3, reserved Metal5 tracks | 0 violations | 0 | 9b0b5f8, run release-1.3, `make eco-final-rules` | met |
+| Skew | at most 0.6 ns | 0.374 ns slow, 0.206 ns fast over every core_clk register and macro clock pin on the extracted ECO database | 9b0b5f8, run release-1.3, `make eco-clock-skew` | met |
+| Clock pin slew | at most 150 ps at typical, 10 ps to spare | 120.63 ps worst (clocks check, `u_coef_unit.h_ring[23]_12`; 118.75 ps in release 1.2) | 9b0b5f8, run release-1.3 | met, 29 ps margin |
+| Static IR drop | 2% per rail | 0.043% on VSS (0.517 mV), 0.041% on VDD | 9b0b5f8, run release-1.3 | met |
+| Antenna | no violation | router's rules and sign-off: 0 nets; strict deck: no marker at 200 or above | 9b0b5f8, run release-1.3, `make eco-antenna-strict` | met |
+| Electrical | slew, capacitance and fanout within the limits | 19 of 19 items, no pin over a limit, worst fanout 6 | 9b0b5f8, run release-1.3 | met |
+| SRAM output headroom | 15% below each limit | every output at least 41.5% below its limit, the highest weight0.macro/A_DOUT[1] at 37.46 fF on the slow SPEF | 9b0b5f8, run release-1.3, `make eco-macro-output-load` | met |
+| DRC, LVS | clean, no waiver | DRC: no marker (density not checked by the command); LVS: clean, 126,435 instances | 9b0b5f8, run release-1.3 | met |
+| Testbench | every run passes | 16 of 16 bench items (12 runs); the unit benches and the probe of the core's sample strobes pass in `make ci` | 9b0b5f8, run release-1.3; `make ci` at 6e69511 | met |
+| Against release 1.2 | every port equal in every core cycle outside the disabled hops' windows; SRAM pins and hop slot equal in every cycle | trace comparison on 15 runs, lockstep on 4 runs and activity pass, and each fails on its planted faults; the five bad inputs of `make eco-verify-faults` are caught | 6e69511, `make ci` in a clean clone (22 and 11 passed) | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | 9b0b5f8, run release-1.3 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 18 of 20 control mutants | 9b0b5f8, run release-1.3 | met; the survivors are explained in `signoff/pending` |
+| Gate-level simulation, equivalence, crossings, RTL against netlist | every check passes | 24 of 24 gatesim items; equiv, crossings and the RTL comparison against the patched RTL pass on the ECO layout | 9b0b5f8, run release-1.3 | met |
+| Scan and four-state reset | chains flush, no unknown control output | 8 chains, 8,259 flops flush on the ECO database; no X after power-up, core or audio reset, on the patched RTL, the patched synthesis and the routed ECO netlist | 9b0b5f8, run release-1.3, `make eco-scan-shift eco-reset-four-state eco-reset-four-state-netlist eco-reset-four-state-routed` | met |
+| Floorplan | outline, macros, pins, keep-outs, layers, chains | every line passes on the ECO database | 9b0b5f8, run release-1.3, `make eco-final-floorplan` | met |
 
 ## Use
 
@@ -131,10 +128,14 @@ placement, `signoff run --early` on the placed database, and the floorplan
 and rule checks with their planted faults. It closes with a line 'N passed,
 N failed'. With both releases' checks, in a clean clone with an empty
 HOME and the default thread counts, it took 16.5 minutes at b36e8e6 on an
-idle machine with 22 and 10 passed and none failed, 18.5 minutes at
+idle machine with 22 and 10 passed and none failed. At 6e69511, with
+`make eco-verify-faults` added (2 minutes), it took 25.7 minutes on 4
+threads (CI_JOBS=4 FLOW_THREADS=4 ECO_CI_JOBS=3) while the stages of run
+release-1.3 shared the machine, with 22 and 11 passed and none failed. Earlier
+runs with both releases' checks took 18.5 minutes at
 8d19b4f while the DRC of a sign-off run took two cores, and 20.1 minutes at e0611e3 on 4 threads (CI_JOBS=4
-FLOW_THREADS=4 ECO_CI_JOBS=4) beside a whole sign-off run on 7 jobs, with
-the same counts. Release 1.2's checks alone took 14.1 minutes at
+FLOW_THREADS=4 ECO_CI_JOBS=4) beside a whole sign-off run on 7 jobs, each
+with 22 and 10 passed. Release 1.2's checks alone took 14.1 minutes at
 aac3faa with the default thread counts on an idle machine, with 22 passed
 and 0 failed, and 21.7 minutes at fbe2e36 on 4 threads (CI_JOBS=4
 FLOW_THREADS=4) while the stages of run release-1.2 shared the machine,
@@ -153,7 +154,7 @@ threads with the machine shared.
 | `make route hold eco final gds` | detailed route on `ROUTE_THREADS` threads (11), hold repair on the routed database's own extraction with the new cells routed (flow/hold.tcl), antenna repair on the routed database, final database, build/flow/final.gds; `ROUTE_PASSES=N` stops the router after iteration N (64 by default) |
 | `make route-more ROUTE_PASSES=2 ROUTE_MORE_PASSES=N`, `make violation-picture`, `make route-picture`, `make unit-area` | further router passes into a database of their own, the map of the router's violations, the layout picture, cell area by unit and density by region of the band |
 | `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the project's own checks (OWN_CHECKS); the stages run on `FLOW_THREADS` threads (8) and the router on `ROUTE_THREADS` (11), and a run repeats exactly only at the same thread counts |
-| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; from release 1.3 they are the ECO database's and its sign-off run's (`HANDOFF_DB=build/flow/final.odb HANDOFF_GDS=build/flow/final.gds HANDOFF_SIGNOFF=build/signoff/meersburg_se` gives release 1.2's); doc/integration.rst describes them. In run release-1.2 all 14 views read back (runs/release-1.2.rst); `make handoff-summary` prints the timing models' tables of the integration notes (section 12) |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlists, SPEF, SDC by mode, reports) in build/handoff, read back by `make handoff-check`; from release 1.3 they are the ECO database's and its sign-off run's (`HANDOFF_DB=build/flow/final.odb HANDOFF_GDS=build/flow/final.gds HANDOFF_SIGNOFF=build/signoff/meersburg_se` gives release 1.2's); doc/integration.rst describes them. In run release-1.3 all 14 views of the ECO database read back (runs/release-1.3.rst); `make handoff-summary` prints the timing models' tables of the integration notes (section 12) |
 | `make trunk-first`, `make trunk-lift` | the trials of rule 1 on the global-routed database (runs/rule1-trunk-first.rst); nothing in the flow reads them |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-shift`, `make reset-four-state`, `make reset-four-state-netlist`, `make reset-four-state-routed`, `make clock-skew`, `make utilization`, `make antenna-strict`, `make macro-output-load`, `make final-rules`, `make final-floorplan`, `make power-groups` | the project's own checks; `make own-faults` runs their planted faults |
@@ -169,11 +170,14 @@ threads with the machine shared.
 | `make ci` | everything that CI runs |
 
 Stages rerun only when the content of their inputs changes. build/ may be a
-link to a cache folder; nothing in it is committed. In run release-1.2 the
-stages from synthesis to the GDS took 117 minutes (the router on 11
-threads, the rest on 8), the sign-off command 80 minutes on 8 jobs and the
-own checks 24 minutes, 3 hours 42 minutes for `make signoff` in all, and
-`make handoff` 6.5 minutes (runs/release-1.2.rst).
+link to a cache folder; nothing in it is committed. In run release-1.3
+release 1.2's stages from synthesis to the GDS took 111 minutes (the
+router on 11 threads, the rest on 8), the patched synthesis and the ECO
+stage 28 minutes beside release 1.2's sign-off run, the two sign-off runs
+88 and 84 minutes, and `make signoff` 4 hours 29 minutes in all. `make
+handoff` then took 4.8 minutes (runs/release-1.3.rst). The own checks of
+that run waited for the ECO's sign-off run before release 1.2's own
+checks; they now run first, beside it.
 
 The documents are in `doc/`: the specification (with floorplan revision 2,
 its derivation and the RTL freeze), the interface specification, the
