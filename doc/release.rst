@@ -43,8 +43,10 @@ No port, pin, outline, supply, constraint or port budget changed. Release
 unchanged, and ``make signoff`` rebuilds release 1.2's routed database
 byte for byte before the ECO runs on it. The commits after 9b0b5f8 add
 run records, documents and ``make eco-verify-faults``, which repeats the
-hand-made bad inputs of doc/verification.rst section 7.9 and changes no
-drawn shape.
+hand-made bad inputs of doc/verification.rst section 7.9. They also run
+release 1.2's own checks ahead of the wait for the ECO's sign-off run, and
+keep ``make -n signoff`` from starting that run (runs/release-1.3.rst
+section 6). None of them changes a drawn shape or a result.
 
 The release was built once from a clean checkout with an empty build
 folder beside the locked limits (run release-1.3, runs/release-1.3.rst):

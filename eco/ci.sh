@@ -35,9 +35,23 @@ step eco-function signoff run signoff/meersburg_se_eco1.toml --only lock,design,
   --out build/signoff/ci-eco1-function -j "${ECO_CI_JOBS:-4}"
 
 # against release 1.2, and the unit clock gates
+# The bad inputs build on copies of their own, so they run beside the trace
+# comparison once the bench folder stands.
+step eco-bench-root make eco-bench-root
+mkdir -p build/ci
+make eco-verify-faults > build/ci/eco-verify-faults.log 2>&1 &
+faults_pid=$!
+
+faults_result() {
+  local status=0
+  wait "$faults_pid" || status=$?
+  cat build/ci/eco-verify-faults.log
+  return "$status"
+}
+
 step eco-trace-compare make eco-trace-compare
 step eco-trace-compare-fault make eco-trace-compare-fault
-step eco-verify-faults make eco-verify-faults
+step eco-verify-faults faults_result
 step eco-lockstep make eco-lockstep
 step eco-activity make eco-activity
 
