@@ -128,8 +128,11 @@ placement, `signoff run --early` on the placed database, and the floorplan
 and rule checks with their planted faults. It closes with a line 'N passed,
 N failed'. With both releases' checks, in a clean clone with an empty
 HOME and the default thread counts, it took 16.5 minutes at b36e8e6 on an
-idle machine with 22 and 10 passed and none failed. At 6e69511, with
-`make eco-verify-faults` added (2 minutes), it took 25.7 minutes on 4
+idle machine with 22 and 10 passed and none failed, and 16.2 minutes at
+a849ddf on an idle machine with 22 and 12 passed and none failed, where
+`make eco-verify-faults` runs beside the trace comparison. With it in
+series it took 20.3 minutes at e26389f on an idle machine (22 and 11
+passed), and 25.7 minutes at 6e69511 on 4
 threads (CI_JOBS=4 FLOW_THREADS=4 ECO_CI_JOBS=3) while the stages of run
 release-1.3 shared the machine, with 22 and 11 passed and none failed. Earlier
 runs with both releases' checks took 18.5 minutes at
