@@ -132,16 +132,23 @@ written by a later packet. It can meet the tap load of a disabled hop
 A memory READBACK reads one word at a time, each in a cycle that the engine
 leaves free, and the word goes into an entry of the response queue that was
 reserved before the read. A readback therefore never holds a macro, and a
-response stalled by ``cfg_rsp_ready`` stalls only the readback.
+response stalled by ``cfg_rsp_ready`` stalls the readback and the packets
+behind it, never the engine. While the engine leaves the memory free and
+``cfg_rsp_ready`` is high, a READBACK returns a register word every core
+cycle, a state or history word every 5 cycles and a weight word every 6.
 
 3.2 Packet rules
 ----------------
 
 The cases below define what happens at packet boundaries.
 
-- A write packet's data words take effect one by one as they are accepted.
-  The OK status is sent after the last one. A packet with a length of zero is
-  answered with OK at once.
+- A write packet's data words take effect one by one. While the parser is
+  free, a data word transferred in core cycle T is in its register from
+  cycle T + 2. A word transferred by cycle 32 of a hop's last sample is
+  therefore taken at that hop's sampling point (cycle 34), and a WARP word
+  transferred by cycle -3 of a sample is used by that sample's pass (cycles
+  as in the specification, section 3.4). The OK status is sent after the
+  last word. A packet with a length of zero is answered with OK at once.
 - A header that arrives while a packet still expects data words ends that
   packet with SHORT. The words already accepted keep their effect. The new
   header is then parsed as usual.
@@ -154,10 +161,13 @@ The cases below define what happens at packet boundaries.
   are discarded without a response and leave LONG unchanged.
 - After a core reset the parser discards every word up to the next header, so
   a packet cut by the reset is never misread. No SHORT status is sent for a
-  packet cut by a reset.
-- Responses are sent in the order of the packets. The parser takes the next
-  header only when the previous packet's status word has entered the response
-  path.
+  packet cut by a reset, and the discarded words leave LONG clear.
+- Packets run one at a time, in order, and are answered in the same order.
+  The parser takes the next header only once the previous packet's whole
+  response has entered the response path, which for a READBACK means its
+  last data word. A packet behind a READBACK therefore takes effect only
+  after the READBACK has read its last word, and a READBACK returns the
+  values at its place in the packet order.
 
 3.3 Handshakes
 --------------
@@ -172,8 +182,9 @@ unchanged while ``cfg_rsp_ready`` is low. While ``cfg_rsp_valid`` is low,
 ``cfg_rsp_first`` is low and ``cfg_rsp_data`` holds no defined value.
 
 After a core reset, ``cfg_req_ready`` stays low until the state and history
-SRAMs have been cleared and ``cfg_rsp_valid`` is low. It rises more than 256
-core cycles after the release of ``core_rst_n`` (261 in this design).
+SRAMs have been cleared and ``cfg_rsp_valid`` is low. It rises at the 261st
+rising edge of ``core_clk`` after the release of ``core_rst_n``, or at the
+262nd when the release falls close to an edge.
 
 4. Address map
 ==============
@@ -232,12 +243,12 @@ low, makes no SRAM access, leaves the recurrent state, the means and the
 gain history as they are, and measures no figure.
 
 Clearing ENABLE therefore bypasses the noise suppression after a linear
-ramp of one hop. Depending on where the write falls in the hop, the output
-equals the input from the 18th to the 34th sample after it. Setting ENABLE
-again brings the network's taps back with the same timing, from the state
-that the last enabled hop left. Release 1.2 did nothing on a
-disabled hop, and the taps kept the last enabled hop's gain curve until a
-core reset (specification, section 13).
+ramp of one hop. Depending on where in the hop the write takes effect
+(section 3.2), the output equals the input from the 18th to the 34th sample
+after that. Setting ENABLE again brings the network's taps back with the
+same timing, from the state that the last enabled hop left. Release 1.2
+did nothing on a disabled hop, and the taps kept the last enabled hop's
+gain curve until a core reset (specification, section 13).
 
 The STATUS fields are listed below. The sticky bits and the three MAX
 registers are cleared by a write of CLEAR and by a core reset.

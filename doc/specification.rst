@@ -90,7 +90,7 @@ and it saturates. With the coefficient held, the worst case over all inputs
 is 13.1 times full scale, at 127/128, so no input reaches the saturation.
 A coefficient that changes from sample to sample breaks that bound: WARP
 alternating between -1 and 127/128 on every sample with full-scale input
-saturates the delay line within 8 samples, and the testbench drives that
+saturates the delay line at the ninth sample, and the testbench drives that
 case.
 
 3. Sample path
@@ -254,12 +254,15 @@ Step                                         Cycles          Ends by
 Sample pass of the hop's last sample         35              34
 Band analysis                                525             about 560
 Network pass (GRU and dense layer)           1,296           1,856
-Coefficient unit, release shift 0 to 3       1,809 to 2,035  about 3,900
+Coefficient unit, release shift 0 to 3       1,811 to 2,035  about 3,900
 Tap load after the next sample pass          33              4,014
 ===========================================  ==============  ===========
 
 The end figures of the network pass and the tap load are those that the
 testbench's workload run measured (pass_cycles 1,856, ramp_cycles 4,014).
+At 24 lanes pass_cycles is 1,565, and ramp_cycles is 3,715 at release
+shift 3. At lower shifts the tap load waits for the next sample's pass and
+ends about 3,670 cycles after cycle 0 at 32 kHz.
 
 The network pass must be done within 3,600 cycles (pass_cycles, counted to the
 cycle in which the last recurrent state word is written) and the tap load
@@ -397,11 +400,11 @@ of input 0 to K-1. The groups follow each other in the order z and r, n,
 output, so the stream at 16 lanes is 12 x 97 + 2 x 65 = 1,294 words long.
 
 Word s of the stream is held in bank s div 512 at address s mod 512. A bank
-consists of LANES / 8 macros, and bank b at 16 lanes is weight(2b) and
-weight(2b+1). Byte l of a stream word (lane l) is byte l mod 8 (bits 8(l mod
-8) + 7 down to 8(l mod 8)) of macro 2b + l div 8. Bank 2 at 16 lanes holds only
-270 words of the stream, and the rest of the weight memory is not read by the
-engine.
+consists of m = LANES / 8 macros, and bank b is weight(mb) to
+weight(mb + m - 1), which at 16 lanes is weight(2b) and weight(2b+1). Byte l
+of a stream word (lane l) is byte l mod 8 (bits 8(l mod 8) + 7 down to
+8(l mod 8)) of macro mb + l div 8. Bank 2 at 16 lanes holds only 270 words of
+the stream, and the rest of the weight memory is not read by the engine.
 
 Only the macros of the bank in use are enabled in any cycle, and 128 bits are
 read per cycle at 16 lanes. The read data reaches the lanes through three
@@ -740,14 +743,15 @@ filter's result strobe (latency_cycles), the cycle in which the write of h'_63
 is at the state SRAM pins (pass_cycles) and the output filter's load done
 strobe (ramp_cycles). The counters saturate at 255 and 65,535.
 
-A figure above its limit sets a sticky status bit and OVERRUN. A hop whose
-next sample comes more than 3,700 cycles after cycle 0 of its last sample (an
-audio reset or a paused stream) gives no ramp figure, because its tap load
-waits for that sample's pass by the rule of section 3.3. The tap load of a
-disabled hop (section 4.1) gives no figure either, and leaves PASS_MAX,
-RAMP_MAX and the status bits as they are. The deadline of
-7,200 cycles assumes samples at 32 kHz. Assertions in
-the RTL check the same three limits on every sample and hop.
+A figure above its limit sets a sticky status bit and OVERRUN. The engine
+gives no ramp figure for a hop when cycle 0 of the next sample comes 3,702 or
+more cycles after cycle 0 of the hop's last sample (after an audio reset or
+a paused stream), because the tap load waits for that sample's pass by the
+rule of section 3.3. RAMP_MAX and RAMP_LATE then stay as they are. The tap
+load of a disabled hop (section 4.1) gives no figure either, and leaves
+PASS_MAX, RAMP_MAX and the status bits as they are. The deadline of 7,200
+cycles assumes samples at 32 kHz. Assertions in the RTL check the same three
+limits on every sample and hop.
 
 9. Test
 =======
@@ -1429,7 +1433,7 @@ Unit gate            Derivation                                             Cycl
                      result shifts
 ``weight_path``      1,294 stream words through three register stages       1,300
 ``coef_unit``        2,035 cycles of the coefficient work at release        2,100
-                     shift 3 (1,809 at shift 0), the 32 gains during the
+                     shift 3 (1,811 at shift 0), the 32 gains during the
                      network pass, the target send
 ===================  =====================================================  ==============
 
