@@ -110,24 +110,25 @@ Code    Name            Cause
 2       SHORT           a header arrived before the packet's last data word
 3       -               not sent (a packet that runs long sets STATUS bit LONG)
 4       BAD_ADDRESS     some word of the packet lies outside its type's address range
-5       BUSY            WEIGHT_LOAD while the engine is enabled or busy
+5       BUSY            WEIGHT_LOAD while ENABLE or STATUS bit BUSY is set
 ======  ==============  =================================================================
 
 An error status has a count of zero, and UNKNOWN_TYPE reports the type
 received. The checks are made on the header in the order type, address range,
 busy. A packet of length zero has no address check, but a WEIGHT_LOAD of
-length zero is still refused with BUSY while the engine is enabled or busy. A
+length zero is still refused with BUSY while ENABLE or BUSY is set. A
 READBACK whose words span two ranges (0x20FF to 0x2100, for example) is
 answered with BAD_ADDRESS. A packet that fails a check is answered at once and
 its data words are discarded up to the next header without further
 responses.
 
-The BUSY check reads the written ENABLE bit and the engine's BUSY state. A
-load is therefore refused from the write of ENABLE on, and also while a hop
-that sampled ENABLE before it was cleared is still running. A load that has
-been accepted cannot meet a hop that runs, because ENABLE can only be
-written by a later packet. It can meet the tap load of a disabled hop
-(section 5), which reads no weight and leaves BUSY low.
+The BUSY check reads the written ENABLE bit and STATUS bit BUSY. A load is
+therefore refused from the write of ENABLE on, and also while a hop that
+sampled ENABLE before it was cleared has not finished its coefficient unit.
+A load that has been accepted cannot meet a hop's use of the weights,
+because ENABLE can only be written by a later packet. It can meet a tap
+load, enabled or disabled, which reads no weight and leaves BUSY low, also
+while the load waits for a sample that does not come.
 
 A memory READBACK reads one word at a time, each in a cycle that the engine
 leaves free, and the word goes into an entry of the response queue that was
@@ -257,7 +258,7 @@ registers are cleared by a write of CLEAR and by a core reset.
 Bit    Name            Kind     Set when
 =====  ==============  =======  =====================================================
 0      OVERRUN         sticky   any of bits 2 to 5 is set
-1      BUSY            live     the engine is working on an enabled hop (low on a disabled hop)
+1      BUSY            live     from an enabled hop's sampling point until its coefficient unit has finished
 2      DROPPED         sticky   an input sample arrived during a sample pass
 3      PASS_LATE       sticky   pass_cycles exceeded 3,600
 4      RAMP_LATE       sticky   ramp_cycles exceeded 7,200
@@ -284,7 +285,7 @@ PARAM_WRITE of WARP during a sample pass                takes effect at the next
 PARAM_WRITE of any other register during a hop          takes effect at the next hop's sampling point; the running hop and its coefficient unit keep their values
 Write in the cycle of a sampling point                  takes effect at the following sampling point
 Clearing ENABLE during hop work                         the hop's work and its tap load complete, and the next sampling point loads the unit impulse
-WEIGHT_LOAD during a disabled hop's tap load or ramp    accepted while ENABLE is 0, because BUSY stays 0 and the load reads no weight
+WEIGHT_LOAD during a tap load, its wait or its ramp     accepted while ENABLE is 0, because BUSY is 0 and the load reads no weight
 READBACK during a disabled hop's tap load or ramp       answered without waiting, with the state and history of the last enabled hop
 Setting ENABLE during a disabled hop's load or ramp     the load and ramp complete, and the hop of the next sampling point runs and ramps from the impulse
 CLEAR during a disabled hop's tap load or ramp          status and MAX registers cleared, and the load measures no figure and sets no bit
@@ -293,7 +294,7 @@ CLEAR in the cycle in which a figure is measured        the clear wins and that 
 Core reset alone in mid-traffic                         core state cleared; output holds, pcm_out_valid low from the fifth audio edge; see 7.1
 Audio reset alone in mid-traffic                        samples stop; weights, parameters and taps are kept
 Core reset during a disabled hop's tap load or ramp     the load or ramp is cut and the taps are set to the unit impulse, where the ramp ends; see 7.1
-Audio reset during a disabled hop's tap load or ramp    a load not yet made waits for the next sample, a ramp goes on after the reset, BUSY stays 0; see 7.2
+Audio reset during a tap load's wait or its ramp        a load not yet made waits for the next sample, a ramp goes on after the reset, BUSY is 0; see 7.2
 First request word in the cycle after reset ends        not accepted: cfg_req_ready is low until the SRAMs are cleared
 First input strobe in the cycle after a reset ends      dropped without setting DROPPED, as is every strobe at the first eight audio edges
 ======================================================  =======================================================================================
@@ -326,8 +327,8 @@ already running in the core completes, and its output is lost. No false or
 repeated sample appears after either reset, and no flop of the running domain
 changes between its clock edges (specification, section 7.3).
 
-A disabled hop's tap load that has not been made when an audio reset comes
-waits for the pass of the next sample that the core takes after the reset.
-A ramp that has started keeps its taps, steps and counter and goes on with
-the samples after the reset. BUSY stays 0 meanwhile, so a WEIGHT_LOAD is
-accepted while ENABLE is 0.
+A tap load that has not been made when an audio reset comes waits for the
+pass of the next sample that the core takes after the reset. A ramp that has
+started keeps its taps, steps and counter and goes on with the samples after
+the reset. BUSY falls when the hop's coefficient unit has finished, or stays
+0 on a disabled hop, so a WEIGHT_LOAD is accepted while ENABLE is 0.

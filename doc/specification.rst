@@ -168,7 +168,10 @@ after the hop's last sample has ended, and it takes 33 cycles. The first pass
 to use the new steps is therefore always that of the second sample after the
 hop's last sample. The ramp start time (ramp_cycles) is counted from cycle 0 of
 the hop's last sample to the last cycle of the load. On a disabled hop the
-targets are the unit impulse (section 4.1).
+targets are the unit impulse (section 4.1). The load reads no weight, so
+STATUS bit BUSY falls when the coefficient unit has finished, and a load
+that waits for a sample that does not come holds back only the taps
+(section 8).
 
 3.4 Cycle timing
 ----------------
@@ -245,8 +248,11 @@ that is never enabled passes its input unchanged. Section 13 gives the
 timing of the disabled hop by sample and the change from release 1.2.
 
 The work is sequential and its cycle counts are fixed, so the deadlines are met
-by construction. The schedule below counts from cycle 0 of the hop's last
-sample at 16 lanes.
+by construction. Each unit starts a hop from the counter values that a hop
+leaves, which are also their reset values (``c_place`` of the coefficient
+unit resets to 32), so the first hop after a core reset takes the same
+counts as every later one. The schedule below counts from cycle 0 of the
+hop's last sample at 16 lanes.
 
 ===========================================  ==============  ===========
 Step                                         Cycles          Ends by
@@ -254,7 +260,7 @@ Step                                         Cycles          Ends by
 Sample pass of the hop's last sample         35              34
 Band analysis                                525             about 560
 Network pass (GRU and dense layer)           1,296           1,856
-Coefficient unit, release shift 0 to 3       1,811 to 2,035  about 3,900
+Coefficient unit, release shift 0 to 3       1,811 to 2,035  3,978
 Tap load after the next sample pass          33              4,014
 ===========================================  ==============  ===========
 
@@ -742,6 +748,13 @@ event, so an end event in cycle 38 gives 38. The end events are the output
 filter's result strobe (latency_cycles), the cycle in which the write of h'_63
 is at the state SRAM pins (pass_cycles) and the output filter's load done
 strobe (ramp_cycles). The counters saturate at 255 and 65,535.
+
+STATUS bit BUSY is set at the sampling point of an enabled hop and falls
+when the hop's coefficient unit has finished (cycle 3,978 at release shift 3
+and 16 lanes). The tap load after it reads no weight, so BUSY is low while
+the load waits for the next sample and falls even when no next sample comes
+(an audio reset or a stopped stream). A WEIGHT_LOAD is refused while ENABLE
+is set or BUSY is 1 (interface specification, section 3.1).
 
 A figure above its limit sets a sticky status bit and OVERRUN. The engine
 gives no ramp figure for a hop when cycle 0 of the next sample comes 3,702 or
@@ -1510,6 +1523,9 @@ core reset. A hearing aid turns noise suppression off in quiet scenes and
 for music programs, and it expects the unprocessed signal then. Release 1.3
 makes a disabled hop load the unit impulse as its targets (section 4.1), and
 the output returns to the input within one hop of the next sampling point.
+The same change lets STATUS bit BUSY and the weight load check fall when the
+coefficient unit has finished (section 8), and resets ``c_place`` to 32
+(section 4.1).
 
 Release 1.2 is signed off and frozen. Its RTL, model, testbench, stimuli,
 scripts and sign-off configuration stay as they are, and make still
@@ -1604,9 +1620,9 @@ section 6, gives for that reset alone.
 13.5 Logic difference
 ---------------------
 
-The change is the patch ``eco/rtl.patch`` to two modules, ``nn_engine`` and
-``coef_unit``. The table below lists the registers and signals that it
-changes.
+The change is the patch ``eco/rtl.patch`` to ``nn_engine``, ``coef_unit``,
+``cfg_port`` and the top level. The table below lists the registers and
+signals that it changes.
 
 ==============  ==================  ===============================  ===============================
 Module          Register or signal  Release 1.2                      Release 1.3
@@ -1630,11 +1646,21 @@ Module          Register or signal  Release 1.2                      Release 1.3
 ``coef_unit``   ``impulse_select``  none                             three ``sg13g2_buf_2`` on
                                                                      ``engine_busy``, driving 7, 7
                                                                      and 6 of the 20 word selects
+``coef_unit``   ``c_place``         resets to 0                      resets to 32
+``nn_engine``   ``weights_busy``    none                             ``engine_busy`` outside
+                                                                     HOP_WAIT_PASS and
+                                                                     HOP_TAP_LOAD
+``cfg_port``    STATUS bit BUSY     ``engine_busy``                  ``weights_busy``
+                and BUSY check
 ==============  ==================  ===============================  ===============================
 
 ``engine_busy`` is a register of the sequencer on the engine's open clock.
 During a tap load it is low only on a disabled hop, and it selects the
-impulse, the slot step and the ramp figure, so the patch adds no flop. The
+impulse, the slot step and the ramp figure. ``weights_busy`` is a gate on
+it and on bit 2 of ``hop_state``, which is set only in HOP_WAIT_PASS (4)
+and HOP_TAP_LOAD (5). ``c_place`` keeps its flops, and synthesis maps bit
+5, which now resets to 1, to a reset flop that holds the bit inverted. The
+patch therefore adds no flop. The
 eight scan chains keep their 8,259 flops in chains of 1,032 and 1,033, and
 the clock tree keeps its sinks. If a flop proves necessary later, it must
 be a scan flop on the sequencer's open clock, stitched into a chain of
@@ -1662,7 +1688,7 @@ changes by name, moves the D pin of each changed register onto a new net
 and connects the new gates between the old net and the new one. Every new
 cell and net is named with the prefix ``eco1_``, and the nets end in
 ``_net``, because cells and nets share one name space in the netlist. The
-ECO needs 32 cells, listed below by purpose.
+ECO needs 35 cells, listed below by purpose.
 
 ======================  =====  ================================================
 Purpose                 Cells  Kind
@@ -1677,12 +1703,21 @@ sequencer step          3      ``sg13g2_nor4_1``, ``sg13g2_and3_1`` and
                                ``sg13g2_or2_1`` on bit 2 of ``hop_state``
 ramp figure             1      ``sg13g2_and2_1`` between ``ramp_figure`` and
                                its five loads
+weights busy            1      ``sg13g2_nor2b_1`` on bit 2 of ``hop_state`` and
+                               ``engine_busy``, driving the two gates of the
+                               configuration port that ``engine_busy`` drove
+c_place bit 5           2      ``sg13g2_inv_1`` at D and at Q of its flop, the
+                               scan path left on Q
 ======================  =====  ================================================
 
 The select is buffered in two levels in the ECO, one buffer more than in
 the patch, because ``engine_busy`` already drives six pins in release 1.2.
 Bit 16 takes ``target_send`` through the output of its existing inverter,
-because ``target_send`` already drives eight pins. The script stops when a query finds other than exactly
+because ``target_send`` already drives eight pins. The two gates of
+``engine_busy`` that move to ``weights_busy`` are found by their fanout,
+which reaches only configuration port registers, and the script stops
+unless exactly two are found. The flop of ``c_place`` bit 5 keeps its name
+and holds the bit inverted, as in the patched synthesis. The script stops when a query finds other than exactly
 one object, or when a net whose pins it changed drives more than eight
 pins. Each new cell starts at the middle of the cell or the loads that it
 serves, the fill within 20 um left and right and 8 um above and below is
@@ -1734,14 +1769,16 @@ Figure             Goal                                  Reason
 ``power_mw``       at most 5.0                           as release 1.2 (section 12.6)
 ``cells_removed``  0                                     no release 1.2 cell is removed
 ``cells_moved``    0                                     no release 1.2 cell is moved
-``cells_added``    at most 34                            32 cells of the change and two antenna diodes
-``nets_rerouted``  at most 104                           68 nets with changed pins and twice the 18
-                                                         neighbours that the router moved in the trial
+``cells_added``    at most 37                            35 cells of the change and two antenna diodes
+``nets_rerouted``  at most 109                           73 nets with changed pins and twice the 18
+                                                         neighbours that the router moved in trial
+                                                         eco-trial2
 =================  ====================================  ==============================================
 
 The trial ECO ran on the rebuilt release 1.2 database (run eco-trial2),
-and its run record, runs/eco-trial.rst, derives both bounds ahead of the
-release run. A bound taken from the
+and its run record, runs/eco-trial.rst, derives both bounds. The three
+cells and five nets of the BUSY and ``c_place`` change are counted from
+the script, with the same allowance. A bound taken from the
 synthesized difference alone would leave out the neighbouring nets that
 the detailed router moves. The 77 delay cells of release 1.2's hold stage
 gave 639 violations in the first routing pass.
@@ -1775,6 +1812,14 @@ RTL, and every check below runs on the patched copy.
   comparison checks that too. The window is found from the run's own
   events, never from a list of samples. The comparison must be seen to fail
   once on a planted fault.
+* Directed tests of the weight reload with the audio reset held or the
+  stream stopped after an enabled hop's last sample, in which BUSY must read
+  0 by cycle 4,500 and the WEIGHT_LOAD be answered OK, and of RAMP_MAX after
+  every hop, the first after each core reset included (4,014, 3,790 at
+  release shift 0 and 3,715 at 24 lanes). Both fail on release 1.2's RTL.
+* In the trace comparison the hop slot of the first enabled hop after each
+  core reset steps exactly one cycle later than in release 1.2, and in
+  that cycle alone it is not compared.
 * Lockstep with the unit gates forced open, activity, coverage of at least
   90%, the mutant bars, the four-state reset, scan shift through the eight
   chains and the gate-level runs, all on the patched design.

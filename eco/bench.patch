@@ -2,8 +2,20 @@ Release 1.3 testbench: cases from tests/cases/eco1, the disabled_hop run, the
 expected output of each race taken from its weight load's answer, and a
 check that unit impulse taps pass the input unchanged. The probe reads the
 dropped flag from its new place. The coefficient unit and engine benches
-expect a disabled hop's impulse load (specification 4.1).
+expect a disabled hop's impulse load (specification 4.1), and the configuration
+port bench drives its weights_busy input.
 
+--- a/tb/meersburg_se_probe_tb.sv
++++ b/tb/meersburg_se_probe_tb.sv
+@@ -62,7 +62,7 @@
+       else if (cycles <= real'(CYCLE0_FIRST) || cycles > real'(CYCLE0_LAST) + 0.001)
+         bench.fail($sformatf("pass_start %0.2f core cycles after the reference edge, outside %0d to %0d",
+                              cycles, CYCLE0_FIRST, CYCLE0_LAST));
+-      if (strobe >= 0 && bench.sample[strobe][32])
++      if (strobe >= 0 && bench.sample[strobe][bench.DROPPED_BIT])
+         bench.fail($sformatf("sample %0d, which must be dropped, started a pass", strobe));
+       fork
+         check_output(strobe, strobe_resets);
 --- a/tb/meersburg_se_tb.sv
 +++ b/tb/meersburg_se_tb.sv
 @@ -14,7 +14,7 @@
@@ -170,17 +182,44 @@ expect a disabled hop's impulse load (specification 4.1).
        "saturation":  $display("saturation: full-scale square waves and a worst-case pattern at WARP 127, square waves at WARP -128, extreme gains and features, WARP changed on every sample");
        default:       $display("%s: command script from tests/cases", test_name);
      endcase
---- a/tb/meersburg_se_probe_tb.sv
-+++ b/tb/meersburg_se_probe_tb.sv
-@@ -62,7 +62,7 @@
-       else if (cycles <= real'(CYCLE0_FIRST) || cycles > real'(CYCLE0_LAST) + 0.001)
-         bench.fail($sformatf("pass_start %0.2f core cycles after the reference edge, outside %0d to %0d",
-                              cycles, CYCLE0_FIRST, CYCLE0_LAST));
--      if (strobe >= 0 && bench.sample[strobe][32])
-+      if (strobe >= 0 && bench.sample[strobe][bench.DROPPED_BIT])
-         bench.fail($sformatf("sample %0d, which must be dropped, started a pass", strobe));
-       fork
-         check_output(strobe, strobe_resets);
+--- a/tb/unit/cfg_port_tb.sv
++++ b/tb/unit/cfg_port_tb.sv
+@@ -30,7 +30,7 @@
+   logic [7:0]  limit_slope;
+   logic [7:0]  limit_floor;
+   logic [1:0]  release_shift;
+-  logic        engine_busy = 1'b0;
++  logic        weights_busy = 1'b0;
+   logic        sample_dropped = 1'b0;
+   logic        latency_valid = 1'b0;
+   logic [7:0]  latency_cycles = '0;
+@@ -74,7 +74,7 @@
+     .limit_slope           (limit_slope),
+     .limit_floor           (limit_floor),
+     .release_shift         (release_shift),
+-    .engine_busy           (engine_busy),
++    .weights_busy           (weights_busy),
+     .sample_dropped        (sample_dropped),
+     .latency_valid         (latency_valid),
+     .latency_cycles        (latency_cycles),
+@@ -326,7 +326,7 @@
+     rst_n <= 1'b0;
+     armed <= 1'b1;
+     clear_done <= 1'b0;
+-    engine_busy <= 1'b0;
++    weights_busy <= 1'b0;
+     resets++;
+     repeat (3) @(negedge clk);
+     for (int address = 0; address < 256; address++) begin
+@@ -458,7 +458,7 @@
+           void'($sscanf(line, "B %d", first));
+           wait_quiet();
+           @(negedge clk);
+-          engine_busy <= 1'(first);
++          weights_busy <= 1'(first);
+         end
+         "D": begin
+           wait_quiet();
 --- a/tb/unit/coef_unit_tb.sv
 +++ b/tb/unit/coef_unit_tb.sv
 @@ -178,16 +178,20 @@

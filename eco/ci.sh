@@ -29,6 +29,7 @@ step eco-tree make eco-tree
 step eco-model make eco-model-test
 step eco-cases make eco-cases
 step eco-units make eco-units
+step eco-hop-faults make eco-hop-faults
 
 # sign-off bench, coverage and mutants of the patched design
 step eco-function signoff run signoff/meersburg_se_eco1.toml --only lock,design,bench,coverage,mutants \

@@ -179,6 +179,91 @@ for {set bit 0} {$bit < 20} {incr bit} {
   }
 }
 
+# ============================================================================
+# Weights busy
+# ============================================================================
+# STATUS BUSY and the weight load check take engine_busy & ~hop_state[2],
+# low in HOP_WAIT_PASS (4) and HOP_TAP_LOAD (5). Their gates are the loads
+# of engine_busy whose fanout reaches only configuration port registers.
+proc fanout_registers {net} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || [string match RM_* $master]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set weights_busy [new_net weights_busy]
+set port_loads 0
+foreach iterm [$busy getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match $prefix* [$inst getName]]} continue
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set port 0
+  set other 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach name [fanout_registers [$output getNet]] {
+      if {[string match u_cfg_port.* $name]} { incr port } else { incr other }
+    }
+  }
+  if {$port > 0 && $other > 0} {
+    error "eco: [$inst getName] on engine_busy reaches $port port and $other other registers"
+  }
+  if {$port > 0} {
+    $iterm disconnect
+    $iterm connect $weights_busy
+    incr port_loads
+  }
+}
+if {$port_loads != 2} {
+  error "eco: $port_loads loads of engine_busy reach only the configuration port, 2 expected"
+}
+touch $busy
+new_cell weights_busy sg13g2_nor2b_1 [list A [pin_net $state_2 Q] B_N $busy Y $weights_busy] $weights_busy
+
+# ============================================================================
+# c ring place after reset
+# ============================================================================
+# c_place resets to 32. Bit 5 keeps its reset flop and holds the bit
+# inverted, with an inverter on each side, as synthesis maps a register
+# that resets to 1. The scan path stays on the stored value.
+set place_5 [register u_coef_unit.c_place_5_]
+lassign [cut_d $place_5 c_place_5_next] place_old place_new
+new_cell c_place_5_next sg13g2_inv_1 [list A $place_old Y $place_new] $place_5
+
+set place_stored [pin_net $place_5 Q]
+touch $place_stored
+set place_true [new_net c_place_5]
+set place_loads 0
+foreach iterm [$place_stored getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+    $iterm disconnect
+    $iterm connect $place_true
+    incr place_loads
+  }
+}
+puts "eco: $place_loads loads of u_coef_unit.c_place_5_ moved"
+new_cell c_place_5 sg13g2_inv_1 [list A $place_stored Y $place_true] $place_true
+
 # buffers last, at the middle of their loads
 foreach copy {0 1 2} {
   new_cell busy_$copy sg13g2_buf_2 [list A $busy_root X [lindex $busy_copy $copy]] [lindex $busy_copy $copy]

@@ -1,6 +1,36 @@
 Release 1.3 reference model: a hop that finds ENABLE clear loads the unit
-impulse with BUSY low (specification 4.1), with the self-test for it.
+impulse with BUSY low (specification 4.1), with the self-test for it. The
+README gives the block's BUSY rule, which the model times only by samples.
 
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -68,7 +68,9 @@
+ stands for one accepted input sample and returns its output. It runs the pass
+ with the current taps and the ramp step, makes the pending tap load after the
+ pass of the first sample that follows a hop, and runs the hop's work after the
+-pass of every hop's last sample while ENABLE is set.
++pass of every hop's last sample while ENABLE is set. A hop that finds ENABLE
++clear loads the unit impulse in the same place, with BUSY low, and changes
++nothing else (release 1.3).
+ 
+ =====================================  ==========================================================
+ Method                                 Effect
+@@ -90,10 +92,11 @@
+ ``read_word`` returns None for a word that depends on cycle timing. These are
+ PASS_MAX, RAMP_MAX and LATENCY_MAX, and the state SRAM's working storage
+ (addresses 128 to 255 other than rh at 192 to 255) once a hop has run. STATUS
+-assumes that no deadline was missed. Its BUSY bit is set from a hop's last
+-sample until the tap load after the next sample, and the block can still be
+-busy for about 400 cycles after that sample's output, so a bench should read
+-BUSY only when the engine is known to be idle.
++assumes that no deadline was missed. Its BUSY bit is set from the last
++sample of a hop that runs until the next sample. The block clears BUSY when
++its coefficient unit is done, up to about 400 cycles after that sample's
++output and also when no next sample comes, so a bench should read BUSY only
++when the engine is known to be idle.
+ 
+ ``ConfigPort(block)`` models the packet parser of interface section 3.
+ ``feed(word, first)`` takes one request word and returns the response words
 --- a/model/meersburg_se_model.py
 +++ b/model/meersburg_se_model.py
 @@ -24,6 +24,8 @@
@@ -174,31 +204,3 @@ impulse with BUSY low (specification 4.1), with the self-test for it.
  
  
  @test
---- a/model/README.rst
-+++ b/model/README.rst
-@@ -68,7 +68,9 @@
- stands for one accepted input sample and returns its output. It runs the pass
- with the current taps and the ramp step, makes the pending tap load after the
- pass of the first sample that follows a hop, and runs the hop's work after the
--pass of every hop's last sample while ENABLE is set.
-+pass of every hop's last sample while ENABLE is set. A hop that finds ENABLE
-+clear loads the unit impulse in the same place, with BUSY low, and changes
-+nothing else (release 1.3).
- 
- =====================================  ==========================================================
- Method                                 Effect
-@@ -90,10 +92,10 @@
- ``read_word`` returns None for a word that depends on cycle timing. These are
- PASS_MAX, RAMP_MAX and LATENCY_MAX, and the state SRAM's working storage
- (addresses 128 to 255 other than rh at 192 to 255) once a hop has run. STATUS
--assumes that no deadline was missed. Its BUSY bit is set from a hop's last
--sample until the tap load after the next sample, and the block can still be
--busy for about 400 cycles after that sample's output, so a bench should read
--BUSY only when the engine is known to be idle.
-+assumes that no deadline was missed. Its BUSY bit is set from the last
-+sample of a hop that runs until the tap load after the next sample, and the
-+block can still be busy for about 400 cycles after that sample's output, so a
-+bench should read BUSY only when the engine is known to be idle.
- 
- ``ConfigPort(block)`` models the packet parser of interface section 3.
- ``feed(word, first)`` takes one request word and returns the response words

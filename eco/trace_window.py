@@ -27,6 +27,9 @@ SRAM_PINS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM")
 SRAM_PREFIXES = tuple(f"{macro}.macro." for macro in SRAM_MACROS)
 HOP_SLOT = "u_nn_engine.hop_slot"
 
+# Unit signals that only release 1.3 has
+ADDED = {"u_nn_engine.weights_busy"}
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -145,15 +148,42 @@ def windows(path):
     return merged, events
 
 
+def first_loads(events):
+    """Done cycles of the first enabled tap load after each core reset."""
+    found = []
+    waiting = True
+    for event in events:
+        if "reset" in event:
+            waiting = True
+        elif waiting and event["busy"]:
+            found.append(event["done"])
+            waiting = False
+    return found
+
+
+def late_steps(reference_events, current_events):
+    """Cycles in which the hop slot may differ: c_place now resets to 32, so
+    the first enabled hop after a core reset ends exactly one cycle later
+    than in release 1.2, and its slot steps one cycle later."""
+    reference = first_loads(reference_events)
+    current = first_loads(current_events)
+    if len(reference) != len(current):
+        raise TraceError(f"{len(current)} first loads after a reset, release 1.2 has {len(reference)}")
+    for before, after in zip(reference, current):
+        if after != before + 1:
+            raise TraceError(f"first load after a reset done in cycle {after}, release 1.2 in cycle {before}")
+    return set(current)
+
+
 def checked(name):
     return "." not in name or name == HOP_SLOT or name.startswith(SRAM_PREFIXES)
 
 
-def compare(reference_path, current_path, spans):
-    """None when the top-level ports agree outside the spans and the SRAM
-    pins and hop slot agree in every cycle, else the text of the first
-    difference, the count of exempt differing cycles and the count of SRAM
-    pins compared."""
+def compare(reference_path, current_path, spans, steps=frozenset()):
+    """None when the top-level ports agree outside the spans, the SRAM pins
+    in every cycle and the hop slot in every cycle but the late steps, else
+    the text of the first difference, the count of exempt differing cycles
+    and the count of SRAM pins compared."""
     reference = Trace(reference_path)
     current = Trace(current_path)
     state = ({}, {})
@@ -182,13 +212,15 @@ def compare(reference_path, current_path, spans):
             if name == EXEMPT and inside:
                 exempt += 1
                 continue
+            if name == HOP_SLOT and cycle in steps:
+                continue
             differences.append(name)
         if differences:
             text = [f"{name} release-1.2 {state[0].get(name, 'none')} release-1.3 {state[1].get(name, 'none')}"
                     for name in differences[:4]]
             return f"cycle {cycle}: " + ", ".join(text), exempt, 0
 
-    if set(reference.signals) != set(current.signals):
+    if set(reference.signals) | ADDED != set(current.signals):
         return "the two traces hold different signals", exempt, 0
     for name in (EXEMPT, "pcm_out_valid", "core_rst_n", "cfg_rsp_data"):
         if name not in current.signals:
@@ -221,9 +253,10 @@ def main():
             if any("busy" in event and not event["busy"] for event in reference_loads):
                 raise TraceError("release 1.2 made a tap load with engine_busy low")
             spans, events = windows(paths[1])
-            difference, exempt, pins = compare(paths[0], paths[1], [(low, high) for low, high, _ in spans])
+            steps = late_steps(reference_loads, events)
+            difference, exempt, pins = compare(paths[0], paths[1], [(low, high) for low, high, _ in spans], steps)
         except (TraceError, OSError, ValueError, EOFError) as error:
-            difference, spans, exempt, pins = str(error), [], 0, 0
+            difference, spans, exempt, pins, steps = str(error), [], 0, 0, set()
         for low, high, reason in spans:
             print(f"{run}: window {low} to {'end' if high is None else high} ({reason})")
         disabled = [event for event in events if "busy" in event and not event["busy"]]
@@ -234,14 +267,15 @@ def main():
             print(f"{run}: FAIL, {difference}")
         else:
             print(f"{run}: PASS, {len(spans)} windows, {len(disabled)} disabled loads, "
-                  f"pcm_out_data exempt in {exempt} cycles, {pins} SRAM pins and the hop slot equal in every cycle")
+                  f"pcm_out_data exempt in {exempt} cycles, {pins} SRAM pins equal in every cycle, "
+                  f"the hop slot in every cycle but {len(steps)} late steps")
             sram_pins = max(sram_pins, pins)
 
     if failed:
         print(f"TRACE WINDOW FAIL: {failed} of {len(arguments.runs)} runs differ")
         sys.exit(1)
     print(f"TRACE WINDOW PASS: {len(arguments.runs)} runs equal outside their windows, "
-          f"{sram_pins} SRAM pins and the hop slot in every cycle")
+          f"{sram_pins} SRAM pins in every cycle and the hop slot but for the late first steps")
 
 
 if __name__ == "__main__":

@@ -70,6 +70,26 @@ else
   status=1
 fi
 
+# c_place reset to 0 again, so the first hop after a reset ends on release
+# 1.2's cycle and its hop slot step is no longer late
+mkdir -p "$build/place_rtl"
+cp -r "$current/rtl" "$current/design.json" "$build/place_rtl/"
+perl -pi -e "s/^(\s*c_place\s*<= )6'd32;/\$1'0;/" "$build/place_rtl/rtl/coef_unit.sv"
+[ "$(diff "$current/rtl/coef_unit.sv" "$build/place_rtl/rtl/coef_unit.sv" | grep -c "^>")" -eq 1 ] \
+  || fail "the c_place reset was not found"
+python3 eco/trace_sram.py "$build/place_rtl" "$build/place_rtl/sram.sv" --work "$build/place_rtl/sram" > /dev/null \
+  || fail "no SRAM monitor for the c_place copy"
+TRACE_EXTRA=$build/place_rtl/sram.sv \
+  "$root/scripts/trace_run.sh" "$build/place_rtl" "$build/place" meersburg_se_tb "$monitors" workload > /dev/null
+python3 eco/trace_window.py "$reference/release-1.2/traces" "$build/place" workload > "$build/place.txt"
+result=$?
+if [ "$result" -ne 0 ] && grep -q "^workload: FAIL, first load after a reset done in cycle" "$build/place.txt"; then
+  echo "c_place reset: caught, $(grep "^workload: FAIL" "$build/place.txt")"
+else
+  echo "c_place reset: missed, exit $result: $(grep "^workload:" "$build/place.txt" | tail -1)"
+  status=1
+fi
+
 # pcm_out_data changed in one cycle at each edge of the first closed window
 # of a run. The glitch needs one line a cycle, so the monitors' lines of a
 # cycle are joined first.

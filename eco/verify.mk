@@ -6,11 +6,11 @@ ECO_ROOT    = $(ECO_VERIFY)/root
 ECO_CASES  := tests/cases/eco1
 ECO_UNITS   = $(sort $(wildcard tb/unit/*.sh))
 
-.PHONY: eco-verify eco-model-test eco-cases eco-cases-write eco-units eco-bench eco-bench-root \
+.PHONY: eco-verify eco-model-test eco-cases eco-cases-write eco-units eco-hop-faults eco-bench eco-bench-root \
         eco-trace-compare eco-trace-compare-fault eco-lockstep eco-activity eco-verify-faults
 
-eco-verify: eco-model-test eco-cases eco-units eco-bench eco-trace-compare eco-trace-compare-fault \
-            eco-verify-faults eco-lockstep eco-activity
+eco-verify: eco-model-test eco-cases eco-units eco-hop-faults eco-bench eco-trace-compare \
+            eco-trace-compare-fault eco-verify-faults eco-lockstep eco-activity
 
 # ============================================================================
 # Model and cases
@@ -44,6 +44,11 @@ eco-units: eco-tree
 	  fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "unit benches failed:$$failed"; exit 1; }
+
+# Directed tests of the weight reload with the audio stopped and of the
+# ramp figure after a core reset
+eco-hop-faults: eco-tree
+	SOURCE_DIR=$(ECO_TREE) BUILD_DIR=$(ECO_VERIFY)/hop-faults eco/tb/hop_faults.sh
 
 eco-bench: eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j 4

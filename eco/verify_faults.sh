@@ -130,9 +130,28 @@ for name in coef_unit nn_engine; do
 done
 [ -n "$found" ] && caught "$label" "${found#, }"
 
-if [ -z "$missed" ]; then
-  echo "VERIFY FAULTS PASS: $caught of 5 caught"
+# Release 1.2's RTL has both hop sequencing faults, so every case of the
+# directed reload and ramp figure tests must fail on it with the fault's
+# own figure.
+label="hop fault tests on release 1.2"
+SOURCE_DIR=$(pwd) BUILD_DIR=$build/hop_faults eco/tb/hop_faults.sh > "$build/hop_faults.txt" 2>&1
+result=$?
+expected="reload_audio_reset: FAIL BUSY read 1 at all
+reload_stream_stop: FAIL BUSY read 1 at all
+ramp_figure_l16_r3: FAIL RAMP_MAX by hop 4013
+ramp_figure_l16_r0: FAIL RAMP_MAX by hop 3789
+ramp_figure_l24_r3: FAIL RAMP_MAX by hop 3714"
+seen=$(awk '/: FAIL BUSY read 1 at all / { print $1, $2, $3, $4, $5, $6, $7 }
+            /: FAIL RAMP_MAX by hop / { print $1, $2, $3, $4, $5, $6 }' "$build/hop_faults.txt")
+if [ "$result" -ne 0 ] && [ "$seen" = "$expected" ] && grep -qx "0 passed, 5 failed" "$build/hop_faults.txt"; then
+  caught "$label" "0 passed, 5 failed, $(grep -c "code 5" "$build/hop_faults.txt") reloads answered BUSY"
 else
-  echo "VERIFY FAULTS FAIL: $caught of 5 caught, missed ${missed#, }"
+  missed "$label" "exit $result, $(tail -n 1 "$build/hop_faults.txt")"
+fi
+
+if [ -z "$missed" ]; then
+  echo "VERIFY FAULTS PASS: $caught of 6 caught"
+else
+  echo "VERIFY FAULTS FAIL: $caught of 6 caught, missed ${missed#, }"
   exit 1
 fi

@@ -116,18 +116,18 @@ figure = "power_mw"
 max    = 5.0
 
 # ECO size (specification 13.7)
-# Trial eco-trial2 on the rebuilt database added the 32 cells of the logic
-# change and rerouted 86 nets: the 68 whose pins change and 18 neighbours
-# that the router moved. The bounds allow two antenna diodes (trial
-# eco-trial1 needed one) and twice as many moved neighbours
-# (runs/eco-trial.rst).
+# The logic change adds 35 cells: the 32 of the disabled hop's impulse load,
+# the weights busy gate and the two inverters of c_place bit 5. 73 nets
+# change pins. The bounds allow two antenna diodes (trial eco-trial1 needed
+# one) and twice the 18 neighbours that the router moved in trial
+# eco-trial2 (runs/eco-trial.rst).
 [[goal]]
 figure = "cells_added"
-max    = 34
+max    = 37
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 104
+max    = 109
 
 [[goal]]
 figure = "cells_removed"
