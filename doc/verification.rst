@@ -411,7 +411,10 @@ sign-off bench              all eleven runs ``BENCH PASS``
 ==============
 
 Release 1.3 makes a hop whose sampling point finds ENABLE clear load the
-unit impulse as its targets (specification sections 4.1 and 13). It is a
+unit impulse as its targets (specification sections 4.1 and 13), lets
+STATUS bit BUSY and the weight load check fall when the coefficient unit
+is done, and resets ``c_place`` to 32 (specification sections 3.3, 4.1 and
+8). It is a
 functional ECO on release 1.2, whose RTL, model, testbench, generator and
 cases stay locked. The changes are the patches ``eco/rtl.patch``,
 ``eco/model.patch``, ``eco/bench.patch`` and ``eco/generator.patch``,
@@ -427,6 +430,8 @@ Target                       Check
 ``eco-cases``                output of the patched generator against
                              ``tests/cases/eco1``
 ``eco-units``                the nine unit benches of the copy on the patched RTL
+``eco-hop-faults``           directed tests of the weight reload with the audio stopped
+                             and of the ramp figure after a core reset
 ``eco-bench``                ``signoff run signoff/meersburg_se_eco1.toml --only
                              lock,design,bench``
 ``eco-trace-compare``        the top-level ports and SRAM pins against release 1.2's RTL
@@ -563,8 +568,31 @@ and zero for h_1 to h_32) from a load sent with ``engine_busy`` low, and
 the h ring's targets otherwise. In ``nn_engine_tb`` a disabled hop must
 keep ``engine_busy`` low, send its targets after the pass that follows it,
 give no pass or ramp figure and leave the history slot as it was. The
-files in ``tb/unit/`` stay as release 1.2's, and release 1.2's ``make ci``
-still runs them on release 1.2's RTL.
+configuration port bench drives the port's ``weights_busy`` input, which
+replaces ``engine_busy``. The files in ``tb/unit/`` stay as release 1.2's,
+and release 1.2's ``make ci`` still runs them on release 1.2's RTL.
+
+``make eco-hop-faults`` (``eco/tb/hop_faults.sh`` and
+``eco/tb/hop_faults_tb.sv``) builds the patched RTL at 16 and 24 lanes
+and runs the five directed cases below. Each case is judged at the
+configuration stream, and hierarchical references only time its requests.
+
+======================  ==================================================================
+Case                    Pass condition
+======================  ==================================================================
+reload_audio_reset      weights loaded, ENABLE set, samples at 32 kHz; 334 cycles after
+                        cycle 0 of a hop's last sample (sample 31) audio_rst_n is held
+                        low, ENABLE is cleared and STATUS is read every 500 cycles. BUSY
+                        must read 1 before cycle 1,856 and 0 at the first poll at or
+                        after cycle 4,500, and a one-word WEIGHT_LOAD must then be
+                        answered OK and read back
+reload_stream_stop      the same with the stream stopped after sample 31
+ramp_figure_l16_r3      RAMP_MAX read after every tap load, CLEAR with ENABLE written in
+                        the middle of each hop, four hops after power-up and three after
+                        a second core reset: 4,014 on every hop
+ramp_figure_l16_r0      the same at release shift 0: 3,790
+ramp_figure_l24_r3      the same at 24 lanes: 3,715
+======================  ==================================================================
 
 7.5 Trace comparison against release 1.2
 ----------------------------------------
@@ -579,8 +607,9 @@ signals of ``coef_unit``, ``nn_engine`` and ``warp_fir``, at each falling
 core_clk edge. Each port other than ``pcm_out_data`` must be equal in all
 cycles of all 15 runs, and ``pcm_out_data`` must be equal outside the
 windows described below. The two traces of a run must also hold the same
-signals and end in the same cycle, and release 1.2's traces must hold no
-load made with ``engine_busy`` low.
+signals and end in the same cycle (release 1.3 adds the unit signal
+``u_nn_engine.weights_busy``), and release 1.2's traces must hold no load
+made with ``engine_busy`` low.
 
 The input pins of the eight SRAM macros (``weight0`` to ``weight5``,
 ``state`` and ``history``) and the engine's ``hop_slot``, which selects the
@@ -591,7 +620,11 @@ clocks and the tied BIST pins (``A_MEN``, ``A_WEN``, ``A_REN``,
 ``A_ADDR``, ``A_DIN``, ``A_DLY`` and ``A_BM``, 56 pins in all) at the
 falling core_clk edge, because the macro clocks are gated. A disabled hop
 of release 1.3 therefore makes no SRAM access and no slot step that
-release 1.2 does not also make.
+release 1.2 does not also make. The one exception is the first enabled hop
+after each core reset, whose tap load ends exactly one cycle later than in
+release 1.2 because ``c_place`` starts at 32. The script requires that
+shift for every such hop and leaves ``hop_slot`` uncompared in that one
+cycle only.
 
 The windows are found from the run's own load events in the release 1.3
 trace. The script follows the taps through each load (the 33 target words
@@ -614,7 +647,9 @@ for one cycle must fail on a pin of ``state`` inside that load.
 ``pcm_out_data`` flipped in one cycle of the release 1.3 trace of
 parameters and of disabled_hop must fail in the cycle before the window
 opens and in the cycle after it closes, and must pass in its first cycle
-and in the cycle before its last.
+and in the cycle before its last. An RTL copy with ``c_place`` reset to 0
+again must fail the workload run because its first load after the reset
+is no longer late.
 
 7.6 Lockstep and activity
 -------------------------
@@ -644,6 +679,7 @@ eco-tree                     ``make eco-tree``
 eco-model                    ``make eco-model-test``
 eco-cases                    ``make eco-cases``
 eco-units                    ``make eco-units``
+eco-hop-faults               ``make eco-hop-faults``
 eco-function                 ``signoff run signoff/meersburg_se_eco1.toml --only
                              lock,design,bench,coverage,mutants``, on ``ECO_CI_JOBS``
                              jobs (4)
@@ -716,7 +752,7 @@ RTL runs the release 1.3 bench in every ``make eco-trace-compare``, and its
 log ``build/eco-verify/trace/release-1.2.txt`` records the three failing
 runs, although the comparison does not require them to fail. The trace
 comparison's planted faults are scripted in ``make
-eco-trace-compare-fault``, and the other five bad inputs in ``make
+eco-trace-compare-fault``, and the other six bad inputs in ``make
 eco-verify-faults`` (eco/verify_faults.sh), which makes each of them on a
 copy in the build folder and passes only when each fails as listed. Both
 targets run in ``make ci``. The changed case file of ``make eco-cases`` was
@@ -755,6 +791,14 @@ trace comparison                ``pcm_out_data`` flipped in cycles         caugh
                                 179,997, 179,998, 295,444 and 295,446 of
                                 parameters and 122,394, 122,395, 324,245
                                 and 324,247 of disabled_hop
+trace comparison                an RTL copy with ``c_place`` reset to 0    ``workload: FAIL, first load after a reset
+                                                                           done in cycle 65167, release 1.2 in cycle
+                                                                           65167``
+directed hop tests              release 1.2's RTL                          ``0 passed, 5 failed``: BUSY read 1 at all
+                                                                           400 polls and the WEIGHT_LOAD answered with
+                                                                           code 5 in both reload cases, RAMP_MAX 4013,
+                                                                           3789 and 3714 after the first hop after
+                                                                           each core reset
 ``make eco-cases``              one case file changed                      ``diff -r -q`` reports the file
 ==============================  =========================================  ==============================================
 
