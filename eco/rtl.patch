@@ -152,7 +152,7 @@ Applied with patch -p1 to a copy of the tree by eco/eco.mk.
  
 +  // The weights are free once the coefficient unit is done. The tap load
 +  // after it may wait for a sample that never comes, and reads no weight.
-+  assign weights_busy = engine_busy & (hop_state != HOP_WAIT_PASS) & (hop_state != HOP_TAP_LOAD);
++  assign weights_busy = engine_busy & (hop_state < HOP_WAIT_PASS);
 +
    // The tap load must follow the pass of the sample after the hop's last
    // sample, whichever of that pass and the coefficient unit ends first.

@@ -1,7 +1,7 @@
 # Meersburg-SE: the specification's limits for the flat block meersburg_se.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling over the planned 44,000 logic cells at 16 lanes
+cells = 32000                  # planned size: about 32,000 standard cells as placed
 
 [limits]
 ir_drop_pct = 2                # static drop on each rail
