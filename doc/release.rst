@@ -5,6 +5,19 @@ Meersburg-SE release notes
 Release 1.3 is given first, then releases 1.2, 1.1 and 1.0. Release 1.3
 replaces release 1.2.
 
+Main carries two hop sequencing mends in release 1.3's ECO after commit
+9b0b5f8: STATUS bit BUSY and the weight load check fall when the
+coefficient unit is done, and ``c_place`` resets to 32 (specification
+sections 3.3, 4.1, 8 and 13). Run hop-mend (commit 928dea3,
+runs/hop-mend.rst) laid them out and ended SIGNOFF PASS on both
+configurations. They are not a release. No release is signed off against
+the locked limits as they stand now, which give the requirements' size of
+about 32,000 standard cells as placed. The ECO database holds 56,021 and
+release 1.2's database 55,986, and the miss stands in ``signoff/pending``
+(``cell_count``). Releases 1.1 to 1.3 were signed off against the limits
+of their time, which planned 64,000 cells, and release 1.0 was not signed
+off.
+
 1. Release 1.3
 ==============
 
@@ -57,9 +70,10 @@ that run.
 1.2 State
 ---------
 
-The block is signed off. In run release-1.3 the sign-off command ended
-SIGNOFF PASS on both configurations, and every own check of ``make
-signoff`` on both databases passed:
+Release 1.3 was signed off against the locked limits of its commit. In
+run release-1.3 the sign-off command ended SIGNOFF PASS on both
+configurations, and every own check of ``make signoff`` on both databases
+passed:
 
 ==================================  ==========================================  ====================
 Configuration                       Database                                    Result
@@ -186,7 +200,8 @@ from that run.
 2.2 State
 ---------
 
-The block is signed off. The sign-off command of run release-1.2 ended
+The block was signed off against the locked limits of the time. The
+sign-off command of run release-1.2 ended
 SIGNOFF PASS with 30 classes passed and none failed, the lock class
 among them; frozen, rebuilt, levels and faults do not apply. Its record
 check passed 18 of 18 items against runs/signoff.csv, which holds the
@@ -287,7 +302,8 @@ handoff``. The figures in the README come from that run.
 3.2 State
 ---------
 
-The block is signed off. The sign-off command of run release-1.1 ended
+The block was signed off against the locked limits of the time. The
+sign-off command of run release-1.1 ended
 SIGNOFF PASS with 29 classes passed and none failed; lock, frozen,
 rebuilt, levels and faults do not apply to this run. Its record check
 passed against runs/signoff.csv, which holds the figures of run trunk-r4,

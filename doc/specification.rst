@@ -21,14 +21,16 @@ runs at 115.2 MHz, which gives exactly 3,600 core cycles per 32 kHz sample. The
 sample path runs once per sample in 38 core cycles. The analysis, network and
 coefficient work runs once per hop in the cycles between samples.
 
-The design is planned at about 44,000 logic cells at 16 lanes, before about
-1,900 delay cells at the macro inputs (section 10.6), with eight SRAM macros
-(section 6). The first synthesis gave 43,958 logic cells with 8,071 flops at
-16 lanes and 49,946 logic cells at 24 lanes (run lanes, commit bce4033). In
-the unit synthesis of the same run the largest units were the lanes (14,544
-cells), the coefficient unit (11,030), the band analysis (5,755) and the
-delay line (4,145). The register-keeping synthesis gives 8,198 flops (stage
-scan of run floorplan-r2).
+The requirements size the block at about 32,000 standard cells and eight
+SRAM macros (section 6) as placed. The ECO database holds 56,021 standard
+cells without fill (42,015 logic cells, 8,259 flops, 2,284 clock gates,
+1,239 clock buffers, 633 delay cells and 1,591 antenna diodes), 75% above
+that figure, so the size is missed and stands as an open item (run
+hop-mend, commit 928dea3). The patched synthesis gives 42,588 logic cells,
+buffers and ties aside. In the unit
+synthesis of run lanes (commit bce4033) the largest units were the lanes
+(14,544 cells), the coefficient unit (11,030), the band analysis (5,755) and
+the delay line (4,145).
 
 The sample formats and rates follow the surrounding audio chain: 16-bit samples
 at 32 kHz into the class-D modulator's interpolator and a 2.048 MHz modulator
@@ -39,8 +41,8 @@ SoC for digital hearing aids", section 2). The limiting of the band gains
 follows the knee-and-slope scheme of the first of these (section III.B): below
 the knee the gain passes, above it the excess is scaled by a slope.
 
-The ports, packets and registers are specified in the interface specification
-(doc/interface.rst). The bit-exact reference model in ``model/`` follows this
+The ports, packets and registers are specified in the interface
+specification. The bit-exact reference model in ``model/`` follows this
 document, and where the two disagree this document is right.
 
 2. Notation and number formats
@@ -1647,9 +1649,9 @@ Module          Register or signal  Release 1.2                      Release 1.3
                                                                      ``engine_busy``, driving 7, 7
                                                                      and 6 of the 20 word selects
 ``coef_unit``   ``c_place``         resets to 0                      resets to 32
-``nn_engine``   ``weights_busy``    none                             ``engine_busy`` outside
-                                                                     HOP_WAIT_PASS and
-                                                                     HOP_TAP_LOAD
+``nn_engine``   ``weights_busy``    none                             ``engine_busy`` while
+                                                                     ``hop_state`` is below
+                                                                     HOP_WAIT_PASS
 ``cfg_port``    STATUS bit BUSY     ``engine_busy``                  ``weights_busy``
                 and BUSY check
 ==============  ==================  ===============================  ===============================
@@ -1657,8 +1659,7 @@ Module          Register or signal  Release 1.2                      Release 1.3
 ``engine_busy`` is a register of the sequencer on the engine's open clock.
 During a tap load it is low only on a disabled hop, and it selects the
 impulse, the slot step and the ramp figure. ``weights_busy`` is a gate on
-it and on bit 2 of ``hop_state``, which is set only in HOP_WAIT_PASS (4)
-and HOP_TAP_LOAD (5). ``c_place`` keeps its flops, and synthesis maps bit
+it and on bit 2 of ``hop_state``, which is set from HOP_WAIT_PASS (4) on. ``c_place`` keeps its flops, and synthesis maps bit
 5, which now resets to 1, to a reset flop that holds the bit inverted. The
 patch therefore adds no flop. The
 eight scan chains keep their 8,259 flops in chains of 1,032 and 1,033, and
@@ -1833,22 +1834,21 @@ RTL, and every check below runs on the patched copy.
 
 The ECO is judged by the sign-off command on
 ``signoff/meersburg_se_eco1.toml`` and by the project's own checks on the
-ECO database. In run release-1.3 (commit 9b0b5f8, runs/release-1.3.rst)
-the ECO database came out byte for byte as in trial eco-trial2
-(runs/eco-trial.rst), the sign-off command ended SIGNOFF PASS with
-31 classes passed, and every own check passed. Its figures are given below
-beside those of run release-1.2, with the goals of section 13.7.
+ECO database. In run hop-mend (commit 928dea3, runs/hop-mend.rst) the
+sign-off command ended SIGNOFF PASS with 31 classes passed, and every own
+check passed. Its figures are given below beside those of run
+release-1.2, with the goals of section 13.7.
 
 =============================  ====================  ====================  ==================
-Figure                         release-1.2           release-1.3           Goal or limit
+Figure                         release-1.2           hop-mend              Goal or limit
 =============================  ====================  ====================  ==================
-cells_added                    n/a                   32                    at most 34
+cells_added                    n/a                   35                    at most 37
 cells_removed, cells_moved     n/a                   0, 0                  0
 cells_resized                  n/a                   0                     none
-nets_rerouted                  n/a                   86                    at most 104
+nets_rerouted                  n/a                   94                    at most 109
 setup slack (func, slow)       +0.388 ns             +0.387 ns             at least 0
 hold slack (fast)              +0.049 ns             +0.048 ns             at least 0
-clock pin slew (typical)       118.75 ps             120.63 ps             at most 140 ps
+clock pin slew (typical)       118.75 ps             120.64 ps             at most 140 ps
 skew (slow, fast)              0.374, 0.206 ns       0.374, 0.206 ns       at most 0.6 ns
 static IR drop (VSS)           0.043%                0.043%                at most 2%
 power_mw                       4.463                 4.463                 at most 5.0

@@ -58,6 +58,8 @@ eco-trial1         -        ECO           n/a       n/a       n/a        n/a    
 eco-trial2         b05cbe4  ECO           0.000     0.00      +0.037     n/a       0       52.0% / n/a
 eco-signoff        b05cbe4  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
 release-1.3        9b0b5f8  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
+hop-mend, ECO 1    b044391  sign-off      n/a       n/a       n/a        0         n/a     52.0% / 62.6%
+hop-mend           928dea3  sign-off      +0.387    0.00      +0.048     0         0       52.0% / 62.6%
 =================  =======  ============  ========  ========  =========  ========  ======  ==============
 
 The utilization column gives the start figure on the synthesized netlist
@@ -206,3 +208,16 @@ classes on signoff/meersburg_se_eco1.toml, with 32 cells added, 86 nets
 rerouted and every own check on both databases passing. All 14 hand-off
 views of the ECO database read back. The row gives the ECO database's
 figures.
+
+The hop-mend rows lay out the hop sequencing mends (BUSY falls when the
+coefficient unit is done, ``c_place`` resets to 32) in the ECO on release
+1.2's database, which ``make gds`` had rebuilt byte for byte
+(hop-mend.rst). The ECO's first sign-off run, at b044391, failed its rtl
+check on 72 configuration port registers, because the RTL and the ECO's
+gate differed on the unused codes 6 and 7 of ``hop_state``, and was
+stopped. At 928dea3, with the RTL written as the gate's function and the
+same ECO database (35 cells added, 94 nets rerouted), it ended SIGNOFF
+PASS with 31 classes, release 1.2's run SIGNOFF PASS with 30, and every
+own check on both databases passed. The block is not signed off, because
+the placed size of 56,021 standard cells misses the requirements' about
+32,000.
