@@ -701,9 +701,8 @@ steps in 20.1 minutes.
 7.8 Results
 -----------
 
-The results below were measured by ``make eco-verify`` at 4 jobs on
-2026-12-22, on the tree of the commit that adds the SRAM pins to the trace
-comparison.
+The results below were measured by ``make ci`` in a clean clone of commit
+a25226b (eco/ci.sh, on 4 threads).
 
 ===========================  ==============================================================
 Target                       Result
@@ -711,10 +710,12 @@ Target                       Result
 ``eco-model-test``           ``35 passed, 0 failed``
 ``eco-cases``                the 36 files equal those of ``tests/cases/eco1``
 ``eco-units``                9 of 9 benches pass
+``eco-hop-faults``           ``5 passed, 0 failed``
 ``eco-bench``                lock, design and bench pass, bench 16 of 16 items, the 12
                              runs ``BENCH PASS``
 ``eco-trace-compare``        ``TRACE WINDOW PASS: 15 runs equal outside their windows, 56
-                             SRAM pins and the hop slot in every cycle``
+                             SRAM pins in every cycle and the hop slot but for the late
+                             first steps``, with 17 late steps in the 15 runs
 ``eco-trace-compare-fault``  ``TRACE WINDOW FAULT PASS: every bad input failed and every
                              exempt change passed``
 ``eco-lockstep``             ``LOCKSTEP PASS: 4 runs equal in every cycle``

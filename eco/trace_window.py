@@ -268,7 +268,7 @@ def main():
         else:
             print(f"{run}: PASS, {len(spans)} windows, {len(disabled)} disabled loads, "
                   f"pcm_out_data exempt in {exempt} cycles, {pins} SRAM pins equal in every cycle, "
-                  f"the hop slot in every cycle but {len(steps)} late steps")
+                  f"the hop slot in every cycle but {len(steps)} late step{'' if len(steps) == 1 else 's'}")
             sram_pins = max(sram_pins, pins)
 
     if failed:
