@@ -207,11 +207,24 @@ miss. The miss stands in ``signoff/pending`` under the own key
 ``cell_count``, and the block is not signed off while it stands. No
 change was made to reach the figure in this run.
 
-7. Not checked
+7. Fresh clone
 ==============
 
-``make signoff`` was not run from a fresh clone: the stages came from the
-session's own build folder, rebuilt from an empty folder, and the ECO's
-sign-off run and own checks were started by hand after the stopped run.
+``make signoff`` and then ``make handoff`` ran in a fresh clone of
+a25226b beside the locked limits, with an empty build folder, while
+``make ci`` shared the machine for its first 15 minutes. Release 1.2's
+final database and the ECO database came out byte for byte as above
+(sha256 332d4341 and 1cfcf159)::
+
+  SIGNOFF PASS meersburg_se: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS meersburg_se_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.2's 11 own checks and the ECO's 12 all passed, ``make signoff``
+ended with status 0 after 8,004 s (2 hours 13 minutes), and ``make
+handoff`` read back all 14 views (``HANDOFF PASS: 14 views read back``).
+
+8. Not checked
+==============
+
 The reload test runs at 16 lanes only. The reference model times BUSY by
 samples and does not model the block's rule.

@@ -53,6 +53,12 @@ signed both databases off again:
 | `signoff/meersburg_se.toml` | release 1.2's final database, rebuilt byte for byte (sha256 332d4341) | SIGNOFF PASS, 30 classes, record 18 of 18, goals 5 of 5 (`make signoff` at b044391) |
 | `signoff/meersburg_se_eco1.toml` | the ECO database (sha256 1cfcf159) | SIGNOFF PASS, 31 classes (frozen among them), record 18 of 18, goals 9 of 9 (`signoff run` at 928dea3) |
 
+A `make signoff` and `make handoff` from a fresh clone of a25226b beside
+the locked limits, with an empty build folder, repeated it: both final
+databases byte for byte (332d4341 and 1cfcf159), SIGNOFF PASS on both
+configurations, every own check passing and 14 hand-off views read back
+(runs/hop-mend.rst, section 7).
+
 Release 1.3 (commit 9b0b5f8, run release-1.3), release 1.2 (commit
 136a697, run release-1.2) and release 1.1 (commit 066fc11, run
 release-1.1) stay buildable from their commits. They were signed off
@@ -67,7 +73,6 @@ release 1.2's database before the ECO runs on it.
 | Review weakness T16 (doc/design_review.rst) | none seen in run hop-mend: the rule report on the ECO database counts 955 trunk nets, as many as the trunk stage draws | an antenna diode on a leaf clock net would make it a trunk net in the rule report; the fix would rebuild the clock tree stage |
 | Hold stage move | one delay cell moved 177.7 um by the legalizer in release 1.2's hold stage (runs/gate-route.rst, section 3) | not looked into; hold and routing pass with it, and the ECO moves no cell |
 | Four mutant survivors | 28 of 30 caught (bar 26), 18 of 20 control (bar 14), on release 1.2 and on the patched RTL | two reach no port within the specification, two only hold a unit gate open and are caught by `make activity`; each is a row of `signoff/pending` |
-| Fresh-clone run | run hop-mend ran in the session's checkout: its stages were rebuilt there from an empty build folder, and the ECO's second sign-off run and own checks were started by hand after the first was stopped | a `make signoff` from a fresh clone of the landing commit has not been run |
 | Model BUSY timing | the reference model times BUSY by samples, so it holds BUSY until the next sample, where the block clears it up to about 400 cycles later or with no next sample | the bench reads BUSY only where the engine is known to be idle, and `make eco-hop-faults` checks the block's rule |
 
 What the sign-off command's own notes say it leaves out (mode shift in the
